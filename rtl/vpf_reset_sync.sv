@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------------------
+// vpf_reset_sync.sv : reset synchronizer, asynchronous assertion
+// ---------------------------------------------------------------------------
+module vpf_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asynchronous clear so that the reset acts at once, without a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_sync_n = stage2;
+
+endmodule
