@@ -443,7 +443,7 @@ def case_weights():
         "volume 1 lines load table B into lanes 0 to 3 and half of lane 4 without COMMIT",
         "volume 2 lines complete table B, set new thresholds and COMMIT",
         "volumes 0 and 1 use table A, volumes 2 and 3 table B",
-        "ring lines of a volume start after the last vol beat of the volume before is accepted",
+        "volume 1 lines start once COMMIT reads 0, so the take-up of volume 0 is complete",
     ])
     case.add_ring(setup_lines(geometry, uniform_tables(table_a()), [4] * model.LANES))
     for lane in range(4):
