@@ -1,0 +1,629 @@
+// ---------------------------------------------------------------------------
+// top_dma.sv : fill and spill engines of the DMA links
+// ---------------------------------------------------------------------------
+module top_dma
+  import vpf_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                rst_sync_n,
+  input  logic                                stream_enable,
+
+  input  logic [BEAT_BITS-1:0]                fill_tdata,
+  input  logic                                fill_tvalid,
+  input  logic                                fill_tuser,
+  output logic                                fill_tready,
+
+  output logic [BEAT_BITS-1:0]                spill_tdata,
+  output logic                                spill_tvalid,
+  output logic                                spill_tlast,
+  output logic                                spill_tuser,
+  input  logic                                spill_tready,
+
+  input  logic [1:0]                          shadow_nx,
+  input  logic [6:0]                          shadow_ny,
+  input  logic [15:0]                         shadow_ns,
+
+  output logic [2:0]                          geom_write_ptr,
+  output logic [3:0][1:0]                     geom_nx,
+  output logic [3:0][6:0]                     geom_ny,
+  output logic [3:0][15:0]                    geom_ns,
+
+  input  logic [2:0]                          results_count,
+  output logic                                hist_done,
+
+  output logic [LANES-1:0]                    hdma_valid,
+  output logic [LANES-1:0]                    hdma_write,
+  output logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr,
+  output logic [BEAT_BITS-1:0]                hfill_data,
+  input  logic [LANES-1:0]                    hspill_valid,
+  input  logic [LANES-1:0][BEAT_BITS-1:0]     hspill_data,
+
+  output logic                                fill_active,
+  output logic                                spill_active
+);
+
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int HALF_LANES   = LANES / 2;
+
+  typedef enum logic [1:0] {
+    ACCEPT_DISCARD,
+    ACCEPT_START,
+    ACCEPT_RUN
+  } accept_state_t;
+
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [5:0] slot;
+    logic [1:0] z;
+    logic [2:0] tag;
+    logic [1:0] region;
+    logic       beyond;
+    logic       slab_end;
+  } fill_meta_t;
+
+  // Fill acceptance
+  accept_state_t  accept_state_q;
+  accept_state_t  accept_state_d;
+  logic           ready_q;
+  logic           accepted;
+  logic           counted;
+  logic           latch;
+  logic           fill_seen_q;
+  logic [6:0]     ny_limit;
+  logic [6:0]     ny_clamped;
+
+  // Fill counter
+  logic [1:0]     fill_nx_q;
+  logic [6:0]     fill_ny_q;
+  logic [15:0]    fill_ns_q;
+  logic [1:0]     fill_z_q;
+  logic [4:0]     fill_bx_q;
+  logic [5:0]     fill_by_q;
+  logic [2:0]     fill_bank_q;
+  logic [2:0]     fill_row_bank_q;
+  logic [5:0]     fill_slot_q;
+  logic [15:0]    fill_slab_q;
+  logic [2:0]     fill_tag_q;
+  logic [1:0]     fill_region_q;
+  logic [1:0]     fill_slabs_seen_q;
+  logic [6:0]     fill_slots_prev1_q;
+  logic [6:0]     fill_slots_prev2_q;
+  logic [4:0]     fill_nx_last;
+  logic           fill_bx_last;
+  logic           fill_by_last;
+  logic           fill_slab_last;
+  logic           fill_volume_end;
+  fill_meta_t     fill_meta;
+
+  // Geometry table
+  logic [2:0]       geom_write_ptr_q;
+  logic [3:0][1:0]  geom_nx_q;
+  logic [3:0][6:0]  geom_ny_q;
+  logic [3:0][15:0] geom_ns_q;
+
+  // Fill input register and queue
+  logic [BEAT_BITS-1:0]                    in_data_q;
+  fill_meta_t                              in_meta_q;
+  logic                                    in_valid_q;
+  logic [QUEUE_DEPTH-1:0][BEAT_BITS-1:0]   queue_data_q;
+  fill_meta_t [QUEUE_DEPTH-1:0]            queue_meta_q;
+  logic [QUEUE_DEPTH-1:0]                  queue_open_q;
+  logic [QUEUE_DEPTH-1:0]                  gate_open;
+  logic [QUEUE_DEPTH-1:0][2:0]             gate_distance;
+  logic [2:0]                              queue_write_ptr_q;
+  logic [2:0]                              queue_read_ptr_q;
+  logic [2:0]                              queue_count;
+  logic                                    queue_valid;
+  logic [2:0]                              head_bank;
+  logic [DMA_ADDR_BITS-1:0]                head_addr;
+  logic                                    head_slab_end;
+  logic [BEAT_BITS-1:0]                    head_data;
+  logic                                    fill_request;
+  logic                                    hist_done_q;
+
+  // Spill counter
+  logic                   spill_running_q;
+  logic [2:0]             spill_ptr_q;
+  logic [1:0]             spill_nx_q;
+  logic [6:0]             spill_ny_q;
+  logic [15:0]            spill_ns_q;
+  logic [1:0]             spill_z_q;
+  logic [4:0]             spill_bx_q;
+  logic [5:0]             spill_by_q;
+  logic [2:0]             spill_bank_q;
+  logic [2:0]             spill_row_bank_q;
+  logic [5:0]             spill_slot_q;
+  logic [15:0]            spill_slab_q;
+  logic [2:0]             spill_tag_q;
+  logic [1:0]             spill_region_q;
+  logic [LANES-1:0][6:0]  spill_count_q;
+  logic [4:0]             spill_nx_last;
+  logic                   spill_bx_last;
+  logic                   spill_by_last;
+  logic                   spill_slab_last;
+  logic                   spill_ready;
+  logic                   spill_load;
+  logic                   spill_room;
+  logic                   spill_request;
+  logic                   spill_brick_end;
+  logic [DMA_ADDR_BITS-1:0] spill_addr;
+
+  // Engine arbitration
+  logic                   conflict;
+  logic                   priority_fill_q;
+  logic                   fill_go;
+  logic                   spill_go;
+  logic [LANES-1:0]       hdma_valid_q;
+  logic [LANES-1:0]       hdma_write_q;
+  logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr_q;
+  logic [BEAT_BITS-1:0]   hfill_data_q;
+
+  // Spill gather and buffer
+  logic [1:0]                              half_valid_q;
+  logic [1:0][BEAT_BITS-1:0]               half_data_q;
+  logic [1:0][BEAT_BITS-1:0]               half_data_d;
+  logic [BUFFER_DEPTH-1:0][BEAT_BITS-1:0]  buffer_q;
+  logic [1:0]                              block_user_q;
+  logic [3:0]                              alloc_ptr_q;
+  logic [3:0]                              write_ptr_q;
+  logic [3:0]                              read_ptr_q;
+  logic [3:0]                              reserved;
+  logic                                    buffer_valid;
+  logic                                    load;
+  logic                                    out_valid_q;
+  logic [BEAT_BITS-1:0]                    out_data_q;
+  logic                                    out_last_q;
+  logic                                    out_user_q;
+
+  // ===========================================================================
+  // Fill engine
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Acceptance and geometry latch
+  // ---------------------------------------------------------------------------
+  // The beat counter runs at the pins, because the first beat of a volume
+  // must not be accepted before the geometry for that volume is latched.
+  assign accepted = fill_tvalid & fill_tready;
+  assign counted  = accepted & ((accept_state_q == ACCEPT_RUN) | fill_tuser);
+  assign latch    = ((accept_state_q == ACCEPT_START) & fill_tvalid)
+                  | ((accept_state_q == ACCEPT_DISCARD) & accepted & fill_tuser);
+
+  always_comb begin
+    accept_state_d = accept_state_q;
+    case (accept_state_q)
+      ACCEPT_DISCARD: begin
+        if (accepted & fill_tuser) begin
+          accept_state_d = ACCEPT_RUN;
+        end
+      end
+      ACCEPT_START: begin
+        if (fill_tvalid) begin
+          accept_state_d = ACCEPT_RUN;
+        end
+      end
+      default: begin
+        if (counted & fill_volume_end) begin
+          accept_state_d = ACCEPT_START;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_state_q <= ACCEPT_DISCARD;
+      ready_q        <= 1'b0;
+      fill_seen_q    <= 1'b0;
+    end else begin
+      accept_state_q <= accept_state_d;
+      ready_q        <= stream_enable
+                      & ((queue_count + {2'b00, in_valid_q}) <= 3'(QUEUE_DEPTH - 2))
+                      & (accept_state_d != ACCEPT_START);
+      fill_seen_q    <= fill_tvalid;
+    end
+  end
+
+  assign fill_tready = ready_q & rst_sync_n;
+
+  // A slab holds at most 512 bricks, so NY is limited to 512 / NX.
+  assign ny_limit   = 7'd64 >> shadow_nx;
+  assign ny_clamped = (shadow_ny > ny_limit) ? ny_limit : shadow_ny;
+
+  always_ff @(posedge clk) begin
+    if (latch) begin
+      fill_nx_q                        <= shadow_nx;
+      fill_ny_q                        <= ny_clamped;
+      fill_ns_q                        <= shadow_ns;
+      geom_nx_q[geom_write_ptr_q[1:0]] <= shadow_nx;
+      geom_ny_q[geom_write_ptr_q[1:0]] <= ny_clamped;
+      geom_ns_q[geom_write_ptr_q[1:0]] <= shadow_ns;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      geom_write_ptr_q <= 3'd0;
+    end else if (latch) begin
+      geom_write_ptr_q <= geom_write_ptr_q + 3'd1;
+    end
+  end
+
+  assign geom_write_ptr = geom_write_ptr_q;
+  assign geom_nx        = geom_nx_q;
+  assign geom_ny        = geom_ny_q;
+  assign geom_ns        = geom_ns_q;
+
+  // ---------------------------------------------------------------------------
+  // Fill beat counter
+  // ---------------------------------------------------------------------------
+  assign fill_nx_last    = {fill_nx_q == 2'd2, fill_nx_q != 2'd0, 3'b111};
+  assign fill_bx_last    = (fill_bx_q == fill_nx_last);
+  assign fill_by_last    = ({1'b0, fill_by_q} == (fill_ny_q - 7'd1));
+  assign fill_slab_last  = (fill_slab_q == (fill_ns_q - 16'd1));
+  assign fill_volume_end = (fill_z_q == 2'd3) & fill_bx_last & fill_by_last & fill_slab_last;
+
+  // A slot at or beyond the size of slab f-2 never held results of that slab.
+  assign fill_meta.bank     = fill_bank_q;
+  assign fill_meta.slot     = fill_slot_q;
+  assign fill_meta.z        = fill_z_q;
+  assign fill_meta.tag      = fill_tag_q;
+  assign fill_meta.region   = fill_region_q;
+  assign fill_meta.beyond   = (fill_slabs_seen_q != 2'd2) | ({1'b0, fill_slot_q} >= fill_slots_prev2_q);
+  assign fill_meta.slab_end = (fill_z_q == 2'd3) & fill_bx_last & fill_by_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_z_q          <= 2'd0;
+      fill_bx_q         <= 5'd0;
+      fill_by_q         <= 6'd0;
+      fill_bank_q       <= 3'd0;
+      fill_row_bank_q   <= 3'd0;
+      fill_slot_q       <= 6'd0;
+      fill_slab_q       <= 16'd0;
+      fill_tag_q        <= 3'd0;
+      fill_region_q     <= 2'd0;
+      fill_slabs_seen_q <= 2'd0;
+    end else if (counted) begin
+      fill_z_q <= fill_z_q + 2'd1;
+      if (fill_z_q == 2'd3) begin
+        if (!fill_bx_last) begin
+          fill_bx_q   <= fill_bx_q + 5'd1;
+          fill_bank_q <= fill_bank_q + 3'd1;
+          fill_slot_q <= fill_slot_q + {5'd0, fill_bx_q[2:0] == 3'd7};
+        end else if (!fill_by_last) begin
+          fill_bx_q       <= 5'd0;
+          fill_by_q       <= fill_by_q + 6'd1;
+          fill_row_bank_q <= fill_row_bank_q + 3'd3;
+          fill_bank_q     <= fill_row_bank_q + 3'd3;
+          fill_slot_q     <= fill_slot_q + 6'd1;
+        end else begin
+          fill_bx_q       <= 5'd0;
+          fill_by_q       <= 6'd0;
+          fill_row_bank_q <= 3'd0;
+          fill_bank_q     <= 3'd0;
+          fill_slot_q     <= 6'd0;
+          fill_tag_q      <= fill_tag_q + 3'd1;
+          fill_region_q   <= (fill_region_q == 2'd0) ? 2'd2 : fill_region_q - 2'd1;
+          if (fill_slabs_seen_q != 2'd2) begin
+            fill_slabs_seen_q <= fill_slabs_seen_q + 2'd1;
+          end
+          if (fill_slab_last) begin
+            fill_slab_q <= 16'd0;
+          end else begin
+            fill_slab_q <= fill_slab_q + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Slot counts of the last two slabs
+  always_ff @(posedge clk) begin
+    if (counted & fill_meta.slab_end) begin
+      fill_slots_prev1_q <= fill_ny_q << fill_nx_q;
+      fill_slots_prev2_q <= fill_slots_prev1_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill input register and queue
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    in_data_q <= fill_tdata;
+    in_meta_q <= fill_meta;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      queue_data_q[queue_write_ptr_q[1:0]] <= in_data_q;
+      queue_meta_q[queue_write_ptr_q[1:0]] <= in_meta_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_ptr_q <= 3'd0;
+      queue_read_ptr_q  <= 3'd0;
+    end else begin
+      if (in_valid_q) begin
+        queue_write_ptr_q <= queue_write_ptr_q + 3'd1;
+      end
+      if (fill_go) begin
+        queue_read_ptr_q <= queue_read_ptr_q + 3'd1;
+      end
+    end
+  end
+
+  assign queue_count = queue_write_ptr_q - queue_read_ptr_q;
+  assign queue_valid = (queue_write_ptr_q != queue_read_ptr_q);
+  assign head_bank     = queue_meta_q[queue_read_ptr_q[1:0]].bank;
+  assign head_slab_end = queue_meta_q[queue_read_ptr_q[1:0]].slab_end;
+  assign head_addr     = {queue_meta_q[queue_read_ptr_q[1:0]].region,
+                          queue_meta_q[queue_read_ptr_q[1:0]].slot,
+                          queue_meta_q[queue_read_ptr_q[1:0]].z};
+  assign head_data     = queue_data_q[queue_read_ptr_q[1:0]];
+
+  // ---------------------------------------------------------------------------
+  // Fill gate
+  // ---------------------------------------------------------------------------
+  // A fill write of slab f waits until the spill of slab f-2 has read that
+  // slot. The gate is evaluated for every queue entry and registered; once
+  // open it stays open, so the registered value is never stale in the unsafe
+  // direction.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_gate
+    assign gate_distance[entry] = spill_tag_q - (queue_meta_q[entry].tag - 3'd2);
+    assign gate_open[entry]     = queue_meta_q[entry].beyond
+                                | ((gate_distance[entry] != 3'd0) & !gate_distance[entry][2])
+                                | ((gate_distance[entry] == 3'd0)
+                                   & (spill_count_q[queue_meta_q[entry].bank] > {1'b0, queue_meta_q[entry].slot}));
+
+    always_ff @(posedge clk) begin
+      if (in_valid_q & (queue_write_ptr_q[1:0] == 2'(entry))) begin
+        queue_open_q[entry] <= 1'b0;
+      end else begin
+        queue_open_q[entry] <= gate_open[entry];
+      end
+    end
+  end
+
+  assign fill_request = queue_valid & queue_open_q[queue_read_ptr_q[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_done_q <= 1'b0;
+    end else begin
+      hist_done_q <= fill_go & head_slab_end;
+    end
+  end
+
+  assign hist_done = hist_done_q;
+
+  // ===========================================================================
+  // Spill engine
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Spill brick counter
+  // ---------------------------------------------------------------------------
+  assign spill_ready     = (results_count != spill_tag_q);
+  assign spill_load      = !spill_running_q & spill_ready;
+  assign reserved        = alloc_ptr_q - read_ptr_q;
+  assign spill_room      = (reserved < 4'(BUFFER_DEPTH));
+  assign spill_request   = spill_running_q & spill_ready & spill_room;
+  assign spill_brick_end = spill_go & (spill_z_q == 2'd3);
+  assign spill_addr      = {spill_region_q, spill_slot_q, spill_z_q};
+
+  assign spill_nx_last   = {spill_nx_q == 2'd2, spill_nx_q != 2'd0, 3'b111};
+  assign spill_bx_last   = (spill_bx_q == spill_nx_last);
+  assign spill_by_last   = ({1'b0, spill_by_q} == (spill_ny_q - 7'd1));
+  assign spill_slab_last = (spill_slab_q == (spill_ns_q - 16'd1));
+
+  always_ff @(posedge clk) begin
+    if (spill_load) begin
+      spill_nx_q <= geom_nx_q[spill_ptr_q[1:0]];
+      spill_ny_q <= geom_ny_q[spill_ptr_q[1:0]];
+      spill_ns_q <= geom_ns_q[spill_ptr_q[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_running_q  <= 1'b0;
+      spill_ptr_q      <= 3'd0;
+      spill_z_q        <= 2'd0;
+      spill_bx_q       <= 5'd0;
+      spill_by_q       <= 6'd0;
+      spill_bank_q     <= 3'd0;
+      spill_row_bank_q <= 3'd0;
+      spill_slot_q     <= 6'd0;
+      spill_slab_q     <= 16'd0;
+      spill_tag_q      <= 3'd0;
+      spill_region_q   <= 2'd1;
+      spill_count_q    <= '0;
+    end else begin
+      if (spill_load) begin
+        spill_running_q <= 1'b1;
+      end
+      if (spill_go) begin
+        spill_z_q <= spill_z_q + 2'd1;
+      end
+      if (spill_brick_end) begin
+        if (!spill_bx_last) begin
+          spill_bx_q                  <= spill_bx_q + 5'd1;
+          spill_bank_q                <= spill_bank_q + 3'd1;
+          spill_slot_q                <= spill_slot_q + {5'd0, spill_bx_q[2:0] == 3'd7};
+          spill_count_q[spill_bank_q] <= spill_count_q[spill_bank_q] + 7'd1;
+        end else if (!spill_by_last) begin
+          spill_bx_q                  <= 5'd0;
+          spill_by_q                  <= spill_by_q + 6'd1;
+          spill_row_bank_q            <= spill_row_bank_q + 3'd3;
+          spill_bank_q                <= spill_row_bank_q + 3'd3;
+          spill_slot_q                <= spill_slot_q + 6'd1;
+          spill_count_q[spill_bank_q] <= spill_count_q[spill_bank_q] + 7'd1;
+        end else begin
+          spill_bx_q       <= 5'd0;
+          spill_by_q       <= 6'd0;
+          spill_row_bank_q <= 3'd0;
+          spill_bank_q     <= 3'd0;
+          spill_slot_q     <= 6'd0;
+          spill_count_q    <= '0;
+          spill_tag_q      <= spill_tag_q + 3'd1;
+          spill_region_q   <= (spill_region_q == 2'd0) ? 2'd2 : spill_region_q - 2'd1;
+          if (!spill_slab_last) begin
+            spill_slab_q <= spill_slab_q + 16'd1;
+          end else begin
+            spill_slab_q    <= 16'd0;
+            spill_running_q <= 1'b0;
+            spill_ptr_q     <= spill_ptr_q + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Lane commands
+  // ===========================================================================
+
+  // One DMA command per lane and cycle. When both engines want one lane, the
+  // engine that lost the last conflict wins.
+  assign conflict = fill_request & spill_request & (head_bank == spill_bank_q);
+  assign fill_go  = fill_request & (!conflict | priority_fill_q);
+  assign spill_go = spill_request & (!conflict | !priority_fill_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_fill_q <= 1'b0;
+      hdma_valid_q    <= '0;
+    end else begin
+      if (conflict) begin
+        priority_fill_q <= !priority_fill_q;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        hdma_valid_q[lane] <= (fill_go & (head_bank == 3'(lane)))
+                            | (spill_go & (spill_bank_q == 3'(lane)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      hdma_write_q[lane] <= fill_go & (head_bank == 3'(lane));
+      hdma_addr_q[lane]  <= (fill_go & (head_bank == 3'(lane))) ? head_addr : spill_addr;
+    end
+    if (fill_go) begin
+      hfill_data_q <= head_data;
+    end
+  end
+
+  assign hdma_valid = hdma_valid_q;
+  assign hdma_write = hdma_write_q;
+  assign hdma_addr  = hdma_addr_q;
+  assign hfill_data = hfill_data_q;
+
+  // ===========================================================================
+  // Spill output
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Gather, one stage for each half of the lanes
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    half_data_d = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < HALF_LANES; lane++) begin
+        if (hspill_valid[HALF_LANES*half + lane]) begin
+          half_data_d[half] = half_data_d[half] | hspill_data[HALF_LANES*half + lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid_q <= 2'b00;
+    end else begin
+      half_valid_q[0] <= |hspill_valid[HALF_LANES-1:0];
+      half_valid_q[1] <= |hspill_valid[LANES-1:HALF_LANES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_data_q <= half_data_d;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffer, one brick in each aligned block of four entries
+  // ---------------------------------------------------------------------------
+  // An entry is reserved when its read command issues, so the buffer can
+  // never overflow.
+  always_ff @(posedge clk) begin
+    if (spill_go & (spill_z_q == 2'd0)) begin
+      block_user_q[alloc_ptr_q[2]] <= (spill_slab_q == 16'd0) & (spill_bx_q == 5'd0) & (spill_by_q == 6'd0);
+    end
+    if (|half_valid_q) begin
+      buffer_q[write_ptr_q[2:0]] <= half_data_q[0] | half_data_q[1];
+    end
+  end
+
+  assign buffer_valid = (write_ptr_q != read_ptr_q);
+  assign load         = buffer_valid & (!out_valid_q | spill_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ptr_q <= 4'd0;
+      write_ptr_q <= 4'd0;
+      read_ptr_q  <= 4'd0;
+      out_valid_q <= 1'b0;
+    end else begin
+      if (spill_go) begin
+        alloc_ptr_q <= alloc_ptr_q + 4'd1;
+      end
+      if (|half_valid_q) begin
+        write_ptr_q <= write_ptr_q + 4'd1;
+      end
+      if (load) begin
+        read_ptr_q <= read_ptr_q + 4'd1;
+      end
+      if (load) begin
+        out_valid_q <= 1'b1;
+      end else if (spill_tready) begin
+        out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data_q <= buffer_q[read_ptr_q[2:0]];
+      out_last_q <= (read_ptr_q[1:0] == 2'd3);
+      out_user_q <= (read_ptr_q[1:0] == 2'd0) & block_user_q[read_ptr_q[2]];
+    end
+  end
+
+  assign spill_tdata  = out_data_q;
+  assign spill_tvalid = out_valid_q & rst_sync_n;
+  assign spill_tlast  = out_last_q;
+  assign spill_tuser  = out_user_q;
+
+  // ---------------------------------------------------------------------------
+  // Activity
+  // ---------------------------------------------------------------------------
+  assign fill_active  = fill_seen_q | in_valid_q | queue_valid | (|hdma_valid_q);
+  assign spill_active = spill_ready | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|half_valid_q);
+
+endmodule

@@ -1,0 +1,133 @@
+// ---------------------------------------------------------------------------
+// top_xbar.sv : time-division crossbar hub
+// ---------------------------------------------------------------------------
+module top_xbar
+  import vpf_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  output logic [2:0]                           xslot,
+  input  logic [LANES-1:0]                     xreq_valid,
+  input  logic [LANES-1:0][REQUEST_BITS-1:0]   xreq_data,
+  output logic [LANES-1:0]                     breq_valid,
+  output logic [LANES-1:0][REQUEST_BITS-1:0]   breq_data,
+  input  logic [LANES-1:0]                     brsp_valid,
+  input  logic [LANES-1:0][RETURN_BITS-1:0]    brsp_data,
+  output logic [LANES-1:0]                     xrsp_valid,
+  output logic [LANES-1:0][RETURN_BITS-1:0]    xrsp_data
+);
+
+  // A return leaves the bank output flop 3 + HUB_STAGES cycles after its
+  // request left the lane, so the return rotation uses the slot of that
+  // earlier cycle.
+  localparam logic [2:0] RETURN_OFFSET = 3'((3 + HUB_STAGES) % LANES);
+
+  logic [2:0] slot_q;
+  logic [2:0] xslot_q;
+  logic [2:0] return_slot;
+
+  logic [LANES-1:0][REQUEST_BITS:0] request_in;
+  logic [LANES-1:0][REQUEST_BITS:0] request_by1;
+  logic [LANES-1:0][REQUEST_BITS:0] request_by2;
+  logic [LANES-1:0][REQUEST_BITS:0] request_by4;
+
+  logic [LANES-1:0][RETURN_BITS:0]  return_in;
+  logic [LANES-1:0][RETURN_BITS:0]  return_by1;
+  logic [LANES-1:0][RETURN_BITS:0]  return_by2;
+  logic [LANES-1:0][RETURN_BITS:0]  return_by4;
+
+  logic [HUB_STAGES-1:0][LANES-1:0]                   request_valid_q;
+  logic [HUB_STAGES-1:0][LANES-1:0][REQUEST_BITS-1:0] request_data_q;
+  logic [HUB_STAGES-1:0][LANES-1:0]                   return_valid_q;
+  logic [HUB_STAGES-1:0][LANES-1:0][RETURN_BITS-1:0]  return_data_q;
+
+  // Slot counter
+  // xslot runs two slots ahead of the hub so that the lane can register it
+  // and build the request that leaves its flop in that slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_q  <= 3'd0;
+      xslot_q <= 3'd2;
+    end else begin
+      slot_q  <= slot_q + 3'd1;
+      xslot_q <= xslot_q + 3'd1;
+    end
+  end
+
+  assign xslot       = xslot_q;
+  assign return_slot = slot_q - RETURN_OFFSET;
+
+  // Request rotation: bank j takes lane (j - t) mod 8
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_request_in
+    assign request_in[lane] = {xreq_valid[lane], xreq_data[lane]};
+  end
+
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_request_rotate
+    assign request_by1[bank] = slot_q[0] ? request_in[(bank + 7) % LANES]  : request_in[bank];
+    assign request_by2[bank] = slot_q[1] ? request_by1[(bank + 6) % LANES] : request_by1[bank];
+    assign request_by4[bank] = slot_q[2] ? request_by2[(bank + 4) % LANES] : request_by2[bank];
+  end
+
+  // Return rotation: lane i takes bank (i + t_req) mod 8
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_return_in
+    assign return_in[bank] = {brsp_valid[bank], brsp_data[bank]};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_return_rotate
+    assign return_by1[lane] = return_slot[0] ? return_in[(lane + 1) % LANES]  : return_in[lane];
+    assign return_by2[lane] = return_slot[1] ? return_by1[(lane + 2) % LANES] : return_by1[lane];
+    assign return_by4[lane] = return_slot[2] ? return_by2[(lane + 4) % LANES] : return_by2[lane];
+  end
+
+  // Hub stages, request direction
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= '0;
+    end else begin
+      for (int bank = 0; bank < LANES; bank++) begin
+        request_valid_q[0][bank] <= request_by4[bank][REQUEST_BITS];
+      end
+      for (int stage = 1; stage < HUB_STAGES; stage++) begin
+        request_valid_q[stage] <= request_valid_q[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < LANES; bank++) begin
+      request_data_q[0][bank] <= request_by4[bank][REQUEST_BITS-1:0];
+    end
+    for (int stage = 1; stage < HUB_STAGES; stage++) begin
+      request_data_q[stage] <= request_data_q[stage-1];
+    end
+  end
+
+  // Hub stages, return direction
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid_q <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        return_valid_q[0][lane] <= return_by4[lane][RETURN_BITS];
+      end
+      for (int stage = 1; stage < HUB_STAGES; stage++) begin
+        return_valid_q[stage] <= return_valid_q[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      return_data_q[0][lane] <= return_by4[lane][RETURN_BITS-1:0];
+    end
+    for (int stage = 1; stage < HUB_STAGES; stage++) begin
+      return_data_q[stage] <= return_data_q[stage-1];
+    end
+  end
+
+  assign breq_valid = request_valid_q[HUB_STAGES-1];
+  assign breq_data  = request_data_q[HUB_STAGES-1];
+  assign xrsp_valid = return_valid_q[HUB_STAGES-1];
+  assign xrsp_data  = return_data_q[HUB_STAGES-1];
+
+endmodule
