@@ -1,0 +1,329 @@
+// ---------------------------------------------------------------------------
+// lane_fetch.sv : window requests in crossbar slots
+// ---------------------------------------------------------------------------
+module lane_fetch
+  import vpf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic [2:0]              slab_hist,
+
+  // Input entries
+  input  logic [IN_ENTRIES-1:0]   entry_started,
+  input  logic [INFO_BITS-1:0]    entry_info [IN_ENTRIES],
+
+  // Window handshake
+  input  logic                    window_free,
+  output logic                    fetch_start,
+  output logic [1:0]              fetch_entry,
+
+  // Crossbar requests
+  input  logic [2:0]              xslot,
+  output logic                    xreq_valid,
+  output logic [REQUEST_BITS-1:0] xreq_data,
+
+  // Local plane reads
+  output logic                    local_valid,
+  output logic [1:0]              local_region,
+  output logic [5:0]              local_slot,
+  output logic [1:0]              local_plane,
+
+  // Window writes, aligned with the returned data
+  input  logic                    xrsp_valid,
+  input  logic                    local_return_valid,
+  output logic                    local_write,
+  output logic [1:0]              local_write_plane,
+  output logic                    remote_write,
+  output logic [2:0]              remote_write_neighbor,
+  output logic [1:0]              remote_write_item,
+  output logic                    fill_done,
+
+  output logic                    slab_rd_done,
+  output logic                    busy
+);
+
+  // Cycles from the request register to the return in the lane input register
+  localparam int ROUND_TRIP = 4 + 2 * HUB_STAGES;
+
+  // Neighbour numbering used by the window
+  localparam logic [2:0] RIGHT       = 3'd0;
+  localparam logic [2:0] LEFT        = 3'd1;
+  localparam logic [2:0] BELOW       = 3'd2;
+  localparam logic [2:0] ABOVE       = 3'd3;
+  localparam logic [2:0] BELOW_RIGHT = 3'd4;
+  localparam logic [2:0] ABOVE_LEFT  = 3'd5;
+  localparam logic [2:0] BELOW_LEFT  = 3'd6;
+  localparam logic [2:0] ABOVE_RIGHT = 3'd7;
+
+  // ---------------------------------------------------------------------------
+  // Port input register
+  // ---------------------------------------------------------------------------
+  logic [2:0] slot_q;
+
+  always_ff @(posedge clk) begin
+    slot_q <= xslot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Brick start
+  // ---------------------------------------------------------------------------
+  logic [1:0]           next_entry;
+  logic [INFO_BITS-2:0] next_info;
+  logic [2:0]           hist_distance;
+  logic                 hist_ready;
+  logic                 active;
+
+  assign next_info     = entry_info[next_entry][INFO_BITS-2:0];
+  assign hist_distance = slab_hist - next_info[10:8];
+  assign hist_ready    = hist_distance != 3'd0 && hist_distance < 3'd4;
+  assign fetch_start   = !active && window_free && entry_started[next_entry] && hist_ready;
+  assign fetch_entry   = next_entry;
+
+  // Geometry of the new brick
+  logic [1:0] nx_code;
+  logic [4:0] bx;
+  logic [5:0] by;
+  logic [6:0] ny;
+  logic [5:0] slot;
+  logic [5:0] row_step;
+  logic [5:0] slot_right;
+  logic [5:0] slot_left;
+  logic [8:0] slots_in_slab;
+  logic       has_left;
+  logic       has_right;
+  logic       has_above;
+  logic       has_below;
+
+  assign slot          = next_info[5:0];
+  assign bx            = next_info[15:11];
+  assign by            = next_info[21:16];
+  assign nx_code       = next_info[23:22];
+  assign ny            = next_info[30:24];
+  assign row_step      = 6'd1 << nx_code;
+  assign slot_right    = slot + {5'd0, bx[2:0] == 3'd7};
+  assign slot_left     = slot - {5'd0, bx[2:0] == 3'd0};
+  assign slots_in_slab = {2'd0, ny} << nx_code;
+  assign has_left      = bx != 5'd0;
+  assign has_right     = ({1'b0, bx} + 6'd1) != (6'd8 << nx_code);
+  assign has_above     = by != 6'd0;
+  assign has_below     = ({1'b0, by} + 7'd1) != ny;
+
+  // ---------------------------------------------------------------------------
+  // Brick state
+  // ---------------------------------------------------------------------------
+  // Pending items per slot offset: offsets 1, 3, 5 and 7 carry four planes of
+  // one neighbour, offset 4 two pairs of each corner, offsets 2 and 6 two pairs.
+  logic [3:0] pending [8];
+  logic [5:0] neighbor_slot [8];
+  logic [1:0] region;
+  logic [5:0] own_slot;
+  logic       last_in_slab;
+
+  logic       issue;
+  logic       issue_local;
+  logic [1:0] issue_item;
+  logic       issue_last;
+
+  always_comb begin
+    issue_item = 2'd0;
+    for (int item = 3; item >= 0; item--) begin
+      if (pending[slot_q][item]) begin
+        issue_item = 2'(item);
+      end
+    end
+  end
+
+  assign issue       = active && pending[slot_q] != 4'd0;
+  assign issue_local = slot_q == 3'd0;
+
+  always_comb begin
+    issue_last = 1'b1;
+    for (int offset = 0; offset < 8; offset++) begin
+      if (3'(offset) == slot_q) begin
+        if ((pending[offset] & ~(4'd1 << issue_item)) != 4'd0) begin
+          issue_last = 1'b0;
+        end
+      end else if (pending[offset] != 4'd0) begin
+        issue_last = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      next_entry <= 2'd0;
+      for (int offset = 0; offset < 8; offset++) begin
+        pending[offset] <= 4'd0;
+      end
+    end else if (fetch_start) begin
+      active     <= 1'b1;
+      next_entry <= (next_entry == 2'(IN_ENTRIES - 1)) ? 2'd0 : next_entry + 2'd1;
+      pending[0] <= 4'b1111;
+      pending[1] <= has_right ? 4'b1111 : 4'b0000;
+      pending[7] <= has_left ? 4'b1111 : 4'b0000;
+      pending[3] <= has_below ? 4'b1111 : 4'b0000;
+      pending[5] <= has_above ? 4'b1111 : 4'b0000;
+      pending[4] <= {{2{has_left && has_above}}, {2{has_right && has_below}}};
+      pending[2] <= {2'b00, {2{has_left && has_below}}};
+      pending[6] <= {2'b00, {2{has_right && has_above}}};
+    end else if (issue) begin
+      pending[slot_q][issue_item] <= 1'b0;
+      if (issue_last) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      region       <= next_info[7:6];
+      own_slot     <= slot;
+      last_in_slab <= {3'd0, slot} == slots_in_slab - 9'd1;
+      neighbor_slot[RIGHT]       <= slot_right;
+      neighbor_slot[LEFT]        <= slot_left;
+      neighbor_slot[BELOW]       <= slot + row_step;
+      neighbor_slot[ABOVE]       <= slot - row_step;
+      neighbor_slot[BELOW_RIGHT] <= slot_right + row_step;
+      neighbor_slot[ABOVE_LEFT]  <= slot_left - row_step;
+      neighbor_slot[BELOW_LEFT]  <= slot_left + row_step;
+      neighbor_slot[ABOVE_RIGHT] <= slot_right - row_step;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request formation
+  // ---------------------------------------------------------------------------
+  logic [2:0] issue_neighbor;
+  logic [2:0] issue_piece;
+  logic [1:0] issue_plane;
+
+  always_comb begin
+    issue_neighbor = RIGHT;
+    issue_piece    = 3'd0;
+    issue_plane    = issue_item;
+    case (slot_q)
+      3'd1: begin
+        issue_neighbor = RIGHT;
+        issue_piece    = 3'd0;
+      end
+      3'd7: begin
+        issue_neighbor = LEFT;
+        issue_piece    = 3'd1;
+      end
+      3'd3: begin
+        issue_neighbor = BELOW;
+        issue_piece    = 3'd2;
+      end
+      3'd5: begin
+        issue_neighbor = ABOVE;
+        issue_piece    = 3'd3;
+      end
+      3'd4: begin
+        issue_neighbor = issue_item[1] ? ABOVE_LEFT : BELOW_RIGHT;
+        issue_piece    = issue_item[1] ? 3'd7 : 3'd4;
+        issue_plane    = {1'b0, issue_item[0]};
+      end
+      3'd2: begin
+        issue_neighbor = BELOW_LEFT;
+        issue_piece    = 3'd5;
+      end
+      3'd6: begin
+        issue_neighbor = ABOVE_RIGHT;
+        issue_piece    = 3'd6;
+      end
+      default: begin
+        issue_neighbor = RIGHT;
+        issue_piece    = 3'd0;
+      end
+    endcase
+  end
+
+  // The request leaves its register in the slot that xslot announced two
+  // cycles earlier, so slot_q already names the slot of the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xreq_valid  <= 1'b0;
+      local_valid <= 1'b0;
+    end else begin
+      xreq_valid  <= issue & ~issue_local;
+      local_valid <= issue & issue_local;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xreq_data    <= {region, neighbor_slot[issue_neighbor], issue_plane, issue_piece};
+    local_region <= region;
+    local_slot   <= own_slot;
+    local_plane  <= issue_item;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Return tracking
+  // ---------------------------------------------------------------------------
+  logic       track_valid    [ROUND_TRIP+1];
+  logic       track_local    [ROUND_TRIP+1];
+  logic       track_last     [ROUND_TRIP+1];
+  logic [2:0] track_neighbor [ROUND_TRIP+1];
+  logic [1:0] track_item     [ROUND_TRIP+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= ROUND_TRIP; stage++) begin
+        track_valid[stage] <= 1'b0;
+      end
+    end else begin
+      track_valid[0] <= issue;
+      for (int stage = 1; stage <= ROUND_TRIP; stage++) begin
+        track_valid[stage] <= track_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_local[0]    <= issue_local;
+    track_last[0]     <= issue_last;
+    track_neighbor[0] <= issue_neighbor;
+    track_item[0]     <= slot_q == 3'd4 ? {1'b0, issue_item[0]} : issue_item;
+    for (int stage = 1; stage <= ROUND_TRIP; stage++) begin
+      track_local[stage]    <= track_local[stage-1];
+      track_last[stage]     <= track_last[stage-1];
+      track_neighbor[stage] <= track_neighbor[stage-1];
+      track_item[stage]     <= track_item[stage-1];
+    end
+  end
+
+  // A local plane is written one cycle before a crossbar return of the same
+  // request cycle, because the crossbar return also passes the input register.
+  assign local_write           = track_valid[ROUND_TRIP-1] & track_local[ROUND_TRIP-1] & local_return_valid;
+  assign local_write_plane     = track_item[ROUND_TRIP-1];
+  assign remote_write          = track_valid[ROUND_TRIP] & ~track_local[ROUND_TRIP] & xrsp_valid;
+  assign remote_write_neighbor = track_neighbor[ROUND_TRIP];
+  assign remote_write_item     = track_item[ROUND_TRIP];
+  assign fill_done             = (local_write & track_last[ROUND_TRIP-1]) |
+                                 (track_valid[ROUND_TRIP] & ~track_local[ROUND_TRIP] & track_last[ROUND_TRIP]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slab_rd_done <= 1'b0;
+    end else begin
+      slab_rd_done <= fill_done & last_in_slab;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Activity
+  // ---------------------------------------------------------------------------
+  logic tracking;
+
+  always_comb begin
+    tracking = 1'b0;
+    for (int stage = 0; stage <= ROUND_TRIP; stage++) begin
+      tracking = tracking | track_valid[stage];
+    end
+  end
+
+  assign busy = active | tracking | slab_rd_done | xreq_valid | local_valid;
+
+endmodule
