@@ -1,0 +1,525 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, streams and registers of the filter
+.. ---------------------------------------------------------------------------
+
+=======================================
+VPF Interface Specification
+=======================================
+
+1. Design
+=========
+
+``vpf_top`` takes voxel bricks on ``vol_``, exchanges history with the SoC's
+DMA on ``fill_`` and ``spill_``, sends filtered bricks on ``filt_`` and is
+configured over a daisy-chained register ring on its own clock. Inside it,
+eight ``vpf_lane`` partitions (``u_lane0`` to ``u_lane7``) connect to the top
+through registered ports. This document specifies what is seen at the ports
+and registers of both levels. The function and the data formats are in the
+Volume Persistence Filter Specification, sections 2 to 4.
+
+2. Ports of vpf_top
+===================
+
+Every data port is registered next to its pin. The ports are listed below
+with the edge of the outline and the external delay budget.
+
+===================  ===  =====  =====  ===============  ==================================================
+Port                 Dir  Width  Edge   Budget           Description
+===================  ===  =====  =====  ===============  ==================================================
+``clk``              in   1      south                   core clock, 1.0 GHz in ``func``
+``ring_clk``         in   1      south                   ring clock, 100 MHz, asynchronous to ``clk``
+``rst_n``            in   1      south                   core reset, active low, asynchronous assertion
+``ring_rst_n``       in   1      south                   ring reset, active low, asynchronous assertion
+``vol_tdata``        in   256    west   450 ps input     one brick plane of input voxels
+``vol_tvalid``       in   1      west   450 ps input
+``vol_tlast``        in   1      west   450 ps input     last beat of a brick (z = 3)
+``vol_tuser``        in   1      west   450 ps input     first beat of a volume
+``vol_tready``       out  1      west   500 ps output
+``fill_tdata``       in   256    west   450 ps input     one brick plane of history words
+``fill_tvalid``      in   1      west   450 ps input
+``fill_tlast``       in   1      west   450 ps input     last beat of a brick (z = 3)
+``fill_tuser``       in   1      west   450 ps input     first beat of a volume's fill
+``fill_tready``      out  1      west   500 ps output
+``filt_tdata``       out  256    east   500 ps output    one brick plane of filtered voxels
+``filt_tvalid``      out  1      east   500 ps output
+``filt_tlast``       out  1      east   500 ps output    last beat of a brick (z = 3)
+``filt_tuser``       out  1      east   500 ps output    first beat of a volume
+``filt_tready``      in   1      east   450 ps input
+``spill_tdata``      out  256    east   500 ps output    one brick plane of history words
+``spill_tvalid``     out  1      east   500 ps output
+``spill_tlast``      out  1      east   500 ps output    last beat of a brick (z = 3)
+``spill_tuser``      out  1      east   500 ps output    first beat of a volume's spill
+``spill_tready``     in   1      east   450 ps input
+``ring_din``         in   16     south  4.5 ns           ring word in, ``ring_clk`` domain
+``ring_din_valid``   in   1      south  4.5 ns
+``ring_dout``        out  16     south  4.5 ns           ring word out, ``ring_clk`` domain
+``ring_dout_valid``  out  1      south  4.5 ns
+``scan_en``          in   1      south  4.5 ns           1 in ``shift`` mode
+``scan_in``          in   33     south  4.5 ns           chain 4i+j is lane i ``clk`` chain j, chain 32 is ``ring_clk``
+``scan_out``         out  33     south  4.5 ns           tied low in the RTL, connected by scan insertion
+===================  ===  =====  =====  ===============  ==================================================
+
+3. Streams
+==========
+
+3.1 Transfers
+-------------
+
+The four streams follow AXI4-Stream. A beat transfers on a rising ``clk``
+edge with ``tvalid`` and ``tready`` both high. A source must not make
+``tvalid`` depend on ``tready`` and must hold ``tdata``, ``tlast`` and
+``tuser`` stable while ``tvalid`` is high and the beat has not transferred.
+The block holds its own ``filt_`` and ``spill_`` beats in the same way, and
+it may lower ``vol_tready`` and ``fill_tready`` in any cycle.
+
+Every stream carries bricks as four beats, planes z = 0 to 3, with ``tlast``
+on z = 3. ``tuser`` is 1 on the first beat of each volume (on ``fill_`` and
+``spill_`` the first beat of slab 0, brick 0 of the volume) and 0 on every
+other beat. The block counts bricks from the latched geometry, reads the
+``tuser`` of its inputs only to realign after a core reset (section 5.1) and
+does not check ``tlast``. A source that breaks these rules gets undefined
+results.
+
+3.2 Order
+---------
+
+Bricks arrive on ``vol_`` x fastest, then y, then slab, then volume, and
+leave on ``filt_`` in the same order. The spill of each slab leaves on
+``spill_`` in brick order, and the fill of each slab is expected on ``fill_``
+in brick order. The results of slab s of volume v are the history that the
+DMA is expected, though not required, to return as the fill of slab s of
+volume v+1. After a core reset the first volume is preceded by the fill of
+its slab 0, and in steady state the fill of each slab runs about one slab
+ahead of the input.
+
+3.3 Volume start
+----------------
+
+The fill engine latches the geometry of a volume in the first cycle in
+which, waiting for the first beat of that volume, it sees ``fill_tvalid`` = 1.
+After a core reset that is the first cycle with ``fill_tvalid`` = 1 and
+``fill_tuser`` = 1. The first ``vol_``
+beat of a volume is accepted only after that volume's geometry has been
+latched, and until then ``vol_tready`` is low. If COMMIT is pending when the
+first beat of a volume is accepted on ``vol_``, that volume takes up the
+shadow weight tables (section 4.5).
+
+3.4 Back-pressure
+-----------------
+
+Any stream may stall for any number of cycles without changing the data or
+order of any beat. The effect of each stall is given below.
+
+======================  ==================================================================================
+Stall                   Effect
+======================  ==================================================================================
+``vol_tvalid`` low      lanes drain and wait, the output stops after the last complete brick
+``fill_tvalid`` low     the window fetch of a slab waits for its fill, then ``vol_tready`` falls
+``filt_tready`` low     the block holds its ``filt_`` beat, lane result buffers fill and ``vol_tready``
+                        falls
+``spill_tready`` low    the block holds its ``spill_`` beat, fill writes into unspilled words wait and
+                        ``fill_tready`` falls, then the fetch of a later slab waits
+======================  ==================================================================================
+
+4. Register ring
+================
+
+4.1 Chain and frames
+--------------------
+
+The ring runs from ``ring_din`` through the top node, ``u_lane0`` to
+``u_lane7`` and the top again to ``ring_dout``. Every node registers its
+input and its output, so each hop takes at least one ``ring_clk`` cycle. A
+frame is two words on consecutive cycles with ``ring_*_valid`` = 1, a header
+and then a data word. The header fields are given below.
+
+=======  ========  =================================================================
+Bits     Field     Values
+=======  ========  =================================================================
+15:14    op        01 write, 10 read, 11 response, 00 reserved (forwarded unchanged)
+13:10    node      0 top, 1 to 8 lanes 0 to 7, 9 to 15 match no node
+9        refused   1 in a refused response, 0 in requests
+8        zero      0
+7:0      address   register address
+=======  ========  =================================================================
+
+4.2 Access rules
+----------------
+
+Request frames not addressed to a node, and all response frames, are
+forwarded unchanged. The addressed node removes the request and later sends
+one response frame with header {11, node, refused, 0, address}. Its data word
+is the read data for a read and the write data for a write, and a refused
+read returns 0. A request to a node number that matches no node comes back
+unchanged at ``ring_dout``, and the host takes it as the end of that access.
+
+The host keeps at most one request outstanding and sends the next one only
+after the response has left ``ring_dout``. Behaviour with more requests
+outstanding is not defined.
+
+Registers of the core domain are reached by a four-phase request and
+acknowledge handshake through ``vpf_sync``, with the address and data held
+stable while the request is high. A node refuses an access when its
+synchronized core-reset status shows reset, or when a core reset arrives
+during the handshake. A refused access returns refused = 1 and sets the
+node's STATUS bit 0. A write of an illegal geometry value is refused in the
+same way and leaves the register unchanged. After a core reset, the core side
+of each handshake serves a request only after it has seen the request low,
+so a request raised before the reset is never served after it. Registers of
+the ring domain (STATUS) never cross to the core and are never refused.
+Writes to read-only or unused addresses are ignored and reads of unused
+addresses return 0, neither being refused. Unused bits read 0.
+
+4.3 Top registers
+-----------------
+
+The registers of node 0 are listed below. All are in the core domain except
+STATUS.
+
+=======  ========  =======  ==================================================================  =========
+Address  Name      Bits     Function                                                            Reset
+=======  ========  =======  ==================================================================  =========
+0x00     GEOM_NX   1:0      NX code, 0 for 8, 1 for 16, 2 for 32, 3 refused                     0
+0x01     GEOM_NY   6:0      NY, 1 to 64, 0 or above 64 refused                                  64
+0x02     GEOM_NS   15:0     slabs per volume, 0 refused                                         1
+0x03     COMMIT    0        write 1: take up the shadow tables at the next volume start,        1
+                            read: take-up pending
+0x04     STATE     1:0      read only, bit 0 partition clocks stopped, bit 1 prefill done       0
+                            since the last core reset
+0xFF     STATUS    1:0      bit 0 refused (sticky, write 1 to clear), bit 1 core in reset       0
+                            (read only)
+=======  ========  =======  ==================================================================  =========
+
+The geometry registers are shadows. Their latch is described in section 3.3,
+and a value of NX x NY above 512 at the latch is used with NY clamped to
+512/NX.
+
+4.4 Lane registers
+------------------
+
+The registers of node 1+i, lane i, are listed below. All are in the core
+domain except STATUS, and the tables have no reset value.
+
+=============  ==============  =======  ===================================================
+Address        Name            Bits     Function
+=============  ==============  =======  ===================================================
+0x00 to 0x3F   WT_SHADOW[a]    15:0     bits 7:0 entry 2a, bits 15:8 entry 2a+1
+0x40           THRESH_SHADOW   2:0      threshold T
+0xFF           STATUS          1:0      as in the top node
+=============  ==============  =======  ===================================================
+
+Entry e = 16q + c of the table is the weight for quantized difference q and
+count c.
+
+4.5 Take-up
+-----------
+
+COMMIT pending is set by a write of 1 to COMMIT and by a core reset. At the
+first beat of a volume accepted on ``vol_`` while COMMIT is pending, the top
+marks the first brick of that volume sent to each lane. Each lane copies its
+shadow table and threshold to the working copy when that brick reaches the
+blend, before blending it, and pulses ``take_done``. COMMIT pending clears
+once all eight lanes have pulsed. A COMMIT write while COMMIT is pending has
+no further effect. Software therefore loads every shadow table and threshold
+first, writes COMMIT, and writes new shadow values only after COMMIT reads 0
+again.
+
+5. Resets
+=========
+
+5.1 Core reset alone
+--------------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles with ``clk`` running.
+The behaviour at the ports is given below.
+
+=================================  ===========================================================================
+Port or state                      During and after ``rst_n`` low
+=================================  ===========================================================================
+``vol_tready``, ``fill_tready``    low from the cycle ``rst_n`` falls, so no beat transfers on that edge, and
+                                   until the partition clocks run after the release (2 cycles or more)
+``filt_tvalid``, ``spill_tvalid``  low from the cycle ``rst_n`` falls, a brick in progress is cut off
+``vol_`` after reset               beats accepted and discarded until one with ``vol_tuser`` = 1
+``fill_`` after reset              beats accepted and discarded until one with ``fill_tuser`` = 1
+``filt_``, ``spill_``              restart with ``tuser`` = 1 on the first beat of the first volume
+Core registers                     geometry to reset values, COMMIT pending, STATE bit 1 cleared
+Tables                             shadow and working tables keep their contents
+Ring                               runs on, core accesses refused while the node sees its core in reset
+Clock gates                        held open while ``rst_n`` is low
+=================================  ===========================================================================
+
+A beat offered in the first cycle after ``rst_n`` rises is held by its
+source until ``tready`` rises and is then accepted, or discarded if it
+precedes the first ``tuser`` beat. A ring access to a core register in the
+first cycles after ``rst_n`` rises is either refused, while the node's
+synchronized status still shows reset (up to 3 ``ring_clk`` cycles), or
+served. An access refused before its handshake started has no effect.
+
+5.2 Ring reset alone
+--------------------
+
+``ring_rst_n`` must be low for at least 8 ``ring_clk`` cycles with
+``ring_clk`` running. Frames in flight are lost and get no response,
+``ring_dout_valid`` is low and ``ring_din`` is ignored. Every STATUS register
+returns to 0 apart from bit 1, which shows the core reset. A core access in
+progress is abandoned, and whether its write took effect is free, so the host
+repeats it. Core traffic and core registers are not affected. A frame
+presented in the first 3 ``ring_clk`` cycles after ``ring_rst_n`` rises may
+be lost, and every frame from the fourth cycle on is served.
+
+5.3 Both resets
+---------------
+
+When both resets are asserted together, each domain behaves as in sections
+5.1 and 5.2. Software then loads the tables, the thresholds and the geometry
+and writes COMMIT before the first volume, as after power-up.
+
+5.4 Pairing after a core reset
+------------------------------
+
+The first volume start accepted on ``vol_`` after a core reset is paired
+with the first fill start accepted on ``fill_`` after it, which is the
+history of that volume's slab 0 (the prefill). The geometry latched for that
+volume is what the geometry registers hold when its first fill beat is
+offered. Because a core reset returns them to their reset values (NX 8,
+NY 64, NS 1), software writes the geometry again before the DMA offers the
+first fill. The same volume takes up the shadow tables.
+
+6. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is as
+given below. "Free" means that either order can occur and both are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two lanes on one bank at a slab boundary
+     - Each lane has its own slot for the bank, and the region field selects H(g) or H(g+1). Both get their own data.
+   * - Crossbar read, result write and DMA command in one cycle on one bank
+     - They use the H, W and D regions, three different sets of SRAMs, and proceed together.
+   * - Spill read and fill write of one word
+     - The spill of slab f-2 reads the word before the fill of slab f writes it. The spill returns the results.
+   * - Spill read and fill write of different words of one lane
+     - One command per cycle, the top arbitrates. Order free, the data is not affected.
+   * - Result write of slab g+1 and window read of slab g on one region
+     - The write waits for ``reads_done[g]``. Reads see slab g's history.
+   * - Spill of slab g and the last result writes of g
+     - The spill starts after ``results_done[g]`` and returns every result.
+   * - Ring access while the node's core is in reset
+     - Refused, STATUS bit 0 set, no effect. A read returns 0.
+   * - Core reset during a ring handshake
+     - Refused. A register with a reset value holds it after the reset. Whether a shadow table entry or threshold was written is free, so software repeats the write.
+   * - Ring reset during a core access
+     - No response. Whether a write took effect is free.
+   * - Geometry write and the fill of volume v
+     - Taken by v if its response left ``ring_dout`` before ``fill_tvalid`` rose for v's first beat. Applies to a later volume if it was sent after that beat transferred. Free in between.
+   * - Shadow table write while COMMIT is pending
+     - Seen by the take-up if its response left ``ring_dout`` before the take-up volume's first ``vol_`` beat was offered. A write made after COMMIT reads 0 waits for the next COMMIT. In between, whether the take-up sees it is free.
+   * - COMMIT write while COMMIT is pending
+     - No further effect, one take-up.
+   * - First ``vol_`` beat of a volume before its fill
+     - Held, ``vol_tready`` low until the geometry is latched.
+   * - ``vol_tvalid``, ``fill_tvalid`` or a lane ring access while the partition clocks are stopped
+     - Wakes the partition clocks. The beat is accepted once ``tready`` rises, the ring access completes later.
+   * - Top register access while the clocks are stopped
+     - Served without waking the partitions.
+   * - Reset while the partition clocks are stopped
+     - The gates open for the reset.
+
+7. Rate
+=======
+
+7.1 Full rate
+-------------
+
+Each lane accepts one brick per B cycles, with B = 48 at 16 difference
+columns (target 44) and B = 80 at 8 columns, so the block takes 8 bricks
+(32 beats) per B cycles. This rate holds in steady state for slabs of 256
+bricks or more, with every stream offered and accepted without delay. The
+workload run reports it as ``FIGURE brick_cycles``, the mean cycles per brick
+per lane in steady state, with ``FIGURE diff_columns``.
+
+7.2 Small slabs
+---------------
+
+During slab g the DMA region spills the results of slab g-1 and is refilled
+with the history of slab g+1, word by word. Slab g+1 cannot start before
+that fill is complete, and the spill of g-1 cannot start before every lane
+has written its last result of g-1. The chain from the start of slab g to the
+start of slab g+1 is therefore the spill and fill of 4 max(N(g-1), N(g+1))
+beats on streams of one beat per cycle plus a fixed latency L. L is the sum
+of a lane's latency from the start of its last brick of a slab to its last
+result write, the top's latency from the last result to the first spill read
+and from the last fill write to the fetch in the lanes, and the port flops.
+It is estimated at about 130 cycles at 16 columns and 170 at 8, and the
+bound uses L = 512 cycles.
+
+With N(g) the bricks of global slab g and N = 0 outside the run, the time of
+slab g is at most:
+
+- P(g) = max(B N(g)/8, 4 max(N(g-1), N(g+1)) + L) for a DMA that offers each
+  fill without waiting for a spill,
+- P(g) = B N(g)/8 + 4 max(N(g), N(g+1)) + L for a one-slab volume whose fill
+  is the spill of the volume before, offered brick by brick as it is
+  received.
+
+A run lasts at most 4 N(0) + L + the sum of P(g) over its slabs, from its
+first fill beat to its last ``filt_`` beat, with ``vol_`` beats always
+offered and ``filt_tready`` and ``spill_tready`` held at 1. With L = 512 the
+first bound reaches the full rate for N of 256 or more, at 16 columns. The
+geometry and oneslab runs check the bound. For the geometry case at 16
+columns it is 10,432 cycles, and for the oneslab case 10,752 cycles. At 8
+columns they are 14,528 and 13,824 cycles.
+
+8. Ports of vpf_lane
+====================
+
+8.1 Port list
+-------------
+
+Every input and output of the partition is registered inside it. The ports
+are listed below. The east long edge carries the crossbar, slab flags, lane
+identity and ring, and the south short edge carries the rest.
+
+===================  ===  =====  =====  ======================================================================
+Port                 Dir  Width  Edge   Function
+===================  ===  =====  =====  ======================================================================
+``clk``              in   1      south  core clock, the top's gated branch for this partition
+``ring_clk``         in   1      south  ring clock
+``rst_n``            in   1      south  core reset, synchronized in the top, synchronous, active low
+``ring_rst_n``       in   1      south  ring reset, synchronized in the top, synchronous to ``ring_clk``
+``scan_en``          in   1      south  scan shift enable
+``scan_in``          in   5      south  four ``clk`` chains and one ``ring_clk`` chain
+``scan_out``         out  5      south  tied low in the RTL
+``bin_valid``        in   1      south  one beat of a brick for this lane
+``bin_data``         in   192    south  packed input voxels of one plane
+``bin_info``         in   32     south  brick information, the same on all four beats (section 8.2)
+``bin_free``         out  1      south  pulse, one input entry freed
+``res_avail``        out  1      south  pulse, one more result brick complete
+``res_req``          in   1      south  pulse, send the oldest result brick
+``res_valid``        out  1      south  four consecutive beats of a result brick
+``res_data``         out  192    south  packed filtered voxels, plane z on beat z
+``hdma_valid``       in   1      south  DMA command
+``hdma_write``       in   1      south  1 fill write, 0 spill read
+``hdma_addr``        in   10     south  bits 9:8 region, bits 7:0 SRAM address 4k+z
+``hfill_data``       in   256    south  one plane of history words, lanes as in a beat
+``hspill_valid``     out  1      south  spill read data valid
+``hspill_data``      out  256    south  one plane of history words
+``take_done``        out  1      south  pulse, shadow tables taken up
+``lane_busy``        out  1      south  a brick, request, result or core ring access is in flight
+``xslot``            in   3      east   slot t(c+2) in cycle c
+``xreq_valid``       out  1      east   crossbar request valid
+``xreq_data``        out  13     east   crossbar request (section 8.3)
+``xrsp_valid``       in   1      east   crossbar return valid
+``xrsp_data``        in   128    east   crossbar return
+``breq_valid``       in   1      east   request to this lane's bank
+``breq_data``        in   13     east   request to this lane's bank
+``brsp_valid``       out  1      east   return from this lane's bank
+``brsp_data``        out  128    east   return from this lane's bank
+``slab_hist``        in   3      east   ``hist_cnt``
+``slab_reads``       in   3      east   ``reads_cnt``
+``slab_rd_done``     out  1      east   pulse, last window return of a slab received (slabs in order)
+``slab_wr_done``     out  1      east   pulse, last result of a slab written
+``lane_id``          in   3      east   lane number, tied at the top
+``ring_din``         in   16     east   ring word in
+``ring_din_valid``   in   1      east
+``ring_dout``        out  16     east   ring word out
+``ring_dout_valid``  out  1      east
+===================  ===  =====  =====  ======================================================================
+
+The top starts with three input credits for each lane and sends a brick only
+with a credit, which ``bin_free`` returns. It sends ``res_req`` only to a lane
+whose count of ``res_avail`` pulses exceeds its requests, with at most one
+result brick per 4 cycles in flight.
+
+8.2 Brick information
+---------------------
+
+The fields of ``bin_info`` are given below. The edge flags of a brick follow
+from bx, by, NX and NY, and the brick with slot N/8 - 1 is the lane's last
+brick of the slab.
+
+=======  =======================================================
+Bits     Field
+=======  =======================================================
+5:0      slot k
+7:6      history region H of the brick's slab
+10:8     slab tag, g mod 8
+15:11    bx
+21:16    by
+23:22    NX code
+30:24    NY, 1 to 64
+31       take_up, first brick of a take-up volume for this lane
+=======  =======================================================
+
+8.3 Crossbar request and return
+-------------------------------
+
+A request (``xreq_data``, ``breq_data``) names a piece of a brick in a bank.
+Its fields are given below.
+
+=======  ======  ===========================================================
+Bits     Field   Values
+=======  ======  ===========================================================
+12:11    region  region of the neighbour's slab
+10:5     slot    slot of the neighbour brick in the bank
+4:3      plane   plane z for column and row pieces, plane pair p for quads
+2:0      piece   see the piece table
+=======  ======  ===========================================================
+
+The pieces and the layout of the 128-bit return are given below. A return
+holds eight words, word w at bits 16w+15:16w.
+
+=====  ============================  ===========  ===============================
+Piece  Part of the neighbour brick   Planes       Word w of voxel (x, y, z)
+=====  ============================  ===========  ===============================
+0      columns x = 0, 1              one plane    2y + x
+1      columns x = 2, 3              one plane    2y + (x - 2)
+2      rows y = 0, 1                 one plane    4y + x
+3      rows y = 2, 3                 one plane    4(y - 2) + x
+4      quad x = 0, 1, y = 0, 1       2p, 2p+1     4(z - 2p) + 2y + x
+5      quad x = 2, 3, y = 0, 1       2p, 2p+1     4(z - 2p) + 2y + (x - 2)
+6      quad x = 0, 1, y = 2, 3       2p, 2p+1     4(z - 2p) + 2(y - 2) + x
+7      quad x = 2, 3, y = 2, 3       2p, 2p+1     4(z - 2p) + 2(y - 2) + (x - 2)
+=====  ============================  ===========  ===============================
+
+Each neighbour supplies the pieces given below, 24 returns for a brick whose
+neighbours all lie in the slab.
+
+=============  ===================  =============  ===================
+Neighbour      Piece and count      Neighbour      Piece and count
+=============  ===================  =============  ===================
+(+1, 0)        0, four planes       (-1, 0)        1, four planes
+(0, +1)        2, four planes       (0, -1)        3, four planes
+(+1, +1)       4, two pairs         (-1, +1)       5, two pairs
+(+1, -1)       6, two pairs         (-1, -1)       7, two pairs
+=============  ===================  =============  ===================
+
+A quad of pair p reads SRAM rows y0 and y0+1 at address 4k+2p and rows y0+2
+and y0+3 (index mod 4) at address 4k+2p+1, each SRAM at its own address.
+
+8.4 Fixed latencies
+-------------------
+
+The latencies below are fixed and the same for every lane and bank. They are
+counted at the partition ports from the cycle of the first signal.
+
+=================================================  =======  =============================================
+From and to                                        Cycles   Path
+=================================================  =======  =============================================
+``xreq_valid`` to ``xrsp_valid``                   5        top, bank, top (round trip 6 edges)
+``breq_valid`` to ``brsp_valid``                   3        input flop, SRAM, output flop
+``res_req`` to first ``res_valid`` beat            2        input flop, buffer read, output flop
+                                                            (``RES_LATENCY``)
+spill read command to ``hspill_valid``             3        input flop, SRAM, output flop
+                                                            (``SPILL_LATENCY``)
+fill write command to SRAM write                   2        input flop, SRAM
+``xslot`` value to the slot it names               2        ``xslot`` in cycle c shows t(c+2)
+=================================================  =======  =============================================
+
+With ``HUB_STAGES`` = 2 in ``top_xbar`` the crossbar round trip becomes 8
+cycles and ``xrsp_valid`` follows ``xreq_valid`` by 7.
