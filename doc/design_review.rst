@@ -1,0 +1,147 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : findings of the plan review and their fixes
+.. ---------------------------------------------------------------------------
+
+=====================
+VPF Design Review
+=====================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its
+budgets. Findings R1 to R10 came from the first reading and S1 to S4 from a
+second reading. Every fix is part of the Volume Persistence Filter
+Specification and the VPF Interface Specification. A later change to the
+architecture is reviewed in the same way and added here.
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Crossbar requests named no region. With NX = 8 and NY = 64, lane 4
+       fetches brick 511 of slab s from H(s) while lane 0 fetches brick 512
+       of slab s+1 from H(s+1). Both reach bank 3 in one 8-cycle frame with
+       the same slot, plane and piece, so one reads the wrong region.
+     - high
+     - 2-bit region field in every crossbar request.
+     - rate8 run, crossbar bench with two lanes on different slabs, protocol
+       model (``make model``)
+   * - R2
+     - After reset no step filled the history of slab 0, so
+       ``hist_ready[0]`` never set and ``vol_tready`` fell for good. A
+       geometry change between volumes had the same gap.
+     - high
+     - Prefill of slab 0 after reset, geometry in shadow registers.
+     - geometry run, protocol model with prefill and geometry change
+   * - R3
+     - ``rst_n`` falls just before an edge with ``vol_tvalid`` and
+       ``vol_tready`` high. The source sees the beat taken while the input
+       register resets, so the beat is lost. A reset while the partition
+       clocks are gated left the partitions stale.
+     - high
+     - Handshake outputs forced low by the asynchronously asserted reset,
+       clock gates held open during reset, minimum reset length.
+     - reset_handshake run, idle run (reset while gated)
+   * - R4
+     - Ring writes of a weight table took effect mid-slab at a time set by
+       synchronizer phase, so no reference result existed. Writes to a core
+       in reset were lost without notice.
+     - medium
+     - Shadow tables copied at the first brick of a volume, accesses during
+       core reset refused and flagged in STATUS.
+     - weights run, reset_core run (ring write refused during core reset)
+   * - R5
+     - The interval 12 + 576/N gave 84 cycles at 8 columns against the
+       required 80.
+     - medium
+     - SAD engine back to back across bricks with at most 8 cycles of
+       overhead, 44 cycles at 16 columns and 80 at 8.
+     - workload run, ``FIGURE brick_cycles`` and ``FIGURE diff_columns``
+   * - R6
+     - With two input entries and two windows a brick holding its entry for
+       94 cycles and its window for 78 limits the lane to 47 cycles or more.
+       The row wrap of the bank mapping (lane 0 gets bricks 31, 36 and 41 at
+       NX = 8) stalls the shared input bus, giving 50 to 59 cycles.
+     - high
+     - Three input entries, window freed at select with a 64-word best-shift
+       copy.
+     - workload, rate8 and rate16 runs, each printing ``brick_cycles``
+   * - R7
+     - Small slabs cannot hide the spill and refill chain. 92 + 4N cycles
+       must fit in 6N, so slabs below about 45 bricks miss the rate.
+     - medium
+     - Full rate stated for slabs of 256 bricks or more, a bound stated for
+       smaller slabs (VPF Interface Specification, section 7.2).
+     - geometry and oneslab runs against the bound
+   * - R8
+     - A 60 um logic band between partition rows broke the rule of plain
+       channels of at most 12 um and could not carry the 3,683 wires that
+       crossed its centre line against 2,187 M4 and M6 tracks.
+     - high
+     - Two rows of four tall partitions with 12 um channels, the top's logic
+       in a 70 um band along the south edge, gathers pre-muxed per half.
+     - floorplan check script, global-route overflow and congestion at the
+       first top placement
+   * - R9
+     - The flop and cell budget was below the plan's own list. The buffers
+       alone held 12,288 bits against about 12,000 flops, and a synchronous
+       reset on every flop added 28,600 cells before any datapath.
+     - high
+     - Reset on control state only, flops recounted at about 15,000,
+       partition outline set for 52% and resized at the first synthesis.
+     - cell and flop count of the first synthesis in ``runs/``, utilization
+       from the floorplan check script
+   * - R10
+     - Stream broadcasts and gathers ran in one cycle over 629 um through an
+       8:1 mux, and the east port registers could not also sit at the
+       partitions' clock latency.
+     - medium
+     - Broadcast and gather buses pipelined in the band, port registers on
+       their own clock branch.
+     - placed timing at SS in ``func``, sign-off clock check at the port
+       registers
+   * - S1
+     - The first slab of volume v+1 is filled during the last slab of volume
+       v, before v+1's first input beat. Geometry taken up at that beat came
+       too late, so a change from NX = 32 to NX = 8 laid out the fill in the
+       old geometry.
+     - high
+     - Geometry latched once for each volume, when the fill engine at the
+       volume's start first sees ``fill_tvalid``, and used for that volume's
+       fill, input, output and spill.
+     - geometry run
+   * - S2
+     - With NS = 1 the spill of a slab waited for the next slab, which cannot
+       start before the next volume's fill. A DMA that returns the spill as
+       the next fill hung, and one that did not wait supplied history one
+       volume old.
+     - high
+     - Results spilled as soon as ``results_done`` is set, fill gated word by
+       word on the spill of the slab two back.
+     - oneslab run with a looping DMA
+   * - S3
+     - After a core reset in mid-volume the DMA went on with the interrupted
+       fill, and the block took those beats as the prefill of its first
+       volume. Every later fill was misaligned with its volume.
+     - high
+     - ``tuser`` marks the first beat of a volume on ``fill_`` and
+       ``spill_``, and after a core reset ``vol_`` and ``fill_`` beats are
+       discarded until one with ``tuser`` = 1.
+     - reset_core and reset_both runs
+   * - S4
+     - A volume could start while the ring writes of its weight tables were
+       still in flight, so some lanes blended with partly loaded tables.
+     - medium
+     - COMMIT register, take-up at the first volume after a COMMIT or a
+       reset, flagged per lane by ``take_up`` and ``take_done``.
+     - weights run
