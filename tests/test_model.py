@@ -103,6 +103,56 @@ def test_edge_brick_never_scores_outside_the_slab():
     assert np.all(result[:, :, 0:4] == word(0, 500))
 
 
+def scalar_slab(voxels, history, tables, thresholds):
+    """Voxel by voxel transcription of the function, for cross-checking."""
+    _, height, width = voxels.shape
+    nx, ny = width // 4, height // 4
+    result = np.zeros_like(history)
+    for by in range(ny):
+        for bx in range(nx):
+            best_index, best_sad = None, None
+            for index, (dx, dy) in enumerate(model.SHIFTS):
+                if (dx < 0 and bx == 0) or (dx > 0 and bx == nx - 1):
+                    continue
+                if (dy < 0 and by == 0) or (dy > 0 and by == ny - 1):
+                    continue
+                sad = 0
+                for z in range(4):
+                    for y in range(4):
+                        for x in range(4):
+                            h = int(history[z, 4 * by + y + dy, 4 * bx + x + dx])
+                            sad += abs(int(voxels[z, 4 * by + y, 4 * bx + x]) - (h & 0xFFF))
+                if best_sad is None or sad < best_sad:
+                    best_index, best_sad = index, sad
+            dx, dy = model.SHIFTS[best_index]
+            lane = (bx + 3 * by) % 8
+            for z in range(4):
+                for y in range(4):
+                    for x in range(4):
+                        h = int(history[z, 4 * by + y + dy, 4 * bx + x + dx])
+                        value, count = h & 0xFFF, h >> 12
+                        d = int(voxels[z, 4 * by + y, 4 * bx + x]) - value
+                        a = abs(d)
+                        q = sum(a >= bound for bound in (4, 8, 16, 32, 64, 128, 256))
+                        w = int(tables[lane][16 * q + count])
+                        filtered = value + (w * d + 128) // 256
+                        count = 0 if q >= thresholds[lane] else min(count + 1, 15)
+                        result[z, 4 * by + y, 4 * bx + x] = (count << 12) | filtered
+    return result
+
+
+def test_slab_matches_scalar_transcription():
+    generator = np.random.default_rng(7)
+    base = generator.integers(500, 3500, (4, 12, 32))
+    history = (generator.integers(0, 16, base.shape) << 12) | base
+    voxels = np.clip(np.roll(base, (1, 2), axis=(1, 2)) + generator.integers(-40, 40, base.shape), 0, 4095)
+    tables = generator.integers(0, 256, (model.LANES, model.TABLE_ENTRIES))
+    thresholds = generator.integers(0, 8, model.LANES)
+    result, _, best, _ = model.filter_slab(voxels, history, tables, thresholds)
+    assert len(set(best.ravel())) > 3
+    assert np.array_equal(result, scalar_slab(voxels, history, tables, thresholds))
+
+
 # ---------------------------------------------------------------------------
 # Lane of a brick
 # ---------------------------------------------------------------------------
