@@ -547,7 +547,10 @@ completes the writes of volume VOL, in file order, before it raises
 geometry) or on ``vol_`` (STREAM ``v``, tables, thresholds, COMMIT), and
 holds that stream until they are done. The lines of volume 0 are done before
 any traffic and contain every lane's table and threshold, the geometry and
-COMMIT. The DMA mode in ``meta.txt`` is one of these:
+COMMIT. For a later volume the bench starts the ``f`` lines only after the
+first beat of the volume before has transferred on ``fill_``, and the ``v``
+lines only once COMMIT reads 0, so that each write is taken by the volume
+that the file names. The DMA mode in ``meta.txt`` is one of these:
 
 - ``file``: fill beats are offered from ``fill.txt`` as the stream accepts
   them. Where ``meta.txt`` gives the fill source ``spill``, the fill of the
@@ -619,9 +622,10 @@ sign-off configuration in ``signoff/`` covers the rest.
 12.4 Status
 -----------
 
-The model checks in ``tests/test_model.py`` (17 checks: hand-worked blend,
-quantization, count update, tie, edge brick, home-lane table, beat format,
-registers, and a re-run of every committed case through the model) pass.
-Each hand-worked check was seen to fail on a deliberately broken model. The
+The model checks in ``tests/test_model.py`` pass (18 checks: hand-worked
+blend, quantization, count update, tie, edge brick, home-lane table, beat
+format and registers, a voxel-by-voxel cross-check on random data, and a
+re-run of every committed case through the model). Each check was seen to
+fail on a deliberately broken model or case file. The
 bench runs, the crossbar bench and the other checks of this section have not
 been run against this revision.
