@@ -155,7 +155,10 @@ unchanged at ``ring_dout``, and the host takes it as the end of that access.
 
 The host keeps at most one request outstanding and sends the next one only
 after the response has left ``ring_dout``. Behaviour with more requests
-outstanding is not defined.
+outstanding is not defined. The response leaves ``ring_dout`` at most 64
+``ring_clk`` cycles after the request header entered ``ring_din``, including
+a wake of the partition clocks, so the host can take a longer wait as a
+frame lost to a ring reset.
 
 Registers of the core domain are reached by a four-phase request and
 acknowledge handshake through ``vpf_sync``, with the address and data held
