@@ -112,8 +112,8 @@ offset 2, so Wn[x+2][y+2][z] = H[bx,by][x][y][z] for x and y from 0 to 3, and
 the two-voxel apron comes from the eight neighbours.
 
 A shift (dx, dy) takes values in {-2, 0, +2} for each axis. A shift is scored
-only if its window stays inside the slab: dx = -2 needs bx > 0, dx = +2 needs
-bx < NX-1, dy = -2 needs by > 0 and dy = +2 needs by < NY-1. No apron outside
+only if its window stays inside the slab, so dx = -2 needs bx > 0, dx = +2
+needs bx < NX-1, dy = -2 needs by > 0 and dy = +2 needs by < NY-1. No apron outside
 the slab is ever fetched. The shift order index used for ties is given below.
 
 =====  =========  =====  =========  =====  =========
@@ -189,7 +189,7 @@ Unit               Function                                            Rate
 The SAD engine scores one plane of one shift per cycle at 16 columns and runs
 back to back across bricks. A brick needs 9 x 64 = 576 differences, so the
 brick interval is 576 / ``DIFF_COLUMNS`` cycles plus at most 8 cycles of
-overhead: 44 cycles at 16 columns and 80 at 8. ``DIFF_COLUMNS`` is set in
+overhead, which is 44 cycles at 16 columns and 80 at 8. ``DIFF_COLUMNS`` is set in
 ``vpf_pkg`` and may be 8 or 16.
 
 A brick holds its input entry from its first beat to the end of its blend,
@@ -294,9 +294,9 @@ number of cycles after its request. Port ``xslot`` shows in cycle c the slot
 t(c+2), so the lane registers it and prepares the request that leaves its
 request flop in cycle c+2.
 
-A full brick needs 24 returns: four single-plane pieces from each of the four
-edge neighbours and two plane-pair quads from each of the four corner
-neighbours. A lane needs at most 4 returns from one bank per brick and has 6
+A full brick needs 24 returns, which are four single-plane pieces from each
+of the four edge neighbours and two plane-pair quads from each of the four
+corner neighbours. A lane needs at most 4 returns from one bank per brick and has 6
 slots to each bank in 48 cycles. The request and return formats are in the
 VPF Interface Specification, section 8.
 
@@ -361,9 +361,9 @@ Clock         Port          Mode ``func``                     Mode ``shift``
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. In
 ``shift`` mode ``scan_en`` is 1, every clock gate is transparent and the 33
-chains shift at 100 MHz: four ``clk`` chains in each partition, with the
-top's own ``clk`` flops at their heads, and one ``ring_clk`` chain through the
-top and every partition.
+chains shift at 100 MHz. They are four ``clk`` chains in each partition, with
+the top's own ``clk`` flops at their heads, and one ``ring_clk`` chain through
+the top and every partition.
 
 9.2 Resets
 ----------
@@ -477,8 +477,8 @@ The top width is four partitions and three channels, 4 x 122 + 3 x 12 =
 2 x 245 + 12 + 70 = 572 um. The aspect is 1.09, within 1:1 to 1.3:1.
 
 The partition pin counts follow from the port list in the VPF Interface
-Specification: 334 pins on the east long edge and 963 on the south short
-edge. The short edge of 122 um has 1,270 M5 positions at twice the 48 nm
+Specification, with 334 pins on the east long edge and 963 on the south
+short edge. The short edge of 122 um has 1,270 M5 positions at twice the 48 nm
 pitch, so the south pins fit with about 24% spare before M3 is used. The
 farthest crossbar wire, from an upper partition in column 1 or 4 to the hub,
 is about 520 um and is given one cycle. At the band's centre line about
@@ -506,9 +506,11 @@ Crossbar               6 cycles of the allowed 8, one cycle per hop of up to 520
 Brick interval         44 cycles of the allowed 48 at 16 columns, 80 of 80 at 8 columns
 Crossbar slots         at most 4 returns per bank per brick, 5 slots per bank in 44 cycles
 DMA streams            4N beats each way per slab of 6N cycles, 67% of ``fill_`` and ``spill_``
-SRAM hold              55 ps at FF with derate, 888 SRAM inputs per partition
+SRAM hold              55 ps at FF with derate (estimate, abstract SRAM model), 888 SRAM inputs
+                       per partition
 Static IR drop         1.0% in a partition and 2.0% at the top, 2.5 mW per accessed macro
-Idle power             standard-cell power at TT, clock running, no input: 15% of the workload's
+Idle power             standard-cell power at TT with the clock running and no input, at most 15%
+                       of the workload's
 Clock                  top registers on partition paths within 30 ps of the partitions' latency
 =====================  =============================================================================
 
@@ -536,7 +538,7 @@ File           Contents
 ``filt.txt``   expected ``filt_`` beats
 ``spill.txt``  expected ``spill_`` beats
 ``ring.txt``   ring writes as ``VOL STREAM NODE ADDR DATA``
-``meta.txt``   ``key value`` lines: volumes, geometry per volume, fill source, DMA mode, notes
+``meta.txt``   ``key value`` lines with volumes, geometry per volume, fill source, DMA mode, notes
 =============  ============================================================================
 
 In a beat line, FF is the flag byte in hex (bit 0 ``tlast``, bit 1 ``tuser``)
@@ -622,10 +624,10 @@ sign-off configuration in ``signoff/`` covers the rest.
 12.4 Status
 -----------
 
-The model checks in ``tests/test_model.py`` pass (18 checks: hand-worked
-blend, quantization, count update, tie, edge brick, home-lane table, beat
-format and registers, a voxel-by-voxel cross-check on random data, and a
-re-run of every committed case through the model). Each check was seen to
+The 18 model checks in ``tests/test_model.py`` pass. They cover a
+hand-worked blend, quantization, count update, tie, edge brick, home-lane
+table, beat format and registers, a voxel-by-voxel cross-check on random
+data, and a re-run of every committed case through the model. Each check was seen to
 fail on a deliberately broken model or case file. The
 bench runs, the crossbar bench and the other checks of this section have not
 been run against this revision.
