@@ -29,7 +29,6 @@ module top_clocks
   logic                 run_d;
   logic                 run_q;
   logic                 run_delay1_q;
-  logic                 run_delay2_q;
 
   // Reset synchronizers
   vpf_reset_sync u_core_reset_sync (
@@ -78,25 +77,23 @@ module top_clocks
 
   assign run_d = (idle_count_d != IDLE_BITS'(IDLE_HOLD));
 
-  // Gate enable and its delayed copies
+  // Gate enable and its delayed copy
   // The gates are held open during reset because run_q resets to 1.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       idle_count_q <= '0;
       run_q        <= 1'b1;
       run_delay1_q <= 1'b1;
-      run_delay2_q <= 1'b1;
     end else begin
       idle_count_q <= idle_count_d;
       run_q        <= run_d;
       run_delay1_q <= run_q;
-      run_delay2_q <= run_delay1_q;
     end
   end
 
-  // Streams may accept only while the partition clocks have run for two
-  // cycles and will not stop on the next edge.
-  assign stream_enable  = run_d & run_q & run_delay1_q & run_delay2_q;
+  // stream_enable sets the tready flops, so a stream takes its first beat
+  // after two partition edges, and never on an edge that a gate stops.
+  assign stream_enable  = run_d & run_q & run_delay1_q;
   assign clocks_stopped = !run_q;
 
   // Partition clock gates

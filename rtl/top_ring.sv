@@ -190,7 +190,7 @@ module top_ring (
     end else begin
       case (cross_state_q)
         CROSS_IDLE: begin
-          if (core_access & !core_in_reset & (!own_write_q | write_legal)) begin
+          if (core_access & (!own_write_q | write_legal)) begin
             cross_state_q   <= CROSS_WAIT_ACK;
             cross_request_q <= 1'b1;
             cross_refused_q <= 1'b0;
@@ -239,7 +239,7 @@ module top_ring (
         if (own_write_q & (own_addr_q == STATUS_ADDR) & node_q[0]) begin
           refused_sticky_q <= 1'b0;
         end
-      end else if (core_access & (core_in_reset | (own_write_q & !write_legal))) begin
+      end else if (core_access & own_write_q & !write_legal) begin
         response_pending_q <= 1'b1;
         refused_sticky_q   <= 1'b1;
       end
@@ -264,9 +264,9 @@ module top_ring (
       end else begin
         response_data_q <= 16'd0;
       end
-    end else if (core_access & (core_in_reset | (own_write_q & !write_legal))) begin
+    end else if (core_access & own_write_q & !write_legal) begin
       response_header_q <= {OP_RESPONSE, TOP_NODE, 1'b1, 1'b0, own_addr_q};
-      response_data_q   <= own_write_q ? node_q : 16'd0;
+      response_data_q   <= node_q;
     end else if ((cross_state_q == CROSS_WAIT_DROP) & !ack_ring) begin
       response_header_q <= {OP_RESPONSE, TOP_NODE, cross_refused_q, 1'b0, 5'd0, cross_addr_q};
       if (cross_write_q) begin
