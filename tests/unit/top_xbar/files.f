@@ -1,0 +1,3 @@
+rtl/vpf_pkg.sv
+rtl/top_xbar.sv
+tests/unit/top_xbar/tb_top_xbar.sv
