@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# floorplan.py : top outline, partition slots and pin places
+# ---------------------------------------------------------------------------
+import argparse
+import math
+import re
+import sys
+
+# ---------------------------------------------------------------------------
+# Plan figures (um)
+# ---------------------------------------------------------------------------
+CHANNEL = 12.0
+BAND = 70.0
+
+# Macro origins sit on a common multiple of the M2 to M7 pitches, so that
+# partition pins land on the top's tracks in both orientations.
+ORIGIN_GRID = 0.576
+
+# The core is the die, so the outline is a whole number of sites and rows.
+SITE_WIDTH, ROW_HEIGHT = 0.054, 0.270
+
+# Partition slots: lane -> (column, row). Lanes 0 to 3 fill the west half and
+# lanes 4 to 7 the east half, as the gather stages group them, and the ring
+# runs between neighbours but for one hop across the centre.
+SLOTS = {0: (0, 0), 1: (1, 0), 2: (1, 1), 3: (0, 1),
+         4: (2, 1), 5: (3, 1), 6: (3, 0), 7: (2, 0)}
+
+# Columns 2 and 4 are mirrored so that crossbar edges face across a channel.
+ORIENT = {0: "R0", 1: "MY", 2: "R0", 3: "MY"}
+
+# Pin tracks: M4 runs east-west, M5 north-south.
+M4_OFFSET, M4_PITCH = 0.012, 0.048
+M5_OFFSET, M5_PITCH = 0.012, 0.048
+SIDE_STEP = 2
+SOUTH_STEP = 4
+
+
+def lef_size(path, macro):
+    text = open(path).read()
+    found = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % macro, text, re.S)
+    if not found:
+        sys.exit("floorplan.py: no SIZE of %s in %s" % (macro, path))
+    return float(found.group(1)), float(found.group(2))
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def geometry(width, height):
+    column_step = snap_down(width + CHANNEL, ORIGIN_GRID)
+    row_step = snap_down(height + CHANNEL, ORIGIN_GRID)
+    band = snap_up(BAND, ORIGIN_GRID)
+    die_w = snap_up(3 * column_step + width, SITE_WIDTH)
+    die_h = snap_up(band + row_step + height, ROW_HEIGHT)
+    slots = {}
+    for lane, (column, row) in SLOTS.items():
+        slots[lane] = (column * column_step, band + row * row_step, ORIENT[column])
+    return {"die": (die_w, die_h), "band": band, "slots": slots,
+            "channel_x": column_step - width, "channel_y": row_step - height}
+
+
+def read_ports(netlist):
+    text = open(netlist).read()
+    header = re.search(r"module\s+vpf_top\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    if not header:
+        sys.exit("floorplan.py: no module vpf_top in %s" % netlist)
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", header.group(2), re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if msb:
+                low, high = sorted((int(msb), int(lsb)))
+                ports[name] = ["%s[%d]" % (name, bit) for bit in range(low, high + 1)]
+            else:
+                ports[name] = [name]
+    return ports
+
+
+def take(ports, names):
+    bits = []
+    for name in names:
+        if name not in ports:
+            sys.exit("floorplan.py: netlist has no port %s" % name)
+        bits.extend(ports.pop(name))
+    return bits
+
+
+def side_pins(bits, x, band, step):
+    pitch = M4_PITCH * step
+    span = pitch * (len(bits) - 1)
+    if span > band - 2.0:
+        sys.exit("floorplan.py: %d pins need %.1f um, more than the band" % (len(bits), span))
+    first = snap_down((band - span) / 2 - M4_OFFSET, M4_PITCH) + M4_OFFSET
+    return [(bit, "M4", x, first + k * pitch) for k, bit in enumerate(bits)]
+
+
+def south_pins(bits, die_w, step):
+    pitch = M5_PITCH * step
+    span = pitch * (len(bits) - 1)
+    first = snap_down((die_w - span) / 2 - M5_OFFSET, M5_PITCH) + M5_OFFSET
+    return [(bit, "M5", first + k * pitch, 0.0) for k, bit in enumerate(bits)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--geometry", required=True)
+    parser.add_argument("--pins", required=True)
+    args = parser.parse_args()
+
+    width, height = lef_size(args.lef, "vpf_lane")
+    plan = geometry(width, height)
+    die_w, die_h = plan["die"]
+
+    with open(args.geometry, "w") as out:
+        out.write("# written by flow/top/floorplan.py from %s\n" % args.lef)
+        out.write("set die_width     %.3f\n" % die_w)
+        out.write("set die_height    %.3f\n" % die_h)
+        out.write("set band_height   %.3f\n" % plan["band"])
+        out.write("set lane_width    %.3f\n" % width)
+        out.write("set lane_height   %.3f\n" % height)
+        out.write("set lane_slots {\n")
+        for lane, (x, y, orient) in sorted(plan["slots"].items()):
+            out.write("  %d {%.3f %.3f %s}\n" % (lane, x, y, orient))
+        out.write("}\n")
+
+    # West edge, then east edge, each inside the band; the rest on the south edge.
+    ports = read_ports(args.netlist)
+    west = take(ports, ["vol_tdata", "vol_tvalid", "vol_tlast", "vol_tuser", "vol_tready",
+                        "fill_tdata", "fill_tvalid", "fill_tlast", "fill_tuser", "fill_tready"])
+    east = take(ports, ["filt_tdata", "filt_tvalid", "filt_tlast", "filt_tuser", "filt_tready",
+                        "spill_tdata", "spill_tvalid", "spill_tlast", "spill_tuser", "spill_tready"])
+    south = take(ports, ["scan_in", "scan_en", "ring_din", "ring_din_valid", "ring_rst_n", "ring_clk",
+                         "clk", "rst_n", "ring_dout", "ring_dout_valid", "scan_out"])
+    if ports:
+        sys.exit("floorplan.py: no edge for ports %s" % ", ".join(sorted(ports)))
+
+    pins = side_pins(west, 0.0, plan["band"], SIDE_STEP)
+    pins += side_pins(east, die_w, plan["band"], SIDE_STEP)
+    pins += south_pins(south, die_w, SOUTH_STEP)
+    with open(args.pins, "w") as out:
+        out.write("# written by flow/top/floorplan.py from %s\n" % args.netlist)
+        for bit, layer, x, y in pins:
+            out.write("place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -force_to_die_boundary\n"
+                      % (bit, layer, x, y))
+    print("floorplan.py: die %.3f x %.3f um, channels %.3f and %.3f um, %d pins"
+          % (die_w, die_h, plan["channel_x"], plan["channel_y"], len(pins)))
+
+
+if __name__ == "__main__":
+    main()

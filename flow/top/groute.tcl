@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# groute.tcl : global route, congestion and timing
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/settings.tcl
+
+read_views
+read_db $build_dir/place.odb
+read_sdc $top_sdc
+set_layers
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+set_global_routing_layer_adjustment M2-M7 0.1
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage groute
+write_guides $build_dir/groute.guide
+write_db $build_dir/groute.odb
+write_def $build_dir/groute.def
