@@ -41,18 +41,38 @@ module top_in
   localparam int QUEUE_WIDTH = PACKED_BITS + 1;
   localparam int VOXELS      = BEAT_BITS / WORD_BITS;
 
+  typedef enum logic [1:0] {
+    ACCEPT_DISCARD,
+    ACCEPT_START,
+    ACCEPT_RUN
+  } accept_state_t;
+
+  // Acceptance
+  accept_state_t          accept_state_q;
+  accept_state_t          accept_state_d;
+  logic [2:0]             accept_ptr_q;
+  logic [1:0]             accept_z_q;
+  logic [8:0]             accept_brick_q;
+  logic [15:0]            accept_slab_q;
+  logic [9:0]             brick_last_q;
+  logic [15:0]            slab_last_q;
+  logic [9:0]             accept_bricks;
+  logic                   accepted;
+  logic                   counted;
+  logic                   first_beat;
+  logic                   volume_last;
+  logic                   volume_end;
+  logic                   geometry_ready;
+  logic                   ready_q;
+
   // Input register
   logic [PACKED_BITS-1:0] in_data_q;
-  logic                   in_user_q;
+  logic                   in_first_q;
   logic                   in_valid_q;
   logic                   valid_seen_q;
-  logic                   ready_q;
-  logic                   accepted;
-  logic                   discard_q;
   logic                   in_take;
 
   // Input queue
-  logic                          queue_push;
   logic                          queue_pop;
   logic                          queue_valid;
   logic [QUEUE_WIDTH-1:0]        queue_head;
@@ -63,7 +83,6 @@ module top_in
   // Brick counter
   logic                   running_q;
   logic [2:0]             volume_ptr_q;
-  logic                   geometry_ready;
   logic                   load;
   logic [1:0]             nx_q;
   logic [6:0]             ny_q;
@@ -93,6 +112,7 @@ module top_in
   logic [LANES-1:0]       bin_free_q;
   logic [LANES-1:0]       take_done_q;
   logic [LANES-1:0][1:0]  credit_q;
+  logic                   take_queued_q;
   logic [LANES-1:0]       take_arm_q;
   logic [LANES-1:0][1:0]  take_pending_q;
   logic [LANES-1:0]       lane_select;
@@ -106,16 +126,93 @@ module top_in
   logic [INFO_BITS-1:0]   bin_info_q;
 
   // ---------------------------------------------------------------------------
+  // Acceptance
+  // ---------------------------------------------------------------------------
+  // Volume boundaries are counted at the pins, because the first beat of a
+  // volume is not accepted before the fill side has latched its geometry.
+  assign accepted    = vol_tvalid & vol_tready;
+  assign first_beat  = (accept_state_q != ACCEPT_RUN);
+  assign counted     = accepted & ((accept_state_q != ACCEPT_DISCARD) | vol_tuser);
+  assign volume_last = (accept_z_q == 2'd3) & ({1'b0, accept_brick_q} == brick_last_q) & (accept_slab_q == slab_last_q);
+  assign volume_end  = accepted & (accept_state_q == ACCEPT_RUN) & volume_last;
+
+  always_comb begin
+    accept_state_d = accept_state_q;
+    case (accept_state_q)
+      ACCEPT_DISCARD: begin
+        if (accepted & vol_tuser) begin
+          accept_state_d = ACCEPT_RUN;
+        end
+      end
+      ACCEPT_START: begin
+        if (accepted) begin
+          accept_state_d = ACCEPT_RUN;
+        end
+      end
+      default: begin
+        if (volume_end) begin
+          accept_state_d = ACCEPT_START;
+        end
+      end
+    endcase
+  end
+
+  // Geometry of the volume being accepted
+  assign accept_bricks = {geom_ny[accept_ptr_q[1:0]], 3'b000} << geom_nx[accept_ptr_q[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (accept_state_q != ACCEPT_RUN) begin
+      brick_last_q <= accept_bricks - 10'd1;
+      slab_last_q  <= geom_ns[accept_ptr_q[1:0]] - 16'd1;
+    end
+  end
+
+  assign geometry_ready = volume_end ? ((accept_ptr_q + 3'd1) != geom_write_ptr) : (accept_ptr_q != geom_write_ptr);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_state_q <= ACCEPT_DISCARD;
+      accept_ptr_q   <= 3'd0;
+      accept_z_q     <= 2'd0;
+      accept_brick_q <= 9'd0;
+      accept_slab_q  <= 16'd0;
+      ready_q        <= 1'b0;
+    end else begin
+      accept_state_q <= accept_state_d;
+      if (volume_end) begin
+        accept_ptr_q <= accept_ptr_q + 3'd1;
+      end
+      if (counted) begin
+        accept_z_q <= accept_z_q + 2'd1;
+        if (accept_z_q == 2'd3) begin
+          if ({1'b0, accept_brick_q} != brick_last_q) begin
+            accept_brick_q <= accept_brick_q + 9'd1;
+          end else begin
+            accept_brick_q <= 9'd0;
+            accept_slab_q  <= (accept_slab_q == slab_last_q) ? 16'd0 : accept_slab_q + 16'd1;
+          end
+        end
+      end
+
+      // Ready two entries ahead, because a beat can arrive in the cycle
+      // after the queue is seen to be nearly full.
+      ready_q <= stream_enable
+               & ((queue_count + {3'b000, in_valid_q}) <= 4'(QUEUE_DEPTH - 2))
+               & ((accept_state_d == ACCEPT_RUN) | geometry_ready);
+    end
+  end
+
+  assign vol_tready = ready_q & rst_sync_n;
+
+  // ---------------------------------------------------------------------------
   // Port registers
   // ---------------------------------------------------------------------------
-  assign accepted = vol_tvalid & vol_tready;
-
   // Only bits 11:0 of each voxel are registered; bits 15:12 are zero by format.
   always_ff @(posedge clk) begin
     for (int voxel = 0; voxel < VOXELS; voxel++) begin
       in_data_q[VOXEL_BITS*voxel +: VOXEL_BITS] <= vol_tdata[WORD_BITS*voxel +: VOXEL_BITS];
     end
-    in_user_q <= vol_tuser;
+    in_first_q <= first_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -123,36 +220,13 @@ module top_in
       in_valid_q   <= 1'b0;
       valid_seen_q <= 1'b0;
     end else begin
-      in_valid_q   <= accepted;
+      in_valid_q   <= counted;
       valid_seen_q <= vol_tvalid;
     end
   end
 
-  // Ready two entries ahead, because a beat can arrive in the cycle after
-  // the queue is seen to be nearly full.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= stream_enable & ((queue_count + {3'b000, in_valid_q}) <= 4'(QUEUE_DEPTH - 2));
-    end
-  end
-
-  assign vol_tready = ready_q & rst_sync_n;
-
-  // ---------------------------------------------------------------------------
-  // Discard after reset and COMMIT take-up
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_q <= 1'b1;
-    end else if (in_valid_q & in_user_q) begin
-      discard_q <= 1'b0;
-    end
-  end
-
-  assign queue_push   = in_valid_q & (!discard_q | in_user_q);
-  assign in_take      = in_user_q & commit_request;
+  // COMMIT take-up at the first beat of a volume
+  assign in_take      = in_first_q & commit_request;
   assign commit_taken = in_valid_q & in_take;
 
   // ---------------------------------------------------------------------------
@@ -164,7 +238,7 @@ module top_in
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (queue_push),
+    .push       (in_valid_q),
     .push_data  ({in_take, in_data_q}),
     .pop        (queue_pop),
     .head_valid (queue_valid),
@@ -178,8 +252,7 @@ module top_in
   // ---------------------------------------------------------------------------
   // Brick counter
   // ---------------------------------------------------------------------------
-  assign geometry_ready = (volume_ptr_q != geom_write_ptr);
-  assign load           = queue_valid & !running_q & geometry_ready;
+  assign load = queue_valid & !running_q;
 
   assign nx_last   = {nx_q == 2'd2, nx_q != 2'd0, 3'b111};
   assign bx_last   = (bx_q == nx_last);
@@ -193,6 +266,8 @@ module top_in
   assign brick_end   = issue & (z_q == 2'd3);
 
   // Geometry of the volume, latched by the fill side
+  // The acceptance holds a volume's first beat until that geometry exists,
+  // so the head never waits for it.
   always_ff @(posedge clk) begin
     if (load) begin
       nx_q <= geom_nx[volume_ptr_q[1:0]];
@@ -302,7 +377,19 @@ module top_in
   end
 
   assign credits_home = &lane_credit_full;
-  assign commit_busy  = (|take_arm_q) | (|lane_take_pending);
+  // The take-up stays pending from its first beat's acceptance to the last
+  // lane's take_done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_queued_q <= 1'b0;
+    end else if (commit_taken) begin
+      take_queued_q <= 1'b1;
+    end else if (load) begin
+      take_queued_q <= 1'b0;
+    end
+  end
+
+  assign commit_busy = take_queued_q | (|take_arm_q) | (|lane_take_pending);
 
   // ---------------------------------------------------------------------------
   // Broadcast to the lanes

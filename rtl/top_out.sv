@@ -212,6 +212,15 @@ module top_out
   always_ff @(posedge clk) begin
     if (load) begin
       out_data_q <= buffer_q[read_ptr_q[2:0]];
+    end
+  end
+
+  // The sideband is reset so that no control output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+      out_user_q <= 1'b0;
+    end else if (load) begin
       out_last_q <= (read_ptr_q[1:0] == 2'd3);
       out_user_q <= (read_ptr_q[1:0] == 2'd0) & block_user_q[read_ptr_q[2]];
     end

@@ -306,15 +306,17 @@ module top_ring (
   // ---------------------------------------------------------------------------
   // Return from the last lane
   // ---------------------------------------------------------------------------
-  always_ff @(posedge ring_clk) begin
-    dout_q <= chain_in;
-  end
-
+  // The output word is reset and loaded only with valid words, so ring_dout
+  // is never unknown after reset while the lanes' unreset words flush.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      dout_q         <= 16'd0;
       dout_valid_q   <= 1'b0;
       return_phase_q <= 1'b0;
     end else begin
+      if (chain_in_valid) begin
+        dout_q <= chain_in;
+      end
       dout_valid_q   <= chain_in_valid;
       return_phase_q <= dout_valid_q & !return_phase_q;
     end
@@ -414,7 +416,8 @@ module top_ring (
       if (access & cross_write_q & (cross_addr_q == 3'd2)) begin
         geom_ns_q <= cross_data_q;
       end
-      if (access & cross_write_q & (cross_addr_q == 3'd3) & cross_data_q[0]) begin
+      // A COMMIT write while one is still pending has no effect.
+      if (access & cross_write_q & (cross_addr_q == 3'd3) & cross_data_q[0] & !commit_busy) begin
         commit_request_q <= 1'b1;
       end else if (commit_taken) begin
         commit_request_q <= 1'b0;

@@ -273,6 +273,11 @@ module tb_top_ring;
       errors++;
     end
     read_top(8'h03, 16'd1, 1'b0, "COMMIT pending while lanes take up");
+    write_top(8'h03, 16'h0001, 1'b0, "COMMIT write while pending");
+    if (commit_request !== 1'b0) begin
+      $error("COMMIT write while pending set a new request");
+      errors++;
+    end
     commit_busy = 1'b0;
     read_top(8'h03, 16'd0, 1'b0, "COMMIT done");
     write_top(8'h03, 16'h0001, 1'b0, "COMMIT write");
