@@ -302,29 +302,28 @@ module lane_bank
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
-  logic                 bank_out_valid;
-  logic                 bank_out_local;
+  logic                 local_out_valid;
   logic [BEAT_BITS-1:0] bank_out_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_out_valid <= 1'b0;
-      hspill_valid   <= 1'b0;
+      brsp_valid      <= 1'b0;
+      local_out_valid <= 1'b0;
+      hspill_valid    <= 1'b0;
     end else begin
-      bank_out_valid <= access_read_valid;
-      hspill_valid   <= access_spill_valid;
+      brsp_valid      <= access_read_valid & ~access_read_local;
+      local_out_valid <= access_read_valid & access_read_local;
+      hspill_valid    <= access_spill_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_out_local <= access_read_local;
-    bank_out_data  <= {plane_words[BEAT_BITS-1:RETURN_BITS],
-                       access_read_local ? plane_words[RETURN_BITS-1:0] : piece_words};
-    hspill_data    <= spill_words;
+    bank_out_data <= {plane_words[BEAT_BITS-1:RETURN_BITS],
+                      access_read_local ? plane_words[RETURN_BITS-1:0] : piece_words};
+    hspill_data   <= spill_words;
   end
 
-  assign brsp_valid = bank_out_valid & ~bank_out_local;
-  assign brsp_data  = bank_out_data[RETURN_BITS-1:0];
+  assign brsp_data = bank_out_data[RETURN_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // Local return path
@@ -332,7 +331,7 @@ module lane_bank
   logic                 return_stage_valid [HUB_STAGES+1];
   logic [BEAT_BITS-1:0] return_stage_data  [HUB_STAGES+1];
 
-  assign return_stage_valid[0] = bank_out_valid & bank_out_local;
+  assign return_stage_valid[0] = local_out_valid;
   assign return_stage_data[0]  = bank_out_data;
 
   for (genvar stage = 1; stage <= HUB_STAGES; stage++) begin : g_local_return
@@ -365,6 +364,6 @@ module lane_bank
   end
 
   assign busy = breq_valid_q | dma_valid_q | local_input_valid | access_read_valid |
-                access_spill_valid | bank_out_valid | hspill_valid | local_stages_busy;
+                access_spill_valid | brsp_valid | local_out_valid | hspill_valid | local_stages_busy;
 
 endmodule

@@ -6,6 +6,7 @@ module lane_blend
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Start at select
   input  logic                    take,
@@ -38,14 +39,20 @@ module lane_blend
   // ---------------------------------------------------------------------------
   logic [7:0] weights [128];
   logic [2:0] threshold;
+  logic       table_clock;
 
-  always_ff @(posedge clk) begin
-    if (take && take_up) begin
-      for (int entry = 0; entry < 128; entry++) begin
-        weights[entry] <= shadow_weights[8*entry +: 8];
-      end
-      threshold <= shadow_threshold;
+  vpf_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (take & take_up),
+    .test_enable (scan_en),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    for (int entry = 0; entry < 128; entry++) begin
+      weights[entry] <= shadow_weights[8*entry +: 8];
     end
+    threshold <= shadow_threshold;
   end
 
   always_ff @(posedge clk) begin
@@ -61,13 +68,22 @@ module lane_blend
   // ---------------------------------------------------------------------------
   logic [WORD_BITS-1:0] history [64];
   logic                 stage1_valid;
+  logic                 history_clock;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      history <= best_words;
-    end else if (stage1_valid) begin
-      for (int word = 0; word < 60; word++) begin
-        history[word] <= history[word+4];
+  vpf_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (take | stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clock)
+  );
+
+  // The last row is shifted out with a copy of itself, which is never read.
+  always_ff @(posedge history_clock) begin
+    for (int word = 0; word < 64; word++) begin
+      if (take) begin
+        history[word] <= best_words[word];
+      end else begin
+        history[word] <= history[word < 60 ? word + 4 : word];
       end
     end
   end
@@ -100,12 +116,14 @@ module lane_blend
 
   assign release_entry = active && read_row == 4'd15;
 
-  // Ready waits for the last row to leave stage 1, because the next take
-  // overwrites the copy and may load new weights for stage 2.
-  assign ready = !active && !stage1_valid;
+  // Ready waits until the last row has passed the weight lookup, because the
+  // next take overwrites the copy and may load new weights and threshold.
+  logic stage2_valid;
+
+  assign ready = !active && !stage1_valid && !stage2_valid;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: difference and quantization
+  // Stage 1: differences
   // ---------------------------------------------------------------------------
   logic [4*VOXEL_BITS-1:0] brick_row;
   logic [3:0]              stage1_row;
@@ -123,19 +141,40 @@ module lane_blend
     stage1_row <= read_row;
   end
 
-  logic signed [VOXEL_BITS:0] difference [4];
-  logic [2:0]                 level      [4];
+  logic [3:0]            stage2_row;
+  logic [VOXEL_BITS:0]   stage2_forward  [4];
+  logic [VOXEL_BITS-1:0] stage2_backward [4];
+  logic [3:0]            stage2_count    [4];
+  logic [VOXEL_BITS-1:0] stage2_value    [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_row <= stage1_row;
+    for (int voxel = 0; voxel < 4; voxel++) begin
+      stage2_forward[voxel]  <= {1'b0, brick_row[voxel*VOXEL_BITS +: VOXEL_BITS]} - {1'b0, history[voxel][VOXEL_BITS-1:0]};
+      stage2_backward[voxel] <= history[voxel][VOXEL_BITS-1:0] - brick_row[voxel*VOXEL_BITS +: VOXEL_BITS];
+      stage2_count[voxel]    <= history[voxel][WORD_BITS-1:VOXEL_BITS];
+      stage2_value[voxel]    <= history[voxel][VOXEL_BITS-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: quantization
+  // ---------------------------------------------------------------------------
+  logic [2:0] level [4];
 
   always_comb begin
     for (int voxel = 0; voxel < 4; voxel++) begin
-      logic [VOXEL_BITS:0]   forward;
-      logic [VOXEL_BITS-1:0] backward;
       logic [VOXEL_BITS-1:0] magnitude;
 
-      forward   = {1'b0, brick_row[voxel*VOXEL_BITS +: VOXEL_BITS]} - {1'b0, history[voxel][VOXEL_BITS-1:0]};
-      backward  = history[voxel][VOXEL_BITS-1:0] - brick_row[voxel*VOXEL_BITS +: VOXEL_BITS];
-      magnitude = forward[VOXEL_BITS] ? backward : forward[VOXEL_BITS-1:0];
-      difference[voxel] = forward;
+      magnitude = stage2_forward[voxel][VOXEL_BITS] ? stage2_backward[voxel] : stage2_forward[voxel][VOXEL_BITS-1:0];
 
       if (magnitude < 12'd4) begin
         level[voxel] = 3'd0;
@@ -157,38 +196,10 @@ module lane_blend
     end
   end
 
-  logic                       stage2_valid;
-  logic [3:0]                 stage2_row;
-  logic signed [VOXEL_BITS:0] stage2_difference [4];
-  logic [2:0]                 stage2_level      [4];
-  logic [3:0]                 stage2_count      [4];
-  logic [VOXEL_BITS-1:0]      stage2_value      [4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage2_row <= stage1_row;
-    for (int voxel = 0; voxel < 4; voxel++) begin
-      stage2_difference[voxel] <= difference[voxel];
-      stage2_level[voxel]      <= level[voxel];
-      stage2_count[voxel]      <= history[voxel][WORD_BITS-1:VOXEL_BITS];
-      stage2_value[voxel]      <= history[voxel][VOXEL_BITS-1:0];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 2: weight lookup and count update
-  // ---------------------------------------------------------------------------
   logic                       stage3_valid;
   logic [3:0]                 stage3_row;
   logic signed [VOXEL_BITS:0] stage3_difference [4];
-  logic signed [8:0]          stage3_weight     [4];
+  logic [2:0]                 stage3_level      [4];
   logic [3:0]                 stage3_count      [4];
   logic [VOXEL_BITS-1:0]      stage3_value      [4];
 
@@ -203,27 +214,22 @@ module lane_blend
   always_ff @(posedge clk) begin
     stage3_row <= stage2_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      stage3_difference[voxel] <= stage2_difference[voxel];
-      stage3_weight[voxel]     <= {1'b0, weights[{stage2_level[voxel], stage2_count[voxel]}]};
+      stage3_difference[voxel] <= stage2_forward[voxel];
+      stage3_level[voxel]      <= level[voxel];
+      stage3_count[voxel]      <= stage2_count[voxel];
       stage3_value[voxel]      <= stage2_value[voxel];
-      if (stage2_level[voxel] >= threshold) begin
-        stage3_count[voxel] <= 4'd0;
-      end else if (stage2_count[voxel] == 4'd15) begin
-        stage3_count[voxel] <= 4'd15;
-      end else begin
-        stage3_count[voxel] <= stage2_count[voxel] + 4'd1;
-      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: weighted difference with rounding
+  // Stage 3: weight lookup and count update
   // ---------------------------------------------------------------------------
-  logic                   stage4_valid;
-  logic [3:0]             stage4_row;
-  logic [VOXEL_BITS-1:0]  stage4_step    [4];
-  logic [3:0]             stage4_count   [4];
-  logic [VOXEL_BITS-1:0]  stage4_value   [4];
+  logic                       stage4_valid;
+  logic [3:0]                 stage4_row;
+  logic signed [VOXEL_BITS:0] stage4_difference [4];
+  logic [7:0]                 stage4_weight     [4];
+  logic [3:0]                 stage4_count      [4];
+  logic [VOXEL_BITS-1:0]      stage4_value      [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,26 +242,98 @@ module lane_blend
   always_ff @(posedge clk) begin
     stage4_row <= stage3_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      stage4_step[voxel]    <= 12'((stage3_weight[voxel] * stage3_difference[voxel] + 22'sd128) >>> 8);
-      stage4_count[voxel]   <= stage3_count[voxel];
-      stage4_value[voxel]   <= stage3_value[voxel];
+      stage4_difference[voxel] <= stage3_difference[voxel];
+      stage4_weight[voxel]     <= weights[{stage3_level[voxel], stage3_count[voxel]}];
+      stage4_value[voxel]      <= stage3_value[voxel];
+      if (stage3_level[voxel] >= threshold) begin
+        stage4_count[voxel] <= 4'd0;
+      end else if (stage3_count[voxel] == 4'd15) begin
+        stage4_count[voxel] <= 4'd15;
+      end else begin
+        stage4_count[voxel] <= stage3_count[voxel] + 4'd1;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: new history word
+  // Stage 4: partial products of the two weight nibbles
   // ---------------------------------------------------------------------------
-  // The weight never exceeds 255/256, so the sum stays between the history
-  // value and the voxel, and 12 bits of the step are enough.
-  always_comb begin
+  logic                   stage5_valid;
+  logic [3:0]             stage5_row;
+  logic signed [17:0]     stage5_high  [4];
+  logic signed [17:0]     stage5_low   [4];
+  logic [3:0]             stage5_count [4];
+  logic [VOXEL_BITS-1:0]  stage5_value [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_row <= stage4_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      result_words[voxel*WORD_BITS +: WORD_BITS] = {stage4_count[voxel], stage4_value[voxel] + stage4_step[voxel]};
+      logic signed [4:0] high_nibble;
+      logic signed [4:0] low_nibble;
+      high_nibble = {1'b0, stage4_weight[voxel][7:4]};
+      low_nibble  = {1'b0, stage4_weight[voxel][3:0]};
+      stage5_high[voxel]  <= high_nibble * stage4_difference[voxel];
+      stage5_low[voxel]   <= low_nibble * stage4_difference[voxel];
+      stage5_count[voxel] <= stage4_count[voxel];
+      stage5_value[voxel] <= stage4_value[voxel];
     end
   end
 
-  assign result_write = stage4_valid;
-  assign result_row   = stage4_row;
+  // ---------------------------------------------------------------------------
+  // Stage 5: rounded step
+  // ---------------------------------------------------------------------------
+  // The weight never exceeds 255/256, so the new value stays between the
+  // history value and the voxel, and 12 bits of the step are enough.
+  logic                   stage6_valid;
+  logic [3:0]             stage6_row;
+  logic [VOXEL_BITS-1:0]  stage6_step  [4];
+  logic [3:0]             stage6_count [4];
+  logic [VOXEL_BITS-1:0]  stage6_value [4];
 
-  assign busy = active | stage1_valid | stage2_valid | stage3_valid | stage4_valid | take_done;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage6_valid <= 1'b0;
+    end else begin
+      stage6_valid <= stage5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage6_row <= stage5_row;
+    for (int voxel = 0; voxel < 4; voxel++) begin
+      stage6_step[voxel]  <= 12'(((22'(stage5_high[voxel]) <<< 4) + 22'(stage5_low[voxel]) + 22'sd128) >>> 8);
+      stage6_count[voxel] <= stage5_count[voxel];
+      stage6_value[voxel] <= stage5_value[voxel];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: new history word
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_write <= 1'b0;
+    end else begin
+      result_write <= stage6_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_row <= stage6_row;
+    for (int voxel = 0; voxel < 4; voxel++) begin
+      result_words[voxel*WORD_BITS +: WORD_BITS] <= {stage6_count[voxel], stage6_value[voxel] + stage6_step[voxel]};
+    end
+  end
+
+  assign busy = active | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid |
+                stage6_valid | result_write | take_done;
 
 endmodule

@@ -6,6 +6,7 @@ module lane_in_buf
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Brick input
   input  logic                   bin_valid,
@@ -98,11 +99,37 @@ module lane_in_buf
   // ---------------------------------------------------------------------------
   logic [PACKED_BITS-1:0] planes [IN_ENTRIES][4];
 
-  always_ff @(posedge clk) begin
-    if (bin_valid_q) begin
-      planes[write_entry][write_beat] <= bin_data_q;
-      if (write_beat == 2'd0) begin
-        entry_info[write_entry] <= bin_info_q;
+  for (genvar entry = 0; entry < IN_ENTRIES; entry++) begin : g_entry
+    for (genvar plane = 0; plane < 4; plane++) begin : g_plane
+      logic enable;
+      logic plane_clock;
+
+      assign enable = bin_valid_q && write_entry == 2'(entry) && write_beat == 2'(plane);
+
+      vpf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (plane_clock)
+      );
+
+      logic [PACKED_BITS-1:0] stored;
+
+      always_ff @(posedge plane_clock) begin
+        stored <= bin_data_q;
+      end
+
+      assign planes[entry][plane] = stored;
+
+      // The brick information arrives with every beat and is kept from the first.
+      if (plane == 0) begin : g_info
+        logic [INFO_BITS-1:0] info;
+
+        always_ff @(posedge plane_clock) begin
+          info <= bin_info_q;
+        end
+
+        assign entry_info[entry] = info;
       end
     end
   end

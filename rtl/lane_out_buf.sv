@@ -6,6 +6,7 @@ module lane_out_buf
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [2:0]             slab_reads,
 
@@ -83,10 +84,28 @@ module lane_out_buf
   // ---------------------------------------------------------------------------
   // Result rows
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (result_write) begin
-      for (int word = 0; word < 4; word++) begin
-        words[fill_pointer][4*result_row + word] <= result_words[word*WORD_BITS +: WORD_BITS];
+  for (genvar entry = 0; entry < OUT_ENTRIES; entry++) begin : g_entry
+    for (genvar row = 0; row < 16; row++) begin : g_row
+      logic enable;
+      logic row_clock;
+
+      assign enable = result_write && fill_pointer == 1'(entry) && result_row == 4'(row);
+
+      vpf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (row_clock)
+      );
+
+      logic [4*WORD_BITS-1:0] stored;
+
+      always_ff @(posedge row_clock) begin
+        stored <= result_words;
+      end
+
+      for (genvar word = 0; word < 4; word++) begin : g_word
+        assign words[entry][4*row + word] = stored[word*WORD_BITS +: WORD_BITS];
       end
     end
   end

@@ -14,6 +14,7 @@ module lane_ring (
   // Core domain
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   output logic [1023:0] shadow_weights,
   output logic [2:0]    shadow_threshold,
   output logic          busy
@@ -234,6 +235,8 @@ module lane_ring (
   // Address and data come straight from ring registers, which stay unchanged
   // while the synchronized request is high.
   logic        core_request_sync;
+  logic        core_request_low;
+  logic        core_serve;
   logic [15:0] shadow_words [64];
 
   vpf_sync #(.RESET_VALUE(1'b0)) u_request_sync (
@@ -243,21 +246,51 @@ module lane_ring (
     .q     (core_request_sync)
   );
 
+  // A request still high from before a core reset was already refused on
+  // the ring side, so it is served only after it has been seen low.
+  assign core_serve = core_request_sync && core_request_low && !core_ack;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ack <= 1'b0;
-    end else if (core_request_sync && !core_ack) begin
-      core_ack <= 1'b1;
-    end else if (!core_request_sync && core_ack) begin
-      core_ack <= 1'b0;
+      core_ack         <= 1'b0;
+      core_request_low <= 1'b0;
+    end else begin
+      if (!core_request_sync) begin
+        core_request_low <= 1'b1;
+      end
+
+      if (core_serve) begin
+        core_ack <= 1'b1;
+      end else if (!core_request_sync && core_ack) begin
+        core_ack <= 1'b0;
+      end
     end
   end
 
+  for (genvar word = 0; word < 64; word++) begin : g_shadow
+    logic enable;
+    logic word_clock;
+
+    assign enable = core_serve && request_write && request_address == 8'(word);
+
+    vpf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    logic [15:0] stored;
+
+    always_ff @(posedge word_clock) begin
+      stored <= request_data;
+    end
+
+    assign shadow_words[word] = stored;
+  end
+
   always_ff @(posedge clk) begin
-    if (core_request_sync && !core_ack) begin
-      if (request_write && request_address[7:6] == 2'b00) begin
-        shadow_words[request_address[5:0]] <= request_data;
-      end
+    if (core_serve) begin
       if (request_write && request_address == 8'h40) begin
         shadow_threshold <= request_data[2:0];
       end

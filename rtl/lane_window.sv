@@ -6,6 +6,7 @@ module lane_window
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Crossbar return
   input  logic                   xrsp_valid,
@@ -115,11 +116,55 @@ module lane_window
   end
 
   // ---------------------------------------------------------------------------
+  // Write clocks
+  // ---------------------------------------------------------------------------
+  // Groups 0 to 3 take the local planes, 4 to 19 the four planes of each edge
+  // neighbour and 20 to 27 the two plane pairs of each corner neighbour.
+  localparam int FILL_GROUPS = 28;
+
+  logic [FILL_GROUPS-1:0] fill_enable;
+  logic [FILL_GROUPS-1:0] fill_clock;
+  logic                   use_clock;
+
+  always_comb begin
+    for (int plane = 0; plane < 4; plane++) begin
+      fill_enable[plane] = local_write && local_write_plane == 2'(plane);
+    end
+    for (int neighbor = 0; neighbor < 4; neighbor++) begin
+      for (int item = 0; item < 4; item++) begin
+        fill_enable[4+4*neighbor+item] = remote_write && remote_write_neighbor == 3'(neighbor) &&
+                                         remote_write_item == 2'(item);
+      end
+    end
+    for (int neighbor = 4; neighbor < 8; neighbor++) begin
+      for (int item = 0; item < 2; item++) begin
+        fill_enable[20+2*(neighbor-4)+item] = remote_write && remote_write_neighbor == 3'(neighbor) &&
+                                              remote_write_item == 2'(item);
+      end
+    end
+  end
+
+  for (genvar group = 0; group < FILL_GROUPS; group++) begin : g_fill_gate
+    vpf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clock[group])
+    );
+  end
+
+  vpf_clock_gate u_use_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (use_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Filling window
   // ---------------------------------------------------------------------------
   // Word (z, y, x) of a window holds history at x - 2, y - 2 from the brick.
-  logic [WORD_BITS-1:0] fill_words [4][8][8];
-  logic [WORD_BITS-1:0] use_words  [4][8][8];
+  logic [WORD_BITS-1:0] use_words [4][8][8];
 
   for (genvar z = 0; z < 4; z++) begin : g_fill_plane
     for (genvar y = 0; y < 8; y++) begin : g_fill_row
@@ -147,34 +192,31 @@ module lane_window
           VERTICAL   ==  1        ? 4 * (y - 6) + (x - 2) :
                                     4 * y + (x - 2);
 
-        localparam logic [1:0] ITEM = CORNER ? 2'(z / 2) : 2'(z);
+        localparam int SOURCE = int'(NEIGHBOR);
+        localparam int GROUP  =
+          CENTRE     ? z :
+          SOURCE < 4 ? 4 + 4 * SOURCE + z :
+                       20 + 2 * (SOURCE - 4) + z / 2;
 
-        logic write;
+        logic [WORD_BITS-1:0] fill_word;
+        logic [WORD_BITS-1:0] use_word;
 
         if (CENTRE) begin : g_centre
-          assign write = local_write && local_write_plane == 2'(z);
-
-          always_ff @(posedge clk) begin
-            if (write) begin
-              fill_words[z][y][x] <= local_write_data[(4*(y-2)+(x-2))*WORD_BITS +: WORD_BITS];
-            end
+          always_ff @(posedge fill_clock[GROUP]) begin
+            fill_word <= local_write_data[(4*(y-2)+(x-2))*WORD_BITS +: WORD_BITS];
           end
         end else begin : g_apron
-          assign write = remote_write && remote_write_neighbor == NEIGHBOR && remote_write_item == ITEM;
-
-          always_ff @(posedge clk) begin
-            if (write) begin
-              fill_words[z][y][x] <= return_data[WORD*WORD_BITS +: WORD_BITS];
-            end
+          always_ff @(posedge fill_clock[GROUP]) begin
+            fill_word <= return_data[WORD*WORD_BITS +: WORD_BITS];
           end
         end
 
         // In-use window
-        always_ff @(posedge clk) begin
-          if (copy) begin
-            use_words[z][y][x] <= fill_words[z][y][x];
-          end
+        always_ff @(posedge use_clock) begin
+          use_word <= fill_word;
         end
+
+        assign use_words[z][y][x] = use_word;
       end
     end
   end

@@ -83,7 +83,7 @@ module vpf_lane
   // Scan chains are stitched after synthesis.
   logic scan_unused;
 
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = ^scan_in;
   assign scan_out    = 5'd0;
 
   // ---------------------------------------------------------------------------
@@ -161,6 +161,7 @@ module vpf_lane
   lane_in_buf u_in_buf (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .bin_valid      (bin_valid),
     .bin_data       (bin_data),
     .bin_info       (bin_info),
@@ -235,6 +236,7 @@ module vpf_lane
   lane_window u_window (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .xrsp_valid            (xrsp_valid),
     .xrsp_data             (xrsp_data),
     .return_valid          (return_valid),
@@ -292,6 +294,7 @@ module vpf_lane
   lane_blend u_blend (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .take             (take),
     .take_entry       (sad_entry),
     .take_up          (entry_info[sad_entry][31]),
@@ -313,6 +316,7 @@ module vpf_lane
   lane_out_buf u_out_buf (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .slab_reads    (slab_reads_q),
     .allocate      (take),
     .allocate_place (entry_info[sad_entry][10:0]),
@@ -343,6 +347,7 @@ module vpf_lane
     .ring_dout_valid  (ring_dout_valid),
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .shadow_weights   (shadow_weights),
     .shadow_threshold (shadow_threshold),
     .busy             (ring_busy)
