@@ -27,7 +27,7 @@ module top_dma
   output logic [2:0]                          geom_write_ptr,
   output logic [3:0][1:0]                     geom_nx,
   output logic [3:0][6:0]                     geom_ny,
-  output logic [3:0][15:0]                    geom_ns,
+  output logic [3:0][15:0]                    geom_ns_last,
 
   input  logic [2:0]                          results_count,
   output logic                                hist_done,
@@ -63,21 +63,32 @@ module top_dma
     logic       slab_end;
   } fill_meta_t;
 
-  // Fill acceptance
-  accept_state_t  accept_state_q;
-  accept_state_t  accept_state_d;
+  // Fill port registers and acceptance
+  logic [BEAT_BITS-1:0] in_data_q;
+  logic           in_user_q;
+  logic           in_valid_q;
+  logic           fill_seen_q;
   logic           ready_q;
   logic           accepted;
+  accept_state_t  accept_state_q;
+  accept_state_t  accept_state_d;
   logic           counted;
   logic           latch;
-  logic           fill_seen_q;
+  logic           latch_open;
+  logic           latched_q;
+  logic           latched_d;
+  logic           last_brick;
+  logic           position_last;
+  logic           position_second_last;
+  logic           last_at;
+  logic           volume_done;
   logic [6:0]     ny_limit;
   logic [6:0]     ny_clamped;
 
   // Fill counter
   logic [1:0]     fill_nx_q;
   logic [6:0]     fill_ny_q;
-  logic [15:0]    fill_ns_q;
+  logic [15:0]    fill_ns_last_q;
   logic [1:0]     fill_z_q;
   logic [4:0]     fill_bx_q;
   logic [5:0]     fill_by_q;
@@ -94,24 +105,20 @@ module top_dma
   logic           fill_bx_last;
   logic           fill_by_last;
   logic           fill_slab_last;
-  logic           fill_volume_end;
   fill_meta_t     fill_meta;
 
   // Geometry table
   logic [2:0]       geom_write_ptr_q;
   logic [3:0][1:0]  geom_nx_q;
   logic [3:0][6:0]  geom_ny_q;
-  logic [3:0][15:0] geom_ns_q;
+  logic [3:0][15:0] geom_ns_last_q;
 
-  // Fill input register and queue
-  logic [BEAT_BITS-1:0]                    in_data_q;
-  fill_meta_t                              in_meta_q;
-  logic                                    in_valid_q;
+  // Fill queue
   logic [QUEUE_DEPTH-1:0][BEAT_BITS-1:0]   queue_data_q;
   fill_meta_t [QUEUE_DEPTH-1:0]            queue_meta_q;
   logic [QUEUE_DEPTH-1:0]                  queue_open_q;
   logic [QUEUE_DEPTH-1:0]                  gate_open;
-  logic [QUEUE_DEPTH-1:0][2:0]             gate_distance;
+  logic                                    in_open;
   logic [2:0]                              queue_write_ptr_q;
   logic [2:0]                              queue_read_ptr_q;
   logic [2:0]                              queue_count;
@@ -128,7 +135,7 @@ module top_dma
   logic [2:0]             spill_ptr_q;
   logic [1:0]             spill_nx_q;
   logic [6:0]             spill_ny_q;
-  logic [15:0]            spill_ns_q;
+  logic [15:0]            spill_ns_last_q;
   logic [1:0]             spill_z_q;
   logic [4:0]             spill_bx_q;
   logic [5:0]             spill_by_q;
@@ -143,7 +150,9 @@ module top_dma
   logic                   spill_bx_last;
   logic                   spill_by_last;
   logic                   spill_slab_last;
-  logic                   spill_ready;
+  logic                   spill_ready_q;
+  logic                   spill_slab_end;
+  logic [2:0]             spill_tag_d;
   logic                   spill_load;
   logic                   spill_room;
   logic                   spill_request;
@@ -182,47 +191,73 @@ module top_dma
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------------------
+  assign accepted = fill_tvalid & fill_tready;
+
+  always_ff @(posedge clk) begin
+    in_data_q <= fill_tdata;
+    in_user_q <= fill_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q  <= 1'b0;
+      fill_seen_q <= 1'b0;
+    end else begin
+      in_valid_q  <= accepted;
+      fill_seen_q <= fill_tvalid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Acceptance and geometry latch
   // ---------------------------------------------------------------------------
-  // The beat counter runs at the pins, because the first beat of a volume
-  // must not be accepted before the geometry for that volume is latched.
-  assign accepted = fill_tvalid & fill_tready;
-  assign counted  = accepted & ((accept_state_q == ACCEPT_RUN) | fill_tuser);
-  assign latch    = ((accept_state_q == ACCEPT_START) & fill_tvalid)
-                  | ((accept_state_q == ACCEPT_DISCARD) & accepted & fill_tuser);
+  // Beats are counted one cycle after the pins. The geometry of a volume is
+  // latched in the cycle after fill_tvalid is first seen at its start, and
+  // its first beat is taken only after that.
+  assign counted = in_valid_q & ((accept_state_q != ACCEPT_DISCARD) | in_user_q);
+  assign latch   = !latched_q & fill_seen_q
+                 & ((accept_state_q == ACCEPT_START) | ((accept_state_q == ACCEPT_DISCARD) & in_user_q));
+
+  assign last_brick           = fill_bx_last & fill_by_last & fill_slab_last;
+  assign position_last        = last_brick & (fill_z_q == 2'd3);
+  assign position_second_last = last_brick & (fill_z_q == 2'd2);
+  assign last_at              = counted ? position_second_last : position_last;
+  assign volume_done          = counted & position_last;
+  assign latched_d            = (latched_q | latch) & !volume_done;
 
   always_comb begin
     accept_state_d = accept_state_q;
     case (accept_state_q)
-      ACCEPT_DISCARD: begin
-        if (accepted & fill_tuser) begin
-          accept_state_d = ACCEPT_RUN;
-        end
-      end
-      ACCEPT_START: begin
-        if (fill_tvalid) begin
+      ACCEPT_DISCARD, ACCEPT_START: begin
+        if (counted) begin
           accept_state_d = ACCEPT_RUN;
         end
       end
       default: begin
-        if (counted & fill_volume_end) begin
+        if (volume_done) begin
           accept_state_d = ACCEPT_START;
         end
       end
     endcase
   end
 
+  // The beat that may end a volume is offered tready for one cycle at a
+  // time, so the next volume's first beat always finds the engine at its
+  // start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_state_q <= ACCEPT_DISCARD;
+      latched_q      <= 1'b0;
       ready_q        <= 1'b0;
-      fill_seen_q    <= 1'b0;
     end else begin
       accept_state_q <= accept_state_d;
+      latched_q      <= latched_d;
       ready_q        <= stream_enable
                       & ((queue_count + {2'b00, in_valid_q}) <= 3'(QUEUE_DEPTH - 2))
-                      & (accept_state_d != ACCEPT_START);
-      fill_seen_q    <= fill_tvalid;
+                      & !(ready_q & last_at)
+                      & ((accept_state_d != ACCEPT_START) | latched_d);
     end
   end
 
@@ -232,14 +267,18 @@ module top_dma
   assign ny_limit   = 7'd64 >> shadow_nx;
   assign ny_clamped = (shadow_ny > ny_limit) ? ny_limit : shadow_ny;
 
+  // The entry at the write pointer follows the shadow registers until the
+  // latch moves the pointer on; no one reads it before that.
+  assign latch_open = (accept_state_q != ACCEPT_RUN) & !latched_q;
+
   always_ff @(posedge clk) begin
-    if (latch) begin
-      fill_nx_q                        <= shadow_nx;
-      fill_ny_q                        <= ny_clamped;
-      fill_ns_q                        <= shadow_ns;
-      geom_nx_q[geom_write_ptr_q[1:0]] <= shadow_nx;
-      geom_ny_q[geom_write_ptr_q[1:0]] <= ny_clamped;
-      geom_ns_q[geom_write_ptr_q[1:0]] <= shadow_ns;
+    if (latch_open) begin
+      fill_nx_q                             <= shadow_nx;
+      fill_ny_q                             <= ny_clamped;
+      fill_ns_last_q                        <= shadow_ns - 16'd1;
+      geom_nx_q[geom_write_ptr_q[1:0]]      <= shadow_nx;
+      geom_ny_q[geom_write_ptr_q[1:0]]      <= ny_clamped;
+      geom_ns_last_q[geom_write_ptr_q[1:0]] <= shadow_ns - 16'd1;
     end
   end
 
@@ -254,7 +293,7 @@ module top_dma
   assign geom_write_ptr = geom_write_ptr_q;
   assign geom_nx        = geom_nx_q;
   assign geom_ny        = geom_ny_q;
-  assign geom_ns        = geom_ns_q;
+  assign geom_ns_last   = geom_ns_last_q;
 
   // ---------------------------------------------------------------------------
   // Fill beat counter
@@ -262,8 +301,7 @@ module top_dma
   assign fill_nx_last    = {fill_nx_q == 2'd2, fill_nx_q != 2'd0, 3'b111};
   assign fill_bx_last    = (fill_bx_q == fill_nx_last);
   assign fill_by_last    = ({1'b0, fill_by_q} == (fill_ny_q - 7'd1));
-  assign fill_slab_last  = (fill_slab_q == (fill_ns_q - 16'd1));
-  assign fill_volume_end = (fill_z_q == 2'd3) & fill_bx_last & fill_by_last & fill_slab_last;
+  assign fill_slab_last  = (fill_slab_q == fill_ns_last_q);
 
   // A slot at or beyond the size of slab f-2 never held results of that slab.
   assign fill_meta.bank     = fill_bank_q;
@@ -329,25 +367,12 @@ module top_dma
   end
 
   // ---------------------------------------------------------------------------
-  // Fill input register and queue
+  // Fill queue
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    in_data_q <= fill_tdata;
-    in_meta_q <= fill_meta;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid_q <= 1'b0;
-    end else begin
-      in_valid_q <= counted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid_q) begin
+    if (counted) begin
       queue_data_q[queue_write_ptr_q[1:0]] <= in_data_q;
-      queue_meta_q[queue_write_ptr_q[1:0]] <= in_meta_q;
+      queue_meta_q[queue_write_ptr_q[1:0]] <= fill_meta;
     end
   end
 
@@ -356,7 +381,7 @@ module top_dma
       queue_write_ptr_q <= 3'd0;
       queue_read_ptr_q  <= 3'd0;
     end else begin
-      if (in_valid_q) begin
+      if (counted) begin
         queue_write_ptr_q <= queue_write_ptr_q + 3'd1;
       end
       if (fill_go) begin
@@ -381,16 +406,27 @@ module top_dma
   // slot. The gate is evaluated for every queue entry and registered; once
   // open it stays open, so the registered value is never stale in the unsafe
   // direction.
+  // The beat being pushed is evaluated too, so that it can issue in the
+  // cycle after its push.
+  function automatic logic gate_check(input logic beyond, input logic [2:0] tag, input logic [5:0] slot,
+                                      input logic [2:0] spill_tag, input logic [6:0] spill_count);
+    logic [2:0] distance;
+    distance   = spill_tag - (tag - 3'd2);
+    gate_check = beyond
+               | ((distance != 3'd0) & !distance[2])
+               | ((distance == 3'd0) & (spill_count > {1'b0, slot}));
+  endfunction
+
+  assign in_open = gate_check(fill_meta.beyond, fill_meta.tag, fill_meta.slot,
+                              spill_tag_q, spill_count_q[fill_meta.bank]);
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_gate
-    assign gate_distance[entry] = spill_tag_q - (queue_meta_q[entry].tag - 3'd2);
-    assign gate_open[entry]     = queue_meta_q[entry].beyond
-                                | ((gate_distance[entry] != 3'd0) & !gate_distance[entry][2])
-                                | ((gate_distance[entry] == 3'd0)
-                                   & (spill_count_q[queue_meta_q[entry].bank] > {1'b0, queue_meta_q[entry].slot}));
+    assign gate_open[entry] = gate_check(queue_meta_q[entry].beyond, queue_meta_q[entry].tag, queue_meta_q[entry].slot,
+                                         spill_tag_q, spill_count_q[queue_meta_q[entry].bank]);
 
     always_ff @(posedge clk) begin
-      if (in_valid_q & (queue_write_ptr_q[1:0] == 2'(entry))) begin
-        queue_open_q[entry] <= 1'b0;
+      if (counted & (queue_write_ptr_q[1:0] == 2'(entry))) begin
+        queue_open_q[entry] <= in_open;
       end else begin
         queue_open_q[entry] <= gate_open[entry];
       end
@@ -416,24 +452,36 @@ module top_dma
   // ---------------------------------------------------------------------------
   // Spill brick counter
   // ---------------------------------------------------------------------------
-  assign spill_ready     = (results_count != spill_tag_q);
-  assign spill_load      = !spill_running_q & spill_ready;
+  assign spill_load      = !spill_running_q & spill_ready_q;
   assign reserved        = alloc_ptr_q - read_ptr_q;
   assign spill_room      = (reserved < 4'(BUFFER_DEPTH));
-  assign spill_request   = spill_running_q & spill_ready & spill_room;
+  assign spill_request   = spill_running_q & spill_ready_q & spill_room;
   assign spill_brick_end = spill_go & (spill_z_q == 2'd3);
   assign spill_addr      = {spill_region_q, spill_slot_q, spill_z_q};
 
   assign spill_nx_last   = {spill_nx_q == 2'd2, spill_nx_q != 2'd0, 3'b111};
   assign spill_bx_last   = (spill_bx_q == spill_nx_last);
   assign spill_by_last   = ({1'b0, spill_by_q} == (spill_ny_q - 7'd1));
-  assign spill_slab_last = (spill_slab_q == (spill_ns_q - 16'd1));
+  assign spill_slab_last = (spill_slab_q == spill_ns_last_q);
+  assign spill_slab_end  = spill_brick_end & spill_bx_last & spill_by_last;
+  assign spill_tag_d     = spill_tag_q + {2'b00, spill_slab_end};
+
+  // Results of the next slab are checked from a flop. The results count
+  // only grows, so a value one cycle old delays a spill but never starts one
+  // early.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_ready_q <= 1'b0;
+    end else begin
+      spill_ready_q <= (results_count != spill_tag_d);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (spill_load) begin
       spill_nx_q <= geom_nx_q[spill_ptr_q[1:0]];
       spill_ny_q <= geom_ny_q[spill_ptr_q[1:0]];
-      spill_ns_q <= geom_ns_q[spill_ptr_q[1:0]];
+      spill_ns_last_q <= geom_ns_last_q[spill_ptr_q[1:0]];
     end
   end
 
@@ -478,7 +526,7 @@ module top_dma
           spill_bank_q     <= 3'd0;
           spill_slot_q     <= 6'd0;
           spill_count_q    <= '0;
-          spill_tag_q      <= spill_tag_q + 3'd1;
+          spill_tag_q      <= spill_tag_d;
           spill_region_q   <= (spill_region_q == 2'd0) ? 2'd2 : spill_region_q - 2'd1;
           if (!spill_slab_last) begin
             spill_slab_q <= spill_slab_q + 16'd1;
@@ -633,6 +681,6 @@ module top_dma
   // Activity
   // ---------------------------------------------------------------------------
   assign fill_active  = fill_seen_q | in_valid_q | queue_valid | (|hdma_valid_q);
-  assign spill_active = spill_ready | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|half_valid_q);
+  assign spill_active = spill_ready_q | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|half_valid_q);
 
 endmodule

@@ -17,7 +17,7 @@ module top_in
   input  logic [2:0]                   geom_write_ptr,
   input  logic [3:0][1:0]              geom_nx,
   input  logic [3:0][6:0]              geom_ny,
-  input  logic [3:0][15:0]             geom_ns,
+  input  logic [3:0][15:0]             geom_ns_last,
 
   input  logic                         commit_request,
   output logic                         commit_taken,
@@ -47,6 +47,14 @@ module top_in
     ACCEPT_RUN
   } accept_state_t;
 
+  // Port registers
+  logic [PACKED_BITS-1:0] in_data_q;
+  logic                   in_user_q;
+  logic                   in_valid_q;
+  logic                   valid_seen_q;
+  logic                   ready_q;
+  logic                   accepted;
+
   // Acceptance
   accept_state_t          accept_state_q;
   accept_state_t          accept_state_d;
@@ -54,22 +62,19 @@ module top_in
   logic [1:0]             accept_z_q;
   logic [8:0]             accept_brick_q;
   logic [15:0]            accept_slab_q;
+  logic [9:0]             bricks_q;
   logic [9:0]             brick_last_q;
   logic [15:0]            slab_last_q;
   logic [9:0]             accept_bricks;
-  logic                   accepted;
+  logic                   accept_known;
   logic                   counted;
   logic                   first_beat;
-  logic                   volume_last;
-  logic                   volume_end;
-  logic                   geometry_ready;
-  logic                   ready_q;
-
-  // Input register
-  logic [PACKED_BITS-1:0] in_data_q;
-  logic                   in_first_q;
-  logic                   in_valid_q;
-  logic                   valid_seen_q;
+  logic                   last_brick;
+  logic                   position_last;
+  logic                   position_second_last;
+  logic                   last_at;
+  logic                   volume_done;
+  logic                   next_known;
   logic                   in_take;
 
   // Input queue
@@ -86,7 +91,8 @@ module top_in
   logic                   load;
   logic [1:0]             nx_q;
   logic [6:0]             ny_q;
-  logic [15:0]            ns_q;
+  logic [5:0]             ny_last_q;
+  logic [15:0]            ns_last_q;
   logic [1:0]             z_q;
   logic [4:0]             bx_q;
   logic [5:0]             by_q;
@@ -115,8 +121,9 @@ module top_in
   logic                   take_queued_q;
   logic [LANES-1:0]       take_arm_q;
   logic [LANES-1:0][1:0]  take_pending_q;
-  logic [LANES-1:0]       lane_select;
-  logic [LANES-1:0]       lane_has_credit;
+  logic [LANES-1:0]       lane_select_q;
+  logic [LANES-1:0]       lane_credit_q;
+  logic [LANES-1:0][1:0]  credit_d;
   logic [LANES-1:0]       lane_credit_full;
   logic [LANES-1:0]       lane_take_pending;
 
@@ -126,48 +133,72 @@ module top_in
   logic [INFO_BITS-1:0]   bin_info_q;
 
   // ---------------------------------------------------------------------------
+  // Port registers
+  // ---------------------------------------------------------------------------
+  assign accepted = vol_tvalid & vol_tready;
+
+  // Only bits 11:0 of each voxel are registered; bits 15:12 are zero by format.
+  always_ff @(posedge clk) begin
+    for (int voxel = 0; voxel < VOXELS; voxel++) begin
+      in_data_q[VOXEL_BITS*voxel +: VOXEL_BITS] <= vol_tdata[WORD_BITS*voxel +: VOXEL_BITS];
+    end
+    in_user_q <= vol_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q   <= 1'b0;
+      valid_seen_q <= 1'b0;
+    end else begin
+      in_valid_q   <= accepted;
+      valid_seen_q <= vol_tvalid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Acceptance
   // ---------------------------------------------------------------------------
-  // Volume boundaries are counted at the pins, because the first beat of a
-  // volume is not accepted before the fill side has latched its geometry.
-  assign accepted    = vol_tvalid & vol_tready;
-  assign first_beat  = (accept_state_q != ACCEPT_RUN);
-  assign counted     = accepted & ((accept_state_q != ACCEPT_DISCARD) | vol_tuser);
-  assign volume_last = (accept_z_q == 2'd3) & ({1'b0, accept_brick_q} == brick_last_q) & (accept_slab_q == slab_last_q);
-  assign volume_end  = accepted & (accept_state_q == ACCEPT_RUN) & volume_last;
+  // Beats are counted one cycle after the pins. Before the first vol_tuser
+  // after reset they are taken and discarded.
+  assign counted    = in_valid_q & ((accept_state_q != ACCEPT_DISCARD) | in_user_q);
+  assign first_beat = (accept_state_q != ACCEPT_RUN);
+
+  // Geometry of the volume being counted
+  assign accept_known  = (accept_ptr_q != geom_write_ptr);
+  assign accept_bricks = {geom_ny[accept_ptr_q[1:0]], 3'b000} << geom_nx[accept_ptr_q[1:0]];
+
+  // The brick count takes two stages. A first beat is counted two cycles or
+  // more after its geometry was latched, so both stages hold it by then.
+  always_ff @(posedge clk) begin
+    if (accept_state_q != ACCEPT_RUN) begin
+      bricks_q     <= accept_bricks;
+      brick_last_q <= bricks_q - 10'd1;
+      slab_last_q  <= geom_ns_last[accept_ptr_q[1:0]];
+    end
+  end
+
+  assign last_brick           = ({1'b0, accept_brick_q} == brick_last_q) & (accept_slab_q == slab_last_q);
+  assign position_last        = last_brick & (accept_z_q == 2'd3);
+  assign position_second_last = last_brick & (accept_z_q == 2'd2);
+  assign last_at              = counted ? position_second_last : position_last;
+  assign volume_done          = counted & position_last;
+  assign next_known           = volume_done ? ((accept_ptr_q + 3'd1) != geom_write_ptr) : accept_known;
 
   always_comb begin
     accept_state_d = accept_state_q;
     case (accept_state_q)
-      ACCEPT_DISCARD: begin
-        if (accepted & vol_tuser) begin
-          accept_state_d = ACCEPT_RUN;
-        end
-      end
-      ACCEPT_START: begin
-        if (accepted) begin
+      ACCEPT_DISCARD, ACCEPT_START: begin
+        if (counted) begin
           accept_state_d = ACCEPT_RUN;
         end
       end
       default: begin
-        if (volume_end) begin
+        if (volume_done) begin
           accept_state_d = ACCEPT_START;
         end
       end
     endcase
   end
-
-  // Geometry of the volume being accepted
-  assign accept_bricks = {geom_ny[accept_ptr_q[1:0]], 3'b000} << geom_nx[accept_ptr_q[1:0]];
-
-  always_ff @(posedge clk) begin
-    if (accept_state_q != ACCEPT_RUN) begin
-      brick_last_q <= accept_bricks - 10'd1;
-      slab_last_q  <= geom_ns[accept_ptr_q[1:0]] - 16'd1;
-    end
-  end
-
-  assign geometry_ready = volume_end ? ((accept_ptr_q + 3'd1) != geom_write_ptr) : (accept_ptr_q != geom_write_ptr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +210,7 @@ module top_in
       ready_q        <= 1'b0;
     end else begin
       accept_state_q <= accept_state_d;
-      if (volume_end) begin
+      if (volume_done) begin
         accept_ptr_q <= accept_ptr_q + 3'd1;
       end
       if (counted) begin
@@ -195,39 +226,26 @@ module top_in
       end
 
       // Ready two entries ahead, because a beat can arrive in the cycle
-      // after the queue is seen to be nearly full.
+      // after the queue is seen to be nearly full. The beat that may end a
+      // volume is offered tready for one cycle at a time, so the first beat
+      // of the next volume is never taken before its geometry exists.
+      // Before the first volume after reset, tready rises only for a beat
+      // already seen waiting with vol_tuser = 0, which a source must hold,
+      // so junk is discarded without taking a vol_tuser beat early.
       ready_q <= stream_enable
                & ((queue_count + {3'b000, in_valid_q}) <= 4'(QUEUE_DEPTH - 2))
-               & ((accept_state_d == ACCEPT_RUN) | geometry_ready);
+               & !(ready_q & last_at)
+               & ((accept_state_d == ACCEPT_RUN)
+                  | next_known
+                  | ((accept_state_d == ACCEPT_DISCARD) & vol_tvalid & !vol_tuser & !ready_q));
     end
   end
 
   assign vol_tready = ready_q & rst_sync_n;
 
-  // ---------------------------------------------------------------------------
-  // Port registers
-  // ---------------------------------------------------------------------------
-  // Only bits 11:0 of each voxel are registered; bits 15:12 are zero by format.
-  always_ff @(posedge clk) begin
-    for (int voxel = 0; voxel < VOXELS; voxel++) begin
-      in_data_q[VOXEL_BITS*voxel +: VOXEL_BITS] <= vol_tdata[WORD_BITS*voxel +: VOXEL_BITS];
-    end
-    in_first_q <= first_beat;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid_q   <= 1'b0;
-      valid_seen_q <= 1'b0;
-    end else begin
-      in_valid_q   <= counted;
-      valid_seen_q <= vol_tvalid;
-    end
-  end
-
   // COMMIT take-up at the first beat of a volume
-  assign in_take      = in_first_q & commit_request;
-  assign commit_taken = in_valid_q & in_take;
+  assign in_take      = first_beat & commit_request;
+  assign commit_taken = counted & in_take;
 
   // ---------------------------------------------------------------------------
   // Input queue
@@ -238,7 +256,7 @@ module top_in
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (in_valid_q),
+    .push       (counted),
     .push_data  ({in_take, in_data_q}),
     .pop        (queue_pop),
     .head_valid (queue_valid),
@@ -256,23 +274,23 @@ module top_in
 
   assign nx_last   = {nx_q == 2'd2, nx_q != 2'd0, 3'b111};
   assign bx_last   = (bx_q == nx_last);
-  assign by_last   = ({1'b0, by_q} == (ny_q - 7'd1));
-  assign slab_last = (slab_q == (ns_q - 16'd1));
+  assign by_last   = (by_q == ny_last_q);
+  assign slab_last = (slab_q == ns_last_q);
 
-  assign credit_ok   = lane_has_credit[bank_q];
+  assign credit_ok   = |(lane_select_q & lane_credit_q);
   assign issue       = queue_valid & running_q & ((z_q != 2'd0) | credit_ok);
   assign queue_pop   = issue;
   assign brick_start = issue & (z_q == 2'd0);
   assign brick_end   = issue & (z_q == 2'd3);
 
-  // Geometry of the volume, latched by the fill side
-  // The acceptance holds a volume's first beat until that geometry exists,
-  // so the head never waits for it.
+  // Geometry of the volume, latched by the fill side before its first beat
+  // was taken
   always_ff @(posedge clk) begin
     if (load) begin
-      nx_q <= geom_nx[volume_ptr_q[1:0]];
-      ny_q <= geom_ny[volume_ptr_q[1:0]];
-      ns_q <= geom_ns[volume_ptr_q[1:0]];
+      nx_q      <= geom_nx[volume_ptr_q[1:0]];
+      ny_q      <= geom_ny[volume_ptr_q[1:0]];
+      ny_last_q <= 6'(geom_ny[volume_ptr_q[1:0]] - 7'd1);
+      ns_last_q <= geom_ns_last[volume_ptr_q[1:0]];
     end
   end
 
@@ -285,6 +303,7 @@ module top_in
       bx_q          <= 5'd0;
       by_q          <= 6'd0;
       bank_q        <= 3'd0;
+      lane_select_q <= LANES'(1);
       row_bank_q    <= 3'd0;
       slot_q        <= 6'd0;
       slab_q        <= 16'd0;
@@ -301,23 +320,26 @@ module top_in
       if (brick_end) begin
         first_brick_q <= 1'b0;
         if (!bx_last) begin
-          bx_q   <= bx_q + 5'd1;
-          bank_q <= bank_q + 3'd1;
-          slot_q <= slot_q + {5'd0, bx_q[2:0] == 3'd7};
+          bx_q          <= bx_q + 5'd1;
+          bank_q        <= bank_q + 3'd1;
+          lane_select_q <= {lane_select_q[LANES-2:0], lane_select_q[LANES-1]};
+          slot_q        <= slot_q + {5'd0, bx_q[2:0] == 3'd7};
         end else if (!by_last) begin
-          bx_q       <= 5'd0;
-          by_q       <= by_q + 6'd1;
-          row_bank_q <= row_bank_q + 3'd3;
-          bank_q     <= row_bank_q + 3'd3;
-          slot_q     <= slot_q + 6'd1;
+          bx_q          <= 5'd0;
+          by_q          <= by_q + 6'd1;
+          row_bank_q    <= row_bank_q + 3'd3;
+          bank_q        <= row_bank_q + 3'd3;
+          lane_select_q <= LANES'(1) << (row_bank_q + 3'd3);
+          slot_q        <= slot_q + 6'd1;
         end else begin
-          bx_q       <= 5'd0;
-          by_q       <= 6'd0;
-          row_bank_q <= 3'd0;
-          bank_q     <= 3'd0;
-          slot_q     <= 6'd0;
-          tag_q      <= tag_q + 3'd1;
-          region_q   <= (region_q == 2'd0) ? 2'd2 : region_q - 2'd1;
+          bx_q          <= 5'd0;
+          by_q          <= 6'd0;
+          row_bank_q    <= 3'd0;
+          bank_q        <= 3'd0;
+          lane_select_q <= LANES'(1);
+          slot_q        <= 6'd0;
+          tag_q         <= tag_q + 3'd1;
+          region_q      <= (region_q == 2'd0) ? 2'd2 : region_q - 2'd1;
           if (!slab_last) begin
             slab_q <= slab_q + 16'd1;
           end else begin
@@ -344,17 +366,20 @@ module top_in
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_state
-    assign lane_select[lane]       = (bank_q == 3'(lane));
-    assign lane_has_credit[lane]   = (credit_q[lane] != 2'd0);
     assign lane_credit_full[lane]  = (credit_q[lane] == 2'(IN_ENTRIES));
     assign lane_take_pending[lane] = (take_pending_q[lane] != 2'd0);
 
     // Three input entries per lane; a credit returns with each bin_free.
+    // Whether a credit is left is kept in its own flop for the issue path.
+    assign credit_d[lane] = credit_q[lane] + {1'b0, bin_free_q[lane]} - {1'b0, brick_start & lane_select_q[lane]};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit_q[lane] <= 2'(IN_ENTRIES);
+        credit_q[lane]        <= 2'(IN_ENTRIES);
+        lane_credit_q[lane] <= 1'b1;
       end else begin
-        credit_q[lane] <= credit_q[lane] + {1'b0, bin_free_q[lane]} - {1'b0, brick_start & lane_select[lane]};
+        credit_q[lane]        <= credit_d[lane];
+        lane_credit_q[lane] <= (credit_d[lane] != 2'd0);
       end
     end
 
@@ -366,11 +391,11 @@ module top_in
       end else begin
         if (load) begin
           take_arm_q[lane] <= head_take;
-        end else if (brick_end & lane_select[lane]) begin
+        end else if (brick_end & lane_select_q[lane]) begin
           take_arm_q[lane] <= 1'b0;
         end
         take_pending_q[lane] <= take_pending_q[lane]
-                              + {1'b0, brick_start & lane_select[lane] & take_arm_q[lane]}
+                              + {1'b0, brick_start & lane_select_q[lane] & take_arm_q[lane]}
                               - {1'b0, take_done_q[lane]};
       end
     end
@@ -398,14 +423,14 @@ module top_in
     if (!rst_n) begin
       bin_valid_q <= '0;
     end else begin
-      bin_valid_q <= issue ? lane_select : '0;
+      bin_valid_q <= issue ? lane_select_q : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
       bin_data_q <= head_data;
-      bin_info_q <= {take_arm_q[bank_q], ny_q, nx_q, by_q, bx_q, tag_q, region_q, slot_q};
+      bin_info_q <= {|(take_arm_q & lane_select_q), ny_q, nx_q, by_q, bx_q, tag_q, region_q, slot_q};
     end
   end
 

@@ -34,6 +34,9 @@ module top_out
   // Sequence of lanes
   // Every lane holds at most five bricks between broadcast and request
   // (three input and two result entries), so 40 entries are in use at most.
+  // Storage and head register hold 65.
+  logic                         seq_stored;
+  logic                         seq_refill;
   logic                         seq_valid;
   logic [3:0]                   seq_head;
   logic [SEQ_DEPTH-1:0][3:0]    seq_entries_q;
@@ -81,22 +84,32 @@ module top_out
     end
   end
 
+  // The head entry is held in a register, so that the request decision
+  // starts from a flop and not from the 64-entry read.
+  assign seq_stored = (seq_write_ptr_q != seq_read_ptr_q);
+  assign seq_refill = seq_stored & (!seq_valid | request);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_write_ptr_q <= 7'd0;
       seq_read_ptr_q  <= 7'd0;
+      seq_valid       <= 1'b0;
     end else begin
       if (seq_push) begin
         seq_write_ptr_q <= seq_write_ptr_q + 7'd1;
       end
-      if (request) begin
+      if (seq_refill) begin
         seq_read_ptr_q <= seq_read_ptr_q + 7'd1;
       end
+      seq_valid <= seq_refill | (seq_valid & !request);
     end
   end
 
-  assign seq_valid = (seq_write_ptr_q != seq_read_ptr_q);
-  assign seq_head  = seq_entries_q[seq_read_ptr_q[5:0]];
+  always_ff @(posedge clk) begin
+    if (seq_refill) begin
+      seq_head <= seq_entries_q[seq_read_ptr_q[5:0]];
+    end
+  end
 
   assign head_lane         = seq_head[2:0];
   assign head_volume_start = seq_head[3];

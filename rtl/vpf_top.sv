@@ -108,7 +108,7 @@ module vpf_top
   logic [2:0]                           geom_write_ptr;
   logic [3:0][1:0]                      geom_nx;
   logic [3:0][6:0]                      geom_ny;
-  logic [3:0][15:0]                     geom_ns;
+  logic [3:0][15:0]                     geom_ns_last;
 
   // Take-up
   logic                                 commit_request;
@@ -159,7 +159,7 @@ module vpf_top
     .geom_write_ptr   (geom_write_ptr),
     .geom_nx          (geom_nx),
     .geom_ny          (geom_ny),
-    .geom_ns          (geom_ns),
+    .geom_ns_last     (geom_ns_last),
     .commit_request   (commit_request),
     .commit_taken     (commit_taken),
     .commit_busy      (commit_busy),
@@ -237,7 +237,7 @@ module vpf_top
     .geom_write_ptr (geom_write_ptr),
     .geom_nx        (geom_nx),
     .geom_ny        (geom_ny),
-    .geom_ns        (geom_ns),
+    .geom_ns_last   (geom_ns_last),
     .results_count  (results_count),
     .hist_done      (hist_done),
     .hdma_valid     (hdma_valid),

@@ -27,7 +27,7 @@ module tb_top_dma;
   logic [2:0]                          geom_write_ptr;
   logic [3:0][1:0]                     geom_nx;
   logic [3:0][6:0]                     geom_ny;
-  logic [3:0][15:0]                    geom_ns;
+  logic [3:0][15:0]                    geom_ns_last;
   logic [2:0]                          results_count;
   logic                                hist_done;
   logic [LANES-1:0]                    hdma_valid;
@@ -59,7 +59,7 @@ module tb_top_dma;
     .geom_write_ptr (geom_write_ptr),
     .geom_nx        (geom_nx),
     .geom_ny        (geom_ny),
-    .geom_ns        (geom_ns),
+    .geom_ns_last   (geom_ns_last),
     .results_count  (results_count),
     .hist_done      (hist_done),
     .hdma_valid     (hdma_valid),
@@ -188,6 +188,7 @@ module tb_top_dma;
 
   task automatic send_fill(input logic [BEAT_BITS-1:0] data, input bit user, input int volume_first);
     int first_seen;
+    int waited;
     while ($urandom_range(0, 3) == 0) begin
       @(posedge clk);
     end
@@ -196,6 +197,7 @@ module tb_top_dma;
     fill_tdata  = data;
     fill_tuser  = user;
     first_seen  = 1;
+    waited      = 0;
     forever begin
       @(posedge clk);
       if (fill_tready) begin
@@ -205,14 +207,16 @@ module tb_top_dma;
         end
         break;
       end
-      // A shadow write after valid rose belongs to the next volume.
-      if (volume_first >= 0 && first_seen) begin
+      // A shadow write that lands two cycles after valid rose, before the
+      // beat transfers, belongs to the next volume.
+      if (volume_first >= 0 && waited == 1) begin
         #0.1;
         shadow_nx = 2'(nx_code((volume_first + 1 < volumes) ? vol_nx[volume_first + 1] : 16));
         shadow_ny = 7'(((volume_first + 1 < volumes) ? vol_ny[volume_first + 1] : 3));
         shadow_ns = 16'(((volume_first + 1 < volumes) ? vol_ns[volume_first + 1] : 5));
       end
       first_seen = 0;
+      waited++;
     end
     #0.1;
     fill_tvalid = 1'b0;
@@ -276,8 +280,8 @@ module tb_top_dma;
       entry = int'(geom_write_ptr_q[1:0]);
       if ((geom_nx[entry] != 2'(nx_code(vol_nx[latched])))
           || (geom_ny[entry] != 7'(clamp_ny(vol_nx[latched], vol_ny[latched])))
-          || (geom_ns[entry] != 16'(vol_ns[latched]))) begin
-        $error("volume %0d: geometry latched as %0d %0d %0d", latched, geom_nx[entry], geom_ny[entry], geom_ns[entry]);
+          || (geom_ns_last[entry] != 16'(vol_ns[latched] - 1))) begin
+        $error("volume %0d: geometry latched as %0d %0d %0d", latched, geom_nx[entry], geom_ny[entry], geom_ns_last[entry] + 1);
         errors++;
       end
       latched++;
