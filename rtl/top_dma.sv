@@ -30,7 +30,8 @@ module top_dma
   output logic [3:0][15:0]                    geom_ns_last,
 
   input  logic [2:0]                          results_count,
-  output logic                                hist_done,
+  output logic                                fill_done,
+  output logic [2:0]                          spill_tag,
 
   output logic [LANES-1:0]                    hdma_valid,
   output logic [LANES-1:0]                    hdma_write,
@@ -128,7 +129,7 @@ module top_dma
   logic                                    head_slab_end;
   logic [BEAT_BITS-1:0]                    head_data;
   logic                                    fill_request;
-  logic                                    hist_done_q;
+  logic                                    fill_done_q;
 
   // Spill counter
   logic                   spill_running_q;
@@ -409,12 +410,12 @@ module top_dma
   // The beat being pushed is evaluated too, so that it can issue in the
   // cycle after its push.
   function automatic logic gate_check(input logic beyond, input logic [2:0] tag, input logic [5:0] slot,
-                                      input logic [2:0] spill_tag, input logic [6:0] spill_count);
+                                      input logic [2:0] spilled_tag, input logic [6:0] spilled_count);
     logic [2:0] distance;
-    distance   = spill_tag - (tag - 3'd2);
+    distance   = spilled_tag - (tag - 3'd2);
     gate_check = beyond
                | ((distance != 3'd0) & !distance[2])
-               | ((distance == 3'd0) & (spill_count > {1'b0, slot}));
+               | ((distance == 3'd0) & (spilled_count > {1'b0, slot}));
   endfunction
 
   assign in_open = gate_check(fill_meta.beyond, fill_meta.tag, fill_meta.slot,
@@ -437,13 +438,14 @@ module top_dma
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hist_done_q <= 1'b0;
+      fill_done_q <= 1'b0;
     end else begin
-      hist_done_q <= fill_go & head_slab_end;
+      fill_done_q <= fill_go & head_slab_end;
     end
   end
 
-  assign hist_done = hist_done_q;
+  assign fill_done = fill_done_q;
+  assign spill_tag = spill_tag_q;
 
   // ===========================================================================
   // Spill engine

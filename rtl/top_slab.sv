@@ -6,7 +6,8 @@ module top_slab
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             hist_done,
+  input  logic             fill_done,
+  input  logic [2:0]       spill_tag,
   input  logic [LANES-1:0] slab_rd_done,
   input  logic [LANES-1:0] slab_wr_done,
   output logic [2:0]       slab_hist,
@@ -21,6 +22,10 @@ module top_slab
   logic [LANES-1:0][2:0] lane_results_q;
   logic [LANES-1:0]      lane_reads_ahead;
   logic [LANES-1:0]      lane_results_ahead;
+  logic [2:0]            fill_count_q;
+  logic [1:0]            hist_early_q;
+  logic [2:0]            spill_distance;
+  logic                  hist_release;
   logic [2:0]            hist_count_q;
   logic [2:0]            reads_count_q;
   logic [2:0]            results_count_q;
@@ -59,17 +64,33 @@ module top_slab
     assign lane_results_ahead[lane] = (lane_results_q[lane] != results_count_q);
   end
 
+  // History barrier
+  // A filled slab f is released to the lanes only once the spill of slab f-2
+  // has issued its last read, because both use one region and a lane read
+  // must not meet a spill read there. Slabs 0 and 1 follow no spill.
+  assign spill_distance = spill_tag - (hist_count_q - 3'd2);
+  assign hist_release   = (fill_count_q != hist_count_q)
+                        & ((hist_early_q != 2'd2) | ((spill_distance != 3'd0) & !spill_distance[2]));
+
   // Barrier counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fill_count_q    <= 3'd0;
+      hist_early_q    <= 2'd0;
       hist_count_q    <= 3'd0;
       reads_count_q   <= 3'd0;
       results_count_q <= 3'd0;
       prefill_done_q  <= 1'b0;
     end else begin
-      if (hist_done) begin
+      if (fill_done) begin
+        fill_count_q <= fill_count_q + 3'd1;
+      end
+      if (hist_release) begin
         hist_count_q   <= hist_count_q + 3'd1;
         prefill_done_q <= 1'b1;
+        if (hist_early_q != 2'd2) begin
+          hist_early_q <= hist_early_q + 2'd1;
+        end
       end
       if (&lane_reads_ahead) begin
         reads_count_q <= reads_count_q + 3'd1;

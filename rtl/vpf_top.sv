@@ -84,7 +84,8 @@ module vpf_top
   logic [2:0]                           results_count;
   logic [LANES-1:0]                     slab_rd_done;
   logic [LANES-1:0]                     slab_wr_done;
-  logic                                 hist_done;
+  logic                                 fill_done;
+  logic [2:0]                           spill_tag;
   logic                                 prefill_done;
 
   // Results
@@ -239,7 +240,8 @@ module vpf_top
     .geom_ny        (geom_ny),
     .geom_ns_last   (geom_ns_last),
     .results_count  (results_count),
-    .hist_done      (hist_done),
+    .fill_done      (fill_done),
+    .spill_tag      (spill_tag),
     .hdma_valid     (hdma_valid),
     .hdma_write     (hdma_write),
     .hdma_addr      (hdma_addr),
@@ -256,7 +258,8 @@ module vpf_top
   top_slab u_slab (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hist_done     (hist_done),
+    .fill_done     (fill_done),
+    .spill_tag     (spill_tag),
     .slab_rd_done  (slab_rd_done),
     .slab_wr_done  (slab_wr_done),
     .slab_hist     (slab_hist),

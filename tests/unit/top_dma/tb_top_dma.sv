@@ -29,7 +29,8 @@ module tb_top_dma;
   logic [3:0][6:0]                     geom_ny;
   logic [3:0][15:0]                    geom_ns_last;
   logic [2:0]                          results_count;
-  logic                                hist_done;
+  logic                                slab_filled;
+  logic [2:0]                          spill_tag;
   logic [LANES-1:0]                    hdma_valid;
   logic [LANES-1:0]                    hdma_write;
   logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr;
@@ -61,7 +62,8 @@ module tb_top_dma;
     .geom_ny        (geom_ny),
     .geom_ns_last   (geom_ns_last),
     .results_count  (results_count),
-    .hist_done      (hist_done),
+    .fill_done      (slab_filled),
+    .spill_tag      (spill_tag),
     .hdma_valid     (hdma_valid),
     .hdma_write     (hdma_write),
     .hdma_addr      (hdma_addr),
@@ -299,7 +301,7 @@ module tb_top_dma;
   always @(posedge clk) begin
     if (!rst_n) begin
       hist_count = 0;
-    end else if (hist_done) begin
+    end else if (slab_filled) begin
       automatic int slab = hist_count;
       hist_count++;
       fork

@@ -10,7 +10,8 @@ module tb_top_slab;
 
   logic clk = 1'b0;
   logic rst_n;
-  logic             hist_done;
+  logic             fill_done;
+  logic [2:0]       spill_tag;
   logic [LANES-1:0] slab_rd_done;
   logic [LANES-1:0] slab_wr_done;
   logic [2:0]       slab_hist;
@@ -21,7 +22,8 @@ module tb_top_slab;
   top_slab dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .hist_done     (hist_done),
+    .fill_done     (fill_done),
+    .spill_tag     (spill_tag),
     .slab_rd_done  (slab_rd_done),
     .slab_wr_done  (slab_wr_done),
     .slab_hist     (slab_hist),
@@ -33,7 +35,9 @@ module tb_top_slab;
   always #0.5 clk = !clk;
 
   int errors;
-  int hist_sent;
+  int fill_sent;
+  int spill_slabs;
+  int fill_model;
   int reads_sent   [LANES];
   int results_sent [LANES];
   int hist_model;
@@ -52,25 +56,31 @@ module tb_top_slab;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Lane pulses
+  // Fill, spill and lane pulses
   // ---------------------------------------------------------------------------
-  // Every lane pulses in slab order, at most three slabs ahead of the
-  // slowest lane, as the barriers allow.
+  // The fill runs at most two slabs ahead of the released history, the spill
+  // of a slab follows its results, and every lane pulses in slab order at
+  // most three slabs ahead of the slowest lane, as the barriers allow.
   always @(posedge clk) begin
     if (!rst_n) begin
-      hist_done    <= 1'b0;
+      fill_done    <= 1'b0;
+      spill_tag    <= 3'd0;
       slab_rd_done <= '0;
       slab_wr_done <= '0;
     end else begin
-      hist_done <= 1'b0;
-      if (hist_sent < SLABS && hist_sent < lowest(reads_sent) + 3 && $urandom_range(0, 7) == 0) begin
-        hist_done <= 1'b1;
-        hist_sent++;
+      fill_done <= 1'b0;
+      if (fill_sent < SLABS && fill_sent < hist_model + 2 && $urandom_range(0, 7) == 0) begin
+        fill_done <= 1'b1;
+        fill_sent++;
+      end
+      if (spill_slabs < results_model && $urandom_range(0, 11) == 0) begin
+        spill_slabs++;
+        spill_tag <= 3'(spill_slabs);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         slab_rd_done[lane] <= 1'b0;
         slab_wr_done[lane] <= 1'b0;
-        if (reads_sent[lane] < hist_sent && reads_sent[lane] < lowest(results_sent) + 3 && $urandom_range(0, 5) == 0) begin
+        if (reads_sent[lane] < hist_model && reads_sent[lane] < lowest(results_sent) + 3 && $urandom_range(0, 5) == 0) begin
           slab_rd_done[lane] <= 1'b1;
           reads_sent[lane]++;
         end
@@ -99,6 +109,7 @@ module tb_top_slab;
     if (!rst_n) begin
       hist_model     = 0;
       hist_previous  = 0;
+      fill_model     = 0;
       reads_model    = 0;
       reads_previous = 0;
       results_model  = 0;
@@ -125,8 +136,13 @@ module tb_top_slab;
         $error("prefill_done %b after %0d slabs", prefill_done, hist_model);
         errors++;
       end
-      hist_previous  = hist_model;
-      hist_model    += hist_done;
+      // The history of slab h is released once it is filled and the spill
+      // of slab h-2 has issued its last read.
+      hist_previous = hist_model;
+      if (fill_model > hist_model && (hist_model < 2 || int'(spill_tag) != ((hist_model - 2) % 8))) begin
+        hist_model++;
+      end
+      fill_model += fill_done;
       reads_previous = reads_model;
       if (lowest(lane_reads) > reads_model) begin
         reads_model++;
@@ -145,7 +161,8 @@ module tb_top_slab;
 
   initial begin
     errors = 0;
-    hist_sent = 0;
+    fill_sent = 0;
+    spill_slabs = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       reads_sent[lane]   = 0;
       results_sent[lane] = 0;
