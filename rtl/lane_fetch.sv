@@ -66,21 +66,21 @@ module lane_fetch
   end
 
   // ---------------------------------------------------------------------------
-  // Brick start
+  // Next brick
   // ---------------------------------------------------------------------------
+  // The entry at the head is read into a register and its slots are planned
+  // in a second one, so a brick can start two cycles after its first beat.
+  // The head moves on only after the last request, so the plan holds for the
+  // whole brick.
   logic [1:0]           next_entry;
   logic [INFO_BITS-2:0] next_info;
-  logic [2:0]           hist_distance;
-  logic                 hist_ready;
-  logic                 active;
+  logic                 next_started;
+  logic                 advance;
 
-  assign next_info     = entry_info[next_entry][INFO_BITS-2:0];
-  assign hist_distance = slab_hist - next_info[10:8];
-  assign hist_ready    = hist_distance != 3'd0 && hist_distance < 3'd4;
-  assign fetch_start   = !active && window_free && entry_started[next_entry] && hist_ready;
-  assign fetch_entry   = next_entry;
+  always_ff @(posedge clk) begin
+    next_info <= entry_info[next_entry][INFO_BITS-2:0];
+  end
 
-  // Geometry of the new brick
   logic [1:0] nx_code;
   logic [4:0] bx;
   logic [5:0] by;
@@ -94,6 +94,7 @@ module lane_fetch
   logic       has_right;
   logic       has_above;
   logic       has_below;
+  logic [4:0] request_count;
 
   assign slot          = next_info[5:0];
   assign bx            = next_info[15:11];
@@ -109,15 +110,68 @@ module lane_fetch
   assign has_above     = by != 6'd0;
   assign has_below     = ({1'b0, by} + 7'd1) != ny;
 
+  // Four local planes, four planes per edge neighbour, two pairs per corner
+  assign request_count = 5'd4 +
+                         {1'b0, has_right, 2'd0} + {1'b0, has_left, 2'd0} +
+                         {1'b0, has_below, 2'd0} + {1'b0, has_above, 2'd0} +
+                         {3'd0, has_right && has_below, 1'b0} + {3'd0, has_left && has_above, 1'b0} +
+                         {3'd0, has_left && has_below, 1'b0} + {3'd0, has_right && has_above, 1'b0};
+
+  logic       plan_started;
+  logic [1:0] region;
+  logic [5:0] own_slot;
+  logic [2:0] plan_tag;
+  logic       plan_last;
+  logic [3:0] plan_edges;
+  logic [4:0] plan_count;
+  logic [5:0] neighbor_slot [8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_started <= 1'b0;
+      plan_started <= 1'b0;
+    end else begin
+      next_started <= entry_started[next_entry] && !advance;
+      plan_started <= next_started && !advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    region        <= next_info[7:6];
+    own_slot      <= slot;
+    plan_tag      <= next_info[10:8];
+    plan_last     <= {3'd0, slot} == slots_in_slab - 9'd1;
+    plan_edges    <= {has_above, has_below, has_left, has_right};
+    plan_count    <= request_count;
+    neighbor_slot[RIGHT]       <= slot_right;
+    neighbor_slot[LEFT]        <= slot_left;
+    neighbor_slot[BELOW]       <= slot + row_step;
+    neighbor_slot[ABOVE]       <= slot - row_step;
+    neighbor_slot[BELOW_RIGHT] <= slot_right + row_step;
+    neighbor_slot[ABOVE_LEFT]  <= slot_left - row_step;
+    neighbor_slot[BELOW_LEFT]  <= slot_left + row_step;
+    neighbor_slot[ABOVE_RIGHT] <= slot_right - row_step;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Brick start
+  // ---------------------------------------------------------------------------
+  logic [2:0] hist_distance;
+  logic       hist_ready;
+  logic       active;
+
+  assign hist_distance = slab_hist - plan_tag;
+  assign hist_ready    = hist_distance != 3'd0 && hist_distance < 3'd4;
+  assign fetch_start   = !active && window_free && plan_started && hist_ready;
+  assign fetch_entry   = next_entry;
+
   // ---------------------------------------------------------------------------
   // Brick state
   // ---------------------------------------------------------------------------
   // Pending items per slot offset: offsets 1, 3, 5 and 7 carry four planes of
   // one neighbour, offset 4 two pairs of each corner, offsets 2 and 6 two pairs.
   logic [3:0] pending [8];
-  logic [5:0] neighbor_slot [8];
-  logic [1:0] region;
-  logic [5:0] own_slot;
+  logic [4:0] remaining;
   logic       last_in_slab;
 
   logic       issue;
@@ -136,59 +190,41 @@ module lane_fetch
 
   assign issue       = active && pending[slot_q] != 4'd0;
   assign issue_local = slot_q == 3'd0;
-
-  always_comb begin
-    issue_last = 1'b1;
-    for (int offset = 0; offset < 8; offset++) begin
-      if (3'(offset) == slot_q) begin
-        if ((pending[offset] & ~(4'd1 << issue_item)) != 4'd0) begin
-          issue_last = 1'b0;
-        end
-      end else if (pending[offset] != 4'd0) begin
-        issue_last = 1'b0;
-      end
-    end
-  end
+  assign issue_last  = remaining == 5'd1;
+  assign advance     = issue && issue_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active     <= 1'b0;
       next_entry <= 2'd0;
+      remaining  <= 5'd0;
       for (int offset = 0; offset < 8; offset++) begin
         pending[offset] <= 4'd0;
       end
     end else if (fetch_start) begin
       active     <= 1'b1;
-      next_entry <= (next_entry == 2'(IN_ENTRIES - 1)) ? 2'd0 : next_entry + 2'd1;
+      remaining  <= plan_count;
       pending[0] <= 4'b1111;
-      pending[1] <= has_right ? 4'b1111 : 4'b0000;
-      pending[7] <= has_left ? 4'b1111 : 4'b0000;
-      pending[3] <= has_below ? 4'b1111 : 4'b0000;
-      pending[5] <= has_above ? 4'b1111 : 4'b0000;
-      pending[4] <= {{2{has_left && has_above}}, {2{has_right && has_below}}};
-      pending[2] <= {2'b00, {2{has_left && has_below}}};
-      pending[6] <= {2'b00, {2{has_right && has_above}}};
+      pending[1] <= {4{plan_edges[0]}};
+      pending[7] <= {4{plan_edges[1]}};
+      pending[3] <= {4{plan_edges[2]}};
+      pending[5] <= {4{plan_edges[3]}};
+      pending[4] <= {{2{plan_edges[1] && plan_edges[3]}}, {2{plan_edges[0] && plan_edges[2]}}};
+      pending[2] <= {2'b00, {2{plan_edges[1] && plan_edges[2]}}};
+      pending[6] <= {2'b00, {2{plan_edges[0] && plan_edges[3]}}};
     end else if (issue) begin
       pending[slot_q][issue_item] <= 1'b0;
+      remaining                   <= remaining - 5'd1;
       if (issue_last) begin
-        active <= 1'b0;
+        active     <= 1'b0;
+        next_entry <= (next_entry == 2'(IN_ENTRIES - 1)) ? 2'd0 : next_entry + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_start) begin
-      region       <= next_info[7:6];
-      own_slot     <= slot;
-      last_in_slab <= {3'd0, slot} == slots_in_slab - 9'd1;
-      neighbor_slot[RIGHT]       <= slot_right;
-      neighbor_slot[LEFT]        <= slot_left;
-      neighbor_slot[BELOW]       <= slot + row_step;
-      neighbor_slot[ABOVE]       <= slot - row_step;
-      neighbor_slot[BELOW_RIGHT] <= slot_right + row_step;
-      neighbor_slot[ABOVE_LEFT]  <= slot_left - row_step;
-      neighbor_slot[BELOW_LEFT]  <= slot_left + row_step;
-      neighbor_slot[ABOVE_RIGHT] <= slot_right - row_step;
+      last_in_slab <= plan_last;
     end
   end
 
@@ -252,12 +288,15 @@ module lane_fetch
     end
   end
 
+  // A local read shares the region and plane bits of the request register
+  // and takes the slot of the brick, which holds until the next brick starts.
   always_ff @(posedge clk) begin
-    xreq_data    <= {region, neighbor_slot[issue_neighbor], issue_plane, issue_piece};
-    local_region <= region;
-    local_slot   <= own_slot;
-    local_plane  <= issue_item;
+    xreq_data <= {region, neighbor_slot[issue_neighbor], issue_plane, issue_piece};
   end
+
+  assign local_region = xreq_data[12:11];
+  assign local_slot   = own_slot;
+  assign local_plane  = xreq_data[4:3];
 
   // ---------------------------------------------------------------------------
   // Return tracking

@@ -239,7 +239,9 @@ module lane_ring (
   logic        core_serve;
   logic [15:0] shadow_words [64];
 
-  vpf_sync #(.RESET_VALUE(1'b0)) u_request_sync (
+  // The synchronizer leaves reset high, so only a request that is really low
+  // counts as seen low.
+  vpf_sync #(.RESET_VALUE(1'b1)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (core_request),
