@@ -168,7 +168,7 @@ module tb_lane_slab;
       xrsp_valid[lane] <= brsp_valid[3'(lane) + slot_count - 3'd4];
       xrsp_data[lane]  <= brsp_data[3'(lane) + slot_count - 3'd4];
       if (xreq_valid[lane] && slot_count == 3'd0) begin
-        xbar_errors <= xbar_errors + 1;
+        xbar_errors = xbar_errors + 1;
       end
     end
   end
@@ -186,9 +186,9 @@ module tb_lane_slab;
       if (xrsp_valid[lane]) begin
         longint sent;
         sent = request_time[lane].pop_front();
-        returns <= returns + 1;
+        returns = returns + 1;
         if (cycle - sent != 64'd5) begin
-          round_trip_errors <= round_trip_errors + 1;
+          round_trip_errors = round_trip_errors + 1;
         end
       end
     end
@@ -206,7 +206,7 @@ module tb_lane_slab;
     for (int lane = 0; lane < 8; lane++) begin
       if (slab_rd_done[lane]) rd_done_count[lane] <= rd_done_count[lane] + 1;
       if (slab_wr_done[lane]) wr_done_count[lane] <= wr_done_count[lane] + 1;
-      if (take_done[lane]) take_count <= take_count + 1;
+      if (take_done[lane]) take_count = take_count + 1;
     end
   end
 
@@ -365,6 +365,7 @@ module tb_lane_slab;
     longint start_cycle;
     longint intervals;
     longint interval_count;
+    int     expected_returns;
 
     bin_valid          = 8'd0;
     bin_data           = '0;
@@ -475,6 +476,29 @@ module tb_lane_slab;
              received, result_errors, spill_checked, spill_errors, ring_errors);
     $display("crossbar returns %0d, round-trip errors %0d, slot errors %0d",
              returns, round_trip_errors, xbar_errors);
+    // Every neighbour inside the slab gives four returns, edge or corner pair alike
+    expected_returns = 0;
+    for (int brick = 0; brick < bricks; brick++) begin
+      int bx;
+      int by;
+      bit left;
+      bit right;
+      bit above;
+      bit below;
+      bx    = int'(infos[brick][15:11]);
+      by    = int'(infos[brick][21:16]);
+      left  = bx > 0;
+      right = bx < (8 << nx_code) - 1;
+      above = by > 0;
+      below = by < ny - 1;
+      expected_returns += 4 * (int'(left) + int'(right) + int'(above) + int'(below));
+      expected_returns += 2 * (int'(left && above) + int'(left && below) + int'(right && above) + int'(right && below));
+    end
+    if (returns != expected_returns) begin
+      $display("crossbar returns %0d, expected %0d", returns, expected_returns);
+      result_errors++;
+    end
+
     if (result_errors == 0 && spill_errors == 0 && ring_errors == 0 && round_trip_errors == 0 &&
         xbar_errors == 0 && received == bricks && spill_checked == 8 * slabs * 4 * per_lane && returns > 0) begin
       $display("PASS");
