@@ -34,7 +34,7 @@ module top_out
   // Sequence of lanes
   // Every lane holds at most five bricks between broadcast and request
   // (three input and two result entries), so 40 entries are in use at most.
-  // Storage and head register hold 65.
+  // The storage and the head register hold 65.
   logic                         seq_stored;
   logic                         seq_refill;
   logic                         seq_valid;
