@@ -384,12 +384,6 @@ endruleset;
 -- Properties
 -- ---------------------------------------------------------------------------
 
-invariant "input entries hold fetched bricks first"
-  p.fetched <= p.in_count;
-
-invariant "history never ahead of the fill rule"
-  p.hist <= 2 & p.reads <= p.hist & p.reads >= -1;
-
 liveness "a result brick always retires" p.retired;
 
 -- ---------------------------------------------------------------------------

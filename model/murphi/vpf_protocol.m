@@ -4,13 +4,14 @@
 
 const
   LANES      : 2;
-  SLABS      : 3;
+  SLABS      : 4;
   MAX_SLOTS  : 2;
   MAX_BRICKS : 4;
   IN_ENTRIES : 3;
   BUFFERED   : 5;
   OUT_ENTRIES: 2;
   WINDOWS    : 2;
+  READS      : 2;
   REQ_DEPTH  : 1;
   SEQ_DEPTH  : 10;
 
@@ -135,11 +136,6 @@ begin
 end;
 
 -- Window of brick j: its own brick, then its partner in the other bank
-function requests(g: slab_t; j: brick_t): 1..2;
-begin
-  return 2;
-end;
-
 function target(j: brick_t; i: 0..1): brick_t;
 begin
   if i = 0 then return j; endif;
@@ -363,7 +359,7 @@ begin
       error "history read returned another slab";
     endif;
     e.recv := e.recv + 1;
-    if e.recv = requests(e.slab, e.brick) then
+    if e.recv = READS then
       e.phase := WINDOWED;
       undefine e.sent;
       undefine e.recv;
@@ -380,7 +376,7 @@ var i: 0..BUFFERED;
 begin
   i := first_in(l, FETCHING);
   if i < BUFFERED then
-    if lane[l].entry[i].sent < requests(lane[l].entry[i].slab, lane[l].entry[i].brick) then
+    if lane[l].entry[i].sent < READS then
       return i;
     endif;
     return BUFFERED;
