@@ -66,16 +66,16 @@ Output                 sequence FIFO of lane numbers, one result brick at a time
 2.2 Size
 --------
 
-The model is run at the smallest size at which two lanes on different slabs
-reach one bank and every region passes through all three roles. Its size is
-given below.
+The model is run at a size at which two lanes on different slabs reach one
+bank and every region passes through all three roles and is used again.
+Its size is given below.
 
 =========================  ======================================================
 Item                       Size
 =========================  ======================================================
 Lanes and banks            2 and 2; brick j has home bank j mod 2 and slot j div 2
-Slabs after reset          3 (each region is filled, read, written and spilled;
-                           region 1 is refilled after its spill)
+Slabs after reset          4 (each region is filled, read, written and spilled;
+                           regions 0 and 1 are refilled after their spill)
 Bricks per slab            2 or 4, chosen for each volume at its geometry latch
 Slabs per volume           1 or 2, chosen at the latch
 DMA                        free or loop, chosen at reset
@@ -115,10 +115,10 @@ Deadlock     no reachable state without an enabled rule before every slab is out
 The message model leaves out the plane structure of a brick (a brick is one
 word, and the fill gate acts on whole bricks), the cycle timing, the
 arbitration of the two DMA engines on one lane, the crossbar slot schedule,
-the ring and its weight-table take-up, and resets after the first. A region
-is refilled after a spill only once in a run, and a fourth slab is not
-reached, because a run of four slabs did not finish within 300 s. The DMA
-never holds back a spill beat.
+the ring and its weight-table take-up, and resets after the first. A run
+ends after four slabs, so region 2 is not refilled and a volume has at most
+two slabs. A run of five slabs did not finish within 300 s. The DMA never
+holds back a spill beat.
 
 3. Pipeline model
 =================
@@ -172,12 +172,11 @@ Property     Check
 Tags         the 3-bit compares ``(slab_hist - g) mod 8`` in 1 to 3 and
              ``(slab_reads - g) mod 8`` in 0 to 3 agree with the exact slab numbers
              in every cycle
-Ownership    SAD reads a full window that holds its own brick; blend finishes the
-             oldest input entry
+Ownership    SAD reads a full window that holds its own brick
 Data         no window is read before its slab's history is ready, and no result is
              written before ``reads_done`` of the previous slab
-Order        SAD, write-back and output in brick order; ``slab_rd_done`` in slab
-             order
+Order        blend, write-back and output in brick order; ``slab_rd_done`` in
+             slab order
 Deadlock     from every reachable state a result entry can still be retired (rumur
              ``liveness``)
 ===========  ========================================================================
@@ -194,14 +193,15 @@ result brick in one cycle.
 =======
 
 Both models pass. The figures below are from ``make model`` at the commit
-that added ``model/model.mk``, with two threads on an otherwise lightly
-loaded machine.
+that set the message model to four slabs, with two threads on a lightly
+loaded machine. At three slabs the message model explored 2,705,712 states
+in 44 s.
 
 ==============  ==============  ===============  ========
 Model           States          Rules fired      Time
 ==============  ==============  ===============  ========
-vpf_protocol    2,705,712       13,610,441       44 s
-vpf_pipeline    1,219,392       6,855,872        52 s
+vpf_protocol    9,919,836       50,482,005       192 s
+vpf_pipeline    1,219,392       6,855,872        54 s
 ==============  ==============  ===============  ========
 
 5. Decisions
@@ -252,7 +252,7 @@ NX = 8, NY = 1 and NS >= 2 makes the history of the second slab ready after
 about 32 spill beats, while the spill of the first volume's last slab runs
 for about 2,000 more cycles.
 
-The model found it in 49 steps: volume 0 of 4 bricks and one slab, then
+The model found it in 48 steps: volume 0 of 4 bricks and one slab, then
 volume 1 of 2 bricks and two slabs, with a looping DMA. Once the spill of
 slab 0 had read bricks 0 and 1, slab 2 was filled and made ready, and lane 0
 read H(2) in bank 0 before the spill had read brick 2 in that bank. With
@@ -276,7 +276,7 @@ slab s done after 8(s+1) pulses is therefore wrong. In the model (two lanes,
 so two pulses a slab) lane 0 finished the windows of slabs 0 and 1 while the
 crossbar read of lane 1 for slab 0 was still waiting at bank 0, the shared
 count declared ``reads_done[0]``, and lane 0 wrote its result of slab 1 into
-H(0) over that pending read (24 steps).
+H(0) over that pending read (23 steps).
 
 Bench case: NX = 8, NY = 1 and NS = 8, so that every lane has one brick a
 slab, with random back-pressure on ``filt_`` and random gaps on ``vol_``.
@@ -286,14 +286,16 @@ before the last crossbar read of slab s from that region.
 6.3 Geometry held per volume
 ----------------------------
 
-With one-slab volumes the fill engine can latch the geometry of a volume
-while two older volumes are still unspilled, so the top holds the geometry
-of several volumes at once.
-A probe of the message model reached three latched volumes whose spill had
-not ended, which is the most its three slabs allow. By the fill gate, a
-change to a smaller slab lets a fourth volume be latched before the spill of
-the oldest ends. This fourth case follows from the rules and was not reached
-by the model.
+With one-slab volumes the fill engine latches the geometry of a volume while
+older volumes are still being processed or spilled, so the top holds the
+geometry of up to four volumes at once. A probe assertion in a copy of the
+message model found four in 43 steps: volume 0 of 4 bricks, then three
+volumes of 2 bricks, all of one slab. Once the spill of slab 0 had read
+bricks 0 and 1, the fill of slab 2 was complete and volume 3 was latched,
+while the spill engine still needed the geometry of volume 0 for bricks 2
+and 3. By the fill gate a fifth volume cannot be latched before the spill of
+the oldest ends, and without a change to a smaller slab only three are live.
+These two bounds were not probed.
 
 Bench case: four one-slab volumes with NX = 32, NY = 16, then NX = 8,
 NY = 1, then NX = 16, NY = 4, then NX = 8, NY = 2, with a fast DMA, checked
@@ -319,30 +321,32 @@ again. The faults and the first error each one reported are listed below.
 ======================================  ============  ===============================================  =====
 Fault planted                           Model         Error reported                                   Steps
 ======================================  ============  ===============================================  =====
-per-word fill gate removed              vpf_protocol  word refilled before it was spilled              17
-region field ignored, bank reads the    vpf_protocol  history read returned another slab               13
-newest history region
-result write without ``reads_done``     vpf_protocol  result write into a region with history reads    24
+per-word fill gate removed              vpf_protocol  history read returned another slab               14
+bank reads its newest history region    vpf_protocol  history read returned another slab               12
+result write without ``reads_done``     vpf_protocol  result write into a region with history reads    23
                                                       pending
-spill without ``results_done``          vpf_protocol  spill read of a word never written               4
-``hist_ready`` without the spill wait   vpf_protocol  history read from a region being spilled         49
-single shared pulse counter             vpf_protocol  result write into a region with history reads    24
+spill without ``results_done``          vpf_protocol  spill read of a word never written               3
+``hist_ready`` without the spill wait   vpf_protocol  history read from a region being spilled         48
+single shared pulse counter             vpf_protocol  result write into a region with history reads    23
                                                       pending
-output taken from the newest lane       vpf_protocol  output out of brick order                        13
-spill waits for the next fill           vpf_protocol  deadlock                                         20
+output taken from the newest lane       vpf_protocol  output out of brick order                        12
+spill waits for the next fill           vpf_protocol  deadlock                                         19
 2-bit slab tags                         vpf_pipeline  3-bit slab_reads compare aliased                 12
 window freed at SAD start               vpf_pipeline  SAD window does not hold its own brick           7
-write-back without ``reads_done``       vpf_pipeline  result written before reads_done of the          17
+write-back without ``reads_done``       vpf_pipeline  result written before reads_done of the          13
                                                       previous slab
-write-back after output, output after   vpf_pipeline  liveness property violated                       12
-write-back
+write-back and output wait in a cycle   vpf_pipeline  liveness property violated                       12
 ======================================  ============  ===============================================  =====
 
+Without the fill gate, the fill of slab 3 overwrote the history of slab 0 in
+bank 0 before lane 0 had read it. At three slabs the same fault was reported
+as a word refilled before it was spilled, when the fill of slab 2 reached
+W(0) ahead of the spill of slab 0.
+
 The counterexample of the region field is the case of the crossbar bench
-with two lanes on different slabs at one bank. That of the fill gate (a
-one-slab volume followed by a two-slab volume, with slab 2 filled before the
-spill of slab 0) becomes a bench case with a DMA that sends fill as fast as
-it is taken while ``spill_tready`` is held low for long periods. The spill-wait fault is the
+with two lanes on different slabs at one bank. That of the fill gate becomes
+a bench case with a DMA that sends fill as fast as it is taken while
+``spill_tready`` is held low for long periods. The spill-wait fault is the
 finding of section 6.1, and the shared counter that of section 6.2. The
 other faults are covered by the ordinary bench cases of output and spill
 order and of a looping DMA with NS = 1.
