@@ -40,26 +40,26 @@ that its receiver does not expect in its present state is an error.
 Agent                  Behaviour in the model
 =====================  ====================================================================
 Volume input           bricks in arrival order to their home lane, tagged with slab and
-                       region H(g), while the lane has a free input entry; the first
+                       region H(g), while the lane has a free input entry. The first
                        brick of a volume waits for that volume's geometry
 Lane                   window fetch one brick at a time into one of two window buffers,
-                       once ``hist_ready[g]`` holds; select frees the window and needs a
-                       free result entry; result write into W(g) once
-                       ``reads_done[g-1]`` holds; ``slab_rd_done`` and ``slab_wr_done``
+                       once ``hist_ready[g]`` holds. Select frees the window and needs a
+                       free result entry. Result write into W(g) once
+                       ``reads_done[g-1]`` holds. ``slab_rd_done`` and ``slab_wr_done``
                        pulses on the lane's last brick of a slab
-Crossbar and bank      a request names region and slot; the home bank is read locally,
+Crossbar and bank      a request names region and slot. The home bank is read locally,
                        the other bank through a one-entry request channel, so two lanes
                        on different slabs meet at one bank
-Slab controller        per-lane counts of both pulses; ``reads_cnt`` and ``results_done``
-                       are their minimum; ``hist_cnt`` counts slabs as in decision 1
+Slab controller        per-lane counts of both pulses. ``reads_cnt`` and ``results_done``
+                       are their minimum. ``hist_cnt`` counts slabs as in decision 1
                        of section 5
 Fill engine            slabs and bricks in order, the per-word fill gate of the
                        specification, geometry latched when the DMA raises the first
                        beat of a volume
 Spill engine           slabs in order once ``results_done`` holds, bricks in brick order
-DMA                    free mode sends fill beats at any time; loop mode sends fill brick
+DMA                    free mode sends fill beats at any time. Loop mode sends fill brick
                        j of slab s of volume v+1 only after it has received spill brick j
-                       of slab s of volume v; the DMA accepts every spill beat
+                       of slab s of volume v. The DMA accepts every spill beat
 Output                 sequence FIFO of lane numbers, one result brick at a time
 =====================  ====================================================================
 
@@ -73,9 +73,9 @@ Its size is given below.
 =========================  ======================================================
 Item                       Size
 =========================  ======================================================
-Lanes and banks            2 and 2; brick j has home bank j mod 2 and slot j div 2
-Slabs after reset          4 (each region is filled, read, written and spilled;
-                           regions 0 and 1 are refilled after their spill)
+Lanes and banks            2 and 2. Brick j has home bank j mod 2 and slot j div 2
+Slabs after reset          4 (every region is filled, read, written and spilled,
+                           and regions 0 and 1 are refilled after their spill)
 Bricks per slab            2 or 4, chosen for each volume at its geometry latch
 Slabs per volume           1 or 2, chosen at the latch
 DMA                        free or loop, chosen at reset
@@ -91,22 +91,22 @@ are undefined.
 2.3 Properties
 --------------
 
-The checks are listed below with the error each one reports.
+The checks are listed below.
 
 ===========  ========================================================================
 Property     Check
 ===========  ========================================================================
 Ownership    in each bank, a region is used by one of: window reads, result writes,
-             DMA (fill and spill); a DMA engine holds a bank region from its first
-             to its last access of that bank in a slab; no result or fill overwrites
+             DMA (fill and spill). A DMA engine holds a bank region from its first
+             to its last access of that bank in a slab. No result or fill overwrites
              an unspilled result word
-Data         every window read returns the fill of its own slab; every spill beat
+Data         every window read returns the fill of its own slab. Every spill beat
              carries the results of its own slab
-Order        spill beats and output bricks leave in brick order; barrier pulses
+Order        spill beats and output bricks leave in brick order. Barrier pulses
              arrive in slab order and only after the slab is ready
 Deadlock     no reachable state without an enabled rule before every slab is output
-             and spilled (rumur ``--deadlock-detection stuck``; every rule changes
-             the state, and the run ends in one final rule)
+             and spilled, by rumur's stuck-state detection. Every rule changes the
+             state, and the run ends in one final rule
 ===========  ========================================================================
 
 2.4 Left out
@@ -136,17 +136,17 @@ The stages are listed below with their scaled lengths.
 ================  ===========  ============================================================
 Stage             Cycles       Stalls
 ================  ===========  ============================================================
-Input buffer      3 entries    the top sends only with a free entry; an entry is freed at
+Input buffer      3 entries    the top sends only with a free entry. An entry is freed at
                                the end of its blend
-Window fetch      2            one brick at a time; needs a free window buffer and
-                               ``hist_ready[g]``; the last return of the lane's last brick
+Window fetch      2            one brick at a time. Needs a free window buffer and
+                               ``hist_ready[g]``. The last return of the lane's last brick
                                of a slab pulses ``slab_rd_done``
 Window buffers    2            freed at select
 SAD               2            windows in brick order, back to back
 Select            0            needs the blend copy register and a free result entry
 Blend             1            fills the result entry taken at select
 Result buffer     2 entries    write-back after ``reads_done[g-1]``, output after
-                               ``res_req``; freed when both are done
+                               ``res_req``. Freed when both are done
 Write-back        1            the last result of a slab pulses ``slab_wr_done``
 ================  ===========  ============================================================
 
@@ -175,7 +175,7 @@ Tags         the 3-bit compares ``(slab_hist - g) mod 8`` in 1 to 3 and
 Ownership    SAD reads a full window that holds its own brick
 Data         no window is read before its slab's history is ready, and no result is
              written before ``reads_done`` of the previous slab
-Order        blend, write-back and output in brick order; ``slab_rd_done`` in
+Order        blend, write-back and output in brick order. ``slab_rd_done`` in
              slab order
 Deadlock     from every reachable state a result entry can still be retired (rumur
              ``liveness``)
