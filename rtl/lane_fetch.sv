@@ -12,6 +12,7 @@ module lane_fetch
   // Input entries
   input  logic [IN_ENTRIES-1:0]   entry_started,
   input  logic [INFO_BITS-1:0]    entry_info [IN_ENTRIES],
+  input  logic [IN_ENTRIES-1:0]   entry_last,
 
   // Window handshake
   input  logic                    window_free,
@@ -89,7 +90,6 @@ module lane_fetch
   logic [5:0] row_step;
   logic [5:0] slot_right;
   logic [5:0] slot_left;
-  logic [8:0] slots_in_slab;
   logic       has_left;
   logic       has_right;
   logic       has_above;
@@ -104,7 +104,6 @@ module lane_fetch
   assign row_step      = 6'd1 << nx_code;
   assign slot_right    = slot + {5'd0, bx[2:0] == 3'd7};
   assign slot_left     = slot - {5'd0, bx[2:0] == 3'd0};
-  assign slots_in_slab = {2'd0, ny} << nx_code;
   assign has_left      = bx != 5'd0;
   assign has_right     = ({1'b0, bx} + 6'd1) != (6'd8 << nx_code);
   assign has_above     = by != 6'd0;
@@ -140,7 +139,7 @@ module lane_fetch
     region        <= next_info[7:6];
     own_slot      <= slot;
     plan_tag      <= next_info[10:8];
-    plan_last     <= {3'd0, slot} == slots_in_slab - 9'd1;
+    plan_last     <= entry_last[next_entry];
     plan_edges    <= {has_above, has_below, has_left, has_right};
     plan_count    <= request_count;
     neighbor_slot[RIGHT]       <= slot_right;

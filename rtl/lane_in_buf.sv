@@ -18,6 +18,7 @@ module lane_in_buf
   output logic [IN_ENTRIES-1:0]  entry_started,
   output logic [IN_ENTRIES-1:0]  entry_complete,
   output logic [INFO_BITS-1:0]   entry_info [IN_ENTRIES],
+  output logic [IN_ENTRIES-1:0]  entry_last,
 
   // Difference read, one plane
   input  logic [1:0]             sad_entry,
@@ -97,6 +98,10 @@ module lane_in_buf
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
+  logic [8:0] slots_in_slab;
+
+  assign slots_in_slab = {2'd0, bin_info_q[30:24]} << bin_info_q[23:22];
+
   logic [PACKED_BITS-1:0] planes [IN_ENTRIES][4];
 
   for (genvar entry = 0; entry < IN_ENTRIES; entry++) begin : g_entry
@@ -121,15 +126,19 @@ module lane_in_buf
 
       assign planes[entry][plane] = stored;
 
-      // The brick information arrives with every beat and is kept from the first.
+      // The brick information arrives with every beat and is kept from the
+      // first, with a flag for the last slot of the slab in this lane.
       if (plane == 0) begin : g_info
         logic [INFO_BITS-1:0] info;
+        logic                 last;
 
         always_ff @(posedge plane_clock) begin
           info <= bin_info_q;
+          last <= {3'd0, bin_info_q[5:0]} == slots_in_slab - 9'd1;
         end
 
         assign entry_info[entry] = info;
+        assign entry_last[entry] = last;
       end
     end
   end

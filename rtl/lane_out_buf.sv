@@ -13,7 +13,7 @@ module lane_out_buf
   // Allocation at select
   input  logic                   allocate,
   input  logic [10:0]            allocate_place,
-  input  logic [30:22]           allocate_size,
+  input  logic                   allocate_last,
   output logic                   entry_free,
 
   // Result rows from the blend
@@ -61,23 +61,17 @@ module lane_out_buf
   logic [1:0]  history_region;
   logic [1:0]  results_region;
   logic [5:0]  slot;
-  logic [1:0]  nx_code;
-  logic [6:0]  ny;
-  logic [8:0]  slots_in_slab;
 
   assign slot           = allocate_place[5:0];
   assign history_region = allocate_place[7:6];
-  assign nx_code        = allocate_size[23:22];
-  assign ny             = allocate_size[30:24];
   assign results_region = (history_region == 2'd2) ? 2'd0 : history_region + 2'd1;
-  assign slots_in_slab  = {2'd0, ny} << nx_code;
 
   always_ff @(posedge clk) begin
     if (allocate) begin
       entry_slot[allocate_pointer]   <= slot;
       entry_region[allocate_pointer] <= results_region;
       entry_tag[allocate_pointer]    <= allocate_place[10:8];
-      entry_last[allocate_pointer]   <= {3'd0, slot} == slots_in_slab - 9'd1;
+      entry_last[allocate_pointer]   <= allocate_last;
     end
   end
 

@@ -25,7 +25,7 @@ module lane_sad
 );
 
   localparam int PARTS  = 16 / DIFF_COLUMNS;
-  localparam int GROUPS = DIFF_COLUMNS / 4;
+  localparam int GROUPS = DIFF_COLUMNS / 8;
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -128,13 +128,13 @@ module lane_sad
   end
 
   // ---------------------------------------------------------------------------
-  // Group sums of four columns
+  // Group sums of eight columns
   // ---------------------------------------------------------------------------
   logic                  group_valid;
   logic                  group_first;
   logic                  group_last;
   logic [3:0]            group_shift;
-  logic [VOXEL_BITS+1:0] group_q [GROUPS];
+  logic [VOXEL_BITS+2:0] group_q [GROUPS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,10 +149,12 @@ module lane_sad
     group_last  <= difference_last;
     group_shift <= difference_shift;
     for (int group = 0; group < GROUPS; group++) begin
-      group_q[group] <= (VOXEL_BITS+2)'(difference_q[4*group]) +
-                        (VOXEL_BITS+2)'(difference_q[4*group+1]) +
-                        (VOXEL_BITS+2)'(difference_q[4*group+2]) +
-                        (VOXEL_BITS+2)'(difference_q[4*group+3]);
+      logic [VOXEL_BITS+2:0] partial;
+      partial = '0;
+      for (int column = 0; column < 8; column++) begin
+        partial = partial + (VOXEL_BITS+3)'(difference_q[8*group+column]);
+      end
+      group_q[group] <= partial;
     end
   end
 

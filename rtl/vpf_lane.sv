@@ -92,6 +92,7 @@ module vpf_lane
   logic [IN_ENTRIES-1:0]   entry_started;
   logic [IN_ENTRIES-1:0]   entry_complete;
   logic [INFO_BITS-1:0]    entry_info [IN_ENTRIES];
+  logic [IN_ENTRIES-1:0]   entry_last;
   logic [PACKED_BITS-1:0]  sad_plane_data;
   logic [4*VOXEL_BITS-1:0] blend_row_data;
   logic [1:0]              blend_entry;
@@ -169,6 +170,7 @@ module vpf_lane
     .entry_started  (entry_started),
     .entry_complete (entry_complete),
     .entry_info     (entry_info),
+    .entry_last     (entry_last),
     .sad_entry      (sad_entry),
     .sad_plane      (read_plane),
     .sad_plane_data (sad_plane_data),
@@ -185,6 +187,7 @@ module vpf_lane
     .slab_hist             (slab_hist_q),
     .entry_started         (entry_started),
     .entry_info            (entry_info),
+    .entry_last            (entry_last),
     .window_free           (window_free),
     .fetch_start           (fetch_start),
     .fetch_entry           (fetch_entry),
@@ -320,7 +323,7 @@ module vpf_lane
     .slab_reads    (slab_reads_q),
     .allocate      (take),
     .allocate_place (entry_info[sad_entry][10:0]),
-    .allocate_size  (entry_info[sad_entry][30:22]),
+    .allocate_last  (entry_last[sad_entry]),
     .entry_free    (result_free),
     .result_write  (result_write),
     .result_row    (result_row),
