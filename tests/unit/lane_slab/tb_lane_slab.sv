@@ -29,7 +29,14 @@ module tb_lane_slab;
   int per_lane;
   string case_dir;
 
+  int stall_limit = 0;
+  int gap_limit   = 0;
+  int late_hist   = 0;
+
   initial begin
+    void'($value$plusargs("stall=%d", stall_limit));
+    void'($value$plusargs("gap=%d", gap_limit));
+    void'($value$plusargs("late_hist=%d", late_hist));
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -220,6 +227,27 @@ module tb_lane_slab;
   assign slab_reads = 3'(reads_complete);
 
   // ---------------------------------------------------------------------------
+  // Activity
+  // ---------------------------------------------------------------------------
+  // A lane holding a brick or an unread result must report busy, allowing
+  // two cycles for the pulse and the busy register.
+  int busy_errors = 0;
+  int idle_run [8];
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (rst_n && (credits[lane] < 3 || avail[lane] > 0) && !lane_busy[lane]) begin
+        idle_run[lane] = idle_run[lane] + 1;
+        if (idle_run[lane] > 2) begin
+          busy_errors = busy_errors + 1;
+        end
+      end else begin
+        idle_run[lane] = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Ring access
   // ---------------------------------------------------------------------------
   int ring_errors = 0;
@@ -279,6 +307,10 @@ module tb_lane_slab;
         bin_data        = planes[4*brick+z];
         bin_info        = infos[brick];
         @(negedge clk);
+        if (gap_limit > 0) begin
+          bin_valid = 8'd0;
+          repeat ($urandom_range(gap_limit)) @(negedge clk);
+        end
       end
       bin_valid = 8'd0;
       sent_bricks++;
@@ -307,6 +339,9 @@ module tb_lane_slab;
       int lane;
       lane = (int'(infos[brick][15:11]) + 3 * int'(infos[brick][21:16])) % 8;
       while (avail[lane] == 0) @(negedge clk);
+      if (stall_limit > 0) begin
+        repeat ($urandom_range(stall_limit)) @(negedge clk);
+      end
       avail[lane] = avail[lane] - 1;
       res_req = 8'd1 << lane;
       @(negedge clk);
@@ -425,13 +460,19 @@ module tb_lane_slab;
     end
     hdma_valid = 8'd0;
     repeat (3) @(negedge clk);
-    slab_hist = 3'(slabs);
+    slab_hist = late_hist > 0 ? 3'd1 : 3'(slabs);
 
     // Traffic
     start_cycle = cycle;
     fork
       send_bricks();
       collect_results();
+      begin
+        if (late_hist > 0) begin
+          repeat (late_hist) @(negedge clk);
+          slab_hist = 3'(slabs);
+        end
+      end
     join
     $display("bricks done at cycle %0d (%0d cycles)", cycle, cycle - start_cycle);
 
@@ -496,6 +537,11 @@ module tb_lane_slab;
     end
     if (returns != expected_returns) begin
       $display("crossbar returns %0d, expected %0d", returns, expected_returns);
+      result_errors++;
+    end
+
+    if (busy_errors != 0) begin
+      $display("lanes idle while holding work in %0d cycles", busy_errors);
       result_errors++;
     end
 
