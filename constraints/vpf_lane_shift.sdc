@@ -49,7 +49,7 @@ set clk_outside [at_mean_arrival clk]
 
 # Every clk port has the 4.5 ns shift budget of the scan ports.
 set clk_inputs [get_ports {
-  rst_n lane_id[*]
+  rst_n
   bin_valid bin_data[*] bin_info[*] res_req
   xslot[*] xrsp_valid xrsp_data[*] breq_valid breq_data[*]
   slab_hist[*] slab_reads[*]
@@ -73,10 +73,11 @@ set_output_delay {*}$clk_outside -min 0    $clk_outputs
 # ===========================================================================
 # ring_clk interfaces
 # ===========================================================================
-# Ring ports have the 4.5 ns budget of the ring at the top.
+# Ring ports have the 4.5 ns budget of the ring at the top. lane_id is
+# tied at the top and read by the ring node alone.
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_rst_n ring_din[*] ring_din_valid scan_in[4]}]
+set ring_inputs [get_ports {ring_rst_n ring_din[*] ring_din_valid lane_id[*] scan_in[4]}]
 set_input_delay {*}$ring_outside -max 4500 $ring_inputs
 set_input_delay {*}$ring_outside -min 0    $ring_inputs
 
