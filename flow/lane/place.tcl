@@ -31,6 +31,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.rpt
 report_wns -digits 1                > $report_dir/wns.rpt
 report_tns -digits 1                > $report_dir/tns.rpt
+report_worst_slack -max -digits 1   > $report_dir/setup_worst.rpt
 report_worst_slack -min -digits 1   > $report_dir/hold_wns.rpt
 report_design_area                  > $report_dir/area.rpt
 report_cell_usage                   > $report_dir/cells.rpt
