@@ -19,7 +19,7 @@ EAST = ("filt_", "spill_")
 # Column order west to east: columns 2 and 4 are mirrored.
 COLUMN_ORIENT = ["N", "FN", "N", "FN"]
 # Cells allowed in the channels: repeaters and clock buffers.
-CHANNEL_CELLS = re.compile(r"^(BUF|INV|HB|TAPCELL)")
+CHANNEL_CELLS = re.compile(r"^(BUF|INV|CKINV|HB|TAPCELL)")
 
 failures = []
 

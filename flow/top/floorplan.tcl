@@ -45,9 +45,10 @@ dict for {index inst} $lanes {
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
-# Channel boxes are the gaps between the partitions' columns and rows. Soft
-# blockages keep the logic in the band and leave the channels to repeaters
-# and clock buffers.
+# Channel boxes are the gaps between the partitions' columns and rows. They
+# are hard blockages for global placement, which keeps the logic in the
+# band, and turn soft after it, so that repeaters and clock buffers can
+# stand there.
 set columns {}
 set rows {}
 dict for {index inst} $lanes {
@@ -68,8 +69,7 @@ foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
   lappend channels [list [$die xMin] [lindex $lower 1] [$die xMax] [lindex $upper 0]]
 }
 foreach box $channels {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setSoft
+  odb::dbBlockage_create $block {*}$box
 }
 puts "floorplan: [llength $channels] channels, band below [expr {$array_bottom / 1000.0}] um"
 

@@ -13,13 +13,24 @@ set_dont_use $dont_use_cells
 # Global route
 # ---------------------------------------------------------------------------
 set_global_routing_layer_adjustment M2-M7 0.1
-global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -verbose
+
+# The stage is saved with its overflow, then fails on it.
+set crowded 0
+if {[file exists $build_dir/groute_congestion.rpt]} {
+  set report [open $build_dir/groute_congestion.rpt]
+  set crowded [regexp -all {violation type} [read $report]]
+  close $report
+}
 
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
-report_stage groute
+report_stage groute "overflow_gcells $crowded"
 write_guides $build_dir/groute.guide
 write_db $build_dir/groute.odb
 write_def $build_dir/groute.def
+if {$crowded > 0} {
+  error "groute: $crowded gcells over capacity"
+}

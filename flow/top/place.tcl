@@ -12,12 +12,27 @@ set_dont_use $dont_use_cells
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
+# The two reset inputs have no input delay by design: set_max_delay alone
+# bounds them. Every other gap stops the flow.
 check_setup -verbose > $build_dir/place_check_setup.rpt
+set report [open $build_dir/place_check_setup.rpt]
+set warning ""
+foreach line [split [read $report] \n] {
+  if {[regexp {^Warning: (.*)} $line -> warning]} {
+    if {![string match "*missing set_input_delay*" $warning]} { error "place: $warning" }
+  } elseif {[regexp {^\s+(\S+)} $line -> name] && $name ni {rst_n ring_rst_n}} {
+    error "place: $warning ($name)"
+  }
+}
+close $report
 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.3
+
+# Channels open to repeaters and clock buffers from here on.
+foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -29,6 +44,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# New buffers join the supply nets; the grid must still reach every pin.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/place_grid_$net.rpt
+}
 
 # ---------------------------------------------------------------------------
 # Results

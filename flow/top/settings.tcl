@@ -46,10 +46,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # ---------------------------------------------------------------------------
 # Timing report at SS
 # ---------------------------------------------------------------------------
-proc report_stage {stage} {
+proc report_stage {stage {extra ""}} {
   global build_dir
   set prefix $build_dir/$stage
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > ${prefix}_setup.rpt
+  report_checks -path_delay max -group_path_count 200 -format end -digits 1 > ${prefix}_ends.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
   set wns [worst_slack -max]
@@ -57,8 +58,8 @@ proc report_stage {stage} {
   set hold [worst_slack -min]
   set area [rsz::design_area]
   set summary [open ${prefix}_summary.rpt w]
-  puts $summary [format "stage %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cell_area_um2 %.1f" \
-    $stage $wns $tns $hold [expr {$area * 1e12}]]
+  puts $summary [format "stage %s wns_ps %.1f tns_ps %.1f hold_ps %.1f cell_area_um2 %.1f cells %d %s" \
+    $stage $wns $tns $hold [expr {$area * 1e12}] [llength [get_cells *]] $extra]
   close $summary
   puts [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $wns $tns $hold]
 }
