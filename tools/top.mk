@@ -47,26 +47,26 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 # ---------------------------------------------------------------------------
 top-floorplan: $(TOP_DIR)/floorplan.odb
 
-$(TOP_DIR)/floorplan.stamp: FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	$(call top_stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.py \
 	  flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB))
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	python3 flow/top/floorplan.py --lef $(TOP_LANE_LEF) --netlist $(TOP_DIR)/synth.v \
 	  --geometry $(TOP_DIR)/geometry.tcl --pins $(TOP_DIR)/pins.tcl
 	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/floorplan.tcl \
 	  > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
-	@! grep -H "STA-0366\|not found" $(TOP_DIR)/floorplan.log
+	@! grep -H "STA-03[0-9][0-9]\] .* not found\|STA-0471" $(TOP_DIR)/floorplan.log
 
 # ---------------------------------------------------------------------------
 # Global placement and repair
 # ---------------------------------------------------------------------------
 top-place: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/place.stamp: FORCE
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
 	$(call top_stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_FLOW) flow/top/place.tcl)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/place.tcl \
 	  > $(TOP_DIR)/place.log 2>&1 || (tail -20 $(TOP_DIR)/place.log; exit 1)
 	@cat $(TOP_DIR)/place_summary.rpt
@@ -76,10 +76,10 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
 # ---------------------------------------------------------------------------
 top-groute: $(TOP_DIR)/groute.odb
 
-$(TOP_DIR)/groute.stamp: FORCE
+$(TOP_DIR)/groute.stamp: $(TOP_DIR)/place.odb FORCE
 	$(call top_stamp,$(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_FLOW) flow/top/groute.tcl)
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp $(TOP_DIR)/place.odb
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
 	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/groute.tcl \
 	  > $(TOP_DIR)/groute.log 2>&1 || (tail -20 $(TOP_DIR)/groute.log; exit 1)
 	@cat $(TOP_DIR)/groute_summary.rpt
