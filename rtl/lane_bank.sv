@@ -302,8 +302,10 @@ module lane_bank
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
+  // The port registers drive nothing else, because the output budget
+  // leaves no time for more load.
   logic                 local_out_valid;
-  logic [BEAT_BITS-1:0] bank_out_data;
+  logic [BEAT_BITS-1:0] local_out_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,12 +320,10 @@ module lane_bank
   end
 
   always_ff @(posedge clk) begin
-    bank_out_data <= {plane_words[BEAT_BITS-1:RETURN_BITS],
-                      access_read_local ? plane_words[RETURN_BITS-1:0] : piece_words};
-    hspill_data   <= spill_words;
+    brsp_data      <= piece_words;
+    local_out_data <= plane_words;
+    hspill_data    <= spill_words;
   end
-
-  assign brsp_data = bank_out_data[RETURN_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // Local return path
@@ -332,7 +332,7 @@ module lane_bank
   logic [BEAT_BITS-1:0] return_stage_data  [HUB_STAGES+1];
 
   assign return_stage_valid[0] = local_out_valid;
-  assign return_stage_data[0]  = bank_out_data;
+  assign return_stage_data[0]  = local_out_data;
 
   for (genvar stage = 1; stage <= HUB_STAGES; stage++) begin : g_local_return
     always_ff @(posedge clk) begin
@@ -364,6 +364,6 @@ module lane_bank
   end
 
   assign busy = breq_valid_q | dma_valid_q | local_input_valid | access_read_valid |
-                access_spill_valid | brsp_valid | local_out_valid | hspill_valid | local_stages_busy;
+                access_spill_valid | local_out_valid | local_stages_busy;
 
 endmodule

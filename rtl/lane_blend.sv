@@ -334,6 +334,6 @@ module lane_blend
   end
 
   assign busy = active | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid |
-                stage6_valid | result_write | take_done;
+                stage6_valid | result_write;
 
 endmodule

@@ -362,6 +362,6 @@ module lane_fetch
     end
   end
 
-  assign busy = active | tracking | slab_rd_done | xreq_valid | local_valid;
+  assign busy = active | tracking;
 
 endmodule

@@ -149,6 +149,6 @@ module lane_in_buf
   assign sad_plane_data = planes[sad_entry][sad_plane];
   assign blend_row_data = planes[blend_entry][blend_row[3:2]][blend_row[1:0]*4*VOXEL_BITS +: 4*VOXEL_BITS];
 
-  assign busy = bin_valid_q | (|entry_started) | bin_free;
+  assign busy = bin_valid_q | (|entry_started);
 
 endmodule

@@ -220,6 +220,6 @@ module lane_out_buf
     end
   end
 
-  assign busy = (|used) | res_req_q | res_valid | res_avail | slab_wr_done;
+  assign busy = (|used) | res_req_q | send_active;
 
 endmodule
