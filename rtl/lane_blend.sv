@@ -256,7 +256,7 @@ module lane_blend
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: partial products of the two weight nibbles
+  // Stage 4: partial products of the two weight nibbles, with rounding
   // ---------------------------------------------------------------------------
   logic                   stage5_valid;
   logic [3:0]             stage5_row;
@@ -281,7 +281,7 @@ module lane_blend
       high_nibble = {1'b0, stage4_weight[voxel][7:4]};
       low_nibble  = {1'b0, stage4_weight[voxel][3:0]};
       stage5_high[voxel]  <= high_nibble * stage4_difference[voxel];
-      stage5_low[voxel]   <= low_nibble * stage4_difference[voxel];
+      stage5_low[voxel]   <= low_nibble * stage4_difference[voxel] + 18'sd128;
       stage5_count[voxel] <= stage4_count[voxel];
       stage5_value[voxel] <= stage4_value[voxel];
     end
@@ -309,7 +309,7 @@ module lane_blend
   always_ff @(posedge clk) begin
     stage6_row <= stage5_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      stage6_step[voxel]  <= 12'(((22'(stage5_high[voxel]) <<< 4) + 22'(stage5_low[voxel]) + 22'sd128) >>> 8);
+      stage6_step[voxel]  <= 12'(((22'(stage5_high[voxel]) <<< 4) + 22'(stage5_low[voxel])) >>> 8);
       stage6_count[voxel] <= stage5_count[voxel];
       stage6_value[voxel] <= stage5_value[voxel];
     end

@@ -66,6 +66,20 @@ module lane_fetch
     slot_q <= xslot;
   end
 
+  // Neighbour served in a slot offset; offset 4 serves two corners
+  function automatic logic [2:0] neighbor_of(input logic [2:0] offset, input logic second);
+    case (offset)
+      3'd1:    neighbor_of = RIGHT;
+      3'd7:    neighbor_of = LEFT;
+      3'd3:    neighbor_of = BELOW;
+      3'd5:    neighbor_of = ABOVE;
+      3'd4:    neighbor_of = second ? ABOVE_LEFT : BELOW_RIGHT;
+      3'd2:    neighbor_of = BELOW_LEFT;
+      3'd6:    neighbor_of = ABOVE_RIGHT;
+      default: neighbor_of = RIGHT;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Next brick
   // ---------------------------------------------------------------------------
@@ -178,16 +192,40 @@ module lane_fetch
   logic [1:0] issue_item;
   logic       issue_last;
 
-  always_comb begin
-    issue_item = 2'd0;
-    for (int item = 3; item >= 0; item--) begin
-      if (pending[slot_q][item]) begin
-        issue_item = 2'(item);
+  // The next item and neighbour slot of every offset are registered one
+  // cycle behind the pending masks. An offset comes round only every eight
+  // cycles, so the lag never shows, and the first request of a brick waits
+  // one cycle after its start.
+  logic [7:0] offer_valid;
+  logic [1:0] offer_item [8];
+  logic [5:0] offer_slot [8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 8'd0;
+    end else begin
+      for (int offset = 0; offset < 8; offset++) begin
+        offer_valid[offset] <= pending[offset] != 4'd0;
       end
     end
   end
 
-  assign issue       = active && pending[slot_q] != 4'd0;
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [1:0] item;
+      item = 2'd0;
+      for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+        if (pending[offset][bit_index]) begin
+          item = 2'(bit_index);
+        end
+      end
+      offer_item[offset] <= item;
+      offer_slot[offset] <= neighbor_slot[neighbor_of(3'(offset), item[1])];
+    end
+  end
+
+  assign issue_item  = offer_item[slot_q];
+  assign issue       = active && offer_valid[slot_q];
   assign issue_local = slot_q == 3'd0;
   assign issue_last  = remaining == 5'd1;
   assign advance     = issue && issue_last;
@@ -234,44 +272,22 @@ module lane_fetch
   logic [2:0] issue_piece;
   logic [1:0] issue_plane;
 
+  assign issue_neighbor = neighbor_of(slot_q, issue_item[1]);
+
   always_comb begin
-    issue_neighbor = RIGHT;
-    issue_piece    = 3'd0;
-    issue_plane    = issue_item;
+    issue_plane = issue_item;
     case (slot_q)
-      3'd1: begin
-        issue_neighbor = RIGHT;
-        issue_piece    = 3'd0;
-      end
-      3'd7: begin
-        issue_neighbor = LEFT;
-        issue_piece    = 3'd1;
-      end
-      3'd3: begin
-        issue_neighbor = BELOW;
-        issue_piece    = 3'd2;
-      end
-      3'd5: begin
-        issue_neighbor = ABOVE;
-        issue_piece    = 3'd3;
-      end
+      3'd1:    issue_piece = 3'd0;
+      3'd7:    issue_piece = 3'd1;
+      3'd3:    issue_piece = 3'd2;
+      3'd5:    issue_piece = 3'd3;
+      3'd2:    issue_piece = 3'd5;
+      3'd6:    issue_piece = 3'd6;
       3'd4: begin
-        issue_neighbor = issue_item[1] ? ABOVE_LEFT : BELOW_RIGHT;
-        issue_piece    = issue_item[1] ? 3'd7 : 3'd4;
-        issue_plane    = {1'b0, issue_item[0]};
+        issue_piece = issue_item[1] ? 3'd7 : 3'd4;
+        issue_plane = {1'b0, issue_item[0]};
       end
-      3'd2: begin
-        issue_neighbor = BELOW_LEFT;
-        issue_piece    = 3'd5;
-      end
-      3'd6: begin
-        issue_neighbor = ABOVE_RIGHT;
-        issue_piece    = 3'd6;
-      end
-      default: begin
-        issue_neighbor = RIGHT;
-        issue_piece    = 3'd0;
-      end
+      default: issue_piece = 3'd0;
     endcase
   end
 
@@ -290,7 +306,7 @@ module lane_fetch
   // A local read shares the region and plane bits of the request register
   // and takes the slot of the brick, which holds until the next brick starts.
   always_ff @(posedge clk) begin
-    xreq_data <= {region, neighbor_slot[issue_neighbor], issue_plane, issue_piece};
+    xreq_data <= {region, offer_slot[slot_q], issue_plane, issue_piece};
   end
 
   assign local_region = xreq_data[12:11];

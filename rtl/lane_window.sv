@@ -77,7 +77,8 @@ module lane_window
   logic       copy;
 
   assign copy        = fill_full && (!use_busy || release_window) && entry_complete[fill_entry];
-  assign window_free = !fill_busy;
+  // The window is free again in the cycle that it is handed over.
+  assign window_free = !fill_busy || copy;
   assign sad_start   = copy;
 
   always_ff @(posedge clk) begin
