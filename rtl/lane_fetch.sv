@@ -185,6 +185,9 @@ module lane_fetch
   // one neighbour, offset 4 two pairs of each corner, offsets 2 and 6 two pairs.
   logic [3:0] pending [8];
   logic [4:0] remaining;
+  logic       cleared;
+  logic [2:0] cleared_offset;
+  logic [1:0] cleared_item;
   logic       last_in_slab;
 
   logic       issue;
@@ -249,14 +252,33 @@ module lane_fetch
       pending[4] <= {{2{plan_edges[1] && plan_edges[3]}}, {2{plan_edges[0] && plan_edges[2]}}};
       pending[2] <= {2'b00, {2{plan_edges[1] && plan_edges[2]}}};
       pending[6] <= {2'b00, {2{plan_edges[0] && plan_edges[3]}}};
-    end else if (issue) begin
-      pending[slot_q][issue_item] <= 1'b0;
-      remaining                   <= remaining - 5'd1;
-      if (issue_last) begin
-        active     <= 1'b0;
-        next_entry <= (next_entry == 2'(IN_ENTRIES - 1)) ? 2'd0 : next_entry + 2'd1;
+    end else begin
+      if (cleared) begin
+        pending[cleared_offset][cleared_item] <= 1'b0;
+      end
+      if (issue) begin
+        remaining <= remaining - 5'd1;
+        if (issue_last) begin
+          active     <= 1'b0;
+          next_entry <= (next_entry == 2'(IN_ENTRIES - 1)) ? 2'd0 : next_entry + 2'd1;
+        end
       end
     end
+  end
+
+  // An issued item leaves its mask one cycle later, which its offset never
+  // sees, because the offset comes round again only after eight cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end else begin
+      cleared <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cleared_offset <= slot_q;
+    cleared_item   <= issue_item;
   end
 
   always_ff @(posedge clk) begin
@@ -303,15 +325,20 @@ module lane_fetch
     end
   end
 
-  // A local read shares the region and plane bits of the request register
-  // and takes the slot of the brick, which holds until the next brick starts.
   always_ff @(posedge clk) begin
     xreq_data <= {region, offer_slot[slot_q], issue_plane, issue_piece};
   end
 
-  assign local_region = xreq_data[12:11];
+  // A local read takes the region and slot of the brick, which hold until
+  // the next brick starts, and keeps its plane apart from the port register.
+  always_ff @(posedge clk) begin
+    if (issue && issue_local) begin
+      local_plane <= issue_item;
+    end
+  end
+
+  assign local_region = region;
   assign local_slot   = own_slot;
-  assign local_plane  = xreq_data[4:3];
 
   // ---------------------------------------------------------------------------
   // Return tracking
