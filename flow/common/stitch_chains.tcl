@@ -1,0 +1,279 @@
+# ---------------------------------------------------------------------------
+# stitch_chains.tcl : scan chains stitched by placement
+# ---------------------------------------------------------------------------
+# ASAP7's scan flop has QN only, so every flop inverts the shifted bit. A
+# chain's parity is the count of flops and inverters on it, modulo two.
+
+# ===========================================================================
+# Clock source of a register
+# ===========================================================================
+# Walks from a clock pin back through buffers, inverters and clock gates to
+# the port that drives it.
+proc scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin; break }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ===========================================================================
+# Units of a chain
+# ===========================================================================
+# The stages of one synchronizer stay together in stage order, so that
+# every stage but the last feeds only the next stage and no chain ends on
+# a first stage. A unit is placed at its first flop.
+proc scan_units {block dbu} {
+  set units {}
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set clock [scan_clock_root [$inst findITerm CLK]]
+    if {$clock eq ""} { error "scan: no clock port found for [$inst getName]" }
+    if {[regexp {^(.*_sync)\.stage(\d+)} [$inst getName] -> group stage]} {
+      dict set groups $group $stage [list $inst $clock]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend units [list $clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [list $inst]]
+  }
+  dict for {group stages} $groups {
+    set members {}
+    set clocks {}
+    foreach stage [lsort -integer [dict keys $stages]] {
+      lassign [dict get $stages $stage] inst clock
+      lappend members $inst
+      lappend clocks $clock
+    }
+    if {[llength [lsort -unique $clocks]] != 1} { error "scan: synchronizer $group spans clocks $clocks" }
+    lassign [[lindex $members 0] getLocation] x y
+    lappend units [list [lindex $clocks 0] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members]
+  }
+  return $units
+}
+
+# ===========================================================================
+# Order by location
+# ===========================================================================
+# Units are cut into vertical strips of equal flop count, one a chain. Each
+# strip is walked as a U: up its west half and down its east half, in
+# bands of band_height that alternate direction, so that a chain starts and
+# ends near the south edge, where its scan ports are.
+proc scan_weight {units} {
+  set total 0
+  foreach unit $units { incr total [llength [lindex $unit 3]] }
+  return $total
+}
+
+proc scan_serpentine {units band_height upward} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit clock x y
+    set band [expr {int(floor($y / $band_height))}]
+    if {!$upward} { set band [expr {-$band}] }
+    set sweep [expr {($band % 2) ? -$x : $x}]
+    lappend keyed [list $band $sweep $unit]
+  }
+  # lsort is stable, so the pass on the band keeps the sweep order
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc scan_split {units count} {
+  set total [scan_weight $units]
+  set parts {}
+  set part {}
+  set taken 0
+  set index 1
+  foreach unit $units {
+    lappend part $unit
+    incr taken [llength [lindex $unit 3]]
+    if {$index < $count && $taken >= $index * $total / double($count)} {
+      lappend parts $part
+      set part {}
+      incr index
+    }
+  }
+  lappend parts $part
+  return $parts
+}
+
+proc scan_order {units count band_height} {
+  set by_x [lsort -real -index 1 $units]
+  set chains {}
+  foreach strip [scan_split $by_x $count] {
+    lassign [scan_split $strip 2] west east
+    lappend chains [concat [scan_serpentine $west $band_height 1] \
+                           [scan_serpentine $east $band_height 0]]
+  }
+  return $chains
+}
+
+# ===========================================================================
+# Connection
+# ===========================================================================
+proc scan_output_net {block inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Joins the last flop to a scan output port. A buffer or inverter already
+# on the port stays as the port's driver, and its input moves to the chain;
+# a tie cell that loses its last load is removed.
+proc scan_join_output {block port_name net} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} { error "scan: no port $port_name" }
+  set port_net [$port getNet]
+  set inverted 0
+  set driver ""
+  if {$port_net ne "NULL"} {
+    foreach pin [$port_net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    set input [[$driver getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    if {$kind eq "INV"} { set inverted 1 }
+  } else {
+    set old $port_net
+    $port disconnect
+    $port connect $net
+  }
+  if {$old ne "NULL"} {
+    foreach pin [$old getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal] && [regexp {^TIE} [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        break
+      }
+    }
+  }
+  return $inverted
+}
+
+# chains: list of {scan_in scan_out clock_port} in chain order. Chains of
+# one clock share its flops evenly. Returns one record a chain:
+# {index scan_in scan_out clock length inversions first last names}.
+proc stitch_chains {block chains {band_height 5.4}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set units [scan_units $block $dbu]
+
+  set by_clock {}
+  foreach chain $chains {
+    dict lappend by_clock [lindex $chain 2] $chain
+  }
+  set orders {}
+  dict for {clock members} $by_clock {
+    set own {}
+    foreach unit $units {
+      if {[lindex $unit 0] eq $clock} { lappend own $unit }
+    }
+    if {![llength $own]} { error "scan: no flops on clock $clock" }
+    foreach chain $members order [scan_order $own [llength $members] $band_height] {
+      dict set orders [lindex $chain 0] $order
+    }
+  }
+  foreach unit $units {
+    if {![dict exists $by_clock [lindex $unit 0]]} {
+      error "scan: flops on clock [lindex $unit 0] belong to no chain"
+    }
+  }
+
+  set records {}
+  set index 0
+  foreach chain $chains {
+    lassign $chain in_name out_name clock
+    set port [$block findBTerm $in_name]
+    if {$port eq "NULL"} { error "scan: no port $in_name" }
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block $in_name]
+      $port connect $previous
+    }
+    set names {}
+    foreach unit [dict get $orders $in_name] {
+      foreach inst [lindex $unit 3] {
+        set scan_pin [$inst findITerm SI]
+        $scan_pin disconnect
+        $scan_pin connect $previous
+        set previous [scan_output_net $block $inst]
+        lappend names [$inst getName]
+      }
+    }
+    set inverted [scan_join_output $block $out_name $previous]
+    set length [llength $names]
+    lappend records [list $index $in_name $out_name $clock $length [expr {$length + $inverted}] \
+      [lindex $names 0] [lindex $names end] $names]
+    incr index
+  }
+  return $records
+}
+
+# ===========================================================================
+# Trace
+# ===========================================================================
+# Follows a chain back from its scan output port to its scan input port, so
+# that the count and parity are those of the netlist as it stands after
+# repair. Returns {length inversions names}, names from scan in to scan out.
+proc trace_chain {block in_name out_name} {
+  set port [$block findBTerm $out_name]
+  set net [$port getNet]
+  set names {}
+  set inversions 0
+  for {set steps 0} {$steps < 200000} {incr steps} {
+    if {$net eq "NULL"} { error "scan: chain to $out_name is open" }
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $in_name} {
+        return [list [llength $names] $inversions [lreverse $names]]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin; break }
+    }
+    if {$driver eq ""} { error "scan: net [$net getName] on chain to $out_name has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      lappend names [$inst getName]
+      incr inversions
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: chain to $out_name passes $master [$inst getName]"
+    }
+  }
+  error "scan: chain to $out_name does not end"
+}

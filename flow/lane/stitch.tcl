@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------------
+# stitch.tcl : scan chains of the placed lane
+# ---------------------------------------------------------------------------
+source flow/lane/load.tcl
+source flow/common/stitch_chains.tcl
+
+read_db $build_dir/place/place.odb
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set report_dir $build_dir/stitch
+
+# ===========================================================================
+# Chains
+# ===========================================================================
+# Four chains share the clk flops and one holds the ring_clk flops, so no
+# chain changes clock and none needs a lockup latch.
+set chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+  {scan_in[4] scan_out[4] ring_clk}
+}
+set records [stitch_chains $block $chains]
+
+set summary [open $report_dir/chains.txt w]
+puts $summary [format "%-6s %-12s %-12s %-9s %7s %6s  %s" chain scan_in scan_out clock length parity "first / last"]
+foreach record $records {
+  lassign $record index in_name out_name clock length inversions first last names
+  puts $summary [format "%-6d %-12s %-12s %-9s %7d %6d  %s / %s" \
+    $index $in_name $out_name $clock $length [expr {$inversions % 2}] $first $last]
+  set order [open $report_dir/chain_$index.txt w]
+  puts $order [join $names \n]
+  close $order
+}
+close $summary
+
+# The netlist is read back from each scan output, so that a break or a
+# wrong count stops the stage.
+foreach record $records {
+  lassign $record index in_name out_name clock length inversions
+  lassign [trace_chain $block $in_name $out_name] traced traced_inversions
+  if {$traced != $length || $traced_inversions != $inversions} {
+    error "chain $index traces $traced flops and $traced_inversions inversions, stitched $length and $inversions"
+  }
+}
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+# The enable reaches every flop and clock gate, so it must arrive through a
+# tree of buffers, never as one net from the port.
+set levels 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  incr levels
+  set next {}
+  foreach net $nets {
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > $widest} { set widest $loads }
+    foreach pin [$net getITerms] {
+      set master [[[$pin getInst] getMaster] getName]
+      if {[$pin isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+        lappend next [[[$pin getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+set tree [open $report_dir/scan_enable.txt w]
+puts $tree "scan_en tree: $levels levels, widest net $widest loads"
+close $tree
+if {$widest > 64} {
+  error "scan_en tree has a net of $widest loads"
+}
+
+check_placement -verbose -report_file_name $report_dir/check_placement.rpt
+write_db $build_dir/stitch/stitch.odb
