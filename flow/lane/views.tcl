@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# views.tcl : abstract and timing views of the routed lane
+# ---------------------------------------------------------------------------
+# One view a session: with several corners loaded the fast view would take
+# the slow clock-to-output. The SDC is read without port drivers, which the
+# top's own cells replace.
+set ::lane_timing_view 1
+set view $::env(LANE_VIEW)
+if {$view ne "lef"} { set ::env(LANE_CORNERS) $view }
+source flow/lane/corners.tcl
+
+read_db $build_dir/finish/finish.odb
+set view_dir $build_dir/views
+
+# ===========================================================================
+# Abstract
+# ===========================================================================
+# The M6 straps are the supply pins, where the top lands its M7 grid.
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/vpf_lane.lef
+  return
+}
+
+# ===========================================================================
+# Timing view
+# ===========================================================================
+set ::clock_tree_built 1
+read_sdc $sdc_func
+read_spef -corner $view $build_dir/finish/vpf_lane.spef
+write_timing_model -library_name vpf_lane_$view -corner $view $view_dir/vpf_lane_$view.lib
