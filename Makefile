@@ -10,6 +10,7 @@ all: signoff
 
 # Per-area rules
 -include tools/tools.mk
+-include tools/backend.mk
 -include tools/top.mk
 -include model/model.mk
 -include tests/tests.mk
