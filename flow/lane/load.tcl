@@ -17,7 +17,9 @@ foreach lef $cell_lefs {
 
 foreach vt $vt_flavors {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    # The FF corner ships a second, later SIMPLE library; the first date is
+    # the one that the other groups were made with.
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $lib_dir/$sram_master.lib
