@@ -111,21 +111,25 @@ $(LANE_DIR)/place.def: $(LANE_DIR)/place.stamp
 	cp $(LANE_DIR)/place/vpf_lane.def $@
 
 # ---------------------------------------------------------------------------
-# Views for the top: abstract and one timing view a corner, a session each
+# Placed views for the top: abstract and one timing view a corner, a session each
 # ---------------------------------------------------------------------------
-lane-abstract: $(LANE_DIR)/vpf_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/vpf_lane_$(corner).lib)
+# The top starts on these; the routed views take the plain names later.
+LANE_PLACED   := $(LANE_DIR)/placed_views
+
+lane-abstract: $(LANE_PLACED)/vpf_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_PLACED)/vpf_lane_$(corner).lib)
 
 $(LANE_DIR)/abstract.stamp: $(LANE_DIR)/place.def FORCE
 	$(call lane_stamp,$(LANE_DIR)/place.def $(LANE_COMMON) flow/lane/abstract.tcl flow/lane/timing_view.tcl)
 
-$(LANE_DIR)/vpf_lane.lef: $(LANE_DIR)/abstract.stamp
+$(LANE_PLACED)/vpf_lane.lef: $(LANE_DIR)/abstract.stamp
 	$(call lane_stage,abstract,placement)
+	@mkdir -p $(LANE_PLACED)
 	cp $(LANE_DIR)/abstract/vpf_lane.lef $@
 
 # LPN-0006 is allowed: the model leaves out the clock-to-clock bounds of the
 # ring crossing, which lie inside the partition.
-$(LANE_DIR)/vpf_lane_%.lib: $(LANE_DIR)/abstract.stamp
-	@rm -rf $(LANE_DIR)/view_$* && mkdir -p $(LANE_DIR)/view_$*
+$(LANE_PLACED)/vpf_lane_%.lib: $(LANE_DIR)/abstract.stamp
+	@rm -rf $(LANE_DIR)/view_$* && mkdir -p $(LANE_DIR)/view_$* $(LANE_PLACED)
 	LANE_CORNER=$* LANE_STAGE=timing_view LANE_CHECKS=placement $(LANE_PNR) --allow LPN-0006 \
 	  --run-record $(abspath $(LANE_DIR))/view_$*/run.json -exit tools/lane_stage.tcl \
 	  > $(LANE_DIR)/view_$*/log.txt 2>&1 || (tail -20 $(LANE_DIR)/view_$*/log.txt; exit 1)
