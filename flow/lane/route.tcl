@@ -30,7 +30,7 @@ report_corner_slacks $report_dir/slack_global.rpt $corners
 # Repair on global routes, then route again where cells changed.
 set setup_margin 10
 set hold_margin  10
-repair_design
+repair_design -slew_margin 10 -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
