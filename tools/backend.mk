@@ -160,3 +160,14 @@ $(LANE_DIR)/vpf_lane_FF.lib: $(LANE_DIR)/views.stamp
 	cp $(LANE_DIR)/views/vpf_lane_FF.lib $@
 
 lane-backend: lane-gds lane-views
+
+# ---------------------------------------------------------------------------
+# Picture of the routed lane
+# ---------------------------------------------------------------------------
+.PHONY: lane-image
+lane-image: $(LANE_DIR)/vpf_lane.png
+
+$(LANE_DIR)/vpf_lane.png: $(LANE_DIR)/final.def flow/lane/image.tcl
+	IMAGE_DEF=$(LANE_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(LANE_BE_RUN) \
+	  openroad -exit -no_init -threads $(LANE_BE_THREADS) flow/lane/image.tcl < /dev/null \
+	  > $(LANE_DIR)/image.log 2>&1 || (tail -20 $(LANE_DIR)/image.log; exit 1)
