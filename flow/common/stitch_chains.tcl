@@ -277,3 +277,108 @@ proc trace_chain {block in_name out_name} {
   }
   error "scan: chain to $out_name does not end"
 }
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+# Replaces whatever buffers and inverters stand between the enable port
+# and its loads by a tree built by location: leaf buffers drive the loads
+# of one bin, and each level above drives up to fanout buffers of the
+# level below, until the port drives no more than fanout cells.
+proc enable_tree_cluster {items bin size} {
+  set bins {}
+  foreach item $items {
+    lassign $item x y
+    dict lappend bins "[expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]" $item
+  }
+  set clusters {}
+  dict for {key members} $bins {
+    set members [lsort -real -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      lappend clusters [lrange $members $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $clusters
+}
+
+proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout bin} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set db   [ord::get_db]
+  set root [[$block findBTerm $port_name] getNet]
+
+  # Loads and old tree
+  set loads {}
+  set old {}
+  set frontier [list [list $root 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net inverted
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master -> kind]} {
+          lappend old $inst
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+        } else {
+          if {$inverted} { error "scan: [$inst getName] takes $port_name inverted" }
+          lappend loads $pin
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $root
+  }
+  foreach inst $old {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+
+  # New tree, from the leaves up
+  set items {}
+  foreach pin $loads {
+    set box [$pin getBBox]
+    lappend items [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin]
+  }
+  set level 0
+  set master [$db findMaster $leaf_master]
+  set size $leaf_size
+  set built {}
+  while {[llength $items] > $fanout} {
+    set above {}
+    set index 0
+    foreach cluster [enable_tree_cluster $items $bin $size] {
+      set xs [lmap item $cluster { lindex $item 0 }]
+      set ys [lmap item $cluster { lindex $item 1 }]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set name "scan_enable_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      foreach item $cluster {
+        set pin [lindex $item 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      [$buffer findITerm A] connect $root
+      lappend above [list $x $y [$buffer findITerm A]]
+      lappend built $buffer
+      incr index
+    }
+    set items $above
+    set master [$db findMaster $node_master]
+    set size $fanout
+    set bin [expr {$bin * 2.0}]
+    incr level
+  }
+  return [list [llength $loads] [llength $old] [llength $built] $level]
+}

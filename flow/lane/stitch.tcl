@@ -50,32 +50,15 @@ foreach record $records {
 # ===========================================================================
 # Scan enable tree
 # ===========================================================================
-# The enable reaches every flop and clock gate, so it must arrive through a
-# tree of buffers, never as one net from the port.
-set levels 0
-set widest 0
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  incr levels
-  set next {}
-  foreach net $nets {
-    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-    if {$loads > $widest} { set widest $loads }
-    foreach pin [$net getITerms] {
-      set master [[[$pin getInst] getMaster] getName]
-      if {[$pin isInputSignal] && [regexp {^(BUF|INV)} $master]} {
-        lappend next [[[$pin getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  set nets $next
-}
+# The enable reaches every flop and clock gate. Placement leaves it a long
+# chain of repair buffers, which the later repair steps do not touch since
+# the enable is held by case analysis, so it is rebuilt here by location.
+set enable_tree [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24 12 12.0]
 set tree [open $report_dir/scan_enable.txt w]
-puts $tree "scan_en tree: $levels levels, widest net $widest loads"
+lassign $enable_tree loads removed built levels
+puts $tree "scan_en tree: $loads loads, $removed cells removed, $built buffers in $levels levels"
 close $tree
-if {$widest > 64} {
-  error "scan_en tree has a net of $widest loads"
-}
+detailed_placement
 
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 write_db $build_dir/stitch/stitch.odb
