@@ -3,7 +3,10 @@
 // ---------------------------------------------------------------------------
 module top_dma
   import vpf_pkg::*;
-(
+#(
+  parameter int                            COLUMNS     = 4,
+  parameter logic [LANES-1:0][1:0]         LANE_COLUMN = '0
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                rst_sync_n,
@@ -36,7 +39,7 @@ module top_dma
   output logic [LANES-1:0]                    hdma_valid,
   output logic [LANES-1:0]                    hdma_write,
   output logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr,
-  output logic [BEAT_BITS-1:0]                hfill_data,
+  output logic [COLUMNS-1:0][BEAT_BITS-1:0]   hfill_data,
   input  logic [LANES-1:0]                    hspill_valid,
   input  logic [LANES-1:0][BEAT_BITS-1:0]     hspill_data,
 
@@ -46,7 +49,6 @@ module top_dma
 
   localparam int QUEUE_DEPTH  = 4;
   localparam int BUFFER_DEPTH = 8;
-  localparam int HALF_LANES   = LANES / 2;
 
   typedef enum logic [1:0] {
     ACCEPT_DISCARD,
@@ -75,7 +77,7 @@ module top_dma
   accept_state_t  accept_state_d;
   logic           counted;
   logic           latch;
-  logic           latch_open;
+  logic           latch_open_q;
   logic           latched_q;
   logic           latched_d;
   logic           last_brick;
@@ -162,23 +164,26 @@ module top_dma
 
   // Engine arbitration
   logic                   conflict;
-  logic                   priority_fill_q;
   logic                   fill_go;
   logic                   spill_go;
   logic [LANES-1:0]       hdma_valid_q;
   logic [LANES-1:0]       hdma_write_q;
   logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr_q;
-  logic [BEAT_BITS-1:0]   hfill_data_q;
+  logic [COLUMNS-1:0][LANES-1:0]       column_lanes;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]   hfill_data_q;
 
   // Spill gather and buffer
-  logic [1:0]                              half_valid_q;
-  logic [1:0][BEAT_BITS-1:0]               half_data_q;
-  logic [1:0][BEAT_BITS-1:0]               half_data_d;
+  logic [COLUMNS-1:0]                      column_valid_q;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]       column_data_q;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]       column_data_d;
+  logic [BEAT_BITS-1:0]                    gathered;
   logic [BUFFER_DEPTH-1:0][BEAT_BITS-1:0]  buffer_q;
   logic [1:0]                              block_user_q;
   logic [3:0]                              alloc_ptr_q;
   logic [3:0]                              write_ptr_q;
   logic [3:0]                              read_ptr_q;
+  logic [BUFFER_DEPTH-1:0]                 read_select_q;
+  logic [BEAT_BITS-1:0]                    buffer_read;
   logic [3:0]                              reserved;
   logic                                    buffer_valid;
   logic                                    load;
@@ -251,10 +256,12 @@ module top_dma
     if (!rst_n) begin
       accept_state_q <= ACCEPT_DISCARD;
       latched_q      <= 1'b0;
+      latch_open_q   <= 1'b1;
       ready_q        <= 1'b0;
     end else begin
       accept_state_q <= accept_state_d;
       latched_q      <= latched_d;
+      latch_open_q   <= (accept_state_d != ACCEPT_RUN) & !latched_d;
       ready_q        <= stream_enable
                       & ((queue_count + {2'b00, in_valid_q}) <= 3'(QUEUE_DEPTH - 2))
                       & !(ready_q & last_at)
@@ -269,11 +276,11 @@ module top_dma
   assign ny_clamped = (shadow_ny > ny_limit) ? ny_limit : shadow_ny;
 
   // The entry at the write pointer follows the shadow registers until the
-  // latch moves the pointer on; no one reads it before that.
-  assign latch_open = (accept_state_q != ACCEPT_RUN) & !latched_q;
+  // latch moves the pointer on; no one reads it before that. Its enable
+  // comes from a flop because it loads a hundred bits.
 
   always_ff @(posedge clk) begin
-    if (latch_open) begin
+    if (latch_open_q) begin
       fill_nx_q                             <= shadow_nx;
       fill_ny_q                             <= ny_clamped;
       fill_ns_last_q                        <= shadow_ns - 16'd1;
@@ -288,6 +295,15 @@ module top_dma
       geom_write_ptr_q <= 3'd0;
     end else if (latch) begin
       geom_write_ptr_q <= geom_write_ptr_q + 3'd1;
+    end
+  end
+
+  // Four geometries are in use at most: the volume being spilled and three
+  // more, because the fill of a slab passes the spill of the slab two before
+  // it. A fifth would overwrite the geometry of the volume being spilled.
+  always_ff @(posedge clk) begin
+    if (rst_n & latch) begin
+      assert ((geom_write_ptr_q - spill_ptr_q) < 3'd4);
     end
   end
 
@@ -546,20 +562,18 @@ module top_dma
   // Lane commands
   // ===========================================================================
 
-  // One DMA command per lane and cycle. When both engines want one lane, the
-  // engine that lost the last conflict wins.
-  assign conflict = fill_request & spill_request & (head_bank == spill_bank_q);
-  assign fill_go  = fill_request & (!conflict | priority_fill_q);
-  assign spill_go = spill_request & (!conflict | !priority_fill_q);
+  // One DMA command per lane and cycle. When both engines want one lane the
+  // spill goes first, so its counters never wait for the fill queue. The
+  // spill stays on a lane for four reads at most, and the fill waits for the
+  // spill anyway, so the fill is never starved.
+  assign conflict = spill_request & (head_bank == spill_bank_q);
+  assign fill_go  = fill_request & !conflict;
+  assign spill_go = spill_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_fill_q <= 1'b0;
-      hdma_valid_q    <= '0;
+      hdma_valid_q <= '0;
     end else begin
-      if (conflict) begin
-        priority_fill_q <= !priority_fill_q;
-      end
       for (int lane = 0; lane < LANES; lane++) begin
         hdma_valid_q[lane] <= (fill_go & (head_bank == 3'(lane)))
                             | (spill_go & (spill_bank_q == 3'(lane)));
@@ -572,8 +586,20 @@ module top_dma
       hdma_write_q[lane] <= fill_go & (head_bank == 3'(lane));
       hdma_addr_q[lane]  <= (fill_go & (head_bank == 3'(lane))) ? head_addr : spill_addr;
     end
-    if (fill_go) begin
-      hfill_data_q <= head_data;
+  end
+
+  // One copy of the fill data for each partition column, loaded only for a
+  // write to that column, so that each copy drives two lanes over a short
+  // wire.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign column_lanes[column][lane] = (LANE_COLUMN[lane] == 2'(column));
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_go & column_lanes[column][head_bank]) begin
+        hfill_data_q[column] <= head_data;
+      end
     end
   end
 
@@ -587,14 +613,16 @@ module top_dma
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
-  // Gather, one stage for each half of the lanes
+  // Gather, one stage for each partition column
   // ---------------------------------------------------------------------------
+  // Spill reads issue one per cycle with one latency, so at most one lane
+  // returns a word in any cycle and the words are merged by OR.
   always_comb begin
-    half_data_d = '0;
-    for (int half = 0; half < 2; half++) begin
-      for (int lane = 0; lane < HALF_LANES; lane++) begin
-        if (hspill_valid[HALF_LANES*half + lane]) begin
-          half_data_d[half] = half_data_d[half] | hspill_data[HALF_LANES*half + lane];
+    column_data_d = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (column_lanes[column][lane] & hspill_valid[lane]) begin
+          column_data_d[column] = column_data_d[column] | hspill_data[lane];
         end
       end
     end
@@ -602,15 +630,23 @@ module top_dma
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_valid_q <= 2'b00;
+      column_valid_q <= '0;
     end else begin
-      half_valid_q[0] <= |hspill_valid[HALF_LANES-1:0];
-      half_valid_q[1] <= |hspill_valid[LANES-1:HALF_LANES];
+      for (int column = 0; column < COLUMNS; column++) begin
+        column_valid_q[column] <= |(hspill_valid & column_lanes[column]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    half_data_q <= half_data_d;
+    column_data_q <= column_data_d;
+  end
+
+  always_comb begin
+    gathered = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      gathered = gathered | column_data_q[column];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -622,8 +658,8 @@ module top_dma
     if (spill_go & (spill_z_q == 2'd0)) begin
       block_user_q[alloc_ptr_q[2]] <= (spill_slab_q == 16'd0) & (spill_bx_q == 5'd0) & (spill_by_q == 6'd0);
     end
-    if (|half_valid_q) begin
-      buffer_q[write_ptr_q[2:0]] <= half_data_q[0] | half_data_q[1];
+    if (|column_valid_q) begin
+      buffer_q[write_ptr_q[2:0]] <= gathered;
     end
   end
 
@@ -632,19 +668,21 @@ module top_dma
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr_q <= 4'd0;
-      write_ptr_q <= 4'd0;
-      read_ptr_q  <= 4'd0;
-      out_valid_q <= 1'b0;
+      alloc_ptr_q   <= 4'd0;
+      write_ptr_q   <= 4'd0;
+      read_ptr_q    <= 4'd0;
+      read_select_q <= BUFFER_DEPTH'(1);
+      out_valid_q   <= 1'b0;
     end else begin
       if (spill_go) begin
         alloc_ptr_q <= alloc_ptr_q + 4'd1;
       end
-      if (|half_valid_q) begin
+      if (|column_valid_q) begin
         write_ptr_q <= write_ptr_q + 4'd1;
       end
       if (load) begin
-        read_ptr_q <= read_ptr_q + 4'd1;
+        read_ptr_q    <= read_ptr_q + 4'd1;
+        read_select_q <= {read_select_q[BUFFER_DEPTH-2:0], read_select_q[BUFFER_DEPTH-1]};
       end
       if (load) begin
         out_valid_q <= 1'b1;
@@ -654,12 +692,23 @@ module top_dma
     end
   end
 
+  // The read select is kept one-hot in its own flops, so the wide read does
+  // not wait for a pointer decode.
+  always_comb begin
+    buffer_read = '0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (read_select_q[entry]) begin
+        buffer_read = buffer_read | buffer_q[entry];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data_q <= buffer_q[read_ptr_q[2:0]];
+      out_data_q <= buffer_read;
     end
   end
 
@@ -683,6 +732,6 @@ module top_dma
   // Activity
   // ---------------------------------------------------------------------------
   assign fill_active  = fill_seen_q | in_valid_q | queue_valid | (|hdma_valid_q);
-  assign spill_active = spill_ready_q | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|half_valid_q);
+  assign spill_active = spill_ready_q | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|column_valid_q);
 
 endmodule

@@ -3,7 +3,10 @@
 // ---------------------------------------------------------------------------
 module top_in
   import vpf_pkg::*;
-(
+#(
+  parameter int                            COLUMNS     = 4,
+  parameter logic [LANES-1:0][1:0]         LANE_COLUMN = '0
+) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         rst_sync_n,
@@ -25,8 +28,8 @@ module top_in
   input  logic [LANES-1:0]             take_done,
 
   output logic [LANES-1:0]             bin_valid,
-  output logic [PACKED_BITS-1:0]       bin_data,
-  output logic [INFO_BITS-1:0]         bin_info,
+  output logic [COLUMNS-1:0][PACKED_BITS-1:0] bin_data,
+  output logic [COLUMNS-1:0][INFO_BITS-1:0]   bin_info,
   input  logic [LANES-1:0]             bin_free,
 
   output logic                         seq_push,
@@ -129,8 +132,11 @@ module top_in
 
   // Broadcast registers
   logic [LANES-1:0]       bin_valid_q;
-  logic [PACKED_BITS-1:0] bin_data_q;
-  logic [INFO_BITS-1:0]   bin_info_q;
+  logic [COLUMNS-1:0][LANES-1:0]       column_lanes;
+  logic [COLUMNS-1:0]                  column_select;
+  logic [INFO_BITS-1:0]                brick_info;
+  logic [COLUMNS-1:0][PACKED_BITS-1:0] bin_data_q;
+  logic [COLUMNS-1:0][INFO_BITS-1:0]   bin_info_q;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -427,12 +433,24 @@ module top_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      bin_data_q <= head_data;
-      bin_info_q <= {|(take_arm_q & lane_select_q), ny_q, nx_q, by_q, bx_q, tag_q, region_q, slot_q};
+  // One copy of the bus for each partition column, loaded only for a brick
+  // of that column, so that each copy drives two lanes over a short wire.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign column_lanes[column][lane] = (LANE_COLUMN[lane] == 2'(column));
+    end
+
+    assign column_select[column] = |(lane_select_q & column_lanes[column]);
+
+    always_ff @(posedge clk) begin
+      if (issue & column_select[column]) begin
+        bin_data_q[column] <= head_data;
+        bin_info_q[column] <= brick_info;
+      end
     end
   end
+
+  assign brick_info = {|(take_arm_q & lane_select_q), ny_q, nx_q, by_q, bx_q, tag_q, region_q, slot_q};
 
   assign bin_valid = bin_valid_q;
   assign bin_data  = bin_data_q;

@@ -3,7 +3,10 @@
 // ---------------------------------------------------------------------------
 module top_out
   import vpf_pkg::*;
-(
+#(
+  parameter int                            COLUMNS     = 4,
+  parameter logic [LANES-1:0][1:0]         LANE_COLUMN = '0
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                rst_sync_n,
@@ -28,7 +31,6 @@ module top_out
 
   localparam int SEQ_DEPTH    = 64;
   localparam int BUFFER_DEPTH = 8;
-  localparam int HALF_LANES   = LANES / 2;
   localparam int VOXELS       = BEAT_BITS / WORD_BITS;
 
   // Sequence of lanes
@@ -56,9 +58,11 @@ module top_out
   logic [LANES-1:0]             res_req_q;
 
   // Gather
-  logic [1:0]                   half_valid_q;
-  logic [1:0][PACKED_BITS-1:0]  half_data_q;
-  logic [1:0][PACKED_BITS-1:0]  half_data_d;
+  logic [COLUMNS-1:0][LANES-1:0]        column_lanes;
+  logic [COLUMNS-1:0]                   column_valid_q;
+  logic [COLUMNS-1:0][PACKED_BITS-1:0]  column_data_q;
+  logic [COLUMNS-1:0][PACKED_BITS-1:0]  column_data_d;
+  logic [PACKED_BITS-1:0]               gathered;
 
   // Beat buffer, one brick in each aligned block of four entries
   logic [BUFFER_DEPTH-1:0][PACKED_BITS-1:0] buffer_q;
@@ -66,6 +70,8 @@ module top_out
   logic [3:0]                   alloc_ptr_q;
   logic [3:0]                   write_ptr_q;
   logic [3:0]                   read_ptr_q;
+  logic [BUFFER_DEPTH-1:0]      read_select_q;
+  logic [PACKED_BITS-1:0]       buffer_read;
   logic                         buffer_valid;
   logic                         load;
 
@@ -81,6 +87,12 @@ module top_out
   always_ff @(posedge clk) begin
     if (seq_push) begin
       seq_entries_q[seq_write_ptr_q[5:0]] <= {seq_volume_start, seq_lane};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & seq_push) begin
+      assert ((seq_write_ptr_q - seq_read_ptr_q) < 7'(SEQ_DEPTH));
     end
   end
 
@@ -161,14 +173,22 @@ module top_out
   assign res_req = res_req_q;
 
   // ---------------------------------------------------------------------------
-  // Gather, one stage for each half of the lanes
+  // Gather, one stage for each partition column
   // ---------------------------------------------------------------------------
+  // Requests are four cycles apart and every brick is four beats, so at most
+  // one lane sends a beat in any cycle and the beats are merged by OR.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign column_lanes[column][lane] = (LANE_COLUMN[lane] == 2'(column));
+    end
+  end
+
   always_comb begin
-    half_data_d = '0;
-    for (int half = 0; half < 2; half++) begin
-      for (int lane = 0; lane < HALF_LANES; lane++) begin
-        if (res_valid[HALF_LANES*half + lane]) begin
-          half_data_d[half] = half_data_d[half] | res_data[HALF_LANES*half + lane];
+    column_data_d = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (column_lanes[column][lane] & res_valid[lane]) begin
+          column_data_d[column] = column_data_d[column] | res_data[lane];
         end
       end
     end
@@ -176,23 +196,31 @@ module top_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_valid_q <= 2'b00;
+      column_valid_q <= '0;
     end else begin
-      half_valid_q[0] <= |res_valid[HALF_LANES-1:0];
-      half_valid_q[1] <= |res_valid[LANES-1:HALF_LANES];
+      for (int column = 0; column < COLUMNS; column++) begin
+        column_valid_q[column] <= |(res_valid & column_lanes[column]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    half_data_q <= half_data_d;
+    column_data_q <= column_data_d;
+  end
+
+  always_comb begin
+    gathered = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      gathered = gathered | column_data_q[column];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Beat buffer
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (|half_valid_q) begin
-      buffer_q[write_ptr_q[2:0]] <= half_data_q[0] | half_data_q[1];
+    if (|column_valid_q) begin
+      buffer_q[write_ptr_q[2:0]] <= gathered;
     end
   end
 
@@ -201,15 +229,17 @@ module top_out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr_q <= 4'd0;
-      read_ptr_q  <= 4'd0;
-      out_valid_q <= 1'b0;
+      write_ptr_q   <= 4'd0;
+      read_ptr_q    <= 4'd0;
+      read_select_q <= BUFFER_DEPTH'(1);
+      out_valid_q   <= 1'b0;
     end else begin
-      if (|half_valid_q) begin
+      if (|column_valid_q) begin
         write_ptr_q <= write_ptr_q + 4'd1;
       end
       if (load) begin
-        read_ptr_q <= read_ptr_q + 4'd1;
+        read_ptr_q    <= read_ptr_q + 4'd1;
+        read_select_q <= {read_select_q[BUFFER_DEPTH-2:0], read_select_q[BUFFER_DEPTH-1]};
       end
       if (load) begin
         out_valid_q <= 1'b1;
@@ -219,12 +249,23 @@ module top_out
     end
   end
 
+  // The read select is kept one-hot in its own flops, so the wide read does
+  // not wait for a pointer decode.
+  always_comb begin
+    buffer_read = '0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (read_select_q[entry]) begin
+        buffer_read = buffer_read | buffer_q[entry];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data_q <= buffer_q[read_ptr_q[2:0]];
+      out_data_q <= buffer_read;
     end
   end
 
@@ -247,6 +288,6 @@ module top_out
   assign filt_tlast  = out_last_q;
   assign filt_tuser  = out_user_q;
 
-  assign active = seq_valid | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|half_valid_q);
+  assign active = seq_valid | (alloc_ptr_q != read_ptr_q) | out_valid_q | (|column_valid_q);
 
 endmodule

@@ -43,6 +43,11 @@ module vpf_top
   output logic [32:0]  scan_out
 );
 
+  // Partition column of each lane in the floorplan, lane 0 on the right.
+  // The broadcast copies and the gather stages are kept one for each column.
+  localparam int                    COLUMNS     = 4;
+  localparam logic [LANES-1:0][1:0] LANE_COLUMN = {2'd2, 2'd3, 2'd3, 2'd2, 2'd0, 2'd1, 2'd1, 2'd0};
+
   // Clocks, resets and activity
   logic                                 rst_sync_n;
   logic                                 core_reset_n;
@@ -60,8 +65,8 @@ module vpf_top
 
   // Brick broadcast and sequence
   logic [LANES-1:0]                     bin_valid;
-  logic [PACKED_BITS-1:0]               bin_data;
-  logic [INFO_BITS-1:0]                 bin_info;
+  logic [COLUMNS-1:0][PACKED_BITS-1:0]  bin_data;
+  logic [COLUMNS-1:0][INFO_BITS-1:0]    bin_info;
   logic [LANES-1:0]                     bin_free;
   logic                                 seq_push;
   logic [2:0]                           seq_lane;
@@ -98,7 +103,7 @@ module vpf_top
   logic [LANES-1:0]                     hdma_valid;
   logic [LANES-1:0]                     hdma_write;
   logic [LANES-1:0][DMA_ADDR_BITS-1:0]  hdma_addr;
-  logic [BEAT_BITS-1:0]                 hfill_data;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]    hfill_data;
   logic [LANES-1:0]                     hspill_valid;
   logic [LANES-1:0][BEAT_BITS-1:0]      hspill_data;
 
@@ -148,7 +153,10 @@ module vpf_top
   // ---------------------------------------------------------------------------
   // Volume input
   // ---------------------------------------------------------------------------
-  top_in u_in (
+  top_in #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_in (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .rst_sync_n       (rst_sync_n),
@@ -196,7 +204,10 @@ module vpf_top
   // ---------------------------------------------------------------------------
   // Filtered output
   // ---------------------------------------------------------------------------
-  top_out u_out (
+  top_out #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_out (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .rst_sync_n       (rst_sync_n),
@@ -218,7 +229,10 @@ module vpf_top
   // ---------------------------------------------------------------------------
   // Fill and spill
   // ---------------------------------------------------------------------------
-  top_dma u_dma (
+  top_dma #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_dma (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .rst_sync_n     (rst_sync_n),
@@ -325,8 +339,8 @@ module vpf_top
     .scan_in         (lane_scan_in[0]),
     .scan_out        (lane_scan_out[0]),
     .bin_valid       (bin_valid[0]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[0]]),
+    .bin_info        (bin_info[LANE_COLUMN[0]]),
     .bin_free        (bin_free[0]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[0]),
@@ -348,7 +362,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[0]),
     .hdma_write      (hdma_write[0]),
     .hdma_addr       (hdma_addr[0]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[0]]),
     .hspill_valid    (hspill_valid[0]),
     .hspill_data     (hspill_data[0]),
     .take_done       (take_done[0]),
@@ -369,8 +383,8 @@ module vpf_top
     .scan_in         (lane_scan_in[1]),
     .scan_out        (lane_scan_out[1]),
     .bin_valid       (bin_valid[1]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[1]]),
+    .bin_info        (bin_info[LANE_COLUMN[1]]),
     .bin_free        (bin_free[1]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[1]),
@@ -392,7 +406,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[1]),
     .hdma_write      (hdma_write[1]),
     .hdma_addr       (hdma_addr[1]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[1]]),
     .hspill_valid    (hspill_valid[1]),
     .hspill_data     (hspill_data[1]),
     .take_done       (take_done[1]),
@@ -413,8 +427,8 @@ module vpf_top
     .scan_in         (lane_scan_in[2]),
     .scan_out        (lane_scan_out[2]),
     .bin_valid       (bin_valid[2]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[2]]),
+    .bin_info        (bin_info[LANE_COLUMN[2]]),
     .bin_free        (bin_free[2]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[2]),
@@ -436,7 +450,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[2]),
     .hdma_write      (hdma_write[2]),
     .hdma_addr       (hdma_addr[2]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[2]]),
     .hspill_valid    (hspill_valid[2]),
     .hspill_data     (hspill_data[2]),
     .take_done       (take_done[2]),
@@ -457,8 +471,8 @@ module vpf_top
     .scan_in         (lane_scan_in[3]),
     .scan_out        (lane_scan_out[3]),
     .bin_valid       (bin_valid[3]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[3]]),
+    .bin_info        (bin_info[LANE_COLUMN[3]]),
     .bin_free        (bin_free[3]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[3]),
@@ -480,7 +494,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[3]),
     .hdma_write      (hdma_write[3]),
     .hdma_addr       (hdma_addr[3]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[3]]),
     .hspill_valid    (hspill_valid[3]),
     .hspill_data     (hspill_data[3]),
     .take_done       (take_done[3]),
@@ -501,8 +515,8 @@ module vpf_top
     .scan_in         (lane_scan_in[4]),
     .scan_out        (lane_scan_out[4]),
     .bin_valid       (bin_valid[4]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[4]]),
+    .bin_info        (bin_info[LANE_COLUMN[4]]),
     .bin_free        (bin_free[4]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[4]),
@@ -524,7 +538,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[4]),
     .hdma_write      (hdma_write[4]),
     .hdma_addr       (hdma_addr[4]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[4]]),
     .hspill_valid    (hspill_valid[4]),
     .hspill_data     (hspill_data[4]),
     .take_done       (take_done[4]),
@@ -545,8 +559,8 @@ module vpf_top
     .scan_in         (lane_scan_in[5]),
     .scan_out        (lane_scan_out[5]),
     .bin_valid       (bin_valid[5]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[5]]),
+    .bin_info        (bin_info[LANE_COLUMN[5]]),
     .bin_free        (bin_free[5]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[5]),
@@ -568,7 +582,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[5]),
     .hdma_write      (hdma_write[5]),
     .hdma_addr       (hdma_addr[5]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[5]]),
     .hspill_valid    (hspill_valid[5]),
     .hspill_data     (hspill_data[5]),
     .take_done       (take_done[5]),
@@ -589,8 +603,8 @@ module vpf_top
     .scan_in         (lane_scan_in[6]),
     .scan_out        (lane_scan_out[6]),
     .bin_valid       (bin_valid[6]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[6]]),
+    .bin_info        (bin_info[LANE_COLUMN[6]]),
     .bin_free        (bin_free[6]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[6]),
@@ -612,7 +626,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[6]),
     .hdma_write      (hdma_write[6]),
     .hdma_addr       (hdma_addr[6]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[6]]),
     .hspill_valid    (hspill_valid[6]),
     .hspill_data     (hspill_data[6]),
     .take_done       (take_done[6]),
@@ -633,8 +647,8 @@ module vpf_top
     .scan_in         (lane_scan_in[7]),
     .scan_out        (lane_scan_out[7]),
     .bin_valid       (bin_valid[7]),
-    .bin_data        (bin_data),
-    .bin_info        (bin_info),
+    .bin_data        (bin_data[LANE_COLUMN[7]]),
+    .bin_info        (bin_info[LANE_COLUMN[7]]),
     .bin_free        (bin_free[7]),
     .xslot           (xslot),
     .xreq_valid      (xreq_valid[7]),
@@ -656,7 +670,7 @@ module vpf_top
     .hdma_valid      (hdma_valid[7]),
     .hdma_write      (hdma_write[7]),
     .hdma_addr       (hdma_addr[7]),
-    .hfill_data      (hfill_data),
+    .hfill_data      (hfill_data[LANE_COLUMN[7]]),
     .hspill_valid    (hspill_valid[7]),
     .hspill_data     (hspill_data[7]),
     .take_done       (take_done[7]),

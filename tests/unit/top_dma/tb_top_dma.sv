@@ -8,6 +8,11 @@ module tb_top_dma;
 
   localparam int MAX_SLABS = 64;
 
+  // Partition columns of the lanes, as in vpf_top
+  localparam int                    COLUMNS     = 4;
+  localparam logic [LANES-1:0][1:0] LANE_COLUMN = {2'd2, 2'd3, 2'd3, 2'd2, 2'd0, 2'd1, 2'd1, 2'd0};
+
+
   logic clk = 1'b0;
   logic rst_n;
   logic stream_enable;
@@ -34,13 +39,16 @@ module tb_top_dma;
   logic [LANES-1:0]                    hdma_valid;
   logic [LANES-1:0]                    hdma_write;
   logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr;
-  logic [BEAT_BITS-1:0]                hfill_data;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]   hfill_data;
   logic [LANES-1:0]                    hspill_valid;
   logic [LANES-1:0][BEAT_BITS-1:0]     hspill_data;
   logic                                fill_active;
   logic                                spill_active;
 
-  top_dma dut (
+  top_dma #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .rst_sync_n     (rst_n),
@@ -176,7 +184,7 @@ module tb_top_dma;
       bank_in_valid_q[bank] <= rst_n && hdma_valid[bank];
       bank_in_write_q[bank] <= hdma_write[bank];
       bank_in_addr_q[bank]  <= hdma_addr[bank];
-      bank_in_data_q[bank]  <= hfill_data;
+      bank_in_data_q[bank]  <= hfill_data[LANE_COLUMN[bank]];
     end
   end
 

@@ -6,6 +6,9 @@
 module tb_top_reset;
   import vpf_pkg::*;
 
+  localparam int                    COLUMNS     = 4;
+  localparam logic [LANES-1:0][1:0] LANE_COLUMN = {2'd2, 2'd3, 2'd3, 2'd2, 2'd0, 2'd1, 2'd1, 2'd0};
+
   logic clk      = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n;
@@ -47,8 +50,8 @@ module tb_top_reset;
   logic                                out_active;
   logic                                credits_home;
   logic [LANES-1:0]                    bin_valid;
-  logic [PACKED_BITS-1:0]              bin_data;
-  logic [INFO_BITS-1:0]                bin_info;
+  logic [COLUMNS-1:0][PACKED_BITS-1:0] bin_data;
+  logic [COLUMNS-1:0][INFO_BITS-1:0]   bin_info;
   logic [LANES-1:0]                    bin_free;
   logic                                seq_push;
   logic [2:0]                          seq_lane;
@@ -72,7 +75,7 @@ module tb_top_reset;
   logic [LANES-1:0]                    hdma_valid;
   logic [LANES-1:0]                    hdma_write;
   logic [LANES-1:0][DMA_ADDR_BITS-1:0] hdma_addr;
-  logic [BEAT_BITS-1:0]                hfill_data;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0]   hfill_data;
   logic [LANES-1:0]                    hspill_valid;
   logic [LANES-1:0][BEAT_BITS-1:0]     hspill_data;
   logic [LANES-1:0]                    slab_done;
@@ -93,7 +96,10 @@ module tb_top_reset;
     .clocks_stopped (clocks_stopped)
   );
 
-  top_in u_in (
+  top_in #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_in (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .rst_sync_n       (rst_sync_n),
@@ -121,7 +127,10 @@ module tb_top_reset;
     .credits_home     (credits_home)
   );
 
-  top_out u_out (
+  top_out #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_out (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .rst_sync_n       (rst_sync_n),
@@ -140,7 +149,10 @@ module tb_top_reset;
     .active           (out_active)
   );
 
-  top_dma u_dma (
+  top_dma #(
+    .COLUMNS     (COLUMNS),
+    .LANE_COLUMN (LANE_COLUMN)
+  ) u_dma (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .rst_sync_n     (rst_sync_n),
