@@ -32,11 +32,13 @@ module tb_lane_slab;
   int stall_limit = 0;
   int gap_limit   = 0;
   int late_hist   = 0;
+  int reset_at    = 0;
 
   initial begin
     void'($value$plusargs("stall=%d", stall_limit));
     void'($value$plusargs("gap=%d", gap_limit));
     void'($value$plusargs("late_hist=%d", late_hist));
+    void'($value$plusargs("reset_at=%d", reset_at));
     if (!$value$plusargs("case=%s", case_dir)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -186,11 +188,17 @@ module tb_lane_slab;
   int     returns = 0;
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      returns = 0;
+    end
     for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_n) begin
+        request_time[lane].delete();
+      end
       if (xreq_valid[lane]) begin
         request_time[lane].push_back(cycle);
       end
-      if (xrsp_valid[lane]) begin
+      if (xrsp_valid[lane] && rst_n) begin
         longint sent;
         sent = request_time[lane].pop_front();
         returns = returns + 1;
@@ -210,7 +218,14 @@ module tb_lane_slab;
   int reads_complete;
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      take_count = 0;
+    end
     for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_n) begin
+        rd_done_count[lane] <= 0;
+        wr_done_count[lane] <= 0;
+      end
       if (slab_rd_done[lane]) rd_done_count[lane] <= rd_done_count[lane] + 1;
       if (slab_wr_done[lane]) wr_done_count[lane] <= wr_done_count[lane] + 1;
       if (take_done[lane]) take_count = take_count + 1;
@@ -392,6 +407,41 @@ module tb_lane_slab;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Fill and traffic
+  // ---------------------------------------------------------------------------
+  task automatic fill_and_run(output longint start_cycle);
+    // Fill every slab's history region
+    @(negedge clk);
+    for (int slab = 0; slab < slabs; slab++) begin
+      for (int address = 0; address < 4 * per_lane; address++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          hdma_valid[lane] = 1'b1;
+          hdma_write[lane] = 1'b1;
+          hdma_addr[lane]  = {2'((3 - slab % 3) % 3), 8'(address)};
+          hfill_data[lane] = fill[(slab * 8 + lane) * 256 + address];
+        end
+        @(negedge clk);
+      end
+    end
+    hdma_valid = 8'd0;
+    repeat (3) @(negedge clk);
+    slab_hist = late_hist > 0 ? 3'd1 : 3'(slabs);
+
+    // Traffic
+    start_cycle = cycle;
+    fork
+      send_bricks();
+      collect_results();
+      begin
+        if (late_hist > 0) begin
+          repeat (late_hist) @(negedge clk);
+          slab_hist = 3'(slabs);
+        end
+      end
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -430,6 +480,13 @@ module tb_lane_slab;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
+
+    // Control outputs known after reset
+    if ($isunknown({bin_free, xreq_valid, brsp_valid, slab_rd_done, slab_wr_done, res_avail, res_valid,
+                    hspill_valid, take_done, lane_busy, ring_link_valid})) begin
+      $display("unknown control output after reset");
+      ring_errors++;
+    end
     ring_check(4'd3, 1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0000);
 
     // Shadow tables
@@ -445,35 +502,31 @@ module tb_lane_slab;
     if (header !== 16'h4001 || value !== 16'h00AA) ring_errors++;
     $display("ring accesses done at cycle %0d, errors %0d", cycle, ring_errors);
 
-    // Fill every slab's history region
-    @(negedge clk);
-    for (int slab = 0; slab < slabs; slab++) begin
-      for (int address = 0; address < 4 * per_lane; address++) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          hdma_valid[lane] = 1'b1;
-          hdma_write[lane] = 1'b1;
-          hdma_addr[lane]  = {2'((3 - slab % 3) % 3), 8'(address)};
-          hfill_data[lane] = fill[(slab * 8 + lane) * 256 + address];
-        end
-        @(negedge clk);
+    // A core reset in the middle of a first pass, then a clean pass
+    if (reset_at > 0) begin
+      fork
+        fill_and_run(start_cycle);
+        repeat (reset_at) @(negedge clk);
+      join_any
+      disable fork;
+      rst_n      = 1'b0;
+      bin_valid  = 8'd0;
+      res_req    = 8'd0;
+      hdma_valid = 8'd0;
+      slab_hist  = 3'd0;
+      repeat (16) @(negedge clk);
+      for (int lane = 0; lane < 8; lane++) begin
+        credits[lane] = 3;
+        avail[lane]   = 0;
+        avail_time[lane].delete();
       end
+      received    = 0;
+      sent_bricks = 0;
+      rst_n       = 1'b1;
+      repeat (4) @(negedge clk);
+      $display("core reset %0d cycles into the first pass, second pass at cycle %0d", reset_at, cycle);
     end
-    hdma_valid = 8'd0;
-    repeat (3) @(negedge clk);
-    slab_hist = late_hist > 0 ? 3'd1 : 3'(slabs);
-
-    // Traffic
-    start_cycle = cycle;
-    fork
-      send_bricks();
-      collect_results();
-      begin
-        if (late_hist > 0) begin
-          repeat (late_hist) @(negedge clk);
-          slab_hist = 3'(slabs);
-        end
-      end
-    join
+    fill_and_run(start_cycle);
     $display("bricks done at cycle %0d (%0d cycles)", cycle, cycle - start_cycle);
 
     while (wr_done_count[0] < slabs || wr_done_count[7] < slabs) @(negedge clk);
