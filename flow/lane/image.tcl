@@ -11,8 +11,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(IMAGE_DEF)
 
 # Supply straps and fillers would hide the cells and wires at this scale.
-save_image -resolution 0.25 \
+save_image -resolution 0.45 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $::env(IMAGE_PNG)
