@@ -359,7 +359,7 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       set name "scan_enable_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block $name]
