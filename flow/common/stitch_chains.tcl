@@ -284,7 +284,7 @@ proc trace_chain {block in_name out_name} {
 # Replaces whatever buffers and inverters stand between the enable port
 # and its loads by a tree built by location: leaf buffers drive the loads
 # of one bin, and each level above drives up to fanout buffers of the
-# level below, until the port drives no more than fanout cells.
+# level below, up to one root buffer at the port.
 proc enable_tree_cluster {items bin size} {
   set bins {}
   foreach item $items {
@@ -350,7 +350,7 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
   set master [$db findMaster $leaf_master]
   set size $leaf_size
   set built {}
-  while {[llength $items] > $fanout} {
+  while {[llength $items] > 1} {
     set above {}
     set index 0
     foreach cluster [enable_tree_cluster $items $bin $size] {

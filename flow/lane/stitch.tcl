@@ -7,6 +7,7 @@ source flow/common/stitch_chains.tcl
 read_db $build_dir/place/place.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 set block [ord::get_db_block]
 set report_dir $build_dir/stitch
@@ -58,7 +59,29 @@ set tree [open $report_dir/scan_enable.txt w]
 lassign $enable_tree loads removed built levels
 puts $tree "scan_en tree: $loads loads, $removed cells removed, $built buffers in $levels levels"
 close $tree
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
+# Every port that switches gets a buffer of its own next to its pin. The
+# scan enable, held by case analysis, already ends in one root buffer.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
+
+set unbuffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach pin [$net getITerms] {
+    if {![regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+      lappend unbuffered [$port getName]
+      break
+    }
+  }
+}
+set report [open $report_dir/port_buffers.txt w]
+puts $report "ports without a buffer: [llength $unbuffered] $unbuffered"
+close $report
 
 check_placement -verbose -report_file_name $report_dir/check_placement.rpt
 write_db $build_dir/stitch/stitch.odb
