@@ -140,6 +140,8 @@ module vpf_tb;
   int      ring_resets;
   int      core_reset_edges;
   int      ring_reset_edges;
+  realtime core_reset_fall;
+  bit      core_in_reset;
   string   checks_run[$];
 
   // Case contents
@@ -236,6 +238,7 @@ module vpf_tb;
     ring_resets        = 0;
     core_reset_edges   = 0;
     ring_reset_edges   = 0;
+    core_reset_fall    = 0.0;
     volumes            = 0;
     geom_value         = '{0, 64, 1};
     takeup_outstanding = 1'b1;
@@ -487,14 +490,16 @@ module vpf_tb;
   // =========================================================================
   // Handshake outputs are judged from the third edge of the first core reset,
   // the other control outputs from its release, since the state before is free.
+  // The reset is judged at an edge only when rst_n fell before it
   always @(posedge clk) begin
-    if (!rst_n) begin
+    core_in_reset = !rst_n && core_reset_fall < $realtime;
+    if (core_in_reset) begin
       core_reset_edges = core_reset_edges + 1;
       if (core_reset_edges >= 3) core_armed = 1'b1;
       if (core_armed && (vol_tready !== 1'b0 || fill_tready !== 1'b0 || filt_tvalid !== 1'b0 || spill_tvalid !== 1'b0))
         fail($sformatf("handshake output not low in core reset (vol_tready %b fill_tready %b filt_tvalid %b spill_tvalid %b)",
                        vol_tready, fill_tready, filt_tvalid, spill_tvalid));
-    end else begin
+    end else if (rst_n) begin
       core_reset_edges = 0;
       if (core_armed) core_x_armed = 1'b1;
     end
@@ -506,6 +511,8 @@ module vpf_tb;
   end
 
   // The four handshake outputs fall with rst_n, without a clock edge
+  always @(negedge rst_n) core_reset_fall = $realtime;
+
   always @(negedge rst_n) begin
     #0.05;
     if (core_armed && !rst_n) begin
@@ -559,8 +566,10 @@ module vpf_tb;
 
   // No input beat may be taken while the block is in reset
   always @(posedge clk) begin
-    if (core_armed && !rst_n && vol_tvalid && vol_tready === 1'b1) fail("vol_ beat taken in reset");
-    if (core_armed && !rst_n && fill_tvalid && fill_tready === 1'b1) fail("fill_ beat taken in reset");
+    if (core_armed && !rst_n && core_reset_fall < $realtime && vol_tvalid && vol_tready === 1'b1)
+      fail("vol_ beat taken in reset");
+    if (core_armed && !rst_n && core_reset_fall < $realtime && fill_tvalid && fill_tready === 1'b1)
+      fail("fill_ beat taken in reset");
   end
 
   // =========================================================================
@@ -992,7 +1001,7 @@ module vpf_tb;
   // held first beat of a volume is withdrawn while the block is in reset.
   task automatic plan_resume(input int vol_junk_beats, input int fill_junk_beats);
     int resume;
-    if (vol_pos < vol_beats.size() && vol_beats[vol_pos][257] && !vol_offer_junk) resume = vol_volume[vol_pos];
+    if (vol_pos < vol_beats.size() && vol_beats[vol_pos][257]) resume = vol_volume[vol_pos];
     else if (vol_pos < vol_beats.size()) resume = vol_volume[vol_pos] + 1;
     else resume = volumes;
     if (resume >= volumes) resume = 0;
@@ -1027,7 +1036,13 @@ module vpf_tb;
     for (int volume = 0; volume < MAX_VOLUMES; volume++) fill_offer_time[volume] = 1.0e30;
   endtask
 
+  // The reset never falls on a clk edge, where the order of events decides
+  // whether the beat of that edge transfers.
   task automatic core_reset_assert(input int vol_junk_beats);
+    real phase;
+    phase = $realtime / (period_ns / 2.0);
+    phase = phase - $floor(phase);
+    if (phase < 0.1 || phase > 0.9) #(period_ns * 0.2);
     rst_n       = 1'b0;
     geom_hold   = 1'b1;
     core_resets = core_resets + 1;
