@@ -62,7 +62,7 @@ def read_def(path):
     block = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if block:
         for entry in block.group(1).split(";"):
-            if "PLACEMENT" in entry and "SOFT" in entry:
+            if "PLACEMENT" in entry:
                 box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
                 if box:
                     blockages.append([int(v) / units for v in box.groups()])
@@ -125,14 +125,15 @@ def main():
 
     # Channel keep-outs
     for k, (left, right) in enumerate(zip(xs[:-1], xs[1:])):
-        box = (left + width, ys[0], right, ys[1] + height)
-        if not any(b[0] <= box[0] + 1e-3 and b[2] >= box[2] - 1e-3 and b[1] <= box[1] + 1e-3
-                   and b[3] >= box[3] - 1e-3 for b in blockages):
-            fail("channel %d has no soft placement blockage" % (k + 1))
+        for row in ys:
+            box = (left + width, row, right, row + height)
+            if not any(b[0] <= box[0] + 1e-3 and b[2] >= box[2] - 1e-3 and b[1] <= box[1] + 1e-3
+                       and b[3] >= box[3] - 1e-3 for b in blockages):
+                fail("channel %d at y %.3f um has no placement blockage" % (k + 1, row))
     row_box = (die[0], ys[0] + height, die[2], ys[1])
     if not any(b[0] <= row_box[0] + 1e-3 and b[2] >= row_box[2] - 1e-3 and b[1] <= row_box[1] + 1e-3
                and b[3] >= row_box[3] - 1e-3 for b in blockages):
-        fail("row channel has no soft placement blockage")
+        fail("row channel has no placement blockage")
 
     # Logic only in the band
     stray = [c for c in components if c[1] != "vpf_lane" and c[3] >= ys[0]

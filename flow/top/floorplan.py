@@ -52,10 +52,10 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-def geometry(width, height):
+def geometry(width, height, band_height):
     column_step = snap_down(width + CHANNEL, ORIGIN_GRID)
     row_step = snap_down(height + CHANNEL, ORIGIN_GRID)
-    band = snap_up(BAND, ORIGIN_GRID)
+    band = snap_up(band_height, ORIGIN_GRID)
     die_w = snap_up(3 * column_step + width, SITE_WIDTH)
     die_h = snap_up(band + row_step + height, ROW_HEIGHT)
     slots = {}
@@ -114,10 +114,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--band", type=float, default=BAND)
     args = parser.parse_args()
 
     width, height = lef_size(args.lef, "vpf_lane")
-    plan = geometry(width, height)
+    plan = geometry(width, height, args.band)
     die_w, die_h = plan["die"]
 
     with open(args.geometry, "w") as out:

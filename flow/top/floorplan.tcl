@@ -45,10 +45,10 @@ dict for {index inst} $lanes {
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
-# Channel boxes are the gaps between the partitions' columns and rows. They
+# Channel boxes are the gaps between the partitions' columns and rows. All
 # are hard blockages for global placement, which keeps the logic in the
-# band, and turn soft after it, so that repeaters and clock buffers can
-# stand there.
+# band. The place stage opens those that keep rows to repeaters and clock
+# buffers.
 set columns {}
 set rows {}
 dict for {index inst} $lanes {
@@ -62,8 +62,10 @@ set array_bottom [lindex $rows 0 0]
 set array_top [lindex $rows end 1]
 set die [$block getDieArea]
 set channels {}
-foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-  lappend channels [list [lindex $left 1] $array_bottom [lindex $right 0] $array_top]
+foreach row $rows {
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    lappend channels [list [lindex $left 1] [lindex $row 0] [lindex $right 0] [lindex $row 1]]
+  }
 }
 foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
   lappend channels [list [$die xMin] [lindex $lower 1] [$die xMax] [lindex $upper 0]]
@@ -74,8 +76,28 @@ foreach box $channels {
 puts "floorplan: [llength $channels] channels, band below [expr {$array_bottom / 1000.0}] um"
 
 # ---------------------------------------------------------------------------
-# Taps
+# Rows and taps
 # ---------------------------------------------------------------------------
+cut_rows -halo_width_x 0.5 -halo_width_y 0.5
+
+# The column channels lose their rows. Repeaters there pinned the wires of
+# the upper row into them, where the lower row's crossbar wires already
+# fill the tracks; without them the wires leave through the row channel and
+# run on M7 over the lower row. The row channel keeps its rows.
+set column_channels [lrange $channels 0 end-[expr {[llength $rows] - 1}]]
+foreach box $column_channels {
+  set removed 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [lindex $box 0] && [$row_box xMax] <= [lindex $box 2]
+        && [$row_box yMin] < [lindex $box 3] && [$row_box yMax] > [lindex $box 1]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "floorplan: column channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
+}
+
 # Taps double as end caps, so that the short rows of the channels are tapped
 # at both ends.
 tapcell -distance 25 \

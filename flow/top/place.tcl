@@ -31,17 +31,32 @@ close $report
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.3
 
-# Channels open to repeaters and clock buffers from here on.
-foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }
+# Channels that keep rows open to repeaters and clock buffers from here on.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax]
+        && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+      $blockage setSoft
+      break
+    }
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# Tie cells stay where placement put them, in the band: repair would
+# otherwise move the lane number ties next to the partition pins.
+set_dont_touch [get_cells -quiet -filter "ref_name =~ TIE*" *]
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_cell_moves -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 
