@@ -11,6 +11,7 @@ TOP_CPUS     ?= 0-3
 TOP_TIMEOUT  ?= 3600
 TOP_LANE_LEF ?= $(BUILD)/vpf_lane/vpf_lane.lef
 TOP_LANE_LIB ?= $(BUILD)/vpf_lane/vpf_lane_SS.lib
+TOP_BAND     ?= 70
 TOP_SDC      := constraints/vpf_top_func.sdc
 TOP_RTL      := rtl/vpf_pkg.sv rtl/vpf_clock_gate.sv rtl/vpf_reset_sync.sv rtl/vpf_sync.sv \
                 $(sort $(wildcard rtl/top_*.sv)) rtl/vpf_top.sv
@@ -19,10 +20,11 @@ TOP_RUN       = taskset -c $(TOP_CPUS) timeout $(TOP_TIMEOUT)
 TOP_ENV       = TOP_BUILD=$(abspath $(TOP_DIR)) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
                 LANE_LIB=$(abspath $(TOP_LANE_LIB)) TOP_SDC=$(abspath $(TOP_SDC))
 
-# Writes the stamp only when the hash of the listed files differs.
+# Writes the stamp only when the hash of the listed files, or a setting
+# given as the second argument, differs.
 define top_stamp
 	@mkdir -p $(TOP_DIR)
-	@sha256sum $(1) > $@.new
+	@(sha256sum $(1); echo "$(2)") > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -49,11 +51,11 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	$(call top_stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.py \
-	  flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB))
+	  flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB),band $(TOP_BAND))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	python3 flow/top/floorplan.py --lef $(TOP_LANE_LEF) --netlist $(TOP_DIR)/synth.v \
-	  --geometry $(TOP_DIR)/geometry.tcl --pins $(TOP_DIR)/pins.tcl
+	  --geometry $(TOP_DIR)/geometry.tcl --pins $(TOP_DIR)/pins.tcl --band $(TOP_BAND)
 	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/floorplan.tcl \
 	  > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
 	@! grep -H "STA-03[0-9][0-9]\] .* not found\|STA-0471" $(TOP_DIR)/floorplan.log
