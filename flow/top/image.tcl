@@ -12,8 +12,8 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lane_lef
 read_def $def_file
 
-# Supply straps would hide the cells at this scale.
-save_image -resolution 0.5 \
+# Supply straps would hide the cells.
+save_image -resolution 0.2 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} \
