@@ -60,8 +60,10 @@ module lane_bank
     end
   end
 
+  // Requests are cleared when not valid, so a crossbar and a local request,
+  // which never meet, can be merged by an OR.
   always_ff @(posedge clk) begin
-    breq_data_q <= breq_data;
+    breq_data_q <= breq_valid ? breq_data : '0;
     dma_write_q <= hdma_write;
     dma_addr_q  <= hdma_addr;
     fill_data_q <= hfill_data;
@@ -88,7 +90,7 @@ module lane_bank
     end
 
     always_ff @(posedge clk) begin
-      local_stage_data[stage] <= local_stage_data[stage-1];
+      local_stage_data[stage] <= local_stage_valid[stage-1] ? local_stage_data[stage-1] : '0;
     end
   end
 
@@ -104,7 +106,7 @@ module lane_bank
   end
 
   always_ff @(posedge clk) begin
-    local_input_data <= local_stage_data[HUB_STAGES][REQUEST_BITS-1:3];
+    local_input_data <= local_stage_valid[HUB_STAGES] ? local_stage_data[HUB_STAGES][REQUEST_BITS-1:3] : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -117,12 +119,13 @@ module lane_bank
   logic [1:0] read_plane;
   logic [2:0] read_piece;
 
+  // A local read is a whole plane, which decodes like piece 0.
   assign read_valid  = breq_valid_q | local_input_valid;
-  assign read_local  = ~breq_valid_q;
-  assign read_region = breq_valid_q ? breq_data_q[12:11] : local_input_data[12:11];
-  assign read_slot   = breq_valid_q ? breq_data_q[10:5]  : local_input_data[10:5];
-  assign read_plane  = breq_valid_q ? breq_data_q[4:3]   : local_input_data[4:3];
-  assign read_piece  = breq_valid_q ? breq_data_q[2:0]   : 3'd0;
+  assign read_local  = local_input_valid;
+  assign read_region = breq_data_q[12:11] | local_input_data[12:11];
+  assign read_slot   = breq_data_q[10:5] | local_input_data[10:5];
+  assign read_plane  = breq_data_q[4:3] | local_input_data[4:3];
+  assign read_piece  = breq_data_q[2:0];
 
   // Row m of a region holds row y of plane z where m = (y + 2z) mod 4.
   logic [3:0] read_enable;
@@ -134,12 +137,12 @@ module lane_bank
       read_address[m] = {read_slot, read_plane};
     end
 
-    if (!read_local && read_piece[2:1] == 2'b01) begin
+    if (read_piece[2:1] == 2'b01) begin
       // Two rows of one plane
       for (int m = 0; m < 4; m++) begin
         read_enable[m] = (((m[1:0] - {read_plane[0], 1'b0}) & 2'b10) == {read_piece[0], 1'b0});
       end
-    end else if (!read_local && read_piece[2]) begin
+    end else if (read_piece[2]) begin
       // Quad of a plane pair: rows y0, y0+1 from the even plane, y0+2, y0+3 from the odd
       for (int m = 0; m < 4; m++) begin
         read_address[m] = {read_slot, read_plane[0], m[1] ^ read_piece[1]};
