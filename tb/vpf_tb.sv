@@ -126,21 +126,21 @@ module vpf_tb;
   string   case_dir;
   string   dma_mode;
   int      seed;
-  int      errors;
-  longint  cycle;
-  longint  last_progress;
-  longint  max_cycles;
-  bit      core_armed;
-  bit      core_x_armed;
-  bit      ring_armed;
-  bit      traffic_on;
-  bit      geom_hold;
-  bit      run_done;
-  int      core_resets;
-  int      ring_resets;
-  int      core_reset_edges;
-  int      ring_reset_edges;
-  realtime core_reset_fall;
+  int      errors           = 0;
+  longint  cycle            = 0;
+  longint  last_progress    = 0;
+  longint  max_cycles       = 1000000;
+  bit      core_armed       = 1'b0;
+  bit      core_x_armed     = 1'b0;
+  bit      ring_armed       = 1'b0;
+  bit      traffic_on       = 1'b0;
+  bit      geom_hold        = 1'b0;
+  bit      run_done         = 1'b0;
+  int      core_resets      = 0;
+  int      ring_resets      = 0;
+  int      core_reset_edges = 0;
+  int      ring_reset_edges = 0;
+  realtime core_reset_fall  = 0.0;
   bit      core_in_reset;
   string   checks_run[$];
 
@@ -155,7 +155,7 @@ module vpf_tb;
   int  fill_vstart[$];
   int  filt_vstart[$];
   int  spill_vstart[$];
-  int  volumes;
+  int  volumes = 0;
   int  meta_nx[MAX_VOLUMES];
   int  meta_ny[MAX_VOLUMES];
   int  meta_ns[MAX_VOLUMES];
@@ -172,117 +172,59 @@ module vpf_tb;
   // Register values last written, for idempotent accesses
   int  geom_value[3];
   int  thresh_value[LANES];
-  bit  takeup_outstanding;
+  bit  takeup_outstanding = 1'b1;
 
   // Stream positions
-  int      vol_pos;
-  int      fill_pos;
-  int      filt_exp;
-  int      spill_exp;
-  int      vol_junk;
-  int      fill_junk;
-  int      vol_junk_pos;
-  int      fill_junk_pos;
-  bit      vol_offer_junk;
-  bit      fill_offer_junk;
-  bit      vol_withdraw;
-  bit      fill_withdraw;
-  int      vol_last_started;
-  int      fill_last_started;
-  int      vol_stop_before;
-  int      fill_stop_before;
-  longint  vol_taken;
-  longint  fill_taken;
-  longint  junk_taken;
-  longint  filt_checked;
-  longint  spill_checked;
+  int      vol_pos           = 0;
+  int      fill_pos          = 0;
+  int      filt_exp          = 0;
+  int      spill_exp         = 0;
+  int      vol_junk          = 0;
+  int      fill_junk         = 0;
+  int      vol_junk_pos      = 0;
+  int      fill_junk_pos     = 0;
+  bit      vol_offer_junk    = 1'b0;
+  bit      fill_offer_junk   = 1'b0;
+  bit      vol_withdraw      = 1'b0;
+  bit      fill_withdraw     = 1'b0;
+  int      vol_last_started  = -1;
+  int      fill_last_started = -1;
+  int      vol_stop_before   = 1 << 30;
+  int      fill_stop_before  = 1 << 30;
+  longint  vol_taken         = 0;
+  longint  fill_taken        = 0;
+  longint  junk_taken        = 0;
+  longint  filt_checked      = 0;
+  longint  spill_checked     = 0;
   realtime fill_offer_time[MAX_VOLUMES];
   realtime brick_time[$];
-  realtime first_fill_time;
-  realtime last_filt_time;
-  int      vol_wake_edges;
-  int      fill_wake_edges;
-  longint  fill_ring_hold;
+  realtime first_fill_time = 0.0;
+  realtime last_filt_time  = 0.0;
+  int      vol_wake_edges  = -1;
+  int      fill_wake_edges = -1;
+  longint  fill_ring_hold  = 0;
 
   // Random stalls in percent
-  int vol_gap_pct;
-  int fill_gap_pct;
-  int filt_stall_pct;
-  int spill_stall_pct;
+  int vol_gap_pct     = 0;
+  int fill_gap_pct    = 0;
+  int filt_stall_pct  = 0;
+  int spill_stall_pct = 0;
 
   // Ring host
-  bit          ring_busy;
-  bit          ring_outstanding;
-  int          ring_epoch;
-  int          ring_rsp_count;
-  logic [15:0] ring_rsp_header;
-  logic [15:0] ring_rsp_data;
-  bit          ring_rsp_in_frame;
-  logic [15:0] ring_frame_header;
-  longint      ring_accesses;
-  longint      ring_refused_seen;
-  longint      ring_lost_seen;
+  bit          ring_busy         = 1'b0;
+  bit          ring_outstanding  = 1'b0;
+  int          ring_epoch        = 0;
+  int          ring_rsp_count    = 0;
+  logic [15:0] ring_rsp_header   = '0;
+  logic [15:0] ring_rsp_data     = '0;
+  bit          ring_rsp_in_frame = 1'b0;
+  logic [15:0] ring_frame_header = '0;
+  longint      ring_accesses     = 0;
+  longint      ring_refused_seen = 0;
+  longint      ring_lost_seen    = 0;
 
   initial begin
-    errors             = 0;
-    cycle              = 0;
-    last_progress      = 0;
-    max_cycles         = 1000000;
-    core_armed         = 1'b0;
-    core_x_armed       = 1'b0;
-    ring_armed         = 1'b0;
-    traffic_on         = 1'b0;
-    geom_hold          = 1'b0;
-    run_done           = 1'b0;
-    core_resets        = 0;
-    ring_resets        = 0;
-    core_reset_edges   = 0;
-    ring_reset_edges   = 0;
-    core_reset_fall    = 0.0;
-    volumes            = 0;
     geom_value         = '{0, 64, 1};
-    takeup_outstanding = 1'b1;
-    vol_pos            = 0;
-    fill_pos           = 0;
-    filt_exp           = 0;
-    spill_exp          = 0;
-    vol_junk           = 0;
-    fill_junk          = 0;
-    vol_junk_pos       = 0;
-    fill_junk_pos      = 0;
-    vol_offer_junk     = 1'b0;
-    fill_offer_junk    = 1'b0;
-    vol_withdraw       = 1'b0;
-    fill_withdraw      = 1'b0;
-    vol_last_started   = -1;
-    fill_last_started  = -1;
-    vol_stop_before    = 1 << 30;
-    fill_stop_before   = 1 << 30;
-    vol_taken          = 0;
-    fill_taken         = 0;
-    junk_taken         = 0;
-    filt_checked       = 0;
-    spill_checked      = 0;
-    first_fill_time    = 0.0;
-    last_filt_time     = 0.0;
-    vol_wake_edges     = -1;
-    fill_wake_edges    = -1;
-    fill_ring_hold     = 0;
-    vol_gap_pct        = 0;
-    fill_gap_pct       = 0;
-    filt_stall_pct     = 0;
-    spill_stall_pct    = 0;
-    ring_busy          = 1'b0;
-    ring_outstanding   = 1'b0;
-    ring_epoch         = 0;
-    ring_rsp_count     = 0;
-    ring_rsp_header    = '0;
-    ring_rsp_data      = '0;
-    ring_rsp_in_frame  = 1'b0;
-    ring_frame_header  = '0;
-    ring_accesses      = 0;
-    ring_refused_seen  = 0;
-    ring_lost_seen     = 0;
     for (int volume = 0; volume < MAX_VOLUMES; volume++) fill_offer_time[volume] = 1.0e30;
     for (int lane = 0; lane < LANES; lane++) thresh_value[lane] = 0;
   end
@@ -1246,6 +1188,42 @@ module vpf_tb;
   endtask
 
   // =========================================================================
+  // Delayed reset pulses
+  // =========================================================================
+  // A sequence starts a pulse here and goes on with a ring access, so that
+  // the reset lands in the middle of it. Each pulse runs in its own process.
+  real core_pulse_delay = 0.0;
+  int  core_pulse_junk  = 1;
+  bit  core_pulse_busy  = 1'b0;
+  real ring_pulse_delay = 0.0;
+  bit  ring_pulse_busy  = 1'b0;
+
+  always begin
+    wait (core_pulse_busy);
+    #(core_pulse_delay);
+    core_reset_pulse(CORE_RESET_CYCLES, core_pulse_junk);
+    core_pulse_busy = 1'b0;
+  end
+
+  always begin
+    wait (ring_pulse_busy);
+    #(ring_pulse_delay);
+    ring_reset_pulse(RING_RESET_CYCLES);
+    ring_pulse_busy = 1'b0;
+  end
+
+  task automatic start_core_pulse(input real delay, input int junk);
+    core_pulse_delay = delay;
+    core_pulse_junk  = junk;
+    core_pulse_busy  = 1'b1;
+  endtask
+
+  task automatic start_ring_pulse(input real delay);
+    ring_pulse_delay = delay;
+    ring_pulse_busy  = 1'b1;
+  endtask
+
+  // =========================================================================
   // Reset sweeps across a ring-to-core transfer
   // =========================================================================
   // A core reset at a swept offset from the start of a ring write: the write
@@ -1260,13 +1238,9 @@ module vpf_tb;
     bit          refused;
     bit          lost;
     for (real offset = first; offset < last; offset += step) begin
-      fork
-        ring_access(node, address, 1'b1, value[15:0], 1'b0, refused, data, lost);
-        begin
-          #(offset);
-          core_reset_pulse(CORE_RESET_CYCLES, 1);
-        end
-      join
+      start_core_pulse(offset, 1);
+      ring_access(node, address, 1'b1, value[15:0], 1'b0, refused, data, lost);
+      wait (!core_pulse_busy);
       if (lost) fail($sformatf("ring write to node %0d lost across a core reset at %0.2f ns", node, offset));
       ring_read(node, REG_STATUS, status);
       if (status[0] !== refused)
@@ -1323,13 +1297,9 @@ module vpf_tb;
     ring_read(node, address, data);
     span     = $realtime - start + 2.0 * ring_period_ns;
     for (real offset = 0.0; offset < span; offset += ring_period_ns / 3.0 * 1.013) begin
-      fork
-        ring_access(node, address, 1'b0, 16'h0000, 1'b0, refused, data, lost);
-        begin
-          #(offset);
-          ring_reset_pulse(RING_RESET_CYCLES);
-        end
-      join
+      start_ring_pulse(offset);
+      ring_access(node, address, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+      wait (!ring_pulse_busy);
       if (lost) begin
         dropped = dropped + 1;
       end else begin
@@ -1394,21 +1364,17 @@ module vpf_tb;
     // Ring resets with a lane read in flight, and a frame at the release
     wait_vol_beats(vol_vstart[1] + 100);
     for (int delay = 0; delay < 36; delay = delay + 5) begin
-      fork
-        ring_access(1 + delay % LANES, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
-        begin
-          wait_ring_cycles(1 + delay);
-          #(ring_period_ns * 0.3);
-          ring_reset_pulse(RING_RESET_CYCLES);
-          if (delay % 2 == 1) begin
-            ring_access(1 + delay % LANES, REG_THRESH, 1'b0, 16'h0000, 1'b1, refused, data, lost);
-            if (!lost && (refused || data !== thresh_value[delay % LANES]))
-              fail($sformatf("ring read in the first cycle after a ring reset returned %04h", data));
-          end else begin
-            wait_ring_cycles(2);
-          end
-        end
-      join
+      @(posedge ring_clk);
+      start_ring_pulse((1.3 + delay) * ring_period_ns);
+      ring_access(1 + delay % LANES, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+      wait (!ring_pulse_busy);
+      if (delay % 2 == 1) begin
+        ring_access(1 + delay % LANES, REG_THRESH, 1'b0, 16'h0000, 1'b1, refused, data, lost);
+        if (!lost && (refused || data !== thresh_value[delay % LANES]))
+          fail($sformatf("ring read in the first cycle after a ring reset returned %04h", data));
+      end else begin
+        wait_ring_cycles(2);
+      end
       ring_expect(0, REG_GEOM_NX, 16'h0003, geom_value[0], "GEOM_NX after a ring reset");
       ring_expect(1 + (delay + 3) % LANES, REG_THRESH, 16'h0007, thresh_value[(delay + 3) % LANES],
                   "THRESH_SHADOW after a ring reset");
@@ -1475,17 +1441,11 @@ module vpf_tb;
     bit          lost;
 
     wait_vol_beats(vol_vstart[1] + 120);
-    fork
-      ring_access(6, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
-      begin
-        wait_ring_cycles(5);
-        mid_cycle();
-        fork
-          ring_reset_pulse(RING_RESET_CYCLES);
-          core_reset_pulse(CORE_RESET_CYCLES, 1 + $urandom_range(2));
-        join
-      end
-    join
+    mid_cycle();
+    start_ring_pulse(5.0 * ring_period_ns);
+    start_core_pulse(5.0 * ring_period_ns, 1 + $urandom_range(2));
+    ring_access(6, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+    wait (!ring_pulse_busy && !core_pulse_busy);
     if (!lost) fail("ring read in flight across both resets was answered");
     wait_ring_cycles(2);
     core_resume_traffic(1'b1);
@@ -1562,6 +1522,36 @@ module vpf_tb;
   endtask
 
   // =========================================================================
+  // Processes of the main sequence
+  // =========================================================================
+  bit initial_reset_go = 1'b0;
+  bit lines_go         = 1'b0;
+
+  initial begin
+    wait (initial_reset_go);
+    wait_cycles(CORE_RESET_CYCLES);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  end
+
+  initial begin
+    wait (initial_reset_go);
+    wait_ring_cycles(RING_RESET_CYCLES);
+    #(ring_period_ns * 0.4);
+    ring_rst_n = 1'b1;
+  end
+
+  initial begin
+    wait (lines_go);
+    run_lines("f");
+  end
+
+  initial begin
+    wait (lines_go);
+    run_lines("v");
+  end
+
+  // =========================================================================
   // Main sequence
   // =========================================================================
   initial begin : main
@@ -1579,10 +1569,11 @@ module vpf_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
 
-    // Ring clock: the specified 10 ns in the ring reset run. The other runs
-    // use 2.5 ns, still asynchronous and slower than clk, because the 520
-    // setup writes of a case at 10 ns would alone exceed the run-time budget.
-    ring_period_ns = (test_name == "reset_ring") ? 10.013 : 2.513;
+    // Ring clock: the specified 10 ns in the workload run, which gives the
+    // activity for power, and in the ring reset run. The other runs use 2.5 ns,
+    // still asynchronous and slower than clk, because the 520 setup writes of
+    // a case at 10 ns take 180 us of simulated time in every run.
+    ring_period_ns = (test_name == "workload" || test_name == "reset_ring") ? 10.013 : 2.513;
     void'($value$plusargs("ring_ns=%f", ring_period_ns));
     $display("test %s, case %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns, DIFF_COLUMNS %0d",
              test_name, case_name, seed, period_ns, ring_period_ns, DIFF_COLUMNS);
@@ -1598,28 +1589,15 @@ module vpf_tb;
     end
 
     // Both resets from time zero at their minimum lengths
-    fork
-      begin
-        wait_cycles(CORE_RESET_CYCLES);
-        #(period_ns * 0.3);
-        rst_n = 1'b1;
-      end
-      begin
-        wait_ring_cycles(RING_RESET_CYCLES);
-        #(ring_period_ns * 0.4);
-        ring_rst_n = 1'b1;
-      end
-    join
+    initial_reset_go = 1'b1;
+    wait (rst_n && ring_rst_n);
     wait_ring_cycles(2);
     wait_core_status(0, 1'b0);
     ring_expect(0, REG_COMMIT, 16'h0001, 16'h0001, "COMMIT pending after reset");
     ring_expect(0, REG_STATE, 16'h0002, 16'h0000, "STATE prefill bit after reset");
     run_setup_lines();
     $display("%0t ns: setup lines written, traffic starts", $realtime);
-    fork
-      run_lines("f");
-      run_lines("v");
-    join_none
+    lines_go   = 1'b1;
     traffic_on = 1'b1;
 
     case (test_name)
