@@ -17,9 +17,12 @@ XBAR_TB        := $(BENCH_TB) tests/xbar_tb.sv
 BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_KIT) $(BENCH_TB)
 XBAR_SOURCES   := $(BENCH_RTL) $(BENCH_KIT) $(XBAR_TB)
 
-# Warnings are reported but stop nothing, as in sign-off
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-                   -Wno-ZERODLY -j $(BENCH_JOBS)
+# The options of the sign-off build: warnings stop nothing, unknown initial
+# values, and the generated code split into several files and functions.
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                   --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
+                   -j $(BENCH_JOBS)
 
 # =========================================================================
 # Builds
