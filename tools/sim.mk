@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 POPPY        ?= poppy
 POPPY_DIR    := $(BENCH_DIR)/poppy
-POPPY_FLAGS  := --timescale 1ns/1ps --threads 1 --cache $(POPPY_DIR)/cache
+POPPY_FLAGS  := --timescale 1ns/1ps --threads 1 --build-threads 1 --cache $(POPPY_DIR)/cache
 POPPY_SEED   ?= 1
 
 $(POPPY_DIR)/bench.f: $(BENCH_SOURCES)
