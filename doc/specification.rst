@@ -37,7 +37,7 @@ Brick interval per lane     48 cycles or less (target 44) at 16 columns
 Block throughput            512 voxels per 48 cycles
 Streams                     four 256-bit AXI4-Stream ports
 SRAM macros                 96 (``fakeram_256x64``)
-Estimated cells             25,000 per partition, 17,000 at the top
+Cells after synthesis       about 49,000 per partition, 38,000 at the top
 ==========================  ==============================================
 
 The ports and registers are specified in the VPF Interface Specification.
@@ -90,11 +90,19 @@ Neighbour     Bank offset  Neighbour     Bank offset
 ============  ===========  ============  ===========
 
 The geometry registers (NX code, NY, NS) are written over the register ring
-into shadow registers. The block latches them exactly once for each volume,
-when the fill engine, waiting for the first beat of that volume, first sees
-``fill_tvalid`` = 1. The latched geometry is used for that volume's fill,
-input, output and spill. If NX x NY exceeds 512 at that point, NY is
-clamped to 512/NX.
+into shadow registers. The block latches them exactly once for each volume.
+The fill engine, waiting for the first beat of that volume, registers
+``fill_tvalid`` and latches the geometry at the end of the cycle after the
+first one in which ``fill_tvalid`` = 1. The latched geometry is used for
+that volume's fill, input, output and spill. If NX x NY exceeds 512 at that
+point, NY is clamped to 512/NX.
+
+The top holds up to four latched geometries at once. With one-slab volumes
+after a change to a smaller slab, the fill can latch volume v+3 while the
+spill of volume v still runs, because the fill of a slab waits only for the
+spill of the slab two before it. An entry is freed when the spill of its
+volume ends. A fifth geometry cannot be latched, since the fill of the first
+slab of volume m waits for the spill of a slab of volume m-3 or later.
 
 4. Function
 ===========
@@ -199,6 +207,24 @@ therefore keep the SAD engine busy at a 44-cycle interval. The best-shift
 history is copied out at select so that the window can be reused. Only
 control flops are reset, and datapath and buffer flops are not.
 
+The SAD engine computes all nine sums for every brick. A shift that is not
+scored (section 4.1) is excluded at select, so the engine's schedule does
+not depend on the brick's place in the slab. The window fetch reads the
+lane's own bank over a 256-bit internal path, one plane per local read,
+with the same pipeline depth as a crossbar return.
+
+The lane unit testbench (``tests/unit/lane_slab``, eight lanes on a model
+crossbar) measures the mean interval between the results of one lane in
+steady state. Its run at RTL commit ``24c7546`` on two slabs of NX = 16 and
+NY = 32 gave the intervals below, with every result, spill word and
+crossbar return checked.
+
+============  ===========================  ==========
+Columns       Measured interval (cycles)   Required
+============  ===========================  ==========
+16            42.3                         48
+============  ===========================  ==========
+
 6. Bank and regions
 ===================
 
@@ -243,17 +269,33 @@ the lanes. They are listed below.
 ==================  ===================================================  ================================
 Counter             Counts slabs whose                                   Gates
 ==================  ===================================================  ================================
-``hist_cnt``        fill is complete in every bank                       window fetch of slab g
+``hist_cnt``        fill is complete, spill reads of g-2 issued          window fetch of slab g
 ``reads_cnt``       last window return was received by every lane        result writes of slab g+1
 ``results_done``    last result was written by every lane                spill of slab g
 ==================  ===================================================  ================================
 
-``hist_ready[g]`` holds when ``hist_cnt`` > g. A lane fetches for a brick of
-slab g only once ``hist_ready[g]`` holds. It writes a result of slab g into
-W(g) = H(g-1) only once ``reads_done[g-1]`` holds, which is true for g = 0,
-and until then the result waits in ``lane_out_buf``. Counters and tags are
-compared in 3-bit modular arithmetic, which is exact because fewer than four
-slabs are in flight.
+A lane fetches for a brick of slab g only once ``hist_ready[g]`` holds. It
+writes a result of slab g into W(g) = H(g-1) only once ``reads_done[g-1]``
+holds, which is true for g = 0, and until then the result waits in
+``lane_out_buf``. The lanes see ``hist_cnt`` on ``slab_hist`` and
+``reads_cnt`` on ``slab_reads`` and compare them with the 3-bit slab tag
+g mod 8 of the brick as given below.
+
+=====================  ==========================================
+Condition              Compare in the lane
+=====================  ==========================================
+``hist_ready[g]``      (``slab_hist`` - g) mod 8 is 1, 2 or 3
+``reads_done[g-1]``    (``slab_reads`` - g) mod 8 is 0 to 3
+=====================  ==========================================
+
+The compares are exact because neither counter is ever more than two slabs
+ahead of the brick that is compared, which leaves one slab of margin.
+
+``reads_cnt`` and ``results_done`` are the minimum over the eight lanes of
+each lane's own count of ``slab_rd_done`` and ``slab_wr_done`` pulses. A
+single count of all pulses is not enough, because one lane can pulse for
+slab s+1 before another lane pulses for slab s. The top keeps a 3-bit count
+for every lane and advances a barrier when every lane is ahead of it.
 
 6.4 DMA engines
 ---------------
@@ -272,15 +314,31 @@ unspilled results at slot k, which is the case when any of these holds:
 - the spill of slab f-2 has already read bank b slot k,
 - k >= N(f-2)/8.
 
-``hist_ready[f]`` is set once every fill write of slab f is done. Each lane
-accepts at most one DMA command (a fill write plane or a spill read plane)
-per cycle on its D-region SRAMs, and the top arbitrates between the two
-engines.
+``hist_ready[f]`` is set once every fill write of slab f is done and, for
+f >= 2, the spill of slab f-2 has issued its last read. The second condition
+matters only at a change to a smaller slab. The fill of f then needs the
+spill of f-2 only up to slot N(f)/8 - 1 of each bank, and without the wait
+the lanes could send crossbar reads to region H(f) = W(f-2) while the spill
+still reads it. Neither access can wait, so two accesses would meet on one
+single-port region. While the slab size is unchanged the wait costs nothing,
+because the last fill write of f already waits for the spill of the last
+brick of f-2.
+
+Each lane accepts at most one DMA command (a fill write plane or a spill
+read plane) per cycle on its D-region SRAMs. When both engines want one lane
+in the same cycle, the spill goes first. The spill stays on a lane for at
+most four reads, and the fill waits for the spill anyway, so the fill is
+never starved.
 
 One-slab volumes follow the same rules. The results of slab g are spilled as
 soon as ``results_done[g]`` holds, so a DMA that returns the spill of volume v
 as the fill of volume v+1, sending fill brick j only after it has received
-spill brick j, sees the block wait but never hang, for any NS.
+spill brick j, sees the block wait but never hang, for any NS. This holds
+while the DMA accepts every spill beat. A DMA that loops spill back to fill
+and withholds spill beats until it can send the matching fill beat needs a
+buffer of about (NS - 2) N bricks, because the fill of slab 0 of volume v+1
+waits for the spill of slab NS-2 of volume v, which leaves after the spill
+of slabs 0 to NS-3. With a smaller buffer the block and the DMA deadlock.
 
 7. Crossbar
 ===========
@@ -337,12 +395,42 @@ Unit             Function
 ``top_clocks``   activity detection and the eight partition clock gates
 ===============  ===========================================================================
 
-The broadcast and gather buses are pipelined in the band as their wires need,
-with the same depth for every lane. Only the crossbar is latency-matched
-across banks. The top gives each lane three input credits and requests a
-result brick only from a lane that has reported one. SRAMs, clock gates and
-synchronizers sit behind the wrappers ``vpf_sram``, ``vpf_clock_gate``,
-``vpf_sync`` and ``vpf_reset_sync``.
+The broadcast and gather buses have the same depth for every lane. Only
+the crossbar is latency-matched across banks. The brick broadcast
+(``bin_data``, ``bin_info``) and the fill broadcast (``hfill_data``) are
+driven from one register copy for each partition column, loaded only for a
+brick or write of that column, so that each copy drives the two lanes of
+one column. ``bin_valid`` and the DMA commands have one register for each
+lane. Neither broadcast has a stage beyond that register. The result and
+spill gathers take one register stage for each column (an OR of the
+column's two lanes) and then merge the four columns into the beat buffer.
+A filtered beat leaves ``filt_`` 5 cycles after ``res_req`` at the top's
+port, and a spill beat leaves ``spill_`` 6 cycles after its read command,
+when the output stage is free.
+
+The top gives each lane three input credits and requests a result brick
+only from a lane that has reported one, at most one request every 4 cycles
+so that the four beats of two bricks never overlap in the gather. Its
+buffers are listed below.
+
+===========================  ==========================  ==================================================
+Buffer                       Depth                       Use
+===========================  ==========================  ==================================================
+Volume input queue           4 beats                     ``vol_`` beats counted and waiting for a credit
+Fill queue                   4 beats                     ``fill_`` beats waiting for the fill gate
+Sequence FIFO                64 entries and a head       lane of every brick sent, for the output order
+                             register
+Filtered beat buffer         8 beats                     result beats between gather and ``filt_``
+Spill beat buffer            8 beats                     spill beats between gather and ``spill_``
+Geometry store               4 volumes                   latched NX, NY and NS of each volume in flight
+===========================  ==========================  ==================================================
+
+A lane holds at most five bricks between broadcast and request (three input
+and two result entries), so at most 40 entries of the sequence FIFO are in
+use. A spill read reserves its entry in the spill buffer when it issues, so
+that buffer never overflows. SRAMs, clock gates and synchronizers sit behind
+the wrappers ``vpf_sram``, ``vpf_clock_gate``, ``vpf_sync`` and
+``vpf_reset_sync``.
 
 9. Clocks, resets and modes
 ===========================
@@ -371,7 +459,8 @@ the top and every partition.
 ``rst_n`` resets the core (``clk``) domain and ``ring_rst_n`` the ring
 domain. Each is asserted asynchronously and released through a two-flop
 ``vpf_reset_sync`` in the top. The top distributes the synchronized resets
-to the partitions through one register stage, so every partition leaves
+to its own logic and to the partitions through one register stage, and each
+partition registers them once more at its port, so every partition leaves
 reset in the same cycle. Control flops take the synchronized reset
 synchronously, because ASAP7 has no scan flop with an asynchronous reset.
 The handshake outputs ``vol_tready``, ``fill_tready``, ``filt_tvalid`` and
@@ -389,13 +478,15 @@ Reset           Minimum length              Effect alone
 ``ring_rst_n``  8 ``ring_clk`` cycles       ring frames in flight are lost, core traffic continues
 ==============  ==========================  ============================================================
 
-The core reset length covers the clock gate opening (2 cycles), the
-distribution stage (1 cycle) and one synchronous reset edge in the
-partitions, which leaves 12 cycles of margin. It also keeps the partitions'
+The core reset length covers the distribution stage, the clock gate
+opening, the partitions' port flop and one synchronous reset edge in the
+partitions (4 cycles), which leaves 12 cycles of margin. It also keeps the partitions'
 core reset asserted for at least 18 ns, longer than one ``ring_clk`` period,
 so the reset status reaches every ring node. The core side of each ring
 handshake serves a request only after it has seen the request low since the
-reset, so a request raised before the reset is never served after it. The
+reset, so a request raised before the reset is never served after it. Its
+request synchronizer therefore resets high, and a request counts as seen
+low only once it really is low. The
 ring reset length covers the two-flop synchronizer, the distribution stage
 and the request flop of the core handshake, whose core side then sees the
 request fall within 3 ``clk`` cycles, and leaves 4 ``ring_clk`` cycles of
@@ -404,9 +495,12 @@ margin.
 A core reset restarts the slab index, the barriers, the DMA engines, the
 credits and the buffers, sets the geometry registers to their reset values
 and sets COMMIT pending. The shadow and working tables keep their contents.
-After it, ``vol_`` and ``fill_`` beats are accepted and discarded until one
-with ``tuser`` = 1, and the first volume start is paired with the first fill
-start. The ring domain keeps running and its nodes answer core accesses with
+After it, ``fill_`` beats are accepted and discarded at full rate until one
+with ``fill_tuser`` = 1, which starts the fill of the first volume and
+latches its geometry. ``vol_`` beats with ``vol_tuser`` = 0 are accepted and
+discarded too, but at most one every two cycles until that latch, and a
+``vol_`` beat with ``vol_tuser`` = 1 is never accepted before it. The first
+volume start is thereby paired with the first fill start. The ring domain keeps running and its nodes answer core accesses with
 refused = 1. A ring reset clears the ring nodes and their STATUS registers
 and leaves the core domain and its registers unchanged. The exact port
 behaviour is specified in the VPF Interface Specification, section 5.
@@ -415,17 +509,33 @@ behaviour is specified in the VPF Interface Specification, section 5.
 ---------------
 
 ``top_clocks`` holds one ``vpf_clock_gate`` for each partition near the clock
-root. The gate closes after ``IDLE_HOLD`` (16) consecutive idle cycles. A
-cycle is idle when no ``vol_`` or ``fill_`` beat is offered, no spill is
-pending, no lane reports ``lane_busy``, all credits are home, the output is
-empty and no lane ring access is pending. A ``vol_tvalid``, a
-``fill_tvalid``, a core access to a lane ring node or a reset opens the gates
-again, and ``vol_tready`` and ``fill_tready`` stay low until the partition
-clocks run, at least 2 cycles after the wake. Accesses to the top's own
-registers do not wake the partitions, so STATE can be read while they are
-gated. Gating the partitions between volumes keeps the standard-cell power
-with the clock running and no input at 15% or less of the sustained
-workload's.
+root. The gates close after ``IDLE_HOLD`` (16) consecutive idle cycles. A
+cycle is idle when all of these hold:
+
+- ``vol_tvalid`` and ``fill_tvalid`` were low in the cycle before,
+- the input and fill queues, the broadcast registers and the DMA command
+  registers are empty,
+- no spill is pending, and the spill gather, buffer and output are empty,
+- the sequence FIFO, the result gather, buffer and output are empty,
+- all input credits are home,
+- no lane reports ``lane_busy``, a registered OR of all activity inside the
+  lane,
+- no ring request to a lane register is in flight.
+
+Only a ring request to a lane node (1 to 8) for a register other than
+STATUS counts, from its header at the top node until a response leaves
+``ring_dout``. Accesses to the top's own registers and to STATUS never
+cross to a lane core, so they neither keep the clocks on nor wake them, and
+STATE can be read while the partitions are gated. STATE bit 0 shows the
+gates closed.
+
+A ``vol_tvalid``, a ``fill_tvalid`` or a lane ring request opens the gates
+again, and a core reset holds them open. ``vol_tready`` and ``fill_tready``
+stay low until the partition clocks run. For a ``tvalid`` that rises before
+clock edge 1 of a stopped block, the partition clocks run from edge 3 and
+``tready`` rises at edge 4, so the first beat can transfer at edge 5.
+Gating the partitions between volumes keeps the standard-cell power with
+the clock running and no input at 15% or less of the sustained workload's.
 
 10. Floorplan
 =============
@@ -436,73 +546,133 @@ workload's.
 The floorplan follows the data flow. The partitions stand in two rows of
 four with plain channels between them, and the top's logic lies in one band
 along the south edge, where the stream, ring, clock and scan pins meet it.
-The sizes are given below.
+The partition outline was resized from the first synthesis (section 10.2),
+and the top outline follows from it. The sizes are given below.
 
 ====================  =========================================================================
 Item                  Size or placement
 ====================  =========================================================================
-Partition outline     122 x 245 um, long edges vertical
+Partition outline     133.002 x 265.950 um (2,463 sites by 985 rows), long edges vertical
 SRAM block            twelve macros in three columns of four, flush with the north and west edges
 SRAM orientation      pins on M4 at the macro's west edge, outer columns face across a pin channel
-Pin channel           10 um between the two outer macro columns
-Lane logic            east 62 um of the partition and the 77 um below the SRAM block
-Top outline           524 x 572 um
+Pin channel           10 um between the two west macro columns, with rows for the SRAM drivers
+Lane logic            east 72.8 um of the partition and the 97.9 um below the SRAM block
+Top outline           566.730 x 613.980 um
+Partition slots       lanes 0 to 3 in the west half, 4 to 7 in the east half (table below)
 Columns               1 and 3 as drawn, 2 and 4 mirrored (MY), crossbar edges facing
-Channels              12 um between columns and between rows
-Band                  70 um along the south edge, full width, crossbar hub at its centre
+Channels              11.574 um between columns, 11.682 um between the rows
+Band                  70.272 um along the south edge, full width, crossbar hub at its centre
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, ring, clocks and scan south
 Partition pins        crossbar, slab flags and ring on the east long edge, the rest south
 Routing               partitions M1 to M6, top to M7, M8 and M9 for power
 ====================  =========================================================================
 
+The partition slots are given below, column 1 being the west column and row
+1 the row next to the band. The ring runs from lane to lane between
+neighbours but for one hop across the centre, from lane 3 to lane 4, and
+the result and spill gathers take one stage for each column.
+
+=======  ========  ========  ========  ========
+Row      Column 1  Column 2  Column 3  Column 4
+=======  ========  ========  ========  ========
+2        lane 3    lane 2    lane 4    lane 5
+1        lane 0    lane 1    lane 7    lane 6
+=======  ========  ========  ========  ========
+
 The upper row's streams and the crossbar wires of both rows reach the band on
-M7, which runs vertically over the lower row and in the channels, where the
-repeaters and the clock buffers for the upper row stand.
+M7, which runs vertically over the lower row. The two column channels
+between facing crossbar edges have no rows, so that no repeater pins the
+upper row's wires into them. The centre column channel and the row channel
+keep their rows for repeaters and the clock buffers of the upper row.
 
 10.2 Derived sizes and margins
 ------------------------------
 
 A ``fakeram_256x64`` macro is 16.72 x 42.0 um (702 um2). Three columns and
-the pin channel make the SRAM block 3 x 16.72 + 10 = 60.2 um wide and
-4 x 42.0 = 168 um tall, and the twelve macros cover 8,427 um2. The
-partition outline is 29,890 um2, so with about 7,000 um2 of standard cells
-the utilization is 52%, against the 53% start point. Beside the SRAM block
-the lane logic has 122 - 60.2 = 61.8 um by 168 um, and below it 77 um by
-122 um, together about 19,800 um2. The outline is 245 / 122 = 2.01 tall,
-which is 1 um of height over the 2:1 aspect limit. It is resized at the
-first synthesis and must then keep its aspect within 1.5 to 2.0.
+the pin channel make the SRAM block 3 x 16.72 + 10 = 60.16 um wide and
+4 x 42.0 = 168 um tall, and the twelve macros cover 8,427 um2.
 
-The top width is four partitions and three channels, 4 x 122 + 3 x 12 =
-524 um. The height is two partitions, one channel and the band,
-2 x 245 + 12 + 70 = 572 um. The aspect is 1.09, within 1:1 to 1.3:1.
+The plan's outline of 122 x 245 um was drawn for 25,000 cells. The
+partition RTL synthesizes to about 49,000 cells instead (section 11), and
+the outline was resized for 53% utilization from the areas below, taken
+from the first placement of the partition (RTL commit ``ffbf502``).
 
-The partition pin counts follow from the port list in the VPF Interface
-Specification, with 334 pins on the east long edge and 963 on the south
-short edge. The short edge of 122 um has 1,270 M5 positions at twice the 48 nm
-pitch, so the south pins fit with about 24% spare before M3 is used. The
-farthest crossbar wire, from an upper partition in column 1 or 4 to the hub,
-is about 520 um and is given one cycle. At the band's centre line about
-2,150 wires cross (1,120 crossbar, 523 broadcast and 512 gathered after
-pre-muxing each half) against about 2,600 usable M2, M4 and M6 tracks in
-70 um, which is 83% use.
+=========================================  ===========
+Item                                       Area (um2)
+=========================================  ===========
+Standard cells after synthesis             8,792
+Scan flops over plain flops (19,329)       1,409
+Taps (2,648)                               77
+SRAMs (12)                                 8,427
+Total                                      18,705
+Core at 53%                                35,292
+=========================================  ===========
+
+At an aspect of 2.0 this gives 2,463 sites by 985 rows, 133.002 x 265.950 um
+(35,372 um2), which the synthesized netlist fills to 52.9%. The same
+placement reached 54.6% after repair. The aspect is 265.950 / 133.002 =
+2.00, within the limit of 1.5 to 2.0. Beside the SRAM block the lane logic
+has 133.002 - 60.16 = 72.8 um by 168 um, and below it 97.9 um by
+133.0 um, together about 25,300 um2.
+
+The top outline is computed by the top floorplan script from the
+partition's abstract. It places the partition columns and rows on a
+0.576 um grid, a common multiple of the M2 to M7 pitches, so that partition
+pins land on the top's tracks in both orientations. The column step is
+133.002 + 12 = 145.002 um rounded down to 144.576 um, the row step
+265.950 + 12 = 277.950 um rounded down to 277.632 um, and the band 70 um
+rounded up to 70.272 um. The width is 3 x 144.576 + 133.002 = 566.730 um,
+and the height 70.272 + 277.632 + 265.950 = 613.854 um, rounded up to whole
+rows, is 613.980 um. The plain sums 4 x 133.002 + 3 x 12 = 568.008 um and
+2 x 265.950 + 12 + 70 = 613.900 um differ from these only by the rounding.
+The aspect is 613.980 / 566.730 = 1.08, within 1:1 to 1.3:1, and the
+channels of 11.574 and 11.682 um stay below the 12 um limit.
+
+The partition has 334 pins on its east long edge and 963 on its south
+short edge, from the port list in the VPF Interface Specification. The east
+pins take every fourth M4 track (0.192 um) over the south 64 um of the
+edge, nearest the hub. The south pins take two-track slots on M5 (0.096 um)
+that avoid the M5 supply straps. The 133.002 um edge has 1,223 such slots,
+so the south pins fit with 21% spare before M3 is used.
+
+The top has 1,145 signal pins. The 520 pins of each of the west and east
+edges take every second M4 track inside the band, 49.8 um of its 70.3 um,
+and the 105 south pins take every fourth M5 track at the centre of the
+south edge.
+
+The farthest crossbar wire, from an upper partition in column 1 or 4 to the
+hub, is about 530 um and is given one cycle. At the band's centre line the
+plan counted about 2,150 wires (1,120 crossbar, 523 broadcast and 512
+gathered after pre-muxing each half) against about 2,600 usable M2, M4 and
+M6 tracks in 70 um. With one gather stage for each column, the two west
+columns each send a result bus (192 bits) and a spill bus (256 bits) across
+the centre line, 896 wires in place of 512, which raises the estimate to
+about 2,540 wires, 98% of the tracks. The global routes of the top so far
+put their overflow in the column and row channels, not in the band (run
+record Top Placement Trials on a Stand-in Partition Abstract, section 3).
+The band's share is an estimate until the top is routed on the partition's
+own abstract.
 
 11. Budgets
 ===========
 
-The budgets are listed below. Figures marked as estimates rest on the plan
-and are recounted at the first synthesis.
+The budgets are listed below. The plan estimated 25,000 cells and 15,000
+flops for each partition and 17,000 cells for the top. The synthesis of the
+RTL recounted them, and the corrected planned sizes are given in the table
+and derived after it.
 
 =====================  =============================================================================
 Budget                 Value
 =====================  =============================================================================
-Cells                  25,000 per partition and 17,000 at the top (estimate)
-Flops                  about 15,000 per partition (estimate), of which windows 8,192, input
-                       buffer 2,304, result buffer 2,048, best-shift copy 1,024, tables 2,048
+Cells, partition       about 49,000 after synthesis at 16 columns (corrected planned size)
+Flops, partition       about 19,500, of which windows 8,192, input buffer 2,304, result buffer
+                       2,048, best-shift copy 1,024, tables 2,048, registered ports about 1,400
+Cells, top             about 38,000 after synthesis, with 12,567 flops (corrected planned size)
 SLVT                   at most 25% of cells at each level, used only by repair
 Port delays            450 ps input and 500 ps output on ``vol_``, ``fill_``, ``filt_``, ``spill_``,
                        4.5 ns on ring ports, 4.5 ns on scan ports in ``shift``
 Partition ports        inputs arrive at most 650 ps after the clock, outputs ready 700 ps before it
-Crossbar               6 cycles of the allowed 8, one cycle per hop of up to 520 um
+Crossbar               6 cycles of the allowed 8, one cycle per hop of up to 530 um
 Brick interval         44 cycles of the allowed 48 at 16 columns, 80 of 80 at 8 columns
 Crossbar slots         at most 4 returns per bank per brick, 5 slots per bank in 44 cycles
 DMA streams            4N beats each way per slab of 6N cycles, 67% of ``fill_`` and ``spill_``
@@ -517,6 +687,33 @@ Clock                  top registers on partition paths within 30 ps of the part
 At 16 columns the brick interval leaves 4 cycles (8%) of margin and the
 crossbar leaves one slot per bank per brick. At 8 columns the interval has
 no margin. The sustained input uses 32 of every 48 cycles of ``vol_``.
+
+The sizes come from the runs of the synthesis at the slow corner with RVT
+and LVT cells given below. The partitions are abstracts in the top's runs.
+
+==========  ==============  =======  ======  ======  =============================================
+Level       RTL             Columns  Cells   Flops   Run
+==========  ==============  =======  ======  ======  =============================================
+Partition   cc12a89         16       49,025  19,506  Partition Size at 8 and 16 Difference Columns
+Partition   cc12a89         8        47,261  19,203  same
+Partition   ffbf502         16       49,059  19,514  First Placement of the Lane Partition
+Top         before 1d1d55e  16       32,401  10,211  Top Placement Trials, run r2
+Top         1d1d55e         16       37,782  12,567  top flow run r5 (not recorded in ``runs/``)
+==========  ==============  =======  ======  ======  =============================================
+
+The registers alone exceed the plan's 25,000-cell estimate of a partition,
+because the windows, buffers, tables and registered ports hold about 17,000
+flops and the difference engine's pipeline most of the rest. Halving the
+columns saves only 3.6% of the cells, so ``DIFF_COLUMNS`` stays at 16. The
+sign-off limit of 50,000 cells for a partition leaves 2% above the
+synthesized size. After scan, placement and repair the first placement held
+55,629 cells besides taps and SRAMs.
+
+At the top, the per-column broadcast copies and gather stages of section 8
+added about 2,350 flops and 5,400 cells. Working versions of the same change
+gave 37,803 cells (Top Placement Trials, run r3) and 38,470 cells. The top's
+sign-off limit is 34,000 cells, which the synthesized top exceeds before
+any repeater is added.
 
 12. Verification
 ================
@@ -616,7 +813,12 @@ lanes on different slabs reading one bank at a slab boundary.
 -----------------
 
 The slab rotation protocol, with its barriers, prefill and geometry change,
-is model-checked by ``make model`` before the bank and slab RTL is written.
+is model-checked by ``make model`` (VPF Slab Rotation Models). The models
+found four rules that are now part of this specification: the wait of
+``hist_ready[f]`` for the spill of slab f-2 (section 6.4), the minimum over
+lanes of the barrier counts (section 6.3), the store of four geometries
+(section 3) and the spill buffer that a looping DMA needs (section 6.4).
+The 3-bit tag compares of section 6.3 are checked by the pipeline model.
 A scan shift simulation flushes every chain, and a short four-state
 simulation shows that no control output is unknown after reset. The
 sign-off configuration in ``signoff/`` covers the rest.
@@ -624,10 +826,15 @@ sign-off configuration in ``signoff/`` covers the rest.
 12.4 Status
 -----------
 
-The 18 model checks in ``tests/test_model.py`` pass. They cover a
-hand-worked blend, quantization, count update, tie, edge brick, home-lane
-table, beat format and registers, a voxel-by-voxel cross-check on random
-data, and a re-run of every committed case through the model. Each check was seen to
-fail on a deliberately broken model or case file. The
-bench runs, the crossbar bench and the other checks of this section have not
-been run against this revision.
+The 18 model checks in ``tests/test_model.py`` pass at commit ``24c7546``.
+They cover a hand-worked blend, quantization, count update, tie, edge
+brick, home-lane table, beat format and registers, a voxel-by-voxel
+cross-check on random data, and a re-run of every committed case through
+the model. Each check was seen to fail on a deliberately broken model or
+case file. Both protocol models pass (VPF Slab Rotation Models, section 4).
+
+No committed case changes to a smaller slab between volumes, so no bench
+run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
+of slab f-2. Its only check so far is the message model. No result of the
+bench runs, the crossbar bench or the other checks of this section is
+recorded here for this revision.
