@@ -10,8 +10,9 @@ planned floorplan: the twelve SRAMs in three columns of four, flush with the
 north and west edges, the ports on the south and east edges, and the plain
 flops swapped to scan flops before placement. Placement was timing-driven at
 1.0 GHz in the functional mode, with 5% derates (10% on the SRAM), 30 ps of
-setup uncertainty and ideal clocks. The figures of the last row below come
-from ``make lane-place`` on RTL commit ``ffbf502``.
+setup uncertainty and ideal clocks. The results in section 3 come from
+``make lane-place check-floorplan`` in an empty build folder on RTL commit
+``51f9c4a``.
 
 1. Outline
 ----------
@@ -73,18 +74,21 @@ The table gives the last run, on the 133.002 x 265.950 um outline.
 ======================================  ==========================
 Figure                                  Value
 ======================================  ==========================
-Cells after synthesis                   49,059
+Cells after synthesis                   49,055
 Registers (all scan flops after swap)   19,514
 Clock gates                             139
-Placed cells (taps and SRAMs aside)     55,629
-SLVT cells                              1,899 (3.4%)
+Placed cells (taps and SRAMs aside)     55,858
+SLVT cells                              1,298 (2.3%)
 Utilization (cells, taps, macros)       54.6%
-Worst setup slack, func, SS             +91.0 ps
+Worst setup slack, func, SS             +44.1 ps
 TNS, func, SS                           0.0 ps
 Worst hold slack, func, SS              -8.7 ps (no hold repair)
-Synthesis, floorplan, scan, grid,       11, 3, 2, 2, 25 s
+Synthesis, floorplan, scan, grid,       16, 4, 3, 3, 40 s
 placement                               on 6 threads
 ======================================  ==========================
+
+A run on RTL commit ``ffbf502`` (49,059 cells) gave +91.0 ps, so the slack
+at placement moves by some tens of ps with small RTL changes.
 
 The floorplan check (``scripts/check_floorplan.py``) passes on the placed
 DEF. On a copy of that DEF with the first west SRAM turned to R0 and
