@@ -32,12 +32,12 @@ Port                 Dir  Width  Edge   Budget           Description
 ``ring_rst_n``       in   1      south                   ring reset, active low, asynchronous assertion
 ``vol_tdata``        in   256    west   450 ps input     one brick plane of input voxels
 ``vol_tvalid``       in   1      west   450 ps input
-``vol_tlast``        in   1      west   450 ps input     last beat of a brick (z = 3)
+``vol_tlast``        in   1      west   450 ps input     last beat of a brick (z = 3), not read
 ``vol_tuser``        in   1      west   450 ps input     first beat of a volume
 ``vol_tready``       out  1      west   500 ps output
 ``fill_tdata``       in   256    west   450 ps input     one brick plane of history words
 ``fill_tvalid``      in   1      west   450 ps input
-``fill_tlast``       in   1      west   450 ps input     last beat of a brick (z = 3)
+``fill_tlast``       in   1      west   450 ps input     last beat of a brick (z = 3), not read
 ``fill_tuser``       in   1      west   450 ps input     first beat of a volume's fill
 ``fill_tready``      out  1      west   500 ps output
 ``filt_tdata``       out  256    east   500 ps output    one brick plane of filtered voxels
@@ -75,10 +75,10 @@ it may lower ``vol_tready`` and ``fill_tready`` in any cycle.
 Every stream carries bricks as four beats, planes z = 0 to 3, with ``tlast``
 on z = 3. ``tuser`` is 1 on the first beat of each volume (on ``fill_`` and
 ``spill_`` the first beat of slab 0, brick 0 of the volume) and 0 on every
-other beat. The block counts bricks from the latched geometry, reads the
-``tuser`` of its inputs only to realign after a core reset (section 5.1) and
-does not check ``tlast``. A source that breaks these rules gets undefined
-results.
+other beat. The block counts beats from the latched geometry and reads the
+``tuser`` of its inputs only to realign after a core reset (section 5.1).
+``vol_tlast`` and ``fill_tlast`` are not read. A source that breaks these
+rules gets undefined results.
 
 3.2 Order
 ---------
@@ -95,14 +95,25 @@ ahead of the input.
 3.3 Volume start
 ----------------
 
-The fill engine latches the geometry of a volume in the first cycle in
-which, waiting for the first beat of that volume, it sees ``fill_tvalid`` = 1.
-After a core reset that is the first cycle with ``fill_tvalid`` = 1 and
-``fill_tuser`` = 1. The first ``vol_``
+The fill engine registers ``fill_tvalid`` and latches the geometry of a
+volume at the end of the cycle after the first cycle in which, waiting for
+the first beat of that volume, ``fill_tvalid`` = 1. That beat is accepted
+one cycle after the latch at the earliest, so ``fill_tready`` is low for it
+for at least two cycles. After a core reset ``fill_tready`` stays high while
+beats are discarded, the first beat with ``fill_tuser`` = 1 is accepted at
+once, and the latch follows at the end of the next cycle. The first ``vol_``
 beat of a volume is accepted only after that volume's geometry has been
-latched, and until then ``vol_tready`` is low. If COMMIT is pending when the
-first beat of a volume is accepted on ``vol_``, that volume takes up the
-shadow weight tables (section 4.5).
+latched, and until then ``vol_tready`` is low for it. If COMMIT is pending
+when the first beat of a volume is accepted on ``vol_``, that volume takes
+up the shadow weight tables (section 4.5).
+
+The block counts ``vol_`` and ``fill_`` beats one cycle after the pins. A
+beat that may be the last of a volume therefore gets ``tready`` for one
+cycle at a time, low in the cycle after each cycle in which it was high,
+until it transfers. The first beat of the next volume thus always finds its
+engine at the volume start. Elsewhere ``tready`` stays high while the
+stream's queue has two free entries, so a source that always offers a beat
+transfers one per cycle apart from the last beat of each volume.
 
 3.4 Back-pressure
 -----------------
@@ -150,8 +161,10 @@ Request frames not addressed to a node, and all response frames, are
 forwarded unchanged. The addressed node removes the request and later sends
 one response frame with header {11, node, refused, 0, address}. Its data word
 is the read data for a read and the write data for a write, and a refused
-read returns 0. A request to a node number that matches no node comes back
-unchanged at ``ring_dout``, and the host takes it as the end of that access.
+read returns 0. A node sends its response only when no word is arriving at
+its input, so a response never splits a frame that passes through. A
+request to a node number that matches no node comes back unchanged at
+``ring_dout``, and the host takes it as the end of that access.
 
 The host keeps at most one request outstanding and sends the next one only
 after the response has left ``ring_dout``. Behaviour with more requests
@@ -165,13 +178,23 @@ acknowledge handshake through ``vpf_sync``, with the address and data held
 stable while the request is high. A node refuses an access when its
 synchronized core-reset status shows reset, or when a core reset arrives
 during the handshake. A refused access returns refused = 1 and sets the
-node's STATUS bit 0. A write of an illegal geometry value is refused in the
-same way and leaves the register unchanged. After a core reset, the core side
-of each handshake serves a request only after it has seen the request low,
-so a request raised before the reset is never served after it. Registers of
-the ring domain (STATUS) never cross to the core and are never refused.
-Writes to read-only or unused addresses are ignored and reads of unused
-addresses return 0, neither being refused. Unused bits read 0.
+node's STATUS bit 0. A write of an illegal geometry value (section 4.3) is
+refused in the ring domain before any crossing, also sets STATUS bit 0 and
+leaves the register unchanged. After a core reset, the core side of each
+handshake serves a request only after it has seen the request low, so a
+request raised before the reset is never served after it. Registers of the
+ring domain (STATUS) never cross to the core and are never refused. Writes
+to read-only addresses are ignored and not refused. Unused bits read 0.
+
+Unused addresses read 0 and ignore writes. The top node answers them in the
+ring domain, so they are never refused. A lane node serves them through its
+core like its other registers, so it refuses them while its core is in
+reset.
+
+A ring request to a lane register other than STATUS wakes the partition
+clocks and keeps them running until a response leaves ``ring_dout``
+(Volume Persistence Filter Specification, section 9.3). Requests to the top
+node and to STATUS do neither.
 
 4.3 Top registers
 -----------------
@@ -239,11 +262,15 @@ The behaviour at the ports is given below.
 =================================  ===========================================================================
 Port or state                      During and after ``rst_n`` low
 =================================  ===========================================================================
-``vol_tready``, ``fill_tready``    low from the cycle ``rst_n`` falls, so no beat transfers on that edge, and
-                                   until the partition clocks run after the release (2 cycles or more)
+``vol_tready``, ``fill_tready``    low from the cycle ``rst_n`` falls, so no beat transfers on that edge
+``fill_tready`` after reset        high from the fourth ``clk`` edge after ``rst_n`` rises, so the first beat
+                                   can transfer on the fifth
+``fill_`` after reset              beats accepted at full rate and discarded until one with ``fill_tuser`` = 1,
+                                   which is accepted and latches the geometry of the first volume
+``vol_`` after reset               beats with ``vol_tuser`` = 0 accepted and discarded, at most one every two
+                                   cycles until that latch and at full rate after it. A beat with
+                                   ``vol_tuser`` = 1 is accepted only after the latch
 ``filt_tvalid``, ``spill_tvalid``  low from the cycle ``rst_n`` falls, a brick in progress is cut off
-``vol_`` after reset               beats accepted and discarded until one with ``vol_tuser`` = 1
-``fill_`` after reset              beats accepted and discarded until one with ``fill_tuser`` = 1
 ``filt_``, ``spill_``              restart with ``tuser`` = 1 on the first beat of the first volume
 Core registers                     geometry to reset values, COMMIT pending, STATE bit 1 cleared
 Tables                             shadow and working tables keep their contents
@@ -253,7 +280,10 @@ Clock gates                        held open while ``rst_n`` is low
 
 A beat offered in the first cycle after ``rst_n`` rises is held by its
 source until ``tready`` rises and is then accepted, or discarded if it
-precedes the first ``tuser`` beat. A ring access to a core register in the
+precedes the first ``tuser`` beat. Before the latch, ``vol_tready`` rises
+only for a beat that was seen waiting with ``vol_tuser`` = 0 in the cycle
+before, which the source must hold, so a ``vol_tuser`` beat that follows
+discarded beats is never taken early. A ring access to a core register in the
 first cycles after ``rst_n`` rises is either refused, while the node's
 synchronized status still shows reset (up to 3 ``ring_clk`` cycles), or
 served. An access refused before its handshake started has no effect.
@@ -306,8 +336,10 @@ given below. "Free" means that either order can occur and both are correct.
      - They use the H, W and D regions, three different sets of SRAMs, and proceed together.
    * - Spill read and fill write of one word
      - The spill of slab f-2 reads the word before the fill of slab f writes it. The spill returns the results.
-   * - Spill read and fill write of different words of one lane
-     - One command per cycle, the top arbitrates. Order free, the data is not affected.
+   * - Spill read and fill write of different words of one lane in one cycle
+     - One command per lane and cycle. The spill read goes first and the fill write follows in a later cycle. The data is not affected.
+   * - Window read of slab f and spill read of slab f-2 on region H(f) = W(f-2)
+     - Never in one cycle. ``hist_ready[f]`` is set only after the spill of slab f-2 has issued its last read, also when slab f is smaller than slab f-2.
    * - Result write of slab g+1 and window read of slab g on one region
      - The write waits for ``reads_done[g]``. Reads see slab g's history.
    * - Spill of slab g and the last result writes of g
@@ -324,8 +356,14 @@ given below. "Free" means that either order can occur and both are correct.
      - Seen by the take-up if its response left ``ring_dout`` before the take-up volume's first ``vol_`` beat was offered. A write made after COMMIT reads 0 waits for the next COMMIT. In between, whether the take-up sees it is free.
    * - COMMIT write while COMMIT is pending
      - No further effect, one take-up.
+   * - Illegal geometry value written
+     - Refused in the ring domain, STATUS bit 0 set, the register keeps its value.
+   * - Access to an unused address
+     - Reads 0, writes ignored. Not refused at the top node. Refused at a lane node while its core is in reset.
    * - First ``vol_`` beat of a volume before its fill
      - Held, ``vol_tready`` low until the geometry is latched.
+   * - Last beat of a volume and first beat of the next on ``vol_`` or ``fill_``
+     - The last beat gets ``tready`` for one cycle at a time, so the first beat of the next volume is taken only after the last beat was counted.
    * - ``vol_tvalid``, ``fill_tvalid`` or a lane ring access while the partition clocks are stopped
      - Wakes the partition clocks. The beat is accepted once ``tready`` rises, the ring access completes later.
    * - Top register access while the clocks are stopped
@@ -526,3 +564,33 @@ fill write command to SRAM write                   2        input flop, SRAM
 
 With ``HUB_STAGES`` = 2 in ``top_xbar`` the crossbar round trip becomes 8
 cycles and ``xrsp_valid`` follows ``xreq_valid`` by 7.
+
+8.5 Lane status outputs
+-----------------------
+
+The pulses of the lane report events inside it. Their timing is given below,
+counted from the select of a brick, the cycle in which ``lane_select`` hands
+the brick's best shift to the blend. A brick is selected only when the blend
+and a result entry are both free.
+
+==================  =====================================================================
+Output              Pulse
+==================  =====================================================================
+``take_done``       the cycle after the select of a brick with ``take_up`` = 1. The
+                    working table and threshold are loaded on the edge that starts it
+``bin_free``        the cycle after the blend reads the brick's last input row, 17
+                    cycles after its select
+``res_avail``       24 cycles after the select, once the brick's result entry is complete
+``slab_rd_done``    the cycle after the last window return of the lane's last brick of a
+                    slab is written into the window buffer
+``slab_wr_done``    the cycle after the write edge of the fourth plane of the lane's last
+                    result of a slab
+``lane_busy``       level, a registered OR of the activity of every unit of the lane,
+                    ring node accesses to the core included
+==================  =====================================================================
+
+The lane's ring node answers with the same frame rules as the top node
+(section 4.2). Its core side serves a request only after it has seen the
+request low since the last core reset, because the request synchronizer
+resets high. A core register access takes the handshake through
+``vpf_sync`` in both directions, and STATUS is answered in the ring domain.
