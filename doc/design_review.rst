@@ -12,9 +12,11 @@ VPF Design Review
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R10 came from the first reading and S1 to S4 from a
-second reading. Every fix is part of the Volume Persistence Filter
-Specification and the VPF Interface Specification. A later change to the
-architecture is reviewed in the same way and added here.
+second reading. P1 was found later by the model check of the slab rotation
+(VPF Slab Rotation Models, section 6.1). Every fix is part of the Volume
+Persistence Filter Specification and the VPF Interface Specification. A
+later change to the architecture is reviewed in the same way and added
+here.
 
 The findings are listed below with the test or run that covers each.
 
@@ -145,3 +147,17 @@ The findings are listed below with the test or run that covers each.
      - COMMIT register, take-up at the first volume after a COMMIT or a
        reset, flagged per lane by ``take_up`` and ``take_done``.
      - weights run
+   * - P1
+     - At a change to a smaller slab the fill of slab f needs the spill of
+       slab f-2 only up to slot N(f)/8 - 1 of each bank, so
+       ``hist_ready[f]`` was set while the spill still read region
+       H(f) = W(f-2). A volume of NX = 32, NY = 16 followed by one of
+       NX = 8, NY = 1 and NS >= 2 makes slab f ready after about 32 spill
+       beats, and the lanes' crossbar reads and the spill reads, neither of
+       which can wait, meet on one single-port region in one cycle.
+     - high
+     - ``hist_ready[f]`` for f >= 2 waits also for the last spill read of
+       slab f-2, which costs nothing while the slab size is unchanged.
+     - protocol message model (``make model``), whose run without the wait
+       fails in 48 steps and with it passes. No bench run covers it yet,
+       because no committed case changes to a smaller slab between volumes.
