@@ -215,14 +215,16 @@ with the same pipeline depth as a crossbar return.
 
 The lane unit testbench (``tests/unit/lane_slab``, eight lanes on a model
 crossbar) measures the mean interval between the results of one lane in
-steady state. Its run at RTL commit ``24c7546`` on two slabs of NX = 16 and
+steady state. Its runs at RTL commit ``24c7546`` on two slabs of NX = 16 and
 NY = 32 gave the intervals below, with every result, spill word and
-crossbar return checked.
+crossbar return checked. The run at 8 columns used a copy of ``vpf_pkg``
+with ``DIFF_COLUMNS`` set to 8.
 
 ============  ===========================  ==========
 Columns       Measured interval (cycles)   Required
 ============  ===========================  ==========
 16            42.3                         48
+8             77.0                         80
 ============  ===========================  ==========
 
 6. Bank and regions
