@@ -589,6 +589,10 @@ Output              Pulse
                     ring node accesses to the core included
 ==================  =====================================================================
 
+The cycle counts of ``take_done``, ``bin_free`` and ``res_avail`` were
+measured on lane 0 in the lane unit testbench at commit ``24c7546`` and were
+the same for all of its 128 bricks.
+
 The lane's ring node answers with the same frame rules as the top node
 (section 4.2). Its core side serves a request only after it has seen the
 request low since the last core reset, because the request synchronizer
