@@ -388,13 +388,16 @@ The top units are listed below.
 ===============  ===========================================================================
 Unit             Function
 ===============  ===========================================================================
-``top_in``       volume port flops, brick counter, home bank, broadcast, lane sequence FIFO
+``top_in``       volume port flops and queue, brick counter, home bank, credits, take-up
+                 marks, brick broadcast
 ``top_xbar``     slot counter, request and return rotators, hub stages
-``top_out``      pops the sequence FIFO and forwards that lane's result brick to ``filt_``
-``top_dma``      fill and spill engines, fill broadcast, spill gather
-``top_slab``     barrier counters, prefill state, take-up flags
+``top_out``      sequence FIFO of lanes, result requests, result gather, ``filt_`` port
+``top_dma``      fill and spill engines, geometry store, fill gate, DMA commands, fill
+                 broadcast, spill gather, ``fill_`` and ``spill_`` ports
+``top_slab``     per-lane barrier counts, barrier counters, prefill state
 ``top_ring``     top ring node, geometry, COMMIT, STATE and STATUS registers
-``top_clocks``   activity detection and the eight partition clock gates
+``top_clocks``   reset synchronizers and distribution, idle detection, the eight partition
+                 clock gates
 ===============  ===========================================================================
 
 The broadcast and gather buses have the same depth for every lane. Only
