@@ -111,9 +111,9 @@ The block counts ``vol_`` and ``fill_`` beats one cycle after the pins. A
 beat that may be the last of a volume therefore gets ``tready`` for one
 cycle at a time, low in the cycle after each cycle in which it was high,
 until it transfers. The first beat of the next volume thus always finds its
-engine at the volume start. Elsewhere ``tready`` stays high while the
-stream's queue has two free entries, so a source that always offers a beat
-transfers one per cycle apart from the last beat of each volume.
+engine at the volume start. Elsewhere ``tready`` is high while the
+stream's four-beat queue, counting a beat just taken, has at least two free
+entries.
 
 3.4 Back-pressure
 -----------------
