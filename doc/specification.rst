@@ -600,7 +600,8 @@ the pin channel make the SRAM block 3 x 16.72 + 10 = 60.16 um wide and
 The plan's outline of 122 x 245 um was drawn for 25,000 cells. The
 partition RTL synthesizes to about 49,000 cells instead (section 11), and
 the outline was resized for 53% utilization from the areas below, taken
-from the first placement of the partition (RTL commit ``ffbf502``).
+from a synthesis of 48,713 cells (First Placement of the Lane Partition,
+section 1).
 
 =========================================  ===========
 Item                                       Area (um2)
