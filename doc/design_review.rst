@@ -101,8 +101,10 @@ The findings are listed below with the test or run that covers each.
      - high
      - Reset on control state only, flops recounted at about 15,000,
        partition outline set for 52% and resized at the first synthesis.
-     - cell and flop count of the first synthesis in ``runs/``, utilization
-       from the floorplan check script
+     - cell and flop count of the first synthesis in ``runs/`` (about 49,000
+       cells and 19,500 flops, outline resized to 133.002 x 265.950 um in
+       First Placement of the Lane Partition), utilization from the
+       floorplan check script
    * - R10
      - Stream broadcasts and gathers ran in one cycle over 629 um through an
        8:1 mux, and the east port registers could not also sit at the
@@ -110,8 +112,10 @@ The findings are listed below with the test or run that covers each.
      - medium
      - Broadcast and gather buses pipelined in the band, port registers on
        their own clock branch.
-     - placed timing at SS in ``func``, sign-off clock check at the port
-       registers
+     - placed timing at SS in ``func`` (Top Placement Trials on a Stand-in
+       Partition Abstract: single-stage broadcasts failed by up to 167.5 ps,
+       one register copy per partition column followed), sign-off clock
+       check at the port registers
    * - S1
      - The first slab of volume v+1 is filled during the last slab of volume
        v, before v+1's first input beat. Geometry taken up at that beat came
