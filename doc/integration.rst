@@ -133,7 +133,8 @@ floorplan places 334 pins on the east long edge, on M4 every fourth track
 (0.192 um) from y = 2.028 to 65.964 um, nearest the crossbar hub, and 963
 pins on the south short edge, on M5 in two-track slots between the supply
 straps from x = 2.028 to 130.428 um. The groups run in the order below, as
-the routed partition abstract of commit ``24c7546`` shows them.
+the lane floorplan script (commit ``a41b2e5``) places them and the routed
+partition abstract shows them.
 
 ======  ==========================================================================
 Edge    Groups in order (east from the south, south from the west)
@@ -238,7 +239,9 @@ The block has 33 scan chains and shifts at 100 MHz in mode ``shift``, with
 4i+j being chain j of lane i, with the top's own ``clk`` flops at their
 heads. Chain 32 is the ``ring_clk`` chain through the top and every
 partition. Within a partition the stitched chains hold 4,859 or 4,860 flops
-on ``clk`` and 75 on ``ring_clk`` (lane flow at commit ``24c7546``). The top's
+on ``clk`` and 75 on ``ring_clk`` (run record First Routed Lane, section 4).
+Every scan flop inverts, so a chain of odd length returns its data
+inverted at ``scan_out``. The top's
 share of the chains is not yet stitched. ``scan_en`` must be 0 in
 functional mode, where every clock gate follows its idle enable.
 
@@ -362,6 +365,11 @@ The items below are not delivered at this revision.
   33 chains is not stitched.
 - The top's power grid has no drop analysis, and the idle power ratio has
   not been measured.
+- The routed partition (run record First Routed Lane) meets setup and hold
+  at SS and FF by the flow's own timer, but the router leaves nine Metal
+  Spacing markers on M4 at the top edge of every SRAM that has another
+  SRAM above it, and hold at FF through the XOR2 and XNOR2 cells is not
+  checked by the flow.
 - The synthesized top (about 38,000 cells) already exceeds the top's
   sign-off limit of 34,000 cells (Volume Persistence Filter Specification,
   section 11).
