@@ -166,7 +166,7 @@ Ports                                      Input delay     Output delay
 All data and scan ports in ``shift``       4.5 ns          4.5 ns
 =========================================  ==============  ==============
 
-The input delays are budgets at the SS corner, with the driving cell
+The delays are budgets at the SS corner, with the driving cell
 ``BUFx2_ASAP7_75t_R`` and a load of 10 fF on every output. The ring ports
 are timed on ``ring_clk``. The four streams are AXI4-Stream, and a source
 must hold its beat while ``tvalid`` is high and ``tready`` is low (VPF
@@ -192,7 +192,7 @@ Clock         Mode ``func``     Mode ``shift``    Use
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. ``clk`` must run
 whenever the block is in use, including during a core reset. The block
 stops its partition clocks by itself when idle, behind one clock gate for
-each partition near the root, so the SoC does not gate ``clk`` between
+each partition near the root, so the SoC need not gate ``clk`` between
 volumes. After 16 idle cycles the gates close, and a beat offered on
 ``vol_`` or ``fill_`` or a lane ring access opens them again. The first beat
 after a wake can transfer at the fifth ``clk`` edge after ``tvalid`` rises.
@@ -208,7 +208,7 @@ time relative to the clocks. Their minimum lengths are given below.
 Reset           Minimum length                          Effect alone
 ==============  ======================================  ====================================================
 ``rst_n``       16 ``clk`` cycles with ``clk`` running  core restarts, ring nodes refuse core accesses
-``ring_rst_n``  8 ``ring_clk`` cycles                   ring frames in flight lost, core traffic continues
+``ring_rst_n``  8 ``ring_clk`` cycles, running          ring frames in flight lost, core traffic continues
 ==============  ======================================  ====================================================
 
 The four handshake outputs ``vol_tready``, ``fill_tready``, ``filt_tvalid``
@@ -241,9 +241,9 @@ heads. Chain 32 is the ``ring_clk`` chain through the top and every
 partition. Within a partition the stitched chains hold 4,859 or 4,860 flops
 on ``clk`` and 75 on ``ring_clk`` (run record First Routed Lane, section 4).
 Every scan flop inverts, so a chain of odd length returns its data
-inverted at ``scan_out``. The top's
-share of the chains is not yet stitched. ``scan_en`` must be 0 in
-functional mode, where every clock gate follows its idle enable.
+inverted at ``scan_out``. The top's share of the chains is not yet
+stitched. ``scan_en`` must be 0 in functional mode, where every clock gate
+follows its idle enable.
 
 5. Register ring host
 =====================
@@ -314,7 +314,7 @@ to the M9 straps from its own M9 or above.
 
 The static IR drop limit of 3% per rail is shared as 1.0% within a
 partition and 2.0% at the top, with 2.5 mW taken for each SRAM macro while
-it is accessed. No drop analysis of the top has been run yet.
+it is accessed. No drop analysis is recorded yet for either level.
 
 8. Hand-off views
 =================
@@ -363,8 +363,8 @@ The items below are not delivered at this revision.
   ``signoff/`` folder for that target and does nothing.
 - The top's flops are not yet swapped to scan flops, and its share of the
   33 chains is not stitched.
-- The top's power grid has no drop analysis, and the idle power ratio has
-  not been measured.
+- No drop analysis is recorded for either level, and the idle power ratio
+  has not been measured.
 - The routed partition (run record First Routed Lane) meets setup and hold
   at SS and FF by the flow's own timer, but the router leaves nine Metal
   Spacing markers on M4 at the top edge of every SRAM that has another
