@@ -363,8 +363,8 @@ The items below are not delivered at this revision.
   ``signoff/`` folder for that target and does nothing.
 - The top's flops are not yet swapped to scan flops, and its share of the
   33 chains is not stitched.
-- No drop analysis is recorded for either level, and the idle power ratio
-  has not been measured.
+- No drop analysis and no measurement of the idle power ratio is recorded
+  yet for either level.
 - The routed partition (run record First Routed Lane) meets setup and hold
   at SS and FF by the flow's own timer, but the router leaves nine Metal
   Spacing markers on M4 at the top edge of every SRAM that has another
