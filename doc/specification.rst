@@ -530,7 +530,7 @@ cycle is idle when all of these hold:
 Only a ring request to a lane node (1 to 8) for a register other than
 STATUS counts, from its header at the top node until a response leaves
 ``ring_dout``. Accesses to the top's own registers and to STATUS never
-cross to a lane core, so they neither keep the clocks on nor wake them, and
+reach a lane core, so they neither keep the clocks on nor wake them, and
 STATE can be read while the partitions are gated. STATE bit 0 shows the
 gates closed.
 
