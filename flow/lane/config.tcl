@@ -36,6 +36,7 @@ set core_rows   985
 set sram_columns       3
 set sram_rows          4
 set sram_pin_channel   10.0
+set sram_row_gap       0.192
 set sram_halo          1.0
 
 # ===========================================================================

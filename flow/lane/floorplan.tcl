@@ -45,8 +45,13 @@ set sram_width  [expr {[$sram_master_obj getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_obj getHeight] / double($dbu)}]
 
 # The block's base sits on the M4 pitch so that the SRAM pins land on tracks.
+# Rows stand four M4 pitches apart: abutted, the supply bars at the top of
+# one SRAM touch those at the bottom of the next, and the pins near the top
+# edge can only be reached too near the blockage above.
 set m4_pitch 0.048
-set block_base [expr {floor(($core_height - $sram_rows * $sram_height) / $m4_pitch) * $m4_pitch}]
+set row_step [expr {$sram_height + $sram_row_gap}]
+set block_height [expr {$sram_rows * $sram_height + ($sram_rows - 1) * $sram_row_gap}]
+set block_base [expr {floor(($core_height - $block_height) / $m4_pitch) * $m4_pitch}]
 set column_x [list 0.0 \
   [expr {$sram_width + $sram_pin_channel}] \
   [expr {2 * $sram_width + $sram_pin_channel}]]
@@ -57,7 +62,7 @@ foreach entry $srams {
   set column [expr {$index / $sram_rows}]
   set row    [expr {$index % $sram_rows}]
   set x [lindex $column_x $column]
-  set y [expr {$block_base + $row * $sram_height}]
+  set y [expr {$block_base + $row * $row_step}]
   place_macro -macro_name $name -location [list $x $y] \
     -orientation [lindex $column_orient $column] -exact
   [$block findInst $name] setPlacementStatus FIRM
@@ -153,7 +158,7 @@ foreach name $east_ports {
     -location [list $core_width $y] -force_to_die_boundary
   set y [expr {$y + $pin_pitch_east}]
 }
-if {$y > $block_base + $sram_rows * $sram_height} {
+if {$y > $block_base + $block_height} {
   error "east pins run past the north edge"
 }
 
