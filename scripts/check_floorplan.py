@@ -234,6 +234,12 @@ def check_macros(checker, design, sizes, settings, width, height):
     if len(columns) == 3:
         counts = [sum(1 for box in boxes if round(box[0], 3) == column) for column in columns]
         checker.report(counts == [4, 4, 4], "sram rows", f"{counts} macros per column")
+        step = sram_height + float(settings["sram_row_gap"])
+        steps = sorted({round(b[1] - a[1], 3) for column in columns
+                        for a, b in zip(*[sorted((box for box in boxes if round(box[0], 3) == column),
+                                                 key=lambda box: box[1])[k:] for k in (0, 1)])})
+        checker.report(steps == [round(step, 3)], "sram row gap",
+                       f"rows {steps} um apart, {step:.3f} um in the settings")
         channel = columns[1] - (columns[0] + sram_width)
         expected_channel = float(settings["sram_pin_channel"])
         checker.report(abs(channel - expected_channel) < 0.001, "pin channel",
