@@ -19,6 +19,7 @@
     "rtl/top_fifo.sv",
     "rtl/top_in.sv",
     "rtl/top_xbar.sv",
+    "rtl/top_xbar_stage.sv",
     "rtl/top_out.sv",
     "rtl/top_dma.sv",
     "rtl/top_slab.sv",

@@ -17,13 +17,16 @@ module top_xbar
   output logic [LANES-1:0][RETURN_BITS-1:0]    xrsp_data
 );
 
-  // A return leaves the bank output flop 3 + HUB_STAGES cycles after its
-  // request left the lane, so the return rotation uses the slot of that
-  // earlier cycle.
-  localparam logic [2:0] RETURN_OFFSET = 3'((3 + HUB_STAGES) % LANES);
+  // The wire stages of each partition sit ahead of the rotators, so a
+  // request meets its rotator HUB_STAGES - 1 cycles after it left the lane
+  // and a return 2 + 2 * HUB_STAGES cycles after. Each rotator uses the slot
+  // of the cycle in which the request left the lane.
+  localparam logic [2:0] REQUEST_OFFSET = 3'((HUB_STAGES - 1) % LANES);
+  localparam logic [2:0] RETURN_OFFSET  = 3'((2 + 2 * HUB_STAGES) % LANES);
 
   logic [2:0] slot_q;
   logic [2:0] xslot_q;
+  logic [2:0] request_slot;
   logic [2:0] return_slot;
 
   logic [LANES-1:0][REQUEST_BITS:0] request_in;
@@ -36,10 +39,10 @@ module top_xbar
   logic [LANES-1:0][RETURN_BITS:0]  return_by2;
   logic [LANES-1:0][RETURN_BITS:0]  return_by4;
 
-  logic [HUB_STAGES-1:0][LANES-1:0]                   request_valid_q;
-  logic [HUB_STAGES-1:0][LANES-1:0][REQUEST_BITS-1:0] request_data_q;
-  logic [HUB_STAGES-1:0][LANES-1:0]                   return_valid_q;
-  logic [HUB_STAGES-1:0][LANES-1:0][RETURN_BITS-1:0]  return_data_q;
+  logic [LANES-1:0]                   request_valid_q;
+  logic [LANES-1:0][REQUEST_BITS-1:0] request_data_q;
+  logic [LANES-1:0]                   return_valid_q;
+  logic [LANES-1:0][RETURN_BITS-1:0]  return_data_q;
 
   // Slot counter
   // xslot runs two slots ahead of the hub so that the lane can register it
@@ -54,8 +57,9 @@ module top_xbar
     end
   end
 
-  assign xslot       = xslot_q;
-  assign return_slot = slot_q - RETURN_OFFSET;
+  assign xslot        = xslot_q;
+  assign request_slot = slot_q - REQUEST_OFFSET;
+  assign return_slot  = slot_q - RETURN_OFFSET;
 
   // Request rotation: bank j takes lane (j - t) mod 8
   for (genvar lane = 0; lane < LANES; lane++) begin : g_request_in
@@ -63,9 +67,9 @@ module top_xbar
   end
 
   for (genvar bank = 0; bank < LANES; bank++) begin : g_request_rotate
-    assign request_by1[bank] = slot_q[0] ? request_in[(bank + 7) % LANES]  : request_in[bank];
-    assign request_by2[bank] = slot_q[1] ? request_by1[(bank + 6) % LANES] : request_by1[bank];
-    assign request_by4[bank] = slot_q[2] ? request_by2[(bank + 4) % LANES] : request_by2[bank];
+    assign request_by1[bank] = request_slot[0] ? request_in[(bank + 7) % LANES]  : request_in[bank];
+    assign request_by2[bank] = request_slot[1] ? request_by1[(bank + 6) % LANES] : request_by1[bank];
+    assign request_by4[bank] = request_slot[2] ? request_by2[(bank + 4) % LANES] : request_by2[bank];
   end
 
   // Return rotation: lane i takes bank (i + t_req) mod 8
@@ -79,55 +83,29 @@ module top_xbar
     assign return_by4[lane] = return_slot[2] ? return_by2[(lane + 4) % LANES] : return_by2[lane];
   end
 
-  // Hub stages, request direction
+  // Hub registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= '0;
+      return_valid_q  <= '0;
     end else begin
-      for (int bank = 0; bank < LANES; bank++) begin
-        request_valid_q[0][bank] <= request_by4[bank][REQUEST_BITS];
-      end
-      for (int stage = 1; stage < HUB_STAGES; stage++) begin
-        request_valid_q[stage] <= request_valid_q[stage-1];
+      for (int index = 0; index < LANES; index++) begin
+        request_valid_q[index] <= request_by4[index][REQUEST_BITS];
+        return_valid_q[index]  <= return_by4[index][RETURN_BITS];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < LANES; bank++) begin
-      request_data_q[0][bank] <= request_by4[bank][REQUEST_BITS-1:0];
-    end
-    for (int stage = 1; stage < HUB_STAGES; stage++) begin
-      request_data_q[stage] <= request_data_q[stage-1];
+    for (int index = 0; index < LANES; index++) begin
+      request_data_q[index] <= request_by4[index][REQUEST_BITS-1:0];
+      return_data_q[index]  <= return_by4[index][RETURN_BITS-1:0];
     end
   end
 
-  // Hub stages, return direction
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid_q <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        return_valid_q[0][lane] <= return_by4[lane][RETURN_BITS];
-      end
-      for (int stage = 1; stage < HUB_STAGES; stage++) begin
-        return_valid_q[stage] <= return_valid_q[stage-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      return_data_q[0][lane] <= return_by4[lane][RETURN_BITS-1:0];
-    end
-    for (int stage = 1; stage < HUB_STAGES; stage++) begin
-      return_data_q[stage] <= return_data_q[stage-1];
-    end
-  end
-
-  assign breq_valid = request_valid_q[HUB_STAGES-1];
-  assign breq_data  = request_data_q[HUB_STAGES-1];
-  assign xrsp_valid = return_valid_q[HUB_STAGES-1];
-  assign xrsp_data  = return_data_q[HUB_STAGES-1];
+  assign breq_valid = request_valid_q;
+  assign breq_data  = request_data_q;
+  assign xrsp_valid = return_valid_q;
+  assign xrsp_data  = return_data_q;
 
 endmodule

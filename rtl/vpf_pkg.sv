@@ -26,7 +26,7 @@ package vpf_pkg;
   // Fixed latencies seen at the partition ports
   localparam int RES_LATENCY   = 2;
   localparam int SPILL_LATENCY = 3;
-  localparam int HUB_STAGES    = 1;
+  localparam int HUB_STAGES    = 2;
 
   // Buffer depths
   localparam int IN_ENTRIES   = 3;

@@ -82,6 +82,10 @@ module vpf_top
   logic [LANES-1:0][REQUEST_BITS-1:0]   breq_data;
   logic [LANES-1:0]                     brsp_valid;
   logic [LANES-1:0][RETURN_BITS-1:0]    brsp_data;
+  logic [LANES-1:0]                     hub_xreq_valid;
+  logic [LANES-1:0][REQUEST_BITS-1:0]   hub_xreq_data;
+  logic [LANES-1:0]                     hub_brsp_valid;
+  logic [LANES-1:0][RETURN_BITS-1:0]    hub_brsp_data;
 
   // Slab barriers
   logic [2:0]                           slab_hist;
@@ -185,18 +189,128 @@ module vpf_top
   );
 
   // ---------------------------------------------------------------------------
+  // Crossbar wire stages
+  // ---------------------------------------------------------------------------
+  // Each partition's request and bank return pass one register in the band
+  // below its column before they reach the hub rotators, so that no hop
+  // carries both the wire from the upper row and the rotator.
+  top_xbar_stage u_xbar_stage0 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[0]),
+    .request_data_in   (xreq_data[0]),
+    .request_valid_out (hub_xreq_valid[0]),
+    .request_data_out  (hub_xreq_data[0]),
+    .return_valid_in   (brsp_valid[0]),
+    .return_data_in    (brsp_data[0]),
+    .return_valid_out  (hub_brsp_valid[0]),
+    .return_data_out   (hub_brsp_data[0])
+  );
+
+  top_xbar_stage u_xbar_stage1 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[1]),
+    .request_data_in   (xreq_data[1]),
+    .request_valid_out (hub_xreq_valid[1]),
+    .request_data_out  (hub_xreq_data[1]),
+    .return_valid_in   (brsp_valid[1]),
+    .return_data_in    (brsp_data[1]),
+    .return_valid_out  (hub_brsp_valid[1]),
+    .return_data_out   (hub_brsp_data[1])
+  );
+
+  top_xbar_stage u_xbar_stage2 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[2]),
+    .request_data_in   (xreq_data[2]),
+    .request_valid_out (hub_xreq_valid[2]),
+    .request_data_out  (hub_xreq_data[2]),
+    .return_valid_in   (brsp_valid[2]),
+    .return_data_in    (brsp_data[2]),
+    .return_valid_out  (hub_brsp_valid[2]),
+    .return_data_out   (hub_brsp_data[2])
+  );
+
+  top_xbar_stage u_xbar_stage3 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[3]),
+    .request_data_in   (xreq_data[3]),
+    .request_valid_out (hub_xreq_valid[3]),
+    .request_data_out  (hub_xreq_data[3]),
+    .return_valid_in   (brsp_valid[3]),
+    .return_data_in    (brsp_data[3]),
+    .return_valid_out  (hub_brsp_valid[3]),
+    .return_data_out   (hub_brsp_data[3])
+  );
+
+  top_xbar_stage u_xbar_stage4 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[4]),
+    .request_data_in   (xreq_data[4]),
+    .request_valid_out (hub_xreq_valid[4]),
+    .request_data_out  (hub_xreq_data[4]),
+    .return_valid_in   (brsp_valid[4]),
+    .return_data_in    (brsp_data[4]),
+    .return_valid_out  (hub_brsp_valid[4]),
+    .return_data_out   (hub_brsp_data[4])
+  );
+
+  top_xbar_stage u_xbar_stage5 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[5]),
+    .request_data_in   (xreq_data[5]),
+    .request_valid_out (hub_xreq_valid[5]),
+    .request_data_out  (hub_xreq_data[5]),
+    .return_valid_in   (brsp_valid[5]),
+    .return_data_in    (brsp_data[5]),
+    .return_valid_out  (hub_brsp_valid[5]),
+    .return_data_out   (hub_brsp_data[5])
+  );
+
+  top_xbar_stage u_xbar_stage6 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[6]),
+    .request_data_in   (xreq_data[6]),
+    .request_valid_out (hub_xreq_valid[6]),
+    .request_data_out  (hub_xreq_data[6]),
+    .return_valid_in   (brsp_valid[6]),
+    .return_data_in    (brsp_data[6]),
+    .return_valid_out  (hub_brsp_valid[6]),
+    .return_data_out   (hub_brsp_data[6])
+  );
+
+  top_xbar_stage u_xbar_stage7 (
+    .clk               (clk),
+    .rst_n             (core_reset_n),
+    .request_valid_in  (xreq_valid[7]),
+    .request_data_in   (xreq_data[7]),
+    .request_valid_out (hub_xreq_valid[7]),
+    .request_data_out  (hub_xreq_data[7]),
+    .return_valid_in   (brsp_valid[7]),
+    .return_data_in    (brsp_data[7]),
+    .return_valid_out  (hub_brsp_valid[7]),
+    .return_data_out   (hub_brsp_data[7])
+  );
+
+  // ---------------------------------------------------------------------------
   // Crossbar hub
   // ---------------------------------------------------------------------------
   top_xbar u_xbar (
     .clk        (clk),
     .rst_n      (core_reset_n),
     .xslot      (xslot),
-    .xreq_valid (xreq_valid),
-    .xreq_data  (xreq_data),
+    .xreq_valid (hub_xreq_valid),
+    .xreq_data  (hub_xreq_data),
     .breq_valid (breq_valid),
     .breq_data  (breq_data),
-    .brsp_valid (brsp_valid),
-    .brsp_data  (brsp_data),
+    .brsp_valid (hub_brsp_valid),
+    .brsp_data  (hub_brsp_data),
     .xrsp_valid (xrsp_valid),
     .xrsp_data  (xrsp_data)
   );

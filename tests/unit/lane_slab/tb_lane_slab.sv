@@ -157,10 +157,24 @@ module tb_lane_slab;
   end
 
   // ---------------------------------------------------------------------------
-  // Crossbar model, one hub stage each way
+  // Crossbar model, HUB_STAGES registers each way
   // ---------------------------------------------------------------------------
+  // As in the top, the wire stages come before the rotators and the last
+  // register of each direction follows them.
+  localparam int WIRE_STAGES = HUB_STAGES - 1;
+  localparam int LAST_WIRE   = WIRE_STAGES == 0 ? 0 : WIRE_STAGES - 1;
+
   logic [2:0] slot_count = 3'd0;
   int         xbar_errors = 0;
+
+  logic [7:0]   wire_req_valid [HUB_STAGES] = '{default: '0};
+  logic [12:0]  wire_req_data  [HUB_STAGES][8];
+  logic [7:0]   wire_rsp_valid [HUB_STAGES] = '{default: '0};
+  logic [127:0] wire_rsp_data  [HUB_STAGES][8];
+  logic [7:0]   hub_req_valid;
+  logic [12:0]  hub_req_data   [8];
+  logic [7:0]   hub_rsp_valid;
+  logic [127:0] hub_rsp_data   [8];
 
   always @(posedge clk) begin
     slot_count <= slot_count + 3'd1;
@@ -169,13 +183,33 @@ module tb_lane_slab;
   assign xslot = slot_count + 3'd2;
 
   always @(posedge clk) begin
+    wire_req_valid[0] <= xreq_valid;
+    wire_req_data[0]  <= xreq_data;
+    wire_rsp_valid[0] <= brsp_valid;
+    wire_rsp_data[0]  <= brsp_data;
+    for (int stage = 1; stage < WIRE_STAGES; stage++) begin
+      wire_req_valid[stage] <= wire_req_valid[stage-1];
+      wire_req_data[stage]  <= wire_req_data[stage-1];
+      wire_rsp_valid[stage] <= wire_rsp_valid[stage-1];
+      wire_rsp_data[stage]  <= wire_rsp_data[stage-1];
+    end
+  end
+
+  always_comb begin
+    hub_req_valid = WIRE_STAGES == 0 ? xreq_valid : wire_req_valid[LAST_WIRE];
+    hub_req_data  = WIRE_STAGES == 0 ? xreq_data  : wire_req_data[LAST_WIRE];
+    hub_rsp_valid = WIRE_STAGES == 0 ? brsp_valid : wire_rsp_valid[LAST_WIRE];
+    hub_rsp_data  = WIRE_STAGES == 0 ? brsp_data  : wire_rsp_data[LAST_WIRE];
+  end
+
+  always @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      breq_valid[bank] <= xreq_valid[3'(bank) - slot_count];
-      breq_data[bank]  <= xreq_data[3'(bank) - slot_count];
+      breq_valid[bank] <= hub_req_valid[3'(bank) - slot_count + 3'(WIRE_STAGES)];
+      breq_data[bank]  <= hub_req_data[3'(bank) - slot_count + 3'(WIRE_STAGES)];
     end
     for (int lane = 0; lane < 8; lane++) begin
-      xrsp_valid[lane] <= brsp_valid[3'(lane) + slot_count - 3'd4];
-      xrsp_data[lane]  <= brsp_data[3'(lane) + slot_count - 3'd4];
+      xrsp_valid[lane] <= hub_rsp_valid[3'(lane) + slot_count - 3'(2 + 2 * HUB_STAGES)];
+      xrsp_data[lane]  <= hub_rsp_data[3'(lane) + slot_count - 3'(2 + 2 * HUB_STAGES)];
       if (xreq_valid[lane] && slot_count == 3'd0) begin
         xbar_errors = xbar_errors + 1;
       end
@@ -202,7 +236,7 @@ module tb_lane_slab;
         longint sent;
         sent = request_time[lane].pop_front();
         returns = returns + 1;
-        if (cycle - sent != 64'd5) begin
+        if (cycle - sent != 64'(3 + 2 * HUB_STAGES)) begin
           round_trip_errors = round_trip_errors + 1;
         end
       end

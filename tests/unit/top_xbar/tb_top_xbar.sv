@@ -23,16 +23,37 @@ module tb_top_xbar;
   logic [LANES-1:0]                    xrsp_valid;
   logic [LANES-1:0][RETURN_BITS-1:0]   xrsp_data;
 
+  // Wire stages and hub, connected as in vpf_top
+  logic [LANES-1:0]                    hub_xreq_valid;
+  logic [LANES-1:0][REQUEST_BITS-1:0]  hub_xreq_data;
+  logic [LANES-1:0]                    hub_brsp_valid;
+  logic [LANES-1:0][RETURN_BITS-1:0]   hub_brsp_data;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    top_xbar_stage u_stage (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .request_valid_in  (xreq_valid[lane]),
+      .request_data_in   (xreq_data[lane]),
+      .request_valid_out (hub_xreq_valid[lane]),
+      .request_data_out  (hub_xreq_data[lane]),
+      .return_valid_in   (brsp_valid[lane]),
+      .return_data_in    (brsp_data[lane]),
+      .return_valid_out  (hub_brsp_valid[lane]),
+      .return_data_out   (hub_brsp_data[lane])
+    );
+  end
+
   top_xbar dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .xslot      (xslot),
-    .xreq_valid (xreq_valid),
-    .xreq_data  (xreq_data),
+    .xreq_valid (hub_xreq_valid),
+    .xreq_data  (hub_xreq_data),
     .breq_valid (breq_valid),
     .breq_data  (breq_data),
-    .brsp_valid (brsp_valid),
-    .brsp_data  (brsp_data),
+    .brsp_valid (hub_brsp_valid),
+    .brsp_data  (hub_brsp_data),
     .xrsp_valid (xrsp_valid),
     .xrsp_data  (xrsp_data)
   );
