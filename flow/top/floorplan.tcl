@@ -45,10 +45,9 @@ dict for {index inst} $lanes {
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
-# Channel boxes are the gaps between the partitions' columns and rows. All
-# are hard blockages for global placement, which keeps the logic in the
-# band. The place stage opens those that keep rows to repeaters and clock
-# buffers.
+# Channel boxes are the gaps between the partitions' columns and rows. They
+# are hard placement blockages, which keep the logic in the band. The place
+# stage opens any that keeps rows to repeaters and clock buffers.
 set columns {}
 set rows {}
 dict for {index inst} $lanes {
@@ -80,12 +79,12 @@ puts "floorplan: [llength $channels] channels, band below [expr {$array_bottom /
 # ---------------------------------------------------------------------------
 cut_rows -halo_width_x 0.5 -halo_width_y 0.5
 
-# The column channels lose their rows. Repeaters there pinned the wires of
-# the upper row into them, where the lower row's crossbar wires already
-# fill the tracks; without them the wires leave through the row channel and
-# run on M7 over the lower row. The row channel keeps its rows.
-set column_channels [lrange $channels 0 end-[expr {[llength $rows] - 1}]]
-foreach box $column_channels {
+# The channels lose their rows and hold routing only. Repeaters in the
+# column channels pinned the upper row's wires into them, where the lower
+# row's crossbar wires already fill the tracks. Without them the wires leave
+# through the row channel and run on M7 over the lower row. Rows in the row
+# channel gained no slack and let resized logic drift in.
+foreach box $channels {
   set removed 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -95,11 +94,11 @@ foreach box $column_channels {
       incr removed
     }
   }
-  puts "floorplan: column channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
+  puts "floorplan: channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
 }
 
-# Taps double as end caps, so that the short rows of the channels are tapped
-# at both ends.
+# Taps double as end caps, so that the short rows beside the partitions are
+# tapped at both ends.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
