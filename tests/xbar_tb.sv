@@ -6,8 +6,8 @@ module xbar_tb;
 
   import vpf_pkg::*;
 
-  localparam int ROUND_TRIP = 5;
-  localparam int BANK_STAGE = 1;
+  localparam int ROUND_TRIP = 3 + 2 * vpf_pkg::HUB_STAGES;
+  localparam int BANK_STAGE = vpf_pkg::HUB_STAGES;
   localparam int HISTORY    = 16;
   localparam int SRAM_WORDS = 256;
   localparam int BRICK_WINDOW = 48;
