@@ -24,6 +24,7 @@ module lane_ring (
   localparam logic [1:0] OP_READ     = 2'b10;
   localparam logic [1:0] OP_RESPONSE = 2'b11;
   localparam logic [7:0] STATUS_ADDR = 8'hFF;
+  localparam logic [3:0] BROADCAST   = 4'hF;
 
   // ---------------------------------------------------------------------------
   // Ring port registers
@@ -67,7 +68,8 @@ module lane_ring (
   logic       word_local;
 
   assign node         = {1'b0, lane_id_q} + 4'd1;
-  assign header_local = (din_q[15:14] == OP_WRITE || din_q[15:14] == OP_READ) && din_q[13:10] == node;
+  assign header_local = ((din_q[15:14] == OP_WRITE || din_q[15:14] == OP_READ) && din_q[13:10] == node) ||
+                        (din_q[15:14] == OP_WRITE && din_q[13:10] == BROADCAST);
   assign word_local   = data_phase ? frame_local : header_local;
 
   // ---------------------------------------------------------------------------
@@ -84,6 +86,8 @@ module lane_ring (
 
   state_t      state;
   logic        request_write;
+  logic        request_broadcast;
+  logic [1:0]  request_flags;
   logic [7:0]  request_address;
   logic [15:0] request_data;
   logic        refused;
@@ -194,8 +198,10 @@ module lane_ring (
 
   always_ff @(posedge ring_clk) begin
     if (din_valid_q && !data_phase && header_local) begin
-      request_write   <= din_q[15:14] == OP_WRITE;
-      request_address <= din_q[7:0];
+      request_write     <= din_q[15:14] == OP_WRITE;
+      request_broadcast <= din_q[13:10] == BROADCAST;
+      request_flags     <= din_q[9:8];
+      request_address   <= din_q[7:0];
     end
   end
 
@@ -212,8 +218,12 @@ module lane_ring (
     end
   end
 
+  // A broadcast write is not answered here: its frame goes on to the next
+  // node with this node's refusal added to bit 9, and the top answers it.
   always_ff @(posedge ring_clk) begin
-    if (state == RESPOND_HEADER && !din_valid_q) begin
+    if (state == RESPOND_HEADER && !din_valid_q && request_broadcast) begin
+      ring_dout <= {OP_WRITE, BROADCAST, request_flags[1] | refused, request_flags[0], request_address};
+    end else if (state == RESPOND_HEADER && !din_valid_q) begin
       ring_dout <= {OP_RESPONSE, node, refused, 1'b0, request_address};
     end else if (state == RESPOND_DATA) begin
       ring_dout <= request_data;

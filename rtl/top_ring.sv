@@ -34,6 +34,7 @@ module top_ring (
   localparam logic [1:0] OP_RESPONSE = 2'b11;
   localparam logic [3:0] TOP_NODE    = 4'd0;
   localparam logic [3:0] LAST_LANE   = 4'd8;
+  localparam logic [3:0] BROADCAST   = 4'hF;
   localparam logic [7:0] STATUS_ADDR = 8'hFF;
   localparam logic [7:0] LAST_CORE   = 8'h04;
 
@@ -61,6 +62,10 @@ module top_ring (
   logic [15:0]  dout_q;
   logic         dout_valid_q;
   logic         return_phase_q;
+  logic         return_header;
+  logic         broadcast_return;
+  logic         broadcast_read_q;
+  logic         lane_request;
   logic         ring_busy_q;
 
   // Access decode
@@ -306,19 +311,32 @@ module top_ring (
   // ---------------------------------------------------------------------------
   // Return from the last lane
   // ---------------------------------------------------------------------------
+  // A broadcast request that comes back from the last lane is answered here:
+  // a write keeps the refusals that the lanes added to bit 9, and a read,
+  // which no lane serves, is refused with data 0.
+  assign return_header    = chain_in_valid & !(dout_valid_q & !return_phase_q);
+  assign broadcast_return = return_header & (chain_in[13:10] == BROADCAST) &
+                            ((chain_in[15:14] == OP_WRITE) | (chain_in[15:14] == OP_READ));
+
   // The output word is reset and loaded only with valid words, so ring_dout
   // is never unknown after reset while the lanes' unreset words flush.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      dout_q         <= 16'd0;
-      dout_valid_q   <= 1'b0;
-      return_phase_q <= 1'b0;
+      dout_q           <= 16'd0;
+      dout_valid_q     <= 1'b0;
+      return_phase_q   <= 1'b0;
+      broadcast_read_q <= 1'b0;
     end else begin
-      if (chain_in_valid) begin
+      if (broadcast_return) begin
+        dout_q <= {OP_RESPONSE, BROADCAST, (chain_in[15:14] == OP_READ) | chain_in[9], 1'b0, chain_in[7:0]};
+      end else if (chain_in_valid & broadcast_read_q) begin
+        dout_q <= 16'd0;
+      end else if (chain_in_valid) begin
         dout_q <= chain_in;
       end
-      dout_valid_q   <= chain_in_valid;
-      return_phase_q <= dout_valid_q & !return_phase_q;
+      dout_valid_q     <= chain_in_valid;
+      return_phase_q   <= dout_valid_q & !return_phase_q;
+      broadcast_read_q <= broadcast_return & (chain_in[15:14] == OP_READ);
     end
   end
 
@@ -328,14 +346,16 @@ module top_ring (
   // ---------------------------------------------------------------------------
   // Lane core access in flight
   // ---------------------------------------------------------------------------
-  // A request to a lane register other than STATUS needs that lane's core
-  // clock, so it keeps the partition clocks running until its response has
-  // come back around the ring.
+  // A request to a lane register other than STATUS, or a broadcast, needs
+  // the lanes' core clocks, so it keeps the partition clocks running until
+  // its response has come back around the ring.
+  assign lane_request = request_header & (node_q[7:0] != STATUS_ADDR) &
+                        (((node_q[13:10] != TOP_NODE) & (node_q[13:10] <= LAST_LANE)) | (node_q[13:10] == BROADCAST));
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_busy_q <= 1'b0;
-    end else if (request_header & (node_q[13:10] != TOP_NODE) & (node_q[13:10] <= LAST_LANE)
-                 & (node_q[7:0] != STATUS_ADDR)) begin
+    end else if (lane_request) begin
       ring_busy_q <= 1'b1;
     end else if (dout_valid_q & !return_phase_q & (dout_q[15:14] == OP_RESPONSE)) begin
       ring_busy_q <= 1'b0;

@@ -99,6 +99,20 @@ module tb_lane_ring;
     end
   endtask
 
+  // A broadcast write leaves as the same frame, with the refusal in bit 9.
+  task automatic broadcast(input logic [1:0] flags, input logic [7:0] address, input logic [15:0] data,
+                           input logic refused);
+    logic [15:0] got_header;
+    logic [15:0] got_data;
+    send({2'b01, 4'hF, flags, address}, data);
+    receive(got_header, got_data, 64);
+    if (got_header !== {2'b01, 4'hF, flags[1] | refused, flags[0], address} || got_data !== data) begin
+      errors++;
+      $display("broadcast %02x %04x with flags %b: got %04x %04x, expected refused %0d",
+               address, data, flags, got_header, got_data, refused);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -110,6 +124,9 @@ module tb_lane_ring;
     // Core in reset: refused, sticky status, status reads without crossing
     access(1'b1, 8'h07, 16'hBEEF, 1'b1, 16'hBEEF);
     access(1'b0, 8'h07, 16'h0000, 1'b1, 16'h0000);
+    access(1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0003);
+    access(1'b1, 8'hFF, 16'h0001, 1'b0, 16'h0001);
+    broadcast(2'b00, 8'h07, 16'hBEEF, 1'b1);
     access(1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0003);
 
     @(negedge clk);
@@ -135,6 +152,20 @@ module tb_lane_ring;
                shadow_threshold);
     end
 
+    // Broadcast writes: performed here and passed on, keeping an earlier
+    // node's refusal; broadcast reads pass unchanged
+    broadcast(2'b00, 8'h05, 16'h5A5A, 1'b0);
+    broadcast(2'b10, 8'h06, 16'h6B6B, 1'b0);
+    broadcast(2'b01, 8'h06, 16'h6B6B, 1'b0);
+    broadcast(2'b00, 8'h40, 16'h0002, 1'b0);
+    access(1'b0, 8'h05, 16'h0000, 1'b0, 16'h5A5A);
+    access(1'b0, 8'h06, 16'h0000, 1'b0, 16'h6B6B);
+    access(1'b0, 8'h40, 16'h0000, 1'b0, 16'h0002);
+    access(1'b0, 8'h07, 16'h0000, 1'b0, 16'h1234);
+    forward({2'b10, 4'hF, 2'b00, 8'h05}, 16'h0000);
+    forward({2'b10, 4'hF, 2'b00, 8'hFF}, 16'h0000);
+    access(1'b1, 8'h40, 16'h0005, 1'b0, 16'h0005);
+
     // Frames for other nodes, responses and reserved frames pass unchanged
     forward({2'b01, 4'd5, 2'b00, 8'h07}, 16'h1111);
     forward({2'b10, 4'd0, 2'b00, 8'h02}, 16'h2222);
@@ -154,6 +185,19 @@ module tb_lane_ring;
         rst_n = 1'b1;
       end
     join
+    repeat (4) @(negedge ring_clk);
+    access(1'b0, 8'h07, 16'h0000, 1'b0, 16'h1234);
+    access(1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0001);
+    broadcast(2'b00, 8'hFF, 16'h0001, 1'b0);
+    access(1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0000);
+
+    // Broadcast write during a core reset: refused, flagged, not written
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    broadcast(2'b01, 8'h07, 16'hDEAD, 1'b1);
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
     access(1'b0, 8'h07, 16'h0000, 1'b0, 16'h1234);
     access(1'b0, 8'hFF, 16'h0000, 1'b0, 16'h0001);

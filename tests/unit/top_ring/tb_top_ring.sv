@@ -66,9 +66,12 @@ module tb_top_ring;
   // Lane node models
   // ---------------------------------------------------------------------------
   // Each node registers its input and output, removes a request for itself
-  // and answers it when its input is idle.
+  // and answers it when its input is idle. A broadcast write is taken by
+  // every node and sent on with the node's refusal added to bit 9.
   logic [8:0][15:0] link;
   logic [8:0]       link_valid;
+  logic [7:0]       lane_refuse;
+  int               broadcasts_seen [8];
 
   assign link[0]       = chain_out;
   assign link_valid[0] = chain_out_valid;
@@ -89,7 +92,9 @@ module tb_top_ring;
     logic [15:0] answer_data_q;
     logic        is_mine;
 
-    assign is_mine = in_valid_q && !phase_q && (in_q[15:14] inside {OP_WRITE, OP_READ}) && (in_q[13:10] == 4'(lane + 1));
+    assign is_mine = in_valid_q && !phase_q &&
+                     (((in_q[15:14] inside {OP_WRITE, OP_READ}) && (in_q[13:10] == 4'(lane + 1))) ||
+                      ((in_q[15:14] == OP_WRITE) && (in_q[13:10] == 4'hF)));
 
     always @(posedge ring_clk) begin
       if (!ring_rst_n) begin
@@ -108,7 +113,13 @@ module tb_top_ring;
           header_q <= in_q;
         end
         second_q <= 1'b0;
-        if (in_valid_q && phase_q && mine_q) begin
+        if (in_valid_q && phase_q && mine_q && header_q[13:10] == 4'hF) begin
+          pending_q       <= 1'b1;
+          answer_header_q <= {header_q[15:10], header_q[9] | lane_refuse[lane], header_q[8:0]};
+          answer_data_q   <= in_q;
+          out_valid_q     <= 1'b0;
+          broadcasts_seen[lane]++;
+        end else if (in_valid_q && phase_q && mine_q) begin
           pending_q       <= 1'b1;
           answer_header_q <= {OP_RESPONSE, header_q[13:10], 2'b00, header_q[7:0]};
           answer_data_q   <= (header_q[15:14] == OP_WRITE) ? in_q : 16'hA000 + 16'(lane);
@@ -223,6 +234,7 @@ module tb_top_ring;
     bit ok;
     errors         = 0;
     busy_cycles    = 0;
+    lane_refuse    = 8'h00;
     ring_din_valid = 1'b0;
     commit_taken   = 1'b0;
     commit_busy    = 1'b0;
@@ -321,6 +333,47 @@ module tb_top_ring;
       $error("ring_busy rose for a STATUS access");
       errors++;
     end
+
+    // Broadcasts: a write is answered by the top with the lanes' refusals,
+    // a read is refused with data 0
+    lane_refuse = 8'h00;
+    busy_cycles = 0;
+    access(OP_WRITE, 4'hF, 8'h21, 16'hCAFE, 1'b0, 16'hCAFE, "broadcast write");
+    for (int lane = 0; lane < 8; lane++) begin
+      if (broadcasts_seen[lane] != 1) begin
+        $error("lane %0d took %0d broadcast writes, expected 1", lane, broadcasts_seen[lane]);
+        errors++;
+      end
+    end
+    if (busy_cycles == 0) begin
+      $error("ring_busy never rose for a broadcast write");
+      errors++;
+    end
+    repeat (5) @(posedge ring_clk);
+    if (ring_busy !== 1'b0) begin
+      $error("ring_busy still high after the broadcast response");
+      errors++;
+    end
+    lane_refuse = 8'h20;
+    access(OP_WRITE, 4'hF, 8'h22, 16'h1357, 1'b1, 16'h1357, "broadcast write refused by lane 5");
+    lane_refuse = 8'h80;
+    access(OP_WRITE, 4'hF, 8'h23, 16'h2468, 1'b1, 16'h2468, "broadcast write refused by lane 7");
+    lane_refuse = 8'h00;
+    access(OP_READ, 4'hF, 8'h21, 16'h5555, 1'b1, 16'h0000, "broadcast read");
+    for (int lane = 0; lane < 8; lane++) begin
+      if (broadcasts_seen[lane] != 3) begin
+        $error("lane %0d took %0d broadcast writes, expected 3", lane, broadcasts_seen[lane]);
+        errors++;
+      end
+    end
+    busy_cycles = 0;
+    access(OP_WRITE, 4'hF, 8'hFF, 16'h0001, 1'b0, 16'h0001, "broadcast STATUS write");
+    if (busy_cycles != 0) begin
+      $error("ring_busy rose for a broadcast STATUS write");
+      errors++;
+    end
+    read_top(8'hFF, 16'h0000, 1'b0, "top STATUS untouched by broadcasts");
+
     fork
       send_frame(16'h0123, 16'h4567);
       receive_frame(ok);
