@@ -82,6 +82,13 @@ equal) gave -102.3 ps, a TNS of -0.78 ns and 15,290 gcells of overflow. It
 halves the straps that feed the partitions, and the drop was not analysed,
 so the grid keeps 21.6 um.
 
+A trial that turned the crossbar edges of columns 1 and 4 outwards, to
+margins of 12 um at the die's west and east edges, so that each column
+channel faces one crossbar edge only, did worse: 674,526 tracks of overflow
+and -1,315.6 ps at global route. It was a rough trial (the margins were not
+blocked, and the lane-to-column table of the RTL was left as it was), so it
+rules the idea out for this pass only.
+
 5. Checks
 ---------
 
