@@ -31,6 +31,8 @@ Route WNS / TNS        -149.8 ps / -2.95 ns, 136 ends
 Hold (untreated)       -20.2 ps, port inputs to port registers
 Route overflow         16,647 gcells, 48,559 tracks in total
 DRC                    not run
+Run time               synthesis 8 s, floorplan 3 s, placement 2 min 12 s,
+                       global route 1 min 29 s, on 4 threads
 =====================  ===========================================
 
 The router's final report reads::
@@ -62,7 +64,10 @@ by 73 ps.
 3. Overflow
 -----------
 
-The overflow lies at the mouths of the two crossbar channels, in the band
+About 3,000 nets have a horizontal route across the band's centre line
+(1,158 on M2, 1,133 on M4, 817 on M6), against about 2,150 in the plan, and
+no gcell on that line overflows. The overflow lies at the mouths of the two
+crossbar channels, in the band
 between them and the hub, and in the gcells over the lower row next to its
 crossbar pins, where the lower row's 2 x 334 crossbar wires cannot all
 turn down a channel of 11.6 um. The centre column channel and the row
