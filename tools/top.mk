@@ -76,15 +76,19 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-top-groute: $(TOP_DIR)/groute.odb
+top-groute: $(TOP_DIR)/groute.done
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/place.odb FORCE
 	$(call top_stamp,$(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_FLOW) flow/top/groute.tcl)
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
+# The stage saves its database before it fails on overflow; the marker alone
+# says that it passed.
+$(TOP_DIR)/groute.done: $(TOP_DIR)/groute.stamp
+	@rm -f $@
 	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/groute.tcl \
 	  > $(TOP_DIR)/groute.log 2>&1 || (tail -20 $(TOP_DIR)/groute.log; exit 1)
 	@cat $(TOP_DIR)/groute_summary.rpt
+	@touch $@
 
 # ---------------------------------------------------------------------------
 # Picture and floorplan check
