@@ -157,6 +157,7 @@ $(LANE_DIR)/eqcheck.pass: $(LANE_DIR)/eqcheck.stamp
 	  || { tail -20 $$dir/ref.log; exit 1; }; \
 	cp $(LANE_DIR)/place.v $$dir/in/vpf_lane.v; \
 	cp -r $(LANE_DIR)/synth/stages $$dir/in/stages; \
+	cp $(LANE_DIR)/synth.v $$dir/in/synth.v; \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(LANE_EQ_LIBS),'$(lib)',)|; s|,]|]|" \
 	  -e "s|@THREADS@|$(LANE_THREADS)|" tools/eqcheck_lane.yaml > $$dir/job.yaml; \
 	start=$$(date +%s); \
