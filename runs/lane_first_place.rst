@@ -114,11 +114,25 @@ crossing bound alone led to budgeting ``lane_id`` on ``ring_clk``.
 4. Not done or not met
 ----------------------
 
-- The equivalence check of the placed netlist against the RTL does not pass
-  yet. Register by register it stops at 35 register bits that the RTL
-  writes and nothing reads (``u_blend.stage5_low``, ``stage5_high``,
-  ``stage2_backward`` and ``u_bank.local_stage_data``), which synthesis
-  removes. In the settled mode it ended undecided after 1,500 s.
+- The equivalence check of the placed netlist against the RTL does not pass.
+  The RTL writes 38 register bits that nothing needs, which synthesis
+  removes: ``u_blend.stage5_low[*][3:0]``, ``stage5_high[*][17:16]``,
+  ``stage2_backward[*][1:0]`` and ``u_bank.local_stage_data[1:2][2:0]``.
+  Register by register the check stops at them, and the jobs that free the
+  registers found no relation within their budget. The table gives the jobs
+  tried, all on 6 threads.
+
+  ============================================  =======================  ========
+  Job                                           Result                   Time (s)
+  ============================================  =======================  ========
+  Registers paired                              undecided, unpaired      151
+  Settled                                       undecided, no relation   1,150
+  Replace                                       undecided, no relation   1,100
+  Replace from the reset of both domains        undecided, budget        1,360
+  As above, with the synthesized netlist hint   undecided, budget        1,250
+  ============================================  =======================  ========
+
+  Removing the unneeded bits from the RTL should let the paired job decide.
 - Clocks are ideal. Hold is not repaired, and the scan chains are not
   stitched at this stage, so the chain order is not checked.
 - Timing is reported at SS only.
