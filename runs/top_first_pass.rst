@@ -14,9 +14,9 @@ so every figure is an estimate.
 1. Result
 ---------
 
-The table below gives the figures of the run. The top RTL was that of the
-working tree at 00:09 UTC, with the crossbar stage of each partition in the
-band (committed later as the crossbar stage of the top).
+The table below gives the figures of the run. The top RTL is that of
+commit d49ca57, which holds the crossbar stage of each partition in the
+band.
 
 =====================  ===========================================
 Item                   Figure
@@ -25,7 +25,7 @@ Outline                566.7 x 614.0 um, aspect 1.083
 Channels               11.57 um between columns, 11.68 um between rows
 Band                   70.3 um
 Synthesis              39,376 cells, 13,712 registers
-Placed cells           61,773 without taps (3,375 taps)
+Placed cells           61,765 without taps and partitions (3,375 taps)
 Place WNS / TNS        +21.8 ps / 0 (mean wire estimate)
 Route WNS / TNS        -149.8 ps / -2.95 ns, 136 ends
 Hold (untreated)       -20.2 ps, port inputs to port registers
