@@ -67,7 +67,6 @@ foreach entry $srams {
     -orientation [lindex $column_orient $column] -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
-set block_east [expr {[lindex $column_x end] + $sram_width}]
 
 # ===========================================================================
 # Keep-outs
