@@ -7,6 +7,7 @@ import numpy as np
 # Constants
 # ---------------------------------------------------------------------------
 LANES = 8
+NODE_BROADCAST = 15
 BRICK = 4
 VOXEL_MASK = 0xFFF
 TABLE_ENTRIES = 128
@@ -286,6 +287,9 @@ class VpfModel:
             return self._top_write(address, data)
         if 1 <= node <= LANES:
             return self._lane_write(node - 1, address, data)
+        if node == NODE_BROADCAST:
+            responses = [self._lane_write(lane, address, data) for lane in range(LANES)]
+            return RingResponse(any(response.refused for response in responses), data)
         raise ValueError(f"node {node} matches no node")
 
     def _top_write(self, address, data):

@@ -45,7 +45,13 @@ def table_b(lane):
 
 
 def table_lane_variant(lane):
-    return np.clip(table_a() + 5 * lane - 16, 0, 255)
+    """Table A with four words of its own, so that a wrong home lane shows."""
+    table = table_a()
+    for level in range(4):
+        for count in (2 * lane, 2 * lane + 1):
+            entry = 16 * level + count
+            table[entry] = min(255, int(table[entry]) + 40 + 10 * lane)
+    return table
 
 
 THRESHOLDS_VARIED = [4, 2, 6, 3, 5, 1, 7, 0]
@@ -55,12 +61,20 @@ THRESHOLDS_B = [(3 * lane) % 8 for lane in range(model.LANES)]
 # ---------------------------------------------------------------------------
 # Ring lines
 # ---------------------------------------------------------------------------
+def table_word(table, word):
+    return int(table[2 * word]) | (int(table[2 * word + 1]) << 8)
+
+
 def table_lines(volume, lane, table, first_word=0, last_word=model.REG_WT_WORDS):
     lines = []
     for word in range(first_word, last_word):
-        data = int(table[2 * word]) | (int(table[2 * word + 1]) << 8)
-        lines.append((volume, "v", 1 + lane, model.REG_WT_SHADOW + word, data))
+        lines.append((volume, "v", 1 + lane, model.REG_WT_SHADOW + word, table_word(table, word)))
     return lines
+
+
+def broadcast_table_lines(volume, table):
+    return [(volume, "v", model.NODE_BROADCAST, model.REG_WT_SHADOW + word, table_word(table, word))
+            for word in range(model.REG_WT_WORDS)]
 
 
 def threshold_line(volume, lane, threshold):
@@ -80,9 +94,13 @@ def commit_line(volume):
 
 
 def setup_lines(geometry, tables, thresholds):
-    lines = []
+    # The common table goes to every lane at once, then each lane's own words.
+    base = table_a()
+    lines = broadcast_table_lines(0, base)
     for lane in range(model.LANES):
-        lines += table_lines(0, lane, tables[lane])
+        for word in range(model.REG_WT_WORDS):
+            if table_word(tables[lane], word) != table_word(base, word):
+                lines += table_lines(0, lane, tables[lane], word, word + 1)
         lines.append(threshold_line(0, lane, thresholds[lane]))
     lines += geometry_lines(0, geometry)
     lines.append(commit_line(0))
