@@ -13,6 +13,8 @@ module vpf_tb;
   localparam int  RING_RESET_CYCLES = 8;
   localparam real RING_PHASE_NS     = 0.37;
   localparam int  RING_TIMEOUT      = 64;
+  localparam int  RING_BROADCAST_TIMEOUT = 128;
+  localparam int  NODE_BROADCAST    = 15;
   localparam int  RING_LOST_WAIT    = 120;
   localparam int  STALL_LIMIT       = 80000;
   localparam int  MAX_VOLUMES       = 16;
@@ -585,7 +587,7 @@ module vpf_tb;
     ring_din         = '0;
     ring_din_valid   = 1'b0;
     waited = 0;
-    limit  = early ? RING_LOST_WAIT : RING_TIMEOUT;
+    limit  = early ? RING_LOST_WAIT : (node == NODE_BROADCAST ? RING_BROADCAST_TIMEOUT : RING_TIMEOUT);
     while (ring_rsp_count == count && ring_epoch == epoch && waited < limit) begin
       @(posedge ring_clk);
       waited = waited + 1;
@@ -601,7 +603,7 @@ module vpf_tb;
       ring_outstanding = 1'b0;
       lost = 1'b1;
       ring_lost_seen = ring_lost_seen + 1;
-    end else if (node > LANES) begin
+    end else if (node > LANES && node != NODE_BROADCAST) begin
       note_check("ring frame to an unused node comes back unchanged");
       if (ring_rsp_header !== header || ring_rsp_data !== payload)
         fail($sformatf("ring frame to node %0d came back as %04h %04h, sent %04h %04h",
@@ -632,6 +634,8 @@ module vpf_tb;
     if (refused) fail($sformatf("ring write of node %0d address %02h refused", node, address));
     if (node == 0 && address <= REG_GEOM_NS) geom_value[address] = data;
     if (node >= 1 && node <= LANES && address == REG_THRESH) thresh_value[node - 1] = data;
+    if (node == NODE_BROADCAST && address == REG_THRESH)
+      for (int lane = 0; lane < LANES; lane++) thresh_value[lane] = data;
     if (node == 0 && address == REG_COMMIT && data[0]) takeup_outstanding = 1'b1;
   endtask
 
@@ -1182,7 +1186,11 @@ module vpf_tb;
     ring_expect(0, REG_STATE, 16'hFFFC, 16'h0000, "STATE unused bits");
     ring_expect(0, REG_STATUS, 16'h0001, 16'h0000, "STATUS after a write to a read-only register");
     ring_access(9, 8'h12, 1'b1, 16'hA5C3, 1'b0, refused, data, lost);
-    ring_access(15, 8'hFF, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+    ring_access(14, 8'hFF, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+    note_check("broadcast read refused with data 0");
+    ring_access(NODE_BROADCAST, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+    if (lost || !refused || data !== 16'h0000)
+      fail($sformatf("broadcast read: lost %0b refused %0b data %04h", lost, refused, data));
     for (int lane = 0; lane < LANES; lane++)
       ring_expect(1 + lane, REG_THRESH, 16'hFFFF, thresh_value[lane], "THRESH_SHADOW read back");
   endtask
