@@ -52,3 +52,36 @@ ci-top-synth: lane-abstract
 
 ci-top-early: ci-top-synth
 	signoff run signoff/vpf_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/top-early -j $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+# Rebuilds each level from the committed files, runs the sign-off command on
+# it, then the project's own checks. Every step runs even when one before it
+# fails, and the summary names the failures.
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-lane signoff-top xbar fourstate measure-lane
+
+.PHONY: signoff signoff-lane signoff-top handoff
+
+signoff:
+	@scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-lane: lane-backend
+	signoff run signoff/vpf_lane.toml --out $(SIGNOFF_DIR)/vpf_lane -j $(THREADS)
+
+# The top has no routed database yet: this step fails at the missing files
+# until the top's back end exists.
+signoff-top: top-groute
+	signoff run signoff/vpf_top.toml --out $(SIGNOFF_DIR)/vpf_top -j $(THREADS)
+
+# Hand-off views of the partition: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the constraints by mode.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: lane-backend
+	@mkdir -p $(HANDOFF_DIR)/vpf_lane
+	cp $(LANE_DIR)/final.gds $(LANE_DIR)/vpf_lane.lef $(LANE_DIR)/vpf_lane_SS.lib \
+	  $(LANE_DIR)/vpf_lane_TT.lib $(LANE_DIR)/vpf_lane_FF.lib $(LANE_DIR)/final.v \
+	  $(LANE_DIR)/final.spef constraints/vpf_lane_func.sdc constraints/vpf_lane_shift.sdc \
+	  $(HANDOFF_DIR)/vpf_lane/
