@@ -75,10 +75,10 @@ module lane_bank
   // The local request passes as many stages as the hub adds to a crossbar
   // request, so it meets the SRAM in slot 0, where no crossbar request is due.
   logic                    local_stage_valid [HUB_STAGES+1];
-  logic [REQUEST_BITS-1:0] local_stage_data  [HUB_STAGES+1];
+  logic [REQUEST_BITS-1:3] local_stage_data  [HUB_STAGES+1];
 
   assign local_stage_valid[0] = local_valid;
-  assign local_stage_data[0]  = {local_region, local_slot, local_plane, 3'd0};
+  assign local_stage_data[0]  = {local_region, local_slot, local_plane};
 
   for (genvar stage = 1; stage <= HUB_STAGES; stage++) begin : g_local_request
     always_ff @(posedge clk) begin
@@ -106,7 +106,7 @@ module lane_bank
   end
 
   always_ff @(posedge clk) begin
-    local_input_data <= local_stage_valid[HUB_STAGES] ? local_stage_data[HUB_STAGES][REQUEST_BITS-1:3] : '0;
+    local_input_data <= local_stage_valid[HUB_STAGES] ? local_stage_data[HUB_STAGES] : '0;
   end
 
   // ---------------------------------------------------------------------------

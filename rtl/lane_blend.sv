@@ -143,7 +143,7 @@ module lane_blend
 
   logic [3:0]            stage2_row;
   logic [VOXEL_BITS:0]   stage2_forward  [4];
-  logic [VOXEL_BITS-1:0] stage2_backward [4];
+  logic [VOXEL_BITS-1:2] stage2_backward [4];
   logic [3:0]            stage2_count    [4];
   logic [VOXEL_BITS-1:0] stage2_value    [4];
 
@@ -159,7 +159,8 @@ module lane_blend
     stage2_row <= stage1_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
       stage2_forward[voxel]  <= {1'b0, brick_row[voxel*VOXEL_BITS +: VOXEL_BITS]} - {1'b0, history[voxel][VOXEL_BITS-1:0]};
-      stage2_backward[voxel] <= history[voxel][VOXEL_BITS-1:0] - brick_row[voxel*VOXEL_BITS +: VOXEL_BITS];
+      stage2_backward[voxel] <= history[voxel][VOXEL_BITS-1:2] - brick_row[voxel*VOXEL_BITS+2 +: VOXEL_BITS-2]
+                                - 10'(history[voxel][1:0] < brick_row[voxel*VOXEL_BITS +: 2]);
       stage2_count[voxel]    <= history[voxel][WORD_BITS-1:VOXEL_BITS];
       stage2_value[voxel]    <= history[voxel][VOXEL_BITS-1:0];
     end
@@ -174,7 +175,9 @@ module lane_blend
     for (int voxel = 0; voxel < 4; voxel++) begin
       logic [VOXEL_BITS-1:0] magnitude;
 
-      magnitude = stage2_forward[voxel][VOXEL_BITS] ? stage2_backward[voxel] : stage2_forward[voxel][VOXEL_BITS-1:0];
+      // Every level bound is a multiple of four, so the low bits of a
+      // negative difference are not kept.
+      magnitude = stage2_forward[voxel][VOXEL_BITS] ? {stage2_backward[voxel], 2'b00} : stage2_forward[voxel][VOXEL_BITS-1:0];
 
       if (magnitude < 12'd4) begin
         level[voxel] = 3'd0;
@@ -260,8 +263,8 @@ module lane_blend
   // ---------------------------------------------------------------------------
   logic                   stage5_valid;
   logic [3:0]             stage5_row;
-  logic signed [17:0]     stage5_high  [4];
-  logic signed [17:0]     stage5_low   [4];
+  logic [15:0]            stage5_high  [4];
+  logic [13:0]            stage5_low   [4];
   logic [3:0]             stage5_count [4];
   logic [VOXEL_BITS-1:0]  stage5_value [4];
 
@@ -276,12 +279,18 @@ module lane_blend
   always_ff @(posedge clk) begin
     stage5_row <= stage4_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      logic signed [4:0] high_nibble;
-      logic signed [4:0] low_nibble;
-      high_nibble = {1'b0, stage4_weight[voxel][7:4]};
-      low_nibble  = {1'b0, stage4_weight[voxel][3:0]};
-      stage5_high[voxel]  <= high_nibble * stage4_difference[voxel];
-      stage5_low[voxel]   <= low_nibble * stage4_difference[voxel] + 18'sd128;
+      logic signed [4:0]  high_nibble;
+      logic signed [4:0]  low_nibble;
+      logic signed [17:0] high_product;
+      logic signed [17:0] low_product;
+      high_nibble  = {1'b0, stage4_weight[voxel][7:4]};
+      low_nibble   = {1'b0, stage4_weight[voxel][3:0]};
+      high_product = high_nibble * stage4_difference[voxel];
+      low_product  = low_nibble * stage4_difference[voxel] + 18'sd128;
+      // Bits 3:0 of the low product never carry into the step, and bits
+      // 17:16 of the high product fall above it.
+      stage5_high[voxel]  <= high_product[15:0];
+      stage5_low[voxel]   <= low_product[17:4];
       stage5_count[voxel] <= stage4_count[voxel];
       stage5_value[voxel] <= stage4_value[voxel];
     end
@@ -309,7 +318,9 @@ module lane_blend
   always_ff @(posedge clk) begin
     stage6_row <= stage5_row;
     for (int voxel = 0; voxel < 4; voxel++) begin
-      stage6_step[voxel]  <= 12'(((22'(stage5_high[voxel]) <<< 4) + 22'(stage5_low[voxel])) >>> 8);
+      logic [15:0] step_sum;
+      step_sum = stage5_high[voxel] + {{2{stage5_low[voxel][13]}}, stage5_low[voxel]};
+      stage6_step[voxel]  <= step_sum[15:4];
       stage6_count[voxel] <= stage5_count[voxel];
       stage6_value[voxel] <= stage5_value[voxel];
     end
