@@ -60,17 +60,19 @@ set_output_delay {*}$core_clock -min 0   $east_outputs
 # ---------------------------------------------------------------------------
 # Scan ports
 # ---------------------------------------------------------------------------
-# The chains carry no data while scan_en is low. Zero delays keep their
-# endpoints constrained without a budget of their own in this mode. Chain 32
-# is the ring_clk chain.
+# The chains carry no data while scan_en is low. Their ports take the budgets
+# of the other core ports in this mode, so that their paths stay timed.
+# Chain 32 is the ring_clk chain and takes the ring budget.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core_clock 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_clock 0 [get_ports $core_scan_out]
+set_input_delay  {*}$core_clock -max 450 [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0   [get_ports $core_scan_out]
 
 # ---------------------------------------------------------------------------
 # Ring ports (ring_clk)
@@ -79,8 +81,10 @@ set ring_clock [at_mean_arrival ring_clk]
 
 set ring_inputs  [get_ports {ring_din* ring_din_valid}]
 set ring_outputs [get_ports {ring_dout* ring_dout_valid}]
-set_input_delay  {*}$ring_clock 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$ring_clock 0 [get_ports {scan_out[32]}]
+set_input_delay  {*}$ring_clock -max 4500 [get_ports {scan_in[32]}]
+set_input_delay  {*}$ring_clock -min 0    [get_ports {scan_in[32]}]
+set_output_delay {*}$ring_clock -max 4500 [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[32]}]
 set_input_delay  {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay  {*}$ring_clock -min 0    $ring_inputs
 set_output_delay {*}$ring_clock -max 4500 $ring_outputs

@@ -29,6 +29,17 @@ lef  = "build/vpf_lane/vpf_lane.lef"
 gds  = "build/vpf_lane/final.gds"
 lib  = { slow = "build/vpf_lane/vpf_lane_SS.lib", typical = "build/vpf_lane/vpf_lane_TT.lib", fast = "build/vpf_lane/vpf_lane_FF.lib" }
 
+# Scan ports in the functional mode
+# The chains carry nothing while scan_en is held low. Their ports take the
+# budgets of the stream ports, which the ring chain's 4.5 ns also meets.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
