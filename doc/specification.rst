@@ -37,7 +37,7 @@ Brick interval per lane     48 cycles or less (target 44) at 16 columns
 Block throughput            512 voxels per 48 cycles
 Streams                     four 256-bit AXI4-Stream ports
 SRAM macros                 96 (``fakeram_256x64``)
-Cells after synthesis       about 49,000 per partition, 38,000 at the top
+Cells after synthesis       about 49,000 per partition, 39,400 at the top
 ==========================  ==============================================
 
 The ports and registers are specified in the VPF Interface Specification.
@@ -166,7 +166,8 @@ region, not at the shifted position.
 
 Each lane has a working weight table of 128 entries of 8 bits and a working
 threshold, used for every brick whose home bank is that lane. Software writes
-a shadow copy of each over the ring. A COMMIT write arms a take-up, and at
+a shadow copy of each over the ring, one lane at a time or to every lane by
+one broadcast write. A COMMIT write arms a take-up, and at
 the first beat of the next volume accepted on ``vol_`` the top marks the
 first brick of that volume sent to each lane. ``lane_blend`` copies the
 shadow table and threshold to the working copy when that brick reaches the
@@ -213,19 +214,26 @@ not depend on the brick's place in the slab. The window fetch reads the
 lane's own bank over a 256-bit internal path, one plane per local read,
 with the same pipeline depth as a crossbar return.
 
-The lane unit testbench (``tests/unit/lane_slab``, eight lanes on a model
-crossbar) measures the mean interval between the results of one lane in
-steady state. Its runs at RTL commit ``24c7546`` on two slabs of NX = 16 and
-NY = 32 gave the intervals below, with every result, spill word and
-crossbar return checked. The run at 8 columns used a copy of ``vpf_pkg``
-with ``DIFF_COLUMNS`` set to 8.
+The workload run of the top-level testbench (section 12.2) measures the
+mean interval between bricks of one lane on ``vol_`` in steady state, from
+the first beat of the second slab to the first beat of the last brick. Its
+runs of ``make bench`` at RTL commit ``a2ecb3e``, with every result and
+spill beat checked, gave the figures below at 16 columns. The first slab is
+left out of the figure, because it includes the prefill and the filling of
+the input buffers, and runs at about 75 cycles a brick.
 
 ============  ===========================  ==========
-Columns       Measured interval (cycles)   Required
+Run           Measured interval (cycles)   Required
 ============  ===========================  ==========
-16            42.3                         48
-8             77.0                         80
+workload      43.25                        48
+rate8         43.90                        48
+rate16        43.99                        48
 ============  ===========================  ==========
+
+At 8 columns only the lane unit testbench (``tests/unit/lane_slab``, eight
+lanes on a model crossbar) has been run, at RTL commit ``24c7546``, before
+the crossbar gained its wire stages. It used a copy of ``vpf_pkg`` with
+``DIFF_COLUMNS`` set to 8 and gave 77.0 cycles against the required 80.
 
 6. Bank and regions
 ===================
@@ -361,44 +369,60 @@ slots to each bank in 48 cycles. The request and return formats are in the
 VPF Interface Specification, section 8.
 
 The pipeline below is the same for every bank. Edges are counted from the
-lane's request flop.
+lane's request flop, and i is the requesting lane, j the bank and t the slot
+of the cycle in which the request left the lane.
 
-====  ==========================================================  ============
+====  ==========================================================  ===================
 Edge  Register                                                    Place
-====  ==========================================================  ============
-0     request flop (``xreq_valid``, ``xreq_data``)                lane
-1     request stage, bank (i + t) mod 8 takes lane i's request    ``top_xbar``
-2     bank input flop (``breq_valid``, ``breq_data``)             bank
-3     SRAM address capture                                        bank
-4     bank output flop after row rotation and select (``brsp_``)  bank
-5     return stage, lane (j - t_req) mod 8 takes bank j's return  ``top_xbar``
-6     lane input flop (``xrsp_valid``, ``xrsp_data``)             lane
-====  ==========================================================  ============
+====  ==========================================================  ===================
+0     request flop (``xreq_valid``, ``xreq_data``)                lane i
+1     request register of the wire stage                          ``u_xbar_stage<i>``
+2     hub request register, bank (i + t) mod 8 takes the request  ``top_xbar``
+3     bank input flop (``breq_valid``, ``breq_data``)             bank j
+4     SRAM address capture                                        bank j
+5     bank output flop after row rotation and select (``brsp_``)  bank j
+6     return register of the wire stage                           ``u_xbar_stage<j>``
+7     hub return register, lane (j - t) mod 8 takes the return    ``top_xbar``
+8     lane input flop (``xrsp_valid``, ``xrsp_data``)             lane i
+====  ==========================================================  ===================
 
-The round trip is 6 cycles, and at the lane ports ``xrsp_valid`` rises
-exactly 5 cycles after ``xreq_valid``. The parameter ``HUB_STAGES`` of
-``top_xbar`` (default 1) sets the stages of each direction. With 2 the round
-trip is 8 cycles, which is still within the limit of 8.
+The round trip is 8 cycles, which is the limit, and at the lane ports
+``xrsp_valid`` rises exactly 7 cycles after ``xreq_valid`` for every lane and
+bank. The depth is set by ``HUB_STAGES`` in ``vpf_pkg``, which is 2. Each
+direction has one wire stage and one hub register, and the delay between
+the lane ports is 3 + 2 ``HUB_STAGES`` cycles. The wire stages are the eight
+instances ``u_xbar_stage0`` to ``u_xbar_stage7`` of ``top_xbar_stage``, one
+for each partition, on that partition's outputs (``xreq_`` and ``brsp_``)
+ahead of the hub rotators. The hop from an upper-row partition to the band
+therefore carries the wire alone, and the rotator follows in the next
+cycle. The hub registers drive the partitions' ``breq_`` and ``xrsp_``
+inputs directly.
+
+A read of the lane's own bank in slot 0 passes ``HUB_STAGES`` registers in
+each direction inside the lane, so local and crossbar returns have the same
+depth. Local reads do not appear at the partition ports.
 
 8. Top
 ======
 
 The top units are listed below.
 
-===============  ===========================================================================
-Unit             Function
-===============  ===========================================================================
-``top_in``       volume port flops and queue, brick counter, home bank, credits, take-up
-                 marks, brick broadcast
-``top_xbar``     slot counter, request and return rotators, hub stages
-``top_out``      sequence FIFO of lanes, result requests, result gather, ``filt_`` port
-``top_dma``      fill and spill engines, geometry store, fill gate, DMA commands, fill
-                 broadcast, spill gather, ``fill_`` and ``spill_`` ports
-``top_slab``     per-lane barrier counts, barrier counters, prefill state
-``top_ring``     top ring node, geometry, COMMIT, STATE and STATUS registers
-``top_clocks``   reset synchronizers and distribution, idle detection, the eight partition
-                 clock gates
-===============  ===========================================================================
+===================  ===========================================================================
+Unit                 Function
+===================  ===========================================================================
+``top_in``           volume port flops and queue, brick counter, home bank, credits, take-up
+                     marks, brick broadcast
+``top_xbar``         slot counter, request and return rotators, hub registers
+``top_xbar_stage``   wire stage of one partition, one request and one return register
+``top_out``          sequence FIFO of lanes, result requests, result gather, ``filt_`` port
+``top_dma``          fill and spill engines, geometry store, fill gate, DMA commands, fill
+                     broadcast, spill gather, ``fill_`` and ``spill_`` ports
+``top_slab``         per-lane barrier counts, barrier counters, prefill state
+``top_ring``         top ring node, geometry, COMMIT, STATE and STATUS registers, broadcast
+                     response
+``top_clocks``       reset synchronizers and distribution, idle detection, the eight partition
+                     clock gates
+===================  ===========================================================================
 
 The broadcast and gather buses have the same depth for every lane. Only
 the crossbar is latency-matched across banks. The brick broadcast
@@ -527,14 +551,14 @@ cycle is idle when all of these hold:
   lane,
 - no ring request to a lane register is in flight.
 
-Only a ring request to a lane node (1 to 8) for a register other than
-STATUS counts, from its header at the top node until a response leaves
-``ring_dout``. Accesses to the top's own registers and to STATUS never
+Only a ring request to a lane node (1 to 8) or a broadcast to every lane
+(node 15), for a register other than STATUS, counts, from its header at the
+top node until a response leaves ``ring_dout``. Accesses to the top's own registers and to STATUS never
 reach a lane core, so they neither keep the clocks on nor wake them, and
 STATE can be read while the partitions are gated. STATE bit 0 shows the
 gates closed.
 
-A ``vol_tvalid``, a ``fill_tvalid`` or a lane ring request opens the gates
+A ``vol_tvalid``, a ``fill_tvalid`` or such a ring request opens the gates
 again, and a core reset holds them open. ``vol_tready`` and ``fill_tready``
 stay low until the partition clocks run. For a ``tvalid`` that rises before
 clock edge 1 of a stopped block, the partition clocks run from edge 3 and
@@ -585,10 +609,15 @@ Row      Column 1  Column 2  Column 3  Column 4
 =======  ========  ========  ========  ========
 
 The upper row's streams and the crossbar wires of both rows reach the band on
-M7, which runs vertically over the lower row. The two column channels
-between facing crossbar edges have no rows, so that no repeater pins the
-upper row's wires into them. The centre column channel and the row channel
-keep their rows for repeaters and the clock buffers of the upper row.
+M7, which runs vertically over the lower row. No channel has rows, so the
+channels hold routing only and every cell of the top stands in the band.
+Repeaters in the column channels drew the upper row's wires into channels
+that the lower row's crossbar wires already fill, and rows in the row
+channel gained no slack (run records Top Placement Trials on a Stand-in
+Partition Abstract, section 3, and Top First Pass: Placement and Global
+Route, section 4). The upper
+row's outputs therefore have no repeater site between their pins and the
+band.
 
 10.2 Derived sizes and margins
 ------------------------------
@@ -647,17 +676,24 @@ and the 105 south pins take every fourth M5 track at the centre of the
 south edge.
 
 The farthest crossbar wire, from an upper partition in column 1 or 4 to the
-hub, is about 530 um and is given one cycle. At the band's centre line the
-plan counted about 2,150 wires (1,120 crossbar, 523 broadcast and 512
-gathered after pre-muxing each half) against about 2,600 usable M2, M4 and
-M6 tracks in 70 um. With one gather stage for each column, the two west
-columns each send a result bus (192 bits) and a spill bus (256 bits) across
-the centre line, 896 wires in place of 512, which raises the estimate to
-about 2,540 wires, 98% of the tracks. The global routes of the top so far
-put their overflow in the column and row channels, not in the band (run
-record Top Placement Trials on a Stand-in Partition Abstract, section 3).
-The band's share is an estimate until the top is routed on the partition's
-own abstract.
+hub, is about 530 um. A partition's crossbar output goes only as far as its
+wire stage in the band below its column, about 340 um of M7 from an upper
+pin in the first pass of the top, and the stage drives the hub rotator in
+the next cycle. The hub registers drive the partition inputs over the whole
+wire in one cycle.
+
+At the band's centre line the plan counted about 2,150 wires (1,120
+crossbar, 523 broadcast and 512 gathered after pre-muxing each half)
+against about 2,600 usable M2, M4 and M6 tracks in 70 um. With one gather
+stage for each column, the two west columns each send a result bus
+(192 bits) and a spill bus (256 bits) across the centre line, 896 wires in
+place of 512, which raises the estimate to about 2,540 wires. The first
+global route of the top on the partition's own abstract found about 3,000
+nets routed across the centre line (1,158 on M2, 1,133 on M4 and 817 on
+M6), and no gcell on that line overflows. Its overflow lies at the mouths
+of the two crossbar channels and in the band between them and the hub (run
+record Top First Pass: Placement and Global Route, section 3). That finding
+is open (VPF Design Review, T2).
 
 11. Budgets
 ===========
@@ -673,12 +709,13 @@ Budget                 Value
 Cells, partition       about 49,000 after synthesis at 16 columns (corrected planned size)
 Flops, partition       about 19,500, of which windows 8,192, input buffer 2,304, result buffer
                        2,048, best-shift copy 1,024, tables 2,048, registered ports about 1,400
-Cells, top             about 38,000 after synthesis, with 12,567 flops (corrected planned size)
+Cells, top             about 39,400 after synthesis, with 13,712 flops (corrected planned size)
 SLVT                   at most 25% of cells at each level, used only by repair
-Port delays            450 ps input and 500 ps output on ``vol_``, ``fill_``, ``filt_``, ``spill_``,
-                       4.5 ns on ring ports, 4.5 ns on scan ports in ``shift``
+Port delays            450 ps input and 500 ps output on ``vol_``, ``fill_``, ``filt_``, ``spill_``
+                       and on the ``clk`` scan chains in ``func``, 4.5 ns on ring ports and on
+                       chain 32 in ``func``, 4.5 ns on every scan port in ``shift``
 Partition ports        inputs arrive at most 650 ps after the clock, outputs ready 700 ps before it
-Crossbar               6 cycles of the allowed 8, one cycle per hop of up to 530 um
+Crossbar               8 cycles of the allowed 8, a wire stage and a hub register each way
 Brick interval         44 cycles of the allowed 48 at 16 columns, 80 of 80 at 8 columns
 Crossbar slots         at most 4 returns per bank per brick, 5 slots per bank in 44 cycles
 DMA streams            4N beats each way per slab of 6N cycles, 67% of ``fill_`` and ``spill_``
@@ -691,21 +728,23 @@ Clock                  top registers on partition paths within 30 ps of the part
 =====================  =============================================================================
 
 At 16 columns the brick interval leaves 4 cycles (8%) of margin and the
-crossbar leaves one slot per bank per brick. At 8 columns the interval has
+crossbar leaves one slot per bank per brick. The crossbar round trip has no
+cycle to spare. At 8 columns the interval has
 no margin. The sustained input uses 32 of every 48 cycles of ``vol_``.
 
 The sizes come from the runs of the synthesis at the slow corner with RVT
 and LVT cells given below. The partitions are abstracts in the top's runs.
 
-==========  ==============  =======  ======  ======  =============================================
+==========  ==============  =======  ======  ======  =================================================
 Level       RTL             Columns  Cells   Flops   Run
-==========  ==============  =======  ======  ======  =============================================
+==========  ==============  =======  ======  ======  =================================================
 Partition   cc12a89         16       49,025  19,506  Partition Size at 8 and 16 Difference Columns
 Partition   cc12a89         8        47,261  19,203  same
-Partition   ffbf502         16       49,059  19,514  First Placement of the Lane Partition
+Partition   51f9c4a         16       49,055  19,514  First Placement of the Lane Partition
 Top         before 1d1d55e  16       32,401  10,211  Top Placement Trials, run r2
-Top         1d1d55e         16       37,782  12,567  top flow run r5 (not recorded in ``runs/``)
-==========  ==============  =======  ======  ======  =============================================
+Top         1d1d55e         16       37,782  12,567  Top Placement Trials, run r5 (flops not recorded)
+Top         d49ca57         16       39,376  13,712  Top First Pass: Placement and Global Route
+==========  ==============  =======  ======  ======  =================================================
 
 The registers alone exceed the plan's 25,000-cell estimate of a partition,
 because the windows, buffers, tables and registered ports hold about 17,000
@@ -713,13 +752,15 @@ flops and the difference engine's pipeline most of the rest. Halving the
 columns saves only 3.6% of the cells, so ``DIFF_COLUMNS`` stays at 16. The
 sign-off limit of 50,000 cells for a partition leaves 2% above the
 synthesized size. After scan, placement and repair the first placement held
-55,629 cells besides taps and SRAMs.
+55,858 cells besides taps and SRAMs.
 
 At the top, the per-column broadcast copies and gather stages of section 8
 added about 2,350 flops and 5,400 cells. Working versions of the same change
-gave 37,803 cells (Top Placement Trials, run r3) and 38,470 cells. The top's
-sign-off limit is 34,000 cells, which the synthesized top exceeds before
-any repeater is added.
+gave 37,803 cells (Top Placement Trials, run r3) and 38,470 cells. The
+crossbar's wire stages (section 7) hold 8 x 143 = 1,144 more flops. The
+top's sign-off limit is 34,000 cells, which the synthesized top exceeds by
+16% before any repeater is added. After placement in its first pass the
+top held 61,765 cells besides taps and partitions.
 
 12. Verification
 ================
@@ -750,9 +791,10 @@ decimal, STREAM is ``f`` or ``v`` and NODE, ADDR and DATA are hex. The bench
 completes the writes of volume VOL, in file order, before it raises
 ``tvalid`` for the first beat of that volume on ``fill_`` (STREAM ``f``,
 geometry) or on ``vol_`` (STREAM ``v``, tables, thresholds, COMMIT), and
-holds that stream until they are done. The lines of volume 0 are done before
-any traffic and contain every lane's table and threshold, the geometry and
-COMMIT. For a later volume the bench starts the ``f`` lines only after the
+holds that stream until they are done. NODE F is a broadcast to every lane
+node. The lines of volume 0 are done before any traffic. They load the
+common weight table by broadcast, then each lane's words that differ from
+it and its threshold, then the geometry and COMMIT. For a later volume the bench starts the ``f`` lines only after the
 first beat of the volume before has transferred on ``fill_``, and the ``v``
 lines only once COMMIT reads 0, so that each write is taken by the volume
 that the file names. The DMA mode in ``meta.txt`` is one of these:
@@ -811,9 +853,13 @@ reset_both           resets      both resets together at minimum length from a r
 idle                 resets      gating after ``IDLE_HOLD`` cycles, wake by every source, idle power activity
 ===================  ==========  ===========================================================================
 
-A separate bench of the top RTL observes every partition's crossbar ports and
-shows the round trip of 6 cycles from every lane to every bank, including two
-lanes on different slabs reading one bank at a slab boundary.
+A separate bench of the top RTL (``make xbar``, ``tests/xbar_tb.sv``) runs
+the rate8 case, observes every partition's crossbar ports and checks the
+data and the delay of every return against 3 + 2 ``HUB_STAGES`` cycles, taken
+from ``vpf_pkg``. It counts the requests that meet at one bank from lanes on
+different slabs within one brick interval. Reads of a lane's own bank use
+the internal path and are not seen at the ports, so the bench covers the 56
+pairs of a lane and another lane's bank.
 
 12.3 Other checks
 -----------------
@@ -825,7 +871,11 @@ found four rules that are now part of this specification: the wait of
 lanes of the barrier counts (section 6.3), the store of four geometries
 (section 3) and the spill buffer that a looping DMA needs (section 6.4).
 The 3-bit tag compares of section 6.3 are checked by the pipeline model.
-A scan shift simulation flushes every chain, and a short four-state
+A unit testbench of the top ring node and eight lane nodes in series
+(``tests/unit/ring_chain``) checks broadcast writes into every lane's table,
+a broadcast to a lane whose core is in reset, a broadcast read and the
+response times against 64 and 128 ``ring_clk`` cycles (VPF Interface
+Specification, section 4.6). A scan shift simulation flushes every chain, and a short four-state
 simulation shows that no control output is unknown after reset. The
 sign-off configuration in ``signoff/`` covers the rest.
 
@@ -841,6 +891,19 @@ case file. Both protocol models pass (VPF Slab Rotation Models, section 4).
 
 No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
-of slab f-2. Its only check so far is the message model. No result of the
-bench runs, the crossbar bench or the other checks of this section is
-recorded here for this revision.
+of slab f-2. Its only check so far is the message model.
+
+The bench and the crossbar bench gave the results below. The scan shift
+simulation, the four-state run and the sign-off configuration have no
+result recorded here for this revision.
+
+==============================  ========  ===============================================
+Run                             RTL       Result
+==============================  ========  ===============================================
+``make bench``, twelve runs     a2ecb3e   all pass, brick intervals as in section 5
+``make xbar``                   9f8e72f   pass, 7 cycles between the ports for all 56
+                                          pairs of a lane and another lane's bank
+``tests/unit/ring_chain``       d49ca57   pass, broadcast write answered in 92
+                                          ``ring_clk`` cycles at 10 ns and 103 at
+                                          2.513 ns, within 128
+==============================  ========  ===============================================
