@@ -54,10 +54,14 @@ Port                 Dir  Width  Edge   Budget           Description
 ``ring_din_valid``   in   1      south  4.5 ns
 ``ring_dout``        out  16     south  4.5 ns           ring word out, ``ring_clk`` domain
 ``ring_dout_valid``  out  1      south  4.5 ns
-``scan_en``          in   1      south  4.5 ns           1 in ``shift`` mode
-``scan_in``          in   33     south  4.5 ns           chain 4i+j is lane i ``clk`` chain j, chain 32 is ``ring_clk``
-``scan_out``         out  33     south  4.5 ns           tied low in the RTL, connected by scan insertion
+``scan_en``          in   1      south  4.5 ns           1 in ``shift`` mode, 0 in ``func``
+``scan_in``          in   33     south  see below        chain 4i+j is lane i ``clk`` chain j, chain 32 is ``ring_clk``
+``scan_out``         out  33     south  see below        tied low in the RTL, connected by scan insertion
 ===================  ===  =====  =====  ===============  ==================================================
+
+The scan ports take 4.5 ns in ``shift``. In ``func`` the ``clk`` chains take
+450 ps input and 500 ps output on ``clk``, like the streams, and chain 32
+takes 4.5 ns on ``ring_clk``.
 
 3. Streams
 ==========
@@ -148,7 +152,7 @@ and then a data word. The header fields are given below.
 Bits     Field     Values
 =======  ========  =================================================================
 15:14    op        01 write, 10 read, 11 response, 00 reserved (forwarded unchanged)
-13:10    node      0 top, 1 to 8 lanes 0 to 7, 9 to 15 match no node
+13:10    node      0 top, 1 to 8 lanes 0 to 7, 15 every lane (broadcast), 9 to 14 match no node
 9        refused   1 in a refused response, 0 in requests
 8        zero      0
 7:0      address   register address
@@ -169,9 +173,9 @@ request to a node number that matches no node comes back unchanged at
 The host keeps at most one request outstanding and sends the next one only
 after the response has left ``ring_dout``. Behaviour with more requests
 outstanding is not defined. The response leaves ``ring_dout`` at most 64
-``ring_clk`` cycles after the request header entered ``ring_din``, including
-a wake of the partition clocks, so the host can take a longer wait as a
-frame lost to a ring reset.
+``ring_clk`` cycles after the request header entered ``ring_din``, or 128
+for a broadcast (section 4.6), including a wake of the partition clocks, so
+the host can take a longer wait as a frame lost to a ring reset.
 
 Registers of the core domain are reached by a four-phase request and
 acknowledge handshake through ``vpf_sync``, with the address and data held
@@ -191,10 +195,10 @@ ring domain, so they are never refused. A lane node serves them through its
 core like its other registers, so it refuses them while its core is in
 reset.
 
-A ring request to a lane register other than STATUS wakes the partition
-clocks and keeps them running until a response leaves ``ring_dout``
-(Volume Persistence Filter Specification, section 9.3). Requests to the top
-node and to STATUS do neither.
+A ring request to a lane register other than STATUS, including a
+broadcast, wakes the partition clocks and keeps them running until a
+response leaves ``ring_dout`` (Volume Persistence Filter Specification,
+section 9.3). Requests to the top node and to STATUS do neither.
 
 4.3 Top registers
 -----------------
@@ -249,6 +253,37 @@ once all eight lanes have pulsed. A COMMIT write while COMMIT is pending has
 no further effect. Software therefore loads every shadow table and threshold
 first, writes COMMIT, and writes new shadow values only after COMMIT reads 0
 again.
+
+4.6 Broadcast
+-------------
+
+A request with node 15 is a broadcast to every lane node. The top node
+passes it into the lane chain like a request to a lane. On a broadcast
+write, each lane node in turn performs the write on its own register as for
+a request to its own node, through its own core handshake, and refuses it
+while its core is in reset. It then passes the frame on with its refusal
+ORed into header bit 9 and sends no response of its own. A broadcast read
+is passed on by every lane node untouched. The top node turns the request
+frame that returns from lane 7 into the response, with header
+{11, 15, refused, 0, address}. The top's own registers take no broadcast.
+
+The outcome of each kind of broadcast is given below.
+
+=================================  ==============================================  ==========================
+Request                            Lane nodes                                      Response
+=================================  ==============================================  ==========================
+Write, every core running          each writes its register                        refused 0, write data
+Write, some cores in reset         the others write, each refusing node sets its   refused 1, write data
+                                   STATUS bit 0 and keeps its register
+Write to STATUS (0xFF)             each clears its STATUS bit 0 if data bit 0 is   refused 0, write data
+                                   1, without crossing to its core
+Read                               none                                            refused 1, data 0
+=================================  ==============================================  ==========================
+
+The eight core handshakes of a broadcast write run one after another, so
+its response leaves ``ring_dout`` at most 128 ``ring_clk`` cycles after the
+header entered ``ring_din``. A broadcast to STATUS neither wakes the
+partition clocks nor keeps them running.
 
 5. Resets
 =========
@@ -348,6 +383,8 @@ given below. "Free" means that either order can occur and both are correct.
      - Refused, STATUS bit 0 set, no effect. A read returns 0.
    * - Core reset during a ring handshake
      - Refused. A register with a reset value holds it after the reset. Whether a shadow table entry or threshold was written is free, so software repeats the write.
+   * - Broadcast write while some lane cores are in reset
+     - The lanes out of reset take the write. The response is refused, the refusing lanes have STATUS bit 0 set, and software repeats the write to them.
    * - Ring reset during a core access
      - No response. Whether a write took effect is free.
    * - Geometry write and the fill of volume v
@@ -552,7 +589,8 @@ counted at the partition ports from the cycle of the first signal.
 =================================================  =======  =============================================
 From and to                                        Cycles   Path
 =================================================  =======  =============================================
-``xreq_valid`` to ``xrsp_valid``                   5        top, bank, top (round trip 6 edges)
+``xreq_valid`` to ``xrsp_valid``                   7        wire stage, hub, bank, wire stage, hub
+                                                            (round trip 8 edges)
 ``breq_valid`` to ``brsp_valid``                   3        input flop, SRAM, output flop
 ``res_req`` to first ``res_valid`` beat            2        input flop, buffer read, output flop
                                                             (``RES_LATENCY``)
@@ -562,8 +600,9 @@ fill write command to SRAM write                   2        input flop, SRAM
 ``xslot`` value to the slot it names               2        ``xslot`` in cycle c shows t(c+2)
 =================================================  =======  =============================================
 
-With ``HUB_STAGES`` = 2 in ``top_xbar`` the crossbar round trip becomes 8
-cycles and ``xrsp_valid`` follows ``xreq_valid`` by 7.
+The crossbar delay between the ports is 3 + 2 ``HUB_STAGES`` cycles, with
+``HUB_STAGES`` = 2 in ``vpf_pkg`` (Volume Persistence Filter Specification,
+section 7). A testbench takes it from the package.
 
 8.5 Lane status outputs
 -----------------------
