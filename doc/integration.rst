@@ -162,13 +162,17 @@ Ports                                      Input delay     Output delay
 =========================================  ==============  ==============
 ``vol_``, ``fill_`` (``tready`` out)       450 ps          500 ps
 ``filt_``, ``spill_`` (``tready`` in)      450 ps          500 ps
+``scan_in``, ``scan_out`` 0 to 31          450 ps          500 ps
 ``ring_din``, ``ring_dout`` and valids     4.5 ns          4.5 ns
+``scan_in``, ``scan_out`` 32               4.5 ns          4.5 ns
 All data and scan ports in ``shift``       4.5 ns          4.5 ns
 =========================================  ==============  ==============
 
 The delays are budgets at the SS corner, with the driving cell
 ``BUFx2_ASAP7_75t_R`` and a load of 10 fF on every output. The ring ports
-are timed on ``ring_clk``. The four streams are AXI4-Stream, and a source
+and scan chain 32 are timed on ``ring_clk``, the other ports on ``clk``. The
+scan chains carry no data in the functional mode, where ``scan_en`` is held
+at 0, but their ports keep these budgets so that their paths stay timed. The four streams are AXI4-Stream, and a source
 must hold its beat while ``tvalid`` is high and ``tready`` is low (VPF
 Interface Specification, section 3.1).
 
@@ -254,11 +258,13 @@ registers are given in the VPF Interface Specification, section 4.
 - At most one request is outstanding. The next request is sent only after
   the response has left ``ring_dout``.
 - A response leaves ``ring_dout`` within 64 ``ring_clk`` cycles of the
-  request header, including a wake of the partition clocks. A host that
-  waits longer takes the frame as lost to a ring reset and repeats it.
+  request header, or 128 for a broadcast to every lane (node 15), including
+  a wake of the partition clocks. A host that waits longer takes the frame
+  as lost to a ring reset and repeats it.
 - Every response is checked for the refused bit (header bit 9). A refused
   access had no effect and is repeated once the core is out of reset,
-  which STATUS bit 1 of the node shows.
+  which STATUS bit 1 of the node shows. A refused broadcast write took
+  effect in every lane but those whose STATUS bit 0 is set.
 - The geometry of a volume (GEOM_NX, GEOM_NY, GEOM_NS) is written, with
   every response received, before the DMA raises ``fill_tvalid`` for the
   first fill beat of that volume, and after the first fill beat of the
@@ -278,7 +284,8 @@ first volume in the order below.
 2. Read STATUS (address 0xFF) of node 0 until bit 1 reads 0, so that the
    core is seen out of reset.
 3. Write WT_SHADOW[0] to WT_SHADOW[63] and THRESH_SHADOW of every lane
-   node, 1 to 8.
+   node, 1 to 8. Words common to all lanes can be written once to node 15,
+   which writes them into every lane.
 4. Write GEOM_NX, GEOM_NY and GEOM_NS of node 0.
 5. Write COMMIT with 1. COMMIT is already pending after a core reset, so
    this write has no further effect, but it keeps the sequence the same for
@@ -344,7 +351,8 @@ Top SDC              none                            ``constraints/vpf_top_func.
 ===================  ==============================  =================================================
 
 ``make lane-backend`` builds the partition's GDS, LEF and Liberty views
-together. The partition GDS holds the SRAMs as empty cells, because the kit
+together, and ``make handoff`` copies the partition's GDS, LEF, Liberty
+views, netlist, SPEF and constraints into ``build/handoff/vpf_lane/``. The partition GDS holds the SRAMs as empty cells, because the kit
 has no layout for ``fakeram_256x64``, so the SRAM layout is merged at the
 chip level. The Liberty views of the partition are written from its routed
 and extracted layout, one a corner. The top is synthesized against these
@@ -359,8 +367,15 @@ The items below are not delivered at this revision.
   routing, so there is no top GDS, LEF, Liberty, netlist after layout or
   SPEF, and no flat timing across both levels.
 - Neither level is signed off. No sign-off run has passed for the partition
-  or the top, and ``make signoff`` has no rule yet: make takes the
-  ``signoff/`` folder for that target and does nothing.
+  or the top. ``make signoff`` rebuilds the partition to GDS, runs the
+  sign-off command on both levels, the crossbar bench and the four-state
+  run, and names every step that fails. Its step ``measure-lane`` has no
+  rule in this revision and fails, and its top step fails until the top
+  has a routed database. It has not been run to its end.
+- The top's first global route (run record Top First Pass: Placement and
+  Global Route) leaves 16,647 gcells of overflow at the mouths of the
+  crossbar channels and a worst slack of -149.8 ps on the upper row's
+  crossbar outputs (VPF Design Review, T2). No fix is in place yet.
 - The top's flops are not yet swapped to scan flops, and its share of the
   33 chains is not stitched.
 - No drop analysis and no measurement of the idle power ratio is recorded
@@ -370,8 +385,8 @@ The items below are not delivered at this revision.
   Spacing markers on M4 at the top edge of every SRAM that has another
   SRAM above it, and hold at FF through the XOR2 and XNOR2 cells is not
   checked by the flow.
-- The synthesized top (about 38,000 cells) already exceeds the top's
-  sign-off limit of 34,000 cells (Volume Persistence Filter Specification,
+- The synthesized top (39,376 cells) already exceeds the top's sign-off
+  limit of 34,000 cells (Volume Persistence Filter Specification,
   section 11).
 
 The pin positions of section 2 and the outline follow from the partition
