@@ -371,7 +371,7 @@ The items below are not delivered at this revision.
   sign-off command on both levels, the crossbar bench and the four-state
   run, and names every step that fails. Its step ``measure-lane`` has no
   rule in this revision and fails, and its top step fails until the top
-  has a routed database. It has not been run to its end.
+  has a routed database. No run of it is recorded.
 - The top's first global route (run record Top First Pass: Placement and
   Global Route) leaves 16,647 gcells of overflow at the mouths of the
   crossbar channels and a worst slack of -149.8 ps on the upper row's
