@@ -13,10 +13,12 @@ The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R10 came from the first reading and S1 to S4 from a
 second reading. P1 was found later by the model check of the slab rotation
-(VPF Slab Rotation Models, section 6.1). Every fix is part of the Volume
-Persistence Filter Specification and the VPF Interface Specification. A
-later change to the architecture is reviewed in the same way and added
-here.
+(VPF Slab Rotation Models, section 6.1). T1 and T2 were found by the global
+routes of the top, on a stand-in partition abstract and then on the
+partition's own abstract. Every fix is part of the Volume Persistence
+Filter Specification and the VPF Interface Specification. T2 is open and
+has no fix yet. A later change to the architecture is reviewed in the same
+way and added here.
 
 The findings are listed below with the test or run that covers each.
 
@@ -92,8 +94,11 @@ The findings are listed below with the test or run that covers each.
      - high
      - Two rows of four tall partitions with 12 um channels, the top's logic
        in a 70 um band along the south edge, gathers pre-muxed per half.
-     - floorplan check script, global-route overflow and congestion at the
-       first top placement
+     - floorplan check script, and the top's first global route on the
+       partition's own abstract, where about 3,000 nets cross the band's
+       centre line and no gcell on that line overflows (Top First Pass:
+       Placement and Global Route, section 3). Its overflow elsewhere is
+       T2
    * - R9
      - The flop and cell budget was below the plan's own list. The buffers
        alone held 12,288 bits against about 12,000 flops, and a synchronous
@@ -101,10 +106,10 @@ The findings are listed below with the test or run that covers each.
      - high
      - Reset on control state only, flops recounted at about 15,000,
        partition outline set for 52% and resized at the first synthesis.
-     - cell and flop count of the first synthesis in ``runs/`` (about 49,000
-       cells and 19,500 flops, outline resized to 133.002 x 265.950 um in
-       First Placement of the Lane Partition), utilization from the
-       floorplan check script
+     - cell and flop count of the first synthesis (49,055 cells and 19,514
+       flops at RTL commit ``51f9c4a``, outline resized to 133.002 x
+       265.950 um in First Placement of the Lane Partition), utilization
+       from the floorplan check script
    * - R10
      - Stream broadcasts and gathers ran in one cycle over 629 um through an
        8:1 mux, and the east port registers could not also sit at the
@@ -165,3 +170,35 @@ The findings are listed below with the test or run that covers each.
      - protocol message model (``make model``), whose run without the wait
        fails in 48 steps and with it passes. No bench run covers it yet,
        because no committed case changes to a smaller slab between volumes.
+   * - T1
+     - Once the column channels held no repeater, each crossbar hop of the
+       upper row carried about 300 um of M7 over the lower row and the hub
+       rotator in one cycle, and failed at global route by up to 449.0 ps
+       (Top Placement Trials on a Stand-in Partition Abstract, run r5).
+     - high
+     - ``HUB_STAGES`` = 2. A wire stage for each partition
+       (``u_xbar_stage0`` to ``u_xbar_stage7``) registers its request and
+       its bank's return in the band below its column, ahead of the
+       rotators. The round trip is 8 cycles for every lane and bank, which
+       is the limit.
+     - crossbar bench (``make xbar``), 7 cycles between the ports for all
+       56 pairs of a lane and another lane's bank at RTL commit
+       ``9f8e72f``. The hop from an upper pin to its wire stage still fails
+       at global route, as in T2
+   * - T2
+     - The plan's crossbar channel capacity. Each crossbar channel mouth
+       must take the 2 x 334 = 668 crossbar wires of the two lower
+       partitions facing it through 11.6 um, and the upper row's outputs
+       have no repeater site over the lower row. The top's first global
+       route leaves 16,647 gcells of overflow at the channel mouths and in
+       the band between them and the hub, and the upper row's crossbar
+       outputs miss by up to 149.8 ps (u_lane4 to u_xbar_stage4).
+     - high
+     - None yet, the finding is open. Proposed: stronger drivers on the
+       partition's crossbar and stream outputs, or crossbar pins spread
+       along the whole long edge so that the wires rise to M7 over the
+       partition itself rather than in the channel. A wider channel is not
+       possible within the 12 um limit. A rough trial with the crossbar
+       edges of columns 1 and 4 turned outwards did worse.
+     - the top's global route (Top First Pass: Placement and Global Route,
+       sections 2 to 4)
