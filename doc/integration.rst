@@ -384,7 +384,8 @@ The items below are not delivered at this revision.
   at SS and FF by the flow's own timer, but the router leaves nine Metal
   Spacing markers on M4 at the top edge of every SRAM that has another
   SRAM above it, and hold at FF through the XOR2 and XNOR2 cells is not
-  checked by the flow.
+  checked by the flow. The SRAM rows now stand 0.192 um apart to clear
+  those markers, and no routed run of that floorplan is recorded yet.
 - The synthesized top (39,376 cells) already exceeds the top's sign-off
   limit of 34,000 cells (Volume Persistence Filter Specification,
   section 11).

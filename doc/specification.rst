@@ -585,7 +585,7 @@ Partition outline     133.002 x 265.950 um (2,463 sites by 985 rows), long edges
 SRAM block            twelve macros in three columns of four, flush with the north and west edges
 SRAM orientation      pins on M4 at the macro's west edge, outer columns face across a pin channel
 Pin channel           10 um between the two west macro columns, with rows for the SRAM drivers
-Lane logic            east 72.8 um of the partition and the 97.9 um below the SRAM block
+Lane logic            east 72.8 um of the partition and the 97.3 um below the SRAM block
 Top outline           566.730 x 613.980 um
 Partition slots       lanes 0 to 3 in the west half, 4 to 7 in the east half (table below)
 Columns               1 and 3 as drawn, 2 and 4 mirrored (MY), crossbar edges facing
@@ -623,8 +623,12 @@ band.
 ------------------------------
 
 A ``fakeram_256x64`` macro is 16.72 x 42.0 um (702 um2). Three columns and
-the pin channel make the SRAM block 3 x 16.72 + 10 = 60.16 um wide and
-4 x 42.0 = 168 um tall, and the twelve macros cover 8,427 um2.
+the pin channel make the SRAM block 3 x 16.72 + 10 = 60.16 um wide. The
+rows of macros stand four M4 pitches (0.192 um) apart, because abutted
+macros put their supply bars together and left the pins near each top edge
+reachable only next to the blockage above. The block is therefore
+4 x 42.0 + 3 x 0.192 = 168.576 um tall, with its base on the M4 pitch
+0.030 um below the north edge. The twelve macros cover 8,427 um2.
 
 The plan's outline of 122 x 245 um was drawn for 25,000 cells. The
 partition RTL synthesizes to about 49,000 cells instead (section 11), and
@@ -647,8 +651,8 @@ At an aspect of 2.0 this gives 2,463 sites by 985 rows, 133.002 x 265.950 um
 (35,372 um2), which the synthesized netlist fills to 52.9%. The same
 placement reached 54.6% after repair. The aspect is 265.950 / 133.002 =
 2.00, within the limit of 1.5 to 2.0. Beside the SRAM block the lane logic
-has 133.002 - 60.16 = 72.8 um by 168 um, and below it 97.9 um by
-133.0 um, together about 25,300 um2.
+has 133.002 - 60.16 = 72.8 um by 168.6 um, and below it 97.3 um by
+133.0 um, together about 25,200 um2.
 
 The top outline is computed by the top floorplan script from the
 partition's abstract. It places the partition columns and rows on a
