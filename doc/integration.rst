@@ -386,6 +386,10 @@ The items below are not delivered at this revision.
   SRAM above it, and hold at FF through the XOR2 and XNOR2 cells is not
   checked by the flow. The SRAM rows now stand 0.192 um apart to clear
   those markers, and no routed run of that floorplan is recorded yet.
+- The equivalence check of the placed partition against the RTL stays
+  undecided (First Placement of the Lane Partition, section 4). The RTL
+  since commit ``019870e`` no longer writes the 38 register bits at which
+  it stopped, and no check on that RTL is recorded yet.
 - The synthesized top (39,376 cells) already exceeds the top's sign-off
   limit of 34,000 cells (Volume Persistence Filter Specification,
   section 11).

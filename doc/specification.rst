@@ -879,9 +879,9 @@ A unit testbench of the top ring node and eight lane nodes in series
 (``tests/unit/ring_chain``) checks broadcast writes into every lane's table,
 a broadcast to a lane whose core is in reset, a broadcast read and the
 response times against 64 and 128 ``ring_clk`` cycles (VPF Interface
-Specification, section 4.6). A scan shift simulation flushes every chain, and a short four-state
-simulation shows that no control output is unknown after reset. The
-sign-off configuration in ``signoff/`` covers the rest.
+Specification, section 4.6). A scan shift simulation flushes every chain,
+and a short four-state simulation shows that no control output is unknown
+after reset. The sign-off configuration in ``signoff/`` covers the rest.
 
 12.4 Status
 -----------
