@@ -214,13 +214,13 @@ not depend on the brick's place in the slab. The window fetch reads the
 lane's own bank over a 256-bit internal path, one plane per local read,
 with the same pipeline depth as a crossbar return.
 
-The workload run of the top-level testbench (section 12.2) measures the
-mean interval between bricks of one lane on ``vol_`` in steady state, from
-the first beat of the second slab to the first beat of the last brick. Its
-runs of ``make bench`` at RTL commit ``a2ecb3e``, with every result and
-spill beat checked, gave the figures below at 16 columns. The first slab is
-left out of the figure, because it includes the prefill and the filling of
-the input buffers, and runs at about 75 cycles a brick.
+The workload, rate8 and rate16 runs of the top-level testbench (section
+12.2) measure the mean interval between bricks of one lane on ``vol_`` in
+steady state, from the first beat of the second slab to the first beat of
+the last brick. ``make bench`` at RTL commit ``a2ecb3e``, with every result
+and spill beat checked, gave the figures below at 16 columns. The first
+slab is left out, because it includes the prefill and the filling of the
+input buffers, and runs at about 75 cycles a brick.
 
 ============  ===========================  ==========
 Run           Measured interval (cycles)   Required
@@ -733,8 +733,7 @@ Clock                  top registers on partition paths within 30 ps of the part
 
 At 16 columns the brick interval leaves 4 cycles (8%) of margin and the
 crossbar leaves one slot per bank per brick. The crossbar round trip has no
-cycle to spare. At 8 columns the interval has
-no margin. The sustained input uses 32 of every 48 cycles of ``vol_``.
+cycle to spare. At 8 columns the interval has no margin. The sustained input uses 32 of every 48 cycles of ``vol_``.
 
 The sizes come from the runs of the synthesis at the slow corner with RVT
 and LVT cells given below. The partitions are abstracts in the top's runs.
