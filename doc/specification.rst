@@ -589,7 +589,7 @@ Lane logic            east 72.8 um of the partition and the 97.3 um below the SR
 Top outline           566.730 x 613.980 um
 Partition slots       lanes 0 to 3 in the west half, 4 to 7 in the east half (table below)
 Columns               1 and 3 as drawn, 2 and 4 mirrored (MY), crossbar edges facing
-Channels              11.574 um between columns, 11.682 um between the rows
+Channels              11.574 um between columns, 11.682 um between the rows, routing only
 Band                  70.272 um along the south edge, full width, crossbar hub at its centre
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, ring, clocks and scan south
 Partition pins        crossbar, slab flags and ring on the east long edge, the rest south
