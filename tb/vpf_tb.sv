@@ -174,6 +174,7 @@ module vpf_tb;
   // Register values last written, for idempotent accesses
   int  geom_value[3];
   int  thresh_value[LANES];
+  int  shadow_value[LANES][64];
   bit  takeup_outstanding = 1'b1;
 
   // Stream positions
@@ -636,6 +637,9 @@ module vpf_tb;
     if (node >= 1 && node <= LANES && address == REG_THRESH) thresh_value[node - 1] = data;
     if (node == NODE_BROADCAST && address == REG_THRESH)
       for (int lane = 0; lane < LANES; lane++) thresh_value[lane] = data;
+    if (node >= 1 && node <= LANES && address < 64) shadow_value[node - 1][address] = data;
+    if (node == NODE_BROADCAST && address < 64)
+      for (int lane = 0; lane < LANES; lane++) shadow_value[lane][address] = data;
     if (node == 0 && address == REG_COMMIT && data[0]) takeup_outstanding = 1'b1;
   endtask
 
@@ -1624,6 +1628,15 @@ module vpf_tb;
     ring_expect(0, REG_GEOM_NY, 16'h007F, geom_value[1], "GEOM_NY at the end");
     ring_expect(0, REG_GEOM_NS, 16'hFFFF, geom_value[2], "GEOM_NS at the end");
     for (int node = 0; node <= LANES; node++) ring_expect(node, REG_STATUS, 16'h0003, 16'h0000, "STATUS at the end");
+
+    // Every shadow word reads back as last written, so that a write that
+    // also lands on another word shows even where that word is used rarely.
+    if (test_name == "weights") begin
+      note_check("every shadow table word of every lane read back");
+      for (int lane = 0; lane < LANES; lane++)
+        for (int word = 0; word < 64; word++)
+          ring_expect(1 + lane, word, 16'hFFFF, shadow_value[lane][word][15:0], "shadow table word at the end");
+    end
     note_check("every filt_ and spill_ beat and flag in order against the case");
     note_check("stream rules on filt_ and spill_, no transfer in reset, no unknown control output");
 
