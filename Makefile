@@ -34,7 +34,7 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-top-bench:
-	signoff run signoff/vpf_top.toml --only lock,design,bench --out $(CI_DIR)/top-bench -j $(THREADS)
+	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-bench -j $(THREADS)
 
 ci-lane-design:
 	signoff run signoff/vpf_lane.toml --only lock,design --out $(CI_DIR)/lane-design -j $(THREADS)

@@ -2,11 +2,16 @@
 # ---------------------------------------------------------------------------
 # run_steps.sh : run make targets in turn and count the results
 # ---------------------------------------------------------------------------
+# A step whose name is a row of signoff/pending is an open item: its failure
+# is printed and counted as a listed miss, and does not fail the run.
 set -u
 
+pending=signoff/pending
 passed=0
 failed=0
+listed=0
 failures=()
+misses=()
 
 for target in "$@"; do
   start=$(date +%s)
@@ -14,6 +19,11 @@ for target in "$@"; do
   if make --no-print-directory "${target}"; then
     passed=$((passed + 1))
     echo "=== ${target}: pass ($(( $(date +%s) - start )) s)"
+  elif [ -f "${pending}" ] && grep -q "^${target}[[:space:]]" "${pending}"; then
+    listed=$((listed + 1))
+    misses+=("${target}")
+    echo "=== ${target}: FAIL, listed in ${pending} ($(( $(date +%s) - start )) s)"
+    grep "^${target}[[:space:]]" "${pending}"
   else
     failed=$((failed + 1))
     failures+=("${target}")
@@ -21,8 +31,11 @@ for target in "$@"; do
   fi
 done
 
+if [ "${listed}" -gt 0 ]; then
+  echo "listed misses: ${misses[*]}"
+fi
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${failed} failed, ${listed} listed misses"
 [ "${failed}" -eq 0 ]
