@@ -22,7 +22,7 @@ all: signoff
 # The README's test command. Each step is a target of its own, so that a
 # failing step is named and the rest still run.
 CI_DIR   := $(BUILD)/ci
-CI_STEPS := ci-model ci-top-bench ci-lane-design ci-lane-flow ci-lane-early \
+CI_STEPS := ci-model ci-top-bench ci-lane-design ci-lane-flow ci-lane-eqcheck ci-lane-early \
             ci-top-synth ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -39,7 +39,9 @@ ci-top-bench:
 ci-lane-design:
 	signoff run signoff/vpf_lane.toml --only lock,design --out $(CI_DIR)/lane-design -j $(THREADS)
 
-ci-lane-flow: lane-ci
+ci-lane-flow: lane-place check-floorplan
+
+ci-lane-eqcheck: lane-eqcheck
 
 ci-lane-early: lane-place
 	signoff run signoff/vpf_lane.toml --early $(LANE_DIR)/place.def --out $(CI_DIR)/lane-early -j $(THREADS)

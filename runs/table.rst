@@ -1,0 +1,35 @@
+.. ---------------------------------------------------------------------------
+.. table.rst : table of the implementation runs
+.. ---------------------------------------------------------------------------
+
+Runs
+====
+
+The table lists every run that decided something, in order. WNS and TNS are
+setup at SS in the functional mode (ideal clocks up to global route), hold
+is the worst hold slack (FF after the clock tree, SS before it), overflow is
+in global-route gcells, and area is the standard-cell and macro area over
+the core. The record named in the last column gives the cause, the fix and
+the report lines.
+
+==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
+Run                             Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)      Record
+==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
+Lane, 72k cells, empty channel  placement     -191.0    -10,792.6  -8.7       --        --   21,475 (54%)    lane_first_place.rst
+Lane, 72k cells, channel rows   placement     0.0       0.0        -8.7       --        --   21,453 (54%)    lane_first_place.rst
+Lane 51f9c4a, 133 x 266 um      placement     +44.1     0.0        -8.7       --        --   19,318 (54.6%)  lane_first_place.rst
+Lane 51f9c4a                    clock tree    -63.1     -353.7     -38.5      --        --   --              lane_backend_1.rst
+Lane 51f9c4a                    repair        +43.2     0.0        +10.0      --        --   20,622          lane_backend_1.rst
+Lane 51f9c4a                    global route  +42.2     n/r        +9.8       0         --   --              lane_backend_1.rst
+Lane 51f9c4a                    final         +47.8     0.0        +4.6       0         9    20,811 (59%)    lane_backend_1.rst
+Top, stand-in partition view    placement     -167.5    -14,500    --         --        --   --              top_standin_trials.rst
+Top d49ca57                     placement     +21.8     0.0        -20.3      --        --   292,383         top_first_pass.rst
+Top d49ca57                     global route  -149.8    -2,950     -20.2      16,647    --   292,383         top_first_pass.rst
+==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
+
+n/r: not recorded. The lane's nine DRC markers are one M4 spacing marker at
+the top edge of each SRAM that has another SRAM directly above it. The SRAM
+rows now stand four M4 pitches apart, which the next routed run must
+confirm. The top's area includes the eight partitions. The stand-in
+partition view of the first top trials was a view of the plan's outline
+and ports, kept in a trial folder and never committed.

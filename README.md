@@ -1,0 +1,91 @@
+# Volume persistence filter
+
+The volume persistence filter is the motion-adaptive temporal filter of a
+matrix-probe 4D ultrasound SoC, implemented in ASAP7 at 1.0 GHz. It takes
+log-compressed voxels as 4x4x4 bricks on a 256-bit AXI4-Stream, aligns each
+brick to its stored history by the best of nine lateral shifts, blends it into
+that history with a programmable 8x16 weight table and returns the filtered
+bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
+8x8 time-division crossbar, the DMA spill and fill paths and the register
+ring; it holds eight copies of the hardened partition `vpf_lane`, each with
+one filter lane and twelve `fakeram_256x64` SRAMs.
+
+![Placed top level: eight partitions above the logic band](runs/vpf_top_placed.png)
+
+The design is **not signed off**. The partition is routed and has had whole
+sign-off runs; the top is placed and globally routed only, and its global
+route overflows. Open items are listed in `signoff/pending`.
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured result, with the run and commit that produced it.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, partition | 1.0 GHz at SS | +47.8 ps setup (SS), +4.6 ps hold (FF), routed and extracted | `runs/lane_backend_1.rst`, `51f9c4a` |
+| Core clock, top | 1.0 GHz at SS | +21.8 ps at placement; -149.8 ps at global route | `runs/top_first_pass.rst`, `d49ca57` |
+| Top global route | no overflow | 16,647 gcells over | `runs/top_first_pass.rst`, `d49ca57` |
+| Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `a2ecb3e` |
+| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles for all 56 remote lane-bank pairs | `make xbar`, `9f8e72f` |
+| Partition size | 25,000 cells (estimate) | 49,055 cells, 19,514 flops after synthesis | `runs/size_columns.rst`, `runs/lane_first_place.rst` |
+| Top size | 17,000 cells (estimate) | 39,376 cells, 13,712 flops after synthesis | `runs/top_first_pass.rst`, `d49ca57` |
+| SLVT share | at most 25% | 2.3% of the placed partition | `runs/lane_first_place.rst` |
+| Partition aspect | 1.5 to 2.0 | 2.00 (133.0 x 266.0 um) | `runs/lane_first_place.rst` |
+| Top aspect | 1.0 to 1.3 | 1.08 (566.7 x 614.0 um) | `runs/top_first_pass.rst` |
+| Channels | at most 12 um | 11.57 um and 11.68 um | `runs/top_first_pass.rst` |
+| Partition utilization | 53% at start | 52.9% from synthesis | `runs/lane_first_place.rst` |
+| Idle power ratio | at most 15% | not measured yet | |
+| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
+| Flat timing across levels | met | not run yet | |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | test cases and their generator, crossbar bench, unit benches, own measurements |
+| `model/` | Python reference model and Murphi models of the slab rotation |
+| `constraints/` | SDC of each level by mode (`func`, `shift`) |
+| `flow/` | floorplan, pin, power grid, scan, placement, clock tree and routing scripts |
+| `tools/` | synthesis script, make includes and notes for the tools of the flow |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design files of both levels |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command, which is the project's
+sign-off, and the synthesis, layout, simulation and equivalence tools that
+`tools/README.rst` lists with their versions and the steps each one runs.
+Open tools do the rest: Verilator for the testbench, OpenROAD for pictures,
+KLayout for the GDS merge, rumur for the protocol models (`make model`), and
+Python 3 with NumPy and pytest.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model checks, the sign-off command on the RTL and testbench
+(lock, design, bench, mutants), the partition's flow to global placement
+with its equivalence and floorplan checks, and the early sign-off checks of
+both levels.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make bench` | every testbench run in Verilator |
+| `make xbar` | crossbar round trip of every lane-bank pair |
+| `make fourstate` | four-state run: no control output unknown after reset |
+| `make model` | Murphi models of the slab rotation (outside CI) |
+| `make lane-backend` | routed partition, GDS and views |
+| `make top-groute` | top level to global route |
+| `make signoff` | every level rebuilt and signed off, then the own checks |
+| `make handoff` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDC |
+
+`build/` holds every result and is never committed.
