@@ -218,7 +218,8 @@ The workload, rate8 and rate16 runs of the top-level testbench (section
 12.2) measure the mean interval between bricks of one lane on ``vol_`` in
 steady state, from the first beat of the second slab to the first beat of
 the last brick. ``make bench`` at RTL commit ``a2ecb3e``, with every result
-and spill beat checked, gave the figures below at 16 columns. The first
+and spill beat checked, gave the figures below at 16 columns, and the runs
+at commit ``1ced0b4`` in section 12.4 gave the same. The first
 slab is left out, because it includes the prefill and the filling of the
 input buffers, and runs at about 75 cycles a brick.
 
@@ -847,7 +848,8 @@ rate16               rate16      NX = 16, ``brick_cycles``
 stalls               stalls      random back-pressure and idle gaps on every stream
 geometry             geometry    smallest slab, geometry changes between volumes, small-slab rate bound
 oneslab              oneslab     one-slab volumes with a looping DMA, no hang, small-slab rate bound
-weights              weights     table writes during traffic, take-up only after COMMIT
+weights              weights     table writes during traffic, take-up only after COMMIT, every shadow
+                                 word of every lane read back at the end
 reset_core           resets      core reset alone in mid-traffic, access in the first cycle after it
 reset_ring           resets      ring reset alone in mid-traffic, ring access in the first cycle after it
 reset_handshake      resets      each reset in the cycle of a handshake on every stream and in each cycle
@@ -896,17 +898,29 @@ No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
 of slab f-2. Its only check so far is the message model.
 
-The bench and the crossbar bench gave the results below. The scan shift
+The bench and the crossbar bench gave the results below. The crossbar
+bench holds the testbench, so its runs of the workload and rate16 cases at
+commit ``1ced0b4`` also checked those cases and repeated their brick
+intervals. The RTL has not changed since that commit. The scan shift
 simulation, the four-state run and the sign-off configuration have no
 result recorded here for this revision.
 
-==============================  ========  ===============================================
-Run                             RTL       Result
-==============================  ========  ===============================================
-``make bench``, twelve runs     a2ecb3e   all pass, brick intervals as in section 5
-``make xbar``                   9f8e72f   pass, 7 cycles between the ports for all 56
-                                          pairs of a lane and another lane's bank
-``tests/unit/ring_chain``       d49ca57   pass, broadcast write answered in 92
-                                          ``ring_clk`` cycles at 10 ns and 103 at
-                                          2.513 ns, within 128
-==============================  ========  ===============================================
+================================  ========  ===============================================
+Run                               RTL       Result
+================================  ========  ===============================================
+``make bench``, twelve runs       a2ecb3e   all pass, brick intervals as in section 5
+``make xbar`` (rate8)             9f8e72f   pass, 7 cycles between the ports for all 56
+                                            pairs of a lane and another lane's bank
+``make xbar`` (rate8)             1ced0b4   pass, 7 cycles for all 56 pairs, 96 requests
+                                            within 48 cycles of another lane's request
+                                            for another slab at one bank, 43.90 cycles
+                                            a brick
+crossbar bench, workload          1ced0b4   pass, 7 cycles for all 56 pairs, 495 such
+                                            requests, 43.25 cycles a brick (first slab
+                                            74.77)
+crossbar bench, rate16            1ced0b4   pass, 7 cycles for all 56 pairs, 98 such
+                                            requests, 43.99 cycles a brick
+``tests/unit/ring_chain``         d49ca57   pass, broadcast write answered in 92
+                                            ``ring_clk`` cycles at 10 ns and 103 at
+                                            2.513 ns, within 128
+================================  ========  ===============================================
