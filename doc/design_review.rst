@@ -38,8 +38,9 @@ The findings are listed below with the test or run that covers each.
        the same slot, plane and piece, so one reads the wrong region.
      - high
      - 2-bit region field in every crossbar request.
-     - rate8 run, crossbar bench with two lanes on different slabs, protocol
-       model (``make model``)
+     - rate8 run, crossbar bench (``make xbar``, 96 requests at one bank
+       within 48 cycles of another lane's request for another slab, every
+       return checked), protocol model (``make model``)
    * - R2
      - After reset no step filled the history of slab 0, so
        ``hist_ready[0]`` never set and ``vol_tready`` fell for good. A
@@ -182,9 +183,9 @@ The findings are listed below with the test or run that covers each.
        rotators. The round trip is 8 cycles for every lane and bank, which
        is the limit.
      - crossbar bench (``make xbar``), 7 cycles between the ports for all
-       56 pairs of a lane and another lane's bank at RTL commit
-       ``9f8e72f``. The hop from an upper pin to its wire stage still fails
-       at global route, as in T2
+       56 pairs of a lane and another lane's bank at RTL commits
+       ``9f8e72f`` and ``1ced0b4``. The hop from an upper pin to its wire
+       stage still fails at global route, as in T2
    * - T2
      - The plan's crossbar channel capacity. Each crossbar channel mouth
        must take the 2 x 334 = 668 crossbar wires of the two lower
