@@ -268,7 +268,7 @@ proc trace_chain {block in_name out_name} {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } else {
@@ -318,9 +318,9 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
         if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
           lappend old $inst
-          lappend next [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+          lappend next [list [[$inst findITerm Y] getNet] [expr {[string match *INV $kind] ? !$inverted : $inverted}]]
         } else {
           if {$inverted} { error "scan: [$inst getName] takes $port_name inverted" }
           lappend loads $pin
