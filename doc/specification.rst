@@ -920,7 +920,9 @@ crossbar bench, workload          1ced0b4   pass, 7 cycles for all 56 pairs, 495
                                             74.77)
 crossbar bench, rate16            1ced0b4   pass, 7 cycles for all 56 pairs, 98 such
                                             requests, 43.99 cycles a brick
-``tests/unit/ring_chain``         d49ca57   pass, broadcast write answered in 92
-                                            ``ring_clk`` cycles at 10 ns and 103 at
-                                            2.513 ns, within 128
+``tests/unit/ring_chain``         1ced0b4   pass, worst response in ``ring_clk``
+                                            cycles to one lane and to a broadcast 29
+                                            and 92 at a 10.007 ns ring clock, 31 and
+                                            103 at 2.513 ns, 32 and 112 at 1.3 ns,
+                                            within 64 and 128
 ================================  ========  ===============================================
