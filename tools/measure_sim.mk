@@ -11,10 +11,7 @@ measure_sim = $(MEASURE_POPPY) sim -f $(1) $(addprefix --top ,$(2)) -nospecify -
               --threads $(MEASURE_THREADS) --cache $(3) --seed $(4)
 
 # Registers start at 0 where unknown starting values would only blur activity
-measure_known = -initreg 0
+measure_known = -initreg 0 --x-initial 0
 
 # $(1) SAIF file, $(2) instance path joined by dots, $(3) start in ps
 measure_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
-
-# $(1) end of the run in ps
-measure_stop = -timeout $(1)
