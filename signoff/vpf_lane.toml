@@ -47,6 +47,28 @@ output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_ack", "u_ring.core_request"]
+reason = "four-phase request and acknowledge between ring_clk and clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core reset reaches the ring side only through the core-running synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_address", "u_ring.request_write", "u_ring.request_data"]
+reason = "held stable by the ring side while the request is high; the core acts on them only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_read_data"]
+to     = ["u_ring.request_data"]
+reason = "read data held stable by the core until the acknowledge, which the ring side takes through its synchronizer"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
