@@ -33,6 +33,10 @@ module xbar_tb;
   logic         hdma_write [LANES];
   logic [9:0]   hdma_addr  [LANES];
   logic [255:0] hfill_data [LANES];
+  logic         local_req  [LANES];
+  logic [9:0]   local_addr [LANES];
+  logic         local_ret  [LANES];
+  logic [255:0] local_data [LANES];
 
   assign clk   = u_bench.clk;
   assign rst_n = u_bench.rst_n;
@@ -48,7 +52,12 @@ module xbar_tb;
   assign hdma_valid[N] = u_bench.dut.u_lane``N.hdma_valid; \
   assign hdma_write[N] = u_bench.dut.u_lane``N.hdma_write; \
   assign hdma_addr[N]  = u_bench.dut.u_lane``N.hdma_addr; \
-  assign hfill_data[N] = u_bench.dut.u_lane``N.hfill_data;
+  assign hfill_data[N] = u_bench.dut.u_lane``N.hfill_data; \
+  assign local_req[N]  = u_bench.dut.u_lane``N.local_valid; \
+  assign local_addr[N] = {u_bench.dut.u_lane``N.local_region, u_bench.dut.u_lane``N.local_slot, \
+                          u_bench.dut.u_lane``N.local_plane}; \
+  assign local_ret[N]  = u_bench.dut.u_lane``N.local_return_valid; \
+  assign local_data[N] = u_bench.dut.u_lane``N.local_return_data;
 
   `XBAR_LANE(0)
   `XBAR_LANE(1)
@@ -71,6 +80,8 @@ module xbar_tb;
   logic [2:0]   slot_seen  [LANES][HISTORY];
 
   longint      pending_cycle [LANES][$];
+  longint      local_cycle   [LANES][$];
+  logic [9:0]  local_pending [LANES][$];
   int          pending_bank  [LANES][$];
   logic [12:0] pending_data  [LANES][$];
 
@@ -196,6 +207,8 @@ module xbar_tb;
         pending_cycle[lane].delete();
         pending_bank[lane].delete();
         pending_data[lane].delete();
+        local_cycle[lane].delete();
+        local_pending[lane].delete();
       end
     end
     if (rst_n && u_bench.core_x_armed) armed = 1'b1;
@@ -280,6 +293,35 @@ module xbar_tb;
       end
     end
 
+    // Own-bank reads on the internal path, seen inside the partition. Their
+    // return stage gives the plane as many cycles after the request as the
+    // crossbar gives a return at the lane's port.
+    if (armed) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (local_req[lane] === 1'b1) begin
+          local_cycle[lane].push_back(cycle);
+          local_pending[lane].push_back(local_addr[lane]);
+        end
+        if (local_ret[lane] === 1'b1) begin
+          if (local_cycle[lane].size() == 0) begin
+            xbar_fail($sformatf("lane %0d: local return without a request", lane));
+          end else begin
+            logic [9:0] address;
+            latency = int'(cycle - local_cycle[lane].pop_front());
+            address = local_pending[lane].pop_front();
+            pair_count[lane][lane] = pair_count[lane][lane] + 1;
+            if (latency < pair_min[lane][lane]) pair_min[lane][lane] = latency;
+            if (latency > pair_max[lane][lane]) pair_max[lane][lane] = latency;
+            if (latency != ROUND_TRIP)
+              xbar_fail($sformatf("lane %0d: local return after %0d cycles", lane, latency));
+            if (local_data[lane] !== bank_words[lane][address[9:8]][4 * address[7:2] + address[1:0]])
+              xbar_fail($sformatf("lane %0d: local plane %03h is %064h, history holds %064h", lane, address,
+                                  local_data[lane], bank_words[lane][address[9:8]][4 * address[7:2] + address[1:0]]));
+          end
+        end
+      end
+    end
+
     // History written by the fill engine
     for (int lane = 0; lane < LANES; lane++)
       if (hdma_valid[lane] === 1'b1 && hdma_write[lane] === 1'b1 && hdma_addr[lane][9:8] < 3)
@@ -314,18 +356,18 @@ module xbar_tb;
           line  = {line, $sformatf("  %2d/%-3d", pair_min[lane][bank], pair_max[lane][bank])};
           pairs = pairs + 1;
         end else begin
-          line = {line, (bank == lane) ? "   local" : "       -"};
+          line = {line, "       -"};
         end
       end
       $display("%s", line);
     end
-    $display("requests %0d, pairs seen %0d of %0d through the crossbar, requests in slot 0 at the ports %0d",
-             requests, pairs, LANES * (LANES - 1), local_requests);
+    $display("requests %0d, pairs seen %0d of %0d, requests in slot 0 at the ports %0d",
+             requests, pairs, LANES * LANES, local_requests);
     $display("requests at a bank within %0d cycles of another lane's request for another slab: %0d", BRICK_WINDOW,
              boundary_pairs);
     $display("requests per region: %0d %0d %0d", region_count[0], region_count[1], region_count[2]);
-    $display("reads of a lane's own bank use the internal slot-0 path and do not appear at the partition ports");
-    if (errors == 0 && pairs >= LANES * (LANES - 1) && boundary_pairs > 0 && requests > 0)
+    $display("own-bank pairs (the diagonal) use the internal slot-0 path, timed from the request to its return stage");
+    if (errors == 0 && pairs >= LANES * LANES && boundary_pairs > 0 && requests > 0)
       $display("XBAR PASS");
     else
       $display("XBAR FAIL: %0d errors, %0d pairs, %0d boundary pairs", errors, pairs, boundary_pairs);
