@@ -388,7 +388,7 @@ def trace_enable(design, cells):
                 break
             driver = drivers.get(net)
             master = design["components"].get(driver, {}).get("master", "")
-            if master.startswith("INV"):
+            if master.startswith("INV") or master.startswith("CKINV"):
                 inversions += 1
             elif not (master.startswith("BUF") or master.startswith("HB")):
                 net = None
