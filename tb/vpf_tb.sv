@@ -1480,6 +1480,14 @@ module vpf_tb;
     ring_write(6, REG_THRESH, thresh_value[5]);
     wait_idle("after lane ring accesses");
 
+    // Frames to the unused nodes pass the ring and leave nothing pending
+    for (int node = LANES + 1; node < NODE_BROADCAST; node++) begin
+      bit refused;
+      bit lost;
+      ring_access(node, 8'h12, 1'b1, 16'h5A00 | node[7:0], 1'b0, refused, data, lost);
+    end
+    wait_idle("after frames to the unused nodes");
+
     // A vol_ beat wakes the partitions and is held until the fill is offered
     if (idle_seen) vol_wake_edges = 0;
     vol_stop_before  = 3;

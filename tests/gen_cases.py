@@ -65,9 +65,12 @@ def table_word(table, word):
     return int(table[2 * word]) | (int(table[2 * word + 1]) << 8)
 
 
-def table_lines(volume, lane, table, first_word=0, last_word=model.REG_WT_WORDS):
+def table_lines(volume, lane, table, first_word=0, last_word=model.REG_WT_WORDS, descending=False):
+    words = range(first_word, last_word)
+    if descending:
+        words = reversed(words)
     lines = []
-    for word in range(first_word, last_word):
+    for word in words:
         lines.append((volume, "v", 1 + lane, model.REG_WT_SHADOW + word, table_word(table, word)))
     return lines
 
@@ -465,7 +468,9 @@ def case_weights():
     ])
     case.add_ring(setup_lines(geometry, uniform_tables(table_a()), [4] * model.LANES))
     for lane in range(4):
-        case.add_ring(table_lines(1, lane, table_b(lane)))
+        # Descending, so that a write that also lands on a higher word is
+        # not hidden by that word's own later write.
+        case.add_ring(table_lines(1, lane, table_b(lane), descending=True))
     case.add_ring(table_lines(1, 4, table_b(4), 0, model.REG_WT_WORDS // 2))
     case.add_ring(table_lines(2, 4, table_b(4), model.REG_WT_WORDS // 2, model.REG_WT_WORDS))
     for lane in range(5, model.LANES):
