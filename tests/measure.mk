@@ -177,7 +177,7 @@ $(POWER_DIR)/replay.f: tests/power/lane_replay_tb.sv $(MEASURE_NETLIST) $(MEASUR
 
 # The full run checks the routed lanes against the case, gives the times
 # of the window and records u_lane0's ports.
-$(POWER_DIR)/lane0.trace: $(POWER_DIR)/bench.f $(POWER_CASE)
+$(POWER_DIR)/lane0.trace: $(POWER_DIR)/bench.f $(POWER_BENCH) $(POWER_CASE)
 	@echo "workload run on the routed lanes, sources from $(POWER_SOURCE)"
 	@(cd $(POWER_SOURCE) && $(MEASURE_RUN) $(call measure_sim,$(abspath $<),vpf_tb lane_activity, \
 	  $(abspath $(POWER_DIR)/cache),1) $(measure_known) +test=workload +period_ns=1 \
