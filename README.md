@@ -32,12 +32,12 @@ measured result, with the run and commit that produced it.
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar` |
 | Partition size | 25,000 cells (estimate) | 49,055 cells, 19,514 flops after synthesis | `runs/size_columns.rst`, `runs/lane_first_place.rst` |
 | Top size | 17,000 cells (estimate) | 39,376 cells, 13,712 flops after synthesis | `runs/top_first_pass.rst`, `d49ca57` |
-| SLVT share | at most 25% | 1.06% of the routed partition | `runs/lane_measure.rst` |
+| SLVT share | at most 25% | 2.06% of the routed partition, 0% after synthesis | `runs/lane_measure.rst` |
 | Partition aspect | 1.5 to 2.0 | 2.00 (133.0 x 266.0 um) | `runs/lane_first_place.rst` |
 | Top aspect | 1.0 to 1.3 | 1.08 (566.7 x 614.0 um) | `runs/top_first_pass.rst` |
 | Channels | at most 12 um | 11.57 um and 11.68 um | `runs/top_first_pass.rst` |
 | Partition utilization | 53% at start | 52.9% from synthesis | `runs/lane_first_place.rst` |
-| Idle power ratio, partition | at most 15% | 38.6% with the partition clock running, 0.18% with it stopped at the top's gate | `runs/lane_measure.rst` |
+| Idle power ratio, partition | at most 15% | 40.2% with the partition clock running, 0.20% with it stopped at the top's gate | `runs/lane_measure.rst` |
 | Idle power ratio, block | at most 15% | not measured: needs the routed top | |
 | Scan shift | every chain | 5 of 5 partition chains pass; the top's chains are not stitched | `runs/lane_measure.rst` |
 | Static IR drop | 1.0% partition, 2.0% top | not measured: the partition's power check failed | `runs/lane_signoff_1.rst` |
@@ -52,12 +52,15 @@ measured result, with the run and commit that produced it.
 - The top synthesizes to 39,376 cells against the 34,000 of its limits
   file, and the partition to 49,055 against an estimate of 25,000
   (`runs/size_columns.rst`). Neither was padded or cut.
-- The mutation run of the top passed its bars with five survivors: an
-  aliased shadow-word write in the ring node (now caught by the read-back
-  at the end of the weights run), a wake decode constant of the top ring
-  node, one stuck bit of a difference column, and two stuck conditions in
-  the input logic of the top and the partition. The last four still need
-  better tests.
+- The mutation run of the top passes its bars with four survivors: a wake
+  decode constant of the top ring node, one stuck bit of a difference
+  column, and two stuck conditions in the input logic of the top and the
+  partition. They still need better tests. A fifth, an aliased shadow-word
+  write, is now caught by the read-back at the end of the weights run.
+- With its clock running, an idle partition draws 40.2% of its workload
+  standard-cell power, mostly in 4,005 flops on ungated clock branches and
+  in the clock tree. The block meets its idle budget only through the top's
+  partition clock gates, and the top's own share is not measured yet.
 - The bench's twelve runs take about 57 s in the sign-off build against
   the 40 s that it aims at, which slows the mutation and gate-level runs.
 
