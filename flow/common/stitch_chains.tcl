@@ -284,7 +284,8 @@ proc trace_chain {block in_name out_name} {
 # Replaces whatever buffers and inverters stand between the enable port
 # and its loads by a tree built by location: leaf buffers drive the loads
 # of one bin, and each level above drives up to fanout buffers of the
-# level below, up to one root buffer at the port.
+# level below, up to one root buffer at the port. The tree is kept as
+# built: repair steps that buffer constant nets merged its leaves.
 proc enable_tree_cluster {items bin size} {
   set bins {}
   foreach item $items {
@@ -370,6 +371,8 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
         $pin connect $net
       }
       [$buffer findITerm A] connect $root
+      $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
       lappend above [list $x $y [$buffer findITerm A]]
       lappend built $buffer
       incr index

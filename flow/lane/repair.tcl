@@ -25,10 +25,8 @@ set report_dir $build_dir/repair
 set setup_margin 20
 set hold_margin  10
 
-# The scan enable is held by case analysis in both modes, and its tree is
-# repaired for slew and load all the same.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -case_ports
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

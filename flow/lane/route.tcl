@@ -32,7 +32,7 @@ report_corner_slacks $report_dir/slack_global.rpt $corners
 # hence the wide slew margin.
 set setup_margin 10
 set hold_margin  10
-repair_design -slew_margin 20 -case_ports
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
