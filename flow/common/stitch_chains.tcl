@@ -371,8 +371,6 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
         $pin connect $net
       }
       [$buffer findITerm A] connect $root
-      $buffer setDoNotTouch 1
-      $net setDoNotTouch 1
       lappend above [list $x $y [$buffer findITerm A]]
       lappend built $buffer
       incr index
@@ -382,6 +380,10 @@ proc build_enable_tree {block port_name leaf_master node_master leaf_size fanout
     set size $fanout
     set bin [expr {$bin * 2.0}]
     incr level
+  }
+  foreach buffer $built {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
   }
   return [list [llength $loads] [llength $old] [llength $built] $level]
 }
