@@ -448,11 +448,13 @@ module vpf_tb;
       core_reset_edges = 0;
       if (core_armed) core_x_armed = 1'b1;
     end
+    // scan_out is left out: in the netlist each chain ends on a datapath
+    // flop without a reset, so it carries data, not control, in this mode.
     if (core_x_armed && $isunknown({vol_tready, fill_tready, filt_tvalid, filt_tlast, filt_tuser,
-                                    spill_tvalid, spill_tlast, spill_tuser, scan_out}))
-      fail($sformatf("control output unknown: vol_tready %b fill_tready %b filt %b%b%b spill %b%b%b scan_out %b",
+                                    spill_tvalid, spill_tlast, spill_tuser}))
+      fail($sformatf("control output unknown: vol_tready %b fill_tready %b filt %b%b%b spill %b%b%b",
                      vol_tready, fill_tready, filt_tvalid, filt_tlast, filt_tuser,
-                     spill_tvalid, spill_tlast, spill_tuser, scan_out));
+                     spill_tvalid, spill_tlast, spill_tuser));
   end
 
   // The four handshake outputs fall with rst_n, without a clock edge
