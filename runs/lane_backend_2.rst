@@ -65,3 +65,26 @@ No whole sign-off run was made on this layout, and its routing and DRC
 were not checked by sign-off. On the first layout, sign-off's routing
 check, which reads the wires with OpenROAD's checker, found markers that
 the router does not report (record "First sign-off run of the lane").
+
+4. Enable tree kept as built
+----------------------------
+
+Sign-off's electrical check of this layout found 25 pins over the slew
+limit on one leaf of the scan enable tree, which repair had merged and
+weakened (record "First sign-off run of the lane", section 5). The tree
+is now marked untouchable once built, and repair no longer buffers nets
+held by case analysis. The lane was routed again on the same RTL.
+
+===============  =========  =========  =========  ===================  =======  ========
+Stage            WNS (ps)   TNS (ps)   Hold (ps)  Overflow             Markers  Area um2
+===============  =========  =========  =========  ===================  =======  ========
+repair           +39.0      0          +10.0      n/a                  n/a      n/a
+global route     -68.3      n/r        +3.2       0 (164 edges)        n/a      n/a
+after GR repair  +46.3      n/r        n/r        0 (155 edges)        n/a      n/a
+final            +51.9      0          +6.4       n/a                  0        20,901
+===============  =========  =========  =========  ===================  =======  ========
+
+The final lane holds 72,438 cells besides 486,717 fillers and 2,647 taps,
+at 59% utilization, with the same chains as in section 2. The port
+registers lie within 7.6 ps of the registers' mean clock arrival and the
+SRAM clocks within -9.2 to +12.0 ps at both corners.
