@@ -88,3 +88,15 @@ The final lane holds 72,438 cells besides 486,717 fillers and 2,647 taps,
 at 59% utilization, with the same chains as in section 2. The port
 registers lie within 7.6 ps of the registers' mean clock arrival and the
 SRAM clocks within -9.2 to +12.0 ps at both corners.
+
+Sign-off's electrical check, run alone on this layout, still finds one pin
+over the slew limit, the test enable of one clock gate:
+
+::
+
+   fail slew/func/SS: 1 pins over; worst u_blend.u_table_gate.u_icg/SE 0.4038 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst u_blend.u_table_gate.u_icg/SE 0.3329 ns (at most 0.32)
+
+The same pin fails in the shift mode. Its leaf of the enable tree was not
+examined further. Routing, DRC and the other checks were not run on this
+layout.
