@@ -63,6 +63,8 @@ measured result, with the run and commit that produced it.
   partition clock gates, and the top's own share is not measured yet.
 - The bench's twelve runs take about 57 s in the sign-off build against
   the 40 s that it aims at, which slows the mutation and gate-level runs.
+- CI takes about 40 minutes against the 20 it aims at: the mutation run
+  takes about 18 minutes and the undecided equivalence job 10.
 
 ## Repository
 
