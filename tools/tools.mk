@@ -181,3 +181,7 @@ lane-ci: lane-place lane-eqcheck check-floorplan
 
 lane-clean:
 	rm -rf $(LANE_DIR)
+
+# Tool-neutral name of the equivalence step, for the Makefile and CI
+.PHONY: lane-equivalence
+lane-equivalence: lane-eqcheck
