@@ -22,7 +22,7 @@ all: signoff
 # The README's test command. Each step is a target of its own, so that a
 # failing step is named and the rest still run.
 CI_DIR   := $(BUILD)/ci
-CI_STEPS := ci-model ci-top-bench ci-lane-design ci-lane-flow ci-lane-eqcheck ci-lane-early \
+CI_STEPS := ci-model ci-top-bench ci-lane-design ci-lane-flow ci-lane-equivalence ci-lane-early \
             ci-top-synth ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -41,7 +41,7 @@ ci-lane-design:
 
 ci-lane-flow: lane-place check-floorplan
 
-ci-lane-eqcheck: lane-eqcheck
+ci-lane-equivalence: lane-equivalence
 
 ci-lane-early: lane-place
 	signoff run signoff/vpf_lane.toml --early $(LANE_DIR)/place.def --out $(CI_DIR)/lane-early -j $(THREADS)
