@@ -39,7 +39,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 if {![info exists ::lane_timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# Outputs drive the top's wire to the band, up to about 400 um of M7 from
+# the upper row, so their drivers are sized for that load here.
+set_load 60 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -720,6 +720,7 @@ Port delays            450 ps input and 500 ps output on ``vol_``, ``fill_``, ``
                        and on the ``clk`` scan chains in ``func``, 4.5 ns on ring ports and on
                        chain 32 in ``func``, 4.5 ns on every scan port in ``shift``
 Partition ports        inputs arrive at most 650 ps after the clock, outputs ready 700 ps before it
+                       into 60 fF (about 400 um of M7 to the band)
 Crossbar               8 cycles of the allowed 8, a wire stage and a hub register each way
 Brick interval         44 cycles of the allowed 48 at 16 columns, 80 of 80 at 8 columns
 Crossbar slots         at most 4 returns per bank per brick, 5 slots per bank in 44 cycles

@@ -29,7 +29,7 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 60
 
 [[timing.port]]
 name      = ["*"]
@@ -37,7 +37,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.7]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 60
 
 [[timing.port]]
 name      = ["*"]
@@ -45,7 +45,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
+load_ff   = 60
 
 # Crossings of the ring node
 [[crossing]]
