@@ -83,7 +83,9 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # order. The south edge runs west to east from the brick and fill inputs,
 # through clocks, resets and scan, to the spill and result outputs. The
 # east edge runs south to north from the crossbar, nearest the hub, to
-# the slab flags, lane_id and the ring.
+# the slab flags and lane_id. The ring ports stand at the north end of the
+# east edge, so that each ring hop at the top runs through the row channel
+# or the north margin rather than through the crossbar channel mouths.
 proc ports_in_order {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -111,9 +113,11 @@ set east_ports [ports_in_order {
   xslot[*] xreq_valid xreq_data[*] xrsp_valid xrsp_data[*]
   breq_valid breq_data[*] brsp_valid brsp_data[*]
   slab_hist[*] slab_reads[*] slab_rd_done slab_wr_done lane_id[*]
+}]
+set ring_ports [ports_in_order {
   ring_din_valid ring_din[*] ring_dout_valid ring_dout[*]
 }]
-set placed [llength [concat $south_ports $east_ports]]
+set placed [llength [concat $south_ports $east_ports $ring_ports]]
 if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
   error "pin groups hold $placed ports of [expr {[llength [all_inputs]] + [llength [all_outputs]]}]"
 }
@@ -157,8 +161,17 @@ foreach name $east_ports {
     -location [list $core_width $y] -force_to_die_boundary
   set y [expr {$y + $pin_pitch_east}]
 }
-if {$y > $block_base + $block_height} {
-  error "east pins run past the north edge"
+set crossbar_top $y
+
+set y [expr {$m4_offset + floor(($core_height - $pin_corner_gap - $m4_offset) / $m4_pitch) * $m4_pitch
+  - ([llength $ring_ports] - 1) * $pin_pitch_east}]
+if {$y < $crossbar_top} {
+  error "ring pins run into the crossbar pins"
+}
+foreach name $ring_ports {
+  place_pin -pin_name $name -layer $pin_layer_east \
+    -location [list $core_width $y] -force_to_die_boundary
+  set y [expr {$y + $pin_pitch_east}]
 }
 
 # ===========================================================================

@@ -23,7 +23,7 @@ set report_dir $build_dir/repair
 # partition alone. The scan flop's hold check at SI does not depend on the
 # enable, so the chains' shift paths are repaired here too.
 set setup_margin 20
-set hold_margin  10
+set hold_margin  15
 
 estimate_parasitics -placement
 repair_design -slew_margin 10

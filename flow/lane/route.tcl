@@ -31,7 +31,7 @@ report_corner_slacks $report_dir/slack_global.rpt $corners
 # on extracted wires came out up to 12% above the global route's estimate,
 # hence the wide slew margin.
 set setup_margin 10
-set hold_margin  10
+set hold_margin  15
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
