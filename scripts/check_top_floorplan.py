@@ -16,8 +16,8 @@ LANES = 8
 TOP_SIGNAL_LAYER = 7
 WEST = ("vol_", "fill_")
 EAST = ("filt_", "spill_")
-# Column order west to east: columns 2 and 4 are mirrored.
-COLUMN_ORIENT = ["N", "FN", "N", "FN"]
+# Column order west to east: every column keeps its crossbar edge east.
+COLUMN_ORIENT = ["N", "N", "N", "N"]
 # Cells allowed in the channels: repeaters and clock buffers.
 CHANNEL_CELLS = re.compile(r"^(BUF|INV|CKINV|HB|TAPCELL)")
 
@@ -130,6 +130,12 @@ def main():
             if not any(b[0] <= box[0] + 1e-3 and b[2] >= box[2] - 1e-3 and b[1] <= box[1] + 1e-3
                        and b[3] >= box[3] - 1e-3 for b in blockages):
                 fail("channel %d at y %.3f um has no placement blockage" % (k + 1, row))
+    margin_box = (xs[-1] + width, ys[0], die[2], ys[1] + height)
+    if margin_box[2] - margin_box[0] > CHANNEL_MAX + 1e-3 or margin_box[2] <= margin_box[0]:
+        fail("east margin is %.3f um wide" % (margin_box[2] - margin_box[0]))
+    elif not any(b[0] <= margin_box[0] + 1e-3 and b[2] >= margin_box[2] - 1e-3 and b[1] <= margin_box[1] + 1e-3
+                 and b[3] >= margin_box[3] - 1e-3 for b in blockages):
+        fail("east margin has no placement blockage")
     row_box = (die[0], ys[0] + height, die[2], ys[1])
     if not any(b[0] <= row_box[0] + 1e-3 and b[2] >= row_box[2] - 1e-3 and b[1] <= row_box[1] + 1e-3
                and b[3] >= row_box[3] - 1e-3 for b in blockages):

@@ -6,7 +6,9 @@
 # stitched, SI repeats D, so the flop holds the same function in either
 # mode. Both cells have only QN, so no logic changes polarity.
 
-proc scan_swap {block scan_enable_port} {
+# Instances whose names match a pattern of unscanned stay plain flops; every
+# other flop must have a scan twin.
+proc scan_swap {block scan_enable_port {unscanned {}}} {
   set db [ord::get_db]
   set enable_term [$block findBTerm $scan_enable_port]
   if {$enable_term eq "NULL"} { error "scan_swap: no port $scan_enable_port" }
@@ -41,7 +43,12 @@ proc scan_swap {block scan_enable_port} {
 
   set plain 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} { incr plain }
+    if {![regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    set kept 0
+    foreach pattern $unscanned {
+      if {[string match $pattern [$inst getName]]} { set kept 1 }
+    }
+    if {!$kept} { incr plain }
   }
   if {$plain} { error "scan_swap: $plain flops or latches have no scan twin" }
   return $swapped

@@ -165,6 +165,10 @@ proc scan_join_output {block port_name net} {
     set old $port_net
     $port disconnect
     $port connect $net
+    if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+      set old NULL
+    }
   }
   if {$old ne "NULL"} {
     foreach pin [$old getITerms] {
@@ -179,7 +183,74 @@ proc scan_join_output {block port_name net} {
   return $inverted
 }
 
-# chains: list of {scan_in scan_out clock_port} in chain order. Chains of
+# Ends a chain at a partition's scan input, given as INSTANCE/PIN. The pin
+# leaves the port net that fed it, and buffers left without a load go too.
+proc scan_join_pin {block name net} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} { error "scan: $name is not INSTANCE/PIN" }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "scan: no instance $inst_name" }
+  set pin [$inst findITerm $pin_name]
+  if {$pin eq "NULL"} { error "scan: no pin $name" }
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set loads 0
+    set driver ""
+    foreach term [$old getITerms] {
+      if {[$term isOutputSignal]} { set driver $term } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set next [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  return 0
+}
+
+# Starts a chain at a partition's scan output, given as INSTANCE/PIN. The
+# pin gets a net of its own, and the buffers that carried it to its port
+# are removed, so that the port's net is left for the chain's last flop.
+proc scan_start_pin {block name} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} { error "scan: $name is not INSTANCE/PIN" }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "scan: no instance $inst_name" }
+  set pin [$inst findITerm $pin_name]
+  if {$pin eq "NULL"} { error "scan: no pin $name" }
+  set old [$pin getNet]
+  $pin disconnect
+  set net [odb::dbNet_create $block "scan_from_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+  $pin connect $net
+  while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set loads [$old getITerms]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "scan: $name drives more than a buffer chain to its port"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set next [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  return $net
+}
+
+# Net at a chain's end: a port, or INSTANCE/PIN of a partition's scan input.
+proc scan_end_net {block name} {
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "scan: no instance $inst_name" }
+    return [[$inst findITerm $pin_name] getNet]
+  }
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { error "scan: no port $name" }
+  return [$port getNet]
+}
+
+# chains: list of {scan_in scan_out clock_port} in chain order. scan_out may
+# name a partition's scan input as INSTANCE/PIN. Chains of
 # one clock share its flops evenly. Returns one record a chain:
 # {index scan_in scan_out clock length inversions first last names}.
 proc stitch_chains {block chains {band_height 5.4}} {
@@ -211,12 +282,16 @@ proc stitch_chains {block chains {band_height 5.4}} {
   set index 0
   foreach chain $chains {
     lassign $chain in_name out_name clock
-    set port [$block findBTerm $in_name]
-    if {$port eq "NULL"} { error "scan: no port $in_name" }
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block $in_name]
-      $port connect $previous
+    if {[string match */* $in_name]} {
+      set previous [scan_start_pin $block $in_name]
+    } else {
+      set port [$block findBTerm $in_name]
+      if {$port eq "NULL"} { error "scan: no port $in_name" }
+      set previous [$port getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block $in_name]
+        $port connect $previous
+      }
     }
     set names {}
     foreach unit [dict get $orders $in_name] {
@@ -228,7 +303,11 @@ proc stitch_chains {block chains {band_height 5.4}} {
         lappend names [$inst getName]
       }
     }
-    set inverted [scan_join_output $block $out_name $previous]
+    if {[string match */* $out_name]} {
+      set inverted [scan_join_pin $block $out_name $previous]
+    } else {
+      set inverted [scan_join_output $block $out_name $previous]
+    }
     set length [llength $names]
     lappend records [list $index $in_name $out_name $clock $length [expr {$length + $inverted}] \
       [lindex $names 0] [lindex $names end] $names]
@@ -244,8 +323,7 @@ proc stitch_chains {block chains {band_height 5.4}} {
 # that the count and parity are those of the netlist as it stands after
 # repair. Returns {length inversions names}, names from scan in to scan out.
 proc trace_chain {block in_name out_name} {
-  set port [$block findBTerm $out_name]
-  set net [$port getNet]
+  set net [scan_end_net $block $out_name]
   set names {}
   set inversions 0
   for {set steps 0} {$steps < 200000} {incr steps} {
@@ -258,6 +336,9 @@ proc trace_chain {block in_name out_name} {
     set driver ""
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} { set driver $pin; break }
+    }
+    if {$driver ne "" && "[[$driver getInst] getName]/[[$driver getMTerm] getName]" eq $in_name} {
+      return [list [llength $names] $inversions [lreverse $names]]
     }
     if {$driver eq ""} { error "scan: net [$net getName] on chain to $out_name has no driver" }
     set inst [$driver getInst]

@@ -11,7 +11,10 @@ import sys
 # Plan figures (um)
 # ---------------------------------------------------------------------------
 CHANNEL = 12.0
-BAND = 70.0
+BAND = 100.0
+
+# The ring's hops between upper partitions run along a north margin.
+NORTH_MARGIN = 6.0
 
 # Macro origins sit on a common multiple of the M2 to M7 pitches, so that
 # partition pins land on the top's tracks in both orientations.
@@ -26,13 +29,20 @@ SITE_WIDTH, ROW_HEIGHT = 0.054, 0.270
 SLOTS = {0: (0, 0), 1: (1, 0), 2: (1, 1), 3: (0, 1),
          4: (2, 1), 5: (3, 1), 6: (3, 0), 7: (2, 0)}
 
-# Columns 2 and 4 are mirrored so that crossbar edges face across a channel.
-ORIENT = {0: "R0", 1: "MY", 2: "R0", 3: "MY"}
+# Every column keeps its crossbar edge east, so that each column channel,
+# and the east margin beside column 4, carries the crossbar wires of one
+# column only. Facing pairs put four partitions' wires into one channel,
+# which overflowed at its mouth (VPF Design Review, T2).
+ORIENT = {0: "R0", 1: "R0", 2: "R0", 3: "R0"}
 
 # Pin tracks: M4 runs east-west, M5 north-south.
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
 SIDE_STEP = 2
+
+# West and east pins start near the south edge, so that the top of the band
+# stays clear for the crossbar wires that turn into it from the channels.
+SIDE_BASE = 4.0
 SOUTH_STEP = 4
 
 
@@ -56,8 +66,8 @@ def geometry(width, height, band_height):
     column_step = snap_down(width + CHANNEL, ORIGIN_GRID)
     row_step = snap_down(height + CHANNEL, ORIGIN_GRID)
     band = snap_up(band_height, ORIGIN_GRID)
-    die_w = snap_up(3 * column_step + width, SITE_WIDTH)
-    die_h = snap_up(band + row_step + height, ROW_HEIGHT)
+    die_w = snap_down(3 * column_step + width + CHANNEL, SITE_WIDTH)
+    die_h = snap_up(band + row_step + height + NORTH_MARGIN, ROW_HEIGHT)
     slots = {}
     for lane, (column, row) in SLOTS.items():
         slots[lane] = (column * column_step, band + row * row_step, ORIENT[column])
@@ -95,9 +105,9 @@ def take(ports, names):
 def side_pins(bits, x, band, step):
     pitch = M4_PITCH * step
     span = pitch * (len(bits) - 1)
-    if span > band - 2.0:
+    if SIDE_BASE + span > band - 2.0:
         sys.exit("floorplan.py: %d pins need %.1f um, more than the band" % (len(bits), span))
-    first = snap_down((band - span) / 2 - M4_OFFSET, M4_PITCH) + M4_OFFSET
+    first = snap_up(SIDE_BASE - M4_OFFSET, M4_PITCH) + M4_OFFSET
     return [(bit, "M4", x, first + k * pitch) for k, bit in enumerate(bits)]
 
 

@@ -69,6 +69,25 @@ foreach row $rows {
 foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
   lappend channels [list [$die xMin] [lindex $lower 1] [$die xMax] [lindex $upper 0]]
 }
+
+# The east margin is the channel of the last column's crossbar edge, and
+# the north margin carries the ring between the upper partitions.
+lappend channels [list [lindex $columns end 1] $array_bottom [$die xMax] $array_top]
+lappend channels [list [$die xMin] $array_top [$die xMax] [$die yMax]]
+# Below each channel mouth the band keeps a funnel without cells, where the
+# crossbar wires that come down the channel turn east and west. With cells
+# and rails there, the turn overflowed the band's top gcells.
+set funnel_half  [ord::microns_to_dbu 14.0]
+set funnel_depth [ord::microns_to_dbu 20.0]
+set funnels {}
+foreach left $columns right [concat [lrange $columns 1 end] [list [list [$die xMax] [$die xMax]]]] {
+  lappend funnels [list [expr {[lindex $left 1] - $funnel_half}] [expr {$array_bottom - $funnel_depth}] \
+    [expr {min([$die xMax], [lindex $right 0] + $funnel_half)}] $array_bottom]
+}
+foreach box $funnels {
+  odb::dbBlockage_create $block {*}$box
+}
+
 foreach box $channels {
   odb::dbBlockage_create $block {*}$box
 }
@@ -95,6 +114,32 @@ foreach box $channels {
     }
   }
   puts "floorplan: channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
+}
+
+# Band rows that run through a funnel are split around it.
+foreach box $funnels {
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $y1 || [$row_box yMax] <= $y0} continue
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $site_width)) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
 }
 
 # Taps double as end caps, so that the short rows beside the partitions are
@@ -126,6 +171,46 @@ set group [odb::dbGroup_create $region clock_gates]
 foreach gate $gates { $group addInst $gate }
 
 # ---------------------------------------------------------------------------
+# Lane numbers
+# ---------------------------------------------------------------------------
+# Synthesis ties every partition's lane_id to one pair of tie cells, whose
+# two nets then span the die and cross the partitions where no layer is
+# free. Each partition gets tie cells of its own, placed in the band.
+set tie_masters [dict create \
+  TIEHIx1_ASAP7_75t_L [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L] \
+  TIELOx1_ASAP7_75t_L [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]]
+set shared {}
+dict for {index inst} $lanes {
+  set own {}
+  foreach pin [$inst getITerms] {
+    if {![string match lane_id* [[$pin getMTerm] getName]]} continue
+    set net [$pin getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { error "floorplan: [$inst getName] lane_id has no driver" }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $tie_masters $master]} { error "floorplan: lane_id driven by $master" }
+    dict set shared [[$driver getInst] getName] $net
+    if {![dict exists $own $master]} {
+      set tie [odb::dbInst_create $block [dict get $tie_masters $master] "[$inst getName]_lane_id_$master"]
+      set tie_net [odb::dbNet_create $block "[$inst getName]_lane_id_$master"]
+      [$tie findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]] connect $tie_net
+      dict set own $master $tie_net
+    }
+    $pin disconnect
+    $pin connect [dict get $own $master]
+  }
+}
+dict for {name net} $shared {
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 source $build_dir/pins.tcl
@@ -138,6 +223,15 @@ source $flow_dir/pdn.tcl
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $build_dir/floorplan_grid_$net.rpt
 }
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+# The reset synchronizers keep their asynchronous reset, which no scan flop
+# of the kit has, so they stay off the chains.
+source $flow_dir/../common/scan_swap.tcl
+set swapped [scan_swap $block scan_en {u_clocks.u_core_reset_sync.* u_clocks.u_ring_reset_sync.*}]
+puts "floorplan: $swapped scan flops"
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

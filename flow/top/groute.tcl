@@ -13,7 +13,8 @@ set_dont_use $dont_use_cells
 # Global route
 # ---------------------------------------------------------------------------
 set_global_routing_layer_adjustment M2-M7 0.1
-global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -verbose
+
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose
 
 # The stage is saved with its overflow, then fails on it.
 set crowded 0

@@ -30,6 +30,31 @@ proc read_views {} {
 }
 
 # ---------------------------------------------------------------------------
+# Libraries, slow and fast corners
+# ---------------------------------------------------------------------------
+# Each corner reads the partition's timing view of that corner, written from
+# the routed partition in a session of its own.
+set corners {SS FF}
+
+proc read_corner_views {} {
+  global platform lib_dir lane_lef lane_lib corners
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $lane_lef
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {RVT LVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner \
+          [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $corner [regsub {_SS\.lib$} $lane_lib "_$corner.lib"]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Layers and wires
 # ---------------------------------------------------------------------------
 proc set_layers {} {

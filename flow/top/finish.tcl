@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# finish.tcl : top fill, final views and extraction
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/clock_arrivals.tcl
+source [file dirname [info script]]/../common/stitch_chains.tcl
+
+read_corner_views
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_layers
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $build_dir/finish_drc.rpt
+set report [open $build_dir/finish_markers.rpt w]
+puts $report "router markers [count_markers $build_dir/finish_drc.rpt]"
+close $report
+
+# ---------------------------------------------------------------------------
+# Scan chains as routed
+# ---------------------------------------------------------------------------
+set summary [open $build_dir/finish_chains.txt w]
+puts $summary [format "%-22s %-22s %7s %6s" start end length parity]
+foreach line [lrange [split [string trim [read [open $build_dir/stitch_chains.txt]]] \n] 1 end] {
+  lassign $line index in_name out_name
+  lassign [trace_chain $block $in_name $out_name] length inversions
+  puts $summary [format "%-22s %-22s %7d %6d" $in_name $out_name $length [expr {$inversions % 2}]]
+}
+close $summary
+
+# ---------------------------------------------------------------------------
+# Final database, DEF and netlist
+# ---------------------------------------------------------------------------
+write_db      $build_dir/finish.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
+
+# ---------------------------------------------------------------------------
+# Extraction and timing
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_corner_slacks $build_dir/finish_slack.rpt $corners
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $build_dir/finish_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
+  -digits 1 > $build_dir/finish_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/finish_electrical.rpt
+
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vpf_lane" *] -filter "name == clk"]
+file delete $build_dir/finish_arrivals.txt
+report_clock_arrivals $build_dir/finish_arrivals.txt clk $corners {clk ring_clk scan_en} \
+  [lmap pin $lane_pins { get_full_name $pin }]
+report_clock_arrivals $build_dir/finish_arrivals.txt ring_clk $corners {clk ring_clk scan_en} {}
+report_stage finish

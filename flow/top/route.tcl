@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# route.tcl : top global and detailed routing
+# ---------------------------------------------------------------------------
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/clock_arrivals.tcl
+
+read_corner_views
+read_db $build_dir/repair.odb
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_layers
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+set_global_routing_layer_adjustment M2-M7 0.1
+global_route -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -congestion_iterations 100
+set crowded 0
+if {[file exists $build_dir/route_congestion.rpt]} {
+  set report [open $build_dir/route_congestion.rpt]
+  set crowded [regexp -all {violation type} [read $report]]
+  close $report
+}
+
+estimate_parasitics -global_routing
+report_corner_slacks $build_dir/route_slack_global.rpt $corners
+report_checks -path_delay max -scenes SS -group_path_count 200 -format end -digits 1 > $build_dir/route_setup_global.rpt
+report_checks -path_delay min -scenes FF -group_path_count 200 -format end -digits 1 > $build_dir/route_hold_global.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/route_hold_paths_global.rpt
+
+# Repair on global routes, then route again where cells changed. Slews on
+# extracted wires came out above the global route's estimate in the
+# partition, hence the wide slew margin.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slacks $build_dir/route_slack_repaired.rpt $corners
+set summary [open $build_dir/route_overflow.rpt w]
+puts $summary "global route overflow gcells $crowded"
+close $summary
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit 3000
+finish_route
+detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
+set report [open $build_dir/route_markers.rpt w]
+puts $report "router markers [count_markers $build_dir/route_drc_check.rpt]"
+close $report
+
+# The technology LEF has no antenna rules, so the check must find nothing.
+set antennas [check_antennas -report_file $build_dir/route_antenna.rpt]
+if {$antennas > 0} {
+  error "check_antennas found $antennas violations"
+}
+
+write_db $build_dir/route.odb
