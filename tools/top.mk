@@ -234,6 +234,8 @@ define flat_summary
 	@{ echo "$(2)"; \
 	  echo "commit  $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', working tree differs')"; \
 	  echo "date    $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "note    SRAM paths rest on the typical SRAM view with the partition's derate at both corners,"; \
+	  echo "        so their figures are estimates"; \
 	  for input in $(3); do \
 	    if [ -f $$input ]; then echo "input   $$input sha256 $$(sha256sum $$input | cut -c1-12)"; \
 	    else echo "input   $$input missing"; fi; \
