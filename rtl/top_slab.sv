@@ -10,8 +10,8 @@ module top_slab
   input  logic [2:0]       spill_tag,
   input  logic [LANES-1:0] slab_rd_done,
   input  logic [LANES-1:0] slab_wr_done,
-  output logic [2:0]       slab_hist,
-  output logic [2:0]       slab_reads,
+  output logic [LANES-1:0][2:0] slab_hist,
+  output logic [LANES-1:0][2:0] slab_reads,
   output logic [2:0]       results_count,
   output logic             prefill_done
 );
@@ -29,8 +29,8 @@ module top_slab
   logic [2:0]            hist_count_q;
   logic [2:0]            reads_count_q;
   logic [2:0]            results_count_q;
-  logic [2:0]            slab_hist_q;
-  logic [2:0]            slab_reads_q;
+  logic [LANES-1:0][2:0] slab_hist_q;
+  logic [LANES-1:0][2:0] slab_reads_q;
   logic                  prefill_done_q;
 
   // Lane pulse registers
@@ -102,13 +102,14 @@ module top_slab
   end
 
   // Broadcast registers
+  // One copy for each partition, so that each stands below its column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slab_hist_q  <= 3'd0;
-      slab_reads_q <= 3'd0;
+      slab_hist_q  <= '0;
+      slab_reads_q <= '0;
     end else begin
-      slab_hist_q  <= hist_count_q;
-      slab_reads_q <= reads_count_q;
+      slab_hist_q  <= {LANES{hist_count_q}};
+      slab_reads_q <= {LANES{reads_count_q}};
     end
   end
 

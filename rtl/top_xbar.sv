@@ -6,7 +6,7 @@ module top_xbar
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
-  output logic [2:0]                           xslot,
+  output logic [LANES-1:0][2:0]                xslot,
   input  logic [LANES-1:0]                     xreq_valid,
   input  logic [LANES-1:0][REQUEST_BITS-1:0]   xreq_data,
   output logic [LANES-1:0]                     breq_valid,
@@ -24,8 +24,8 @@ module top_xbar
   localparam logic [2:0] REQUEST_OFFSET = 3'((HUB_STAGES - 1) % LANES);
   localparam logic [2:0] RETURN_OFFSET  = 3'((2 + 2 * HUB_STAGES) % LANES);
 
-  logic [2:0] slot_q;
-  logic [2:0] xslot_q;
+  logic [2:0]            slot_q;
+  logic [LANES-1:0][2:0] xslot_q;
   logic [2:0] request_slot;
   logic [2:0] return_slot;
 
@@ -46,14 +46,23 @@ module top_xbar
 
   // Slot counter
   // xslot runs two slots ahead of the hub so that the lane can register it
-  // and build the request that leaves its flop in that slot.
+  // and build the request that leaves its flop in that slot. Each partition
+  // has a copy of its own, so that the copy can stand below its column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_q  <= 3'd0;
-      xslot_q <= 3'd2;
+      slot_q <= 3'd0;
     end else begin
-      slot_q  <= slot_q + 3'd1;
-      xslot_q <= xslot_q + 3'd1;
+      slot_q <= slot_q + 3'd1;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_xslot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        xslot_q[lane] <= 3'd2;
+      end else begin
+        xslot_q[lane] <= xslot_q[lane] + 3'd1;
+      end
     end
   end
 

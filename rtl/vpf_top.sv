@@ -73,7 +73,7 @@ module vpf_top
   logic                                 seq_volume_start;
 
   // Crossbar
-  logic [2:0]                           xslot;
+  logic [LANES-1:0][2:0]                xslot;
   logic [LANES-1:0]                     xreq_valid;
   logic [LANES-1:0][REQUEST_BITS-1:0]   xreq_data;
   logic [LANES-1:0]                     xrsp_valid;
@@ -88,8 +88,8 @@ module vpf_top
   logic [LANES-1:0][RETURN_BITS-1:0]    hub_brsp_data;
 
   // Slab barriers
-  logic [2:0]                           slab_hist;
-  logic [2:0]                           slab_reads;
+  logic [LANES-1:0][2:0]                slab_hist;
+  logic [LANES-1:0][2:0]                slab_reads;
   logic [2:0]                           results_count;
   logic [LANES-1:0]                     slab_rd_done;
   logic [LANES-1:0]                     slab_wr_done;
@@ -456,7 +456,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[0]]),
     .bin_info        (bin_info[LANE_COLUMN[0]]),
     .bin_free        (bin_free[0]),
-    .xslot           (xslot),
+    .xslot           (xslot[0]),
     .xreq_valid      (xreq_valid[0]),
     .xreq_data       (xreq_data[0]),
     .xrsp_valid      (xrsp_valid[0]),
@@ -465,8 +465,8 @@ module vpf_top
     .breq_data       (breq_data[0]),
     .brsp_valid      (brsp_valid[0]),
     .brsp_data       (brsp_data[0]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[0]),
+    .slab_reads      (slab_reads[0]),
     .slab_rd_done    (slab_rd_done[0]),
     .slab_wr_done    (slab_wr_done[0]),
     .res_avail       (res_avail[0]),
@@ -500,7 +500,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[1]]),
     .bin_info        (bin_info[LANE_COLUMN[1]]),
     .bin_free        (bin_free[1]),
-    .xslot           (xslot),
+    .xslot           (xslot[1]),
     .xreq_valid      (xreq_valid[1]),
     .xreq_data       (xreq_data[1]),
     .xrsp_valid      (xrsp_valid[1]),
@@ -509,8 +509,8 @@ module vpf_top
     .breq_data       (breq_data[1]),
     .brsp_valid      (brsp_valid[1]),
     .brsp_data       (brsp_data[1]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[1]),
+    .slab_reads      (slab_reads[1]),
     .slab_rd_done    (slab_rd_done[1]),
     .slab_wr_done    (slab_wr_done[1]),
     .res_avail       (res_avail[1]),
@@ -544,7 +544,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[2]]),
     .bin_info        (bin_info[LANE_COLUMN[2]]),
     .bin_free        (bin_free[2]),
-    .xslot           (xslot),
+    .xslot           (xslot[2]),
     .xreq_valid      (xreq_valid[2]),
     .xreq_data       (xreq_data[2]),
     .xrsp_valid      (xrsp_valid[2]),
@@ -553,8 +553,8 @@ module vpf_top
     .breq_data       (breq_data[2]),
     .brsp_valid      (brsp_valid[2]),
     .brsp_data       (brsp_data[2]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[2]),
+    .slab_reads      (slab_reads[2]),
     .slab_rd_done    (slab_rd_done[2]),
     .slab_wr_done    (slab_wr_done[2]),
     .res_avail       (res_avail[2]),
@@ -588,7 +588,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[3]]),
     .bin_info        (bin_info[LANE_COLUMN[3]]),
     .bin_free        (bin_free[3]),
-    .xslot           (xslot),
+    .xslot           (xslot[3]),
     .xreq_valid      (xreq_valid[3]),
     .xreq_data       (xreq_data[3]),
     .xrsp_valid      (xrsp_valid[3]),
@@ -597,8 +597,8 @@ module vpf_top
     .breq_data       (breq_data[3]),
     .brsp_valid      (brsp_valid[3]),
     .brsp_data       (brsp_data[3]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[3]),
+    .slab_reads      (slab_reads[3]),
     .slab_rd_done    (slab_rd_done[3]),
     .slab_wr_done    (slab_wr_done[3]),
     .res_avail       (res_avail[3]),
@@ -632,7 +632,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[4]]),
     .bin_info        (bin_info[LANE_COLUMN[4]]),
     .bin_free        (bin_free[4]),
-    .xslot           (xslot),
+    .xslot           (xslot[4]),
     .xreq_valid      (xreq_valid[4]),
     .xreq_data       (xreq_data[4]),
     .xrsp_valid      (xrsp_valid[4]),
@@ -641,8 +641,8 @@ module vpf_top
     .breq_data       (breq_data[4]),
     .brsp_valid      (brsp_valid[4]),
     .brsp_data       (brsp_data[4]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[4]),
+    .slab_reads      (slab_reads[4]),
     .slab_rd_done    (slab_rd_done[4]),
     .slab_wr_done    (slab_wr_done[4]),
     .res_avail       (res_avail[4]),
@@ -676,7 +676,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[5]]),
     .bin_info        (bin_info[LANE_COLUMN[5]]),
     .bin_free        (bin_free[5]),
-    .xslot           (xslot),
+    .xslot           (xslot[5]),
     .xreq_valid      (xreq_valid[5]),
     .xreq_data       (xreq_data[5]),
     .xrsp_valid      (xrsp_valid[5]),
@@ -685,8 +685,8 @@ module vpf_top
     .breq_data       (breq_data[5]),
     .brsp_valid      (brsp_valid[5]),
     .brsp_data       (brsp_data[5]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[5]),
+    .slab_reads      (slab_reads[5]),
     .slab_rd_done    (slab_rd_done[5]),
     .slab_wr_done    (slab_wr_done[5]),
     .res_avail       (res_avail[5]),
@@ -720,7 +720,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[6]]),
     .bin_info        (bin_info[LANE_COLUMN[6]]),
     .bin_free        (bin_free[6]),
-    .xslot           (xslot),
+    .xslot           (xslot[6]),
     .xreq_valid      (xreq_valid[6]),
     .xreq_data       (xreq_data[6]),
     .xrsp_valid      (xrsp_valid[6]),
@@ -729,8 +729,8 @@ module vpf_top
     .breq_data       (breq_data[6]),
     .brsp_valid      (brsp_valid[6]),
     .brsp_data       (brsp_data[6]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[6]),
+    .slab_reads      (slab_reads[6]),
     .slab_rd_done    (slab_rd_done[6]),
     .slab_wr_done    (slab_wr_done[6]),
     .res_avail       (res_avail[6]),
@@ -764,7 +764,7 @@ module vpf_top
     .bin_data        (bin_data[LANE_COLUMN[7]]),
     .bin_info        (bin_info[LANE_COLUMN[7]]),
     .bin_free        (bin_free[7]),
-    .xslot           (xslot),
+    .xslot           (xslot[7]),
     .xreq_valid      (xreq_valid[7]),
     .xreq_data       (xreq_data[7]),
     .xrsp_valid      (xrsp_valid[7]),
@@ -773,8 +773,8 @@ module vpf_top
     .breq_data       (breq_data[7]),
     .brsp_valid      (brsp_valid[7]),
     .brsp_data       (brsp_data[7]),
-    .slab_hist       (slab_hist),
-    .slab_reads      (slab_reads),
+    .slab_hist       (slab_hist[7]),
+    .slab_reads      (slab_reads[7]),
     .slab_rd_done    (slab_rd_done[7]),
     .slab_wr_done    (slab_wr_done[7]),
     .res_avail       (res_avail[7]),
