@@ -27,9 +27,10 @@ set site_name   asap7sc7p5t
 set site_width  0.054
 set row_height  0.270
 
-# Die and core coincide; the outline is counted in sites and rows.
-set core_sites  2463
-set core_rows   985
+# Die and core coincide; the outline is counted in sites and rows. The
+# aspect of 1.5 gives the south edge room for its pins at three M5 tracks.
+set core_sites  2845
+set core_rows   854
 
 # SRAM block: three region columns of four quarter-word SRAMs, flush with
 # the north and west edges.
@@ -44,7 +45,7 @@ set sram_halo          1.0
 # ===========================================================================
 set pin_layer_south M5
 set pin_layer_east  M4
-set pin_pitch_south 0.096
+set pin_pitch_south 0.144
 set pin_pitch_east  0.192
 set pin_corner_gap  2.0
 

@@ -122,37 +122,42 @@ if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
   error "pin groups hold $placed ports of [expr {[llength [all_inputs]] + [llength [all_outputs]]}]"
 }
 
-# South pins take every second M5 track and skip those under the M5
-# supply straps, whose positions follow from the grid settings.
+# South pins stand on M5 tracks clear of the M5 supply straps, spread
+# evenly so that most neighbours are pin_pitch_south apart and none closer
+# than two tracks. The top's router takes each upper partition's stream
+# wires up to M7 at this edge, and vias on neighbouring M7 tracks break
+# the V6 cut spacing, so the pins must not stand on every second track.
 set m5_pitch  0.048
 set m5_offset 0.012
 set strap_keepout 0.072
 set strap_span [expr {2 * $strap_m5_width + $strap_m5_space}]
-set south_slots {}
+set tracks {}
 set x [expr {$m5_offset + ceil(($pin_corner_gap - $m5_offset) / $m5_pitch) * $m5_pitch}]
 while {$x < $core_width - $pin_corner_gap} {
   set phase [expr {fmod($x - $strap_m5_offset + $strap_keepout, $strap_m5_pitch)}]
   if {$phase < 0} { set phase [expr {$phase + $strap_m5_pitch}] }
   if {$phase > $strap_span + 2 * $strap_keepout} {
-    lappend south_slots $x
-    set x [expr {$x + $pin_pitch_south}]
-  } else {
-    set x [expr {$x + $m5_pitch}]
+    lappend tracks $x
   }
+  set x [expr {$x + $m5_pitch}]
 }
-if {[llength $south_slots] < [llength $south_ports]} {
-  error "south edge has [llength $south_slots] pin slots for [llength $south_ports] ports"
+set count [llength $south_ports]
+set step [expr {double([llength $tracks] - 1) / ($count - 1)}]
+if {$step < 2.0} {
+  error "south edge has [llength $tracks] free M5 tracks for $count ports"
 }
-
-# Spread the spare slots evenly so that each group keeps its share of the edge.
-set spare [expr {[llength $south_slots] - [llength $south_ports]}]
+set wide 0
+set previous ""
 set index 0
 foreach name $south_ports {
-  set slot [expr {$index + int(double($spare) * $index / [llength $south_ports])}]
+  set x [lindex $tracks [expr {int(round($index * $step))}]]
+  if {$previous ne "" && $x - $previous < $pin_pitch_south - 1e-6} { incr wide -1 }
   place_pin -pin_name $name -layer $pin_layer_south \
-    -location [list [lindex $south_slots $slot] 0] -force_to_die_boundary
+    -location [list $x 0] -force_to_die_boundary
+  set previous $x
   incr index
 }
+puts "floorplan: $count south pins on [llength $tracks] free tracks, [expr {-$wide}] closer than $pin_pitch_south um"
 
 set m4_offset 0.012
 set y [expr {$m4_offset + ceil(($pin_corner_gap - $m4_offset) / $m4_pitch) * $m4_pitch}]
