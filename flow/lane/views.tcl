@@ -15,9 +15,13 @@ set view_dir $build_dir/views
 # ===========================================================================
 # Abstract
 # ===========================================================================
-# The M6 straps are the supply pins, where the top lands its M7 grid.
+# The M6 straps are the supply pins, where the top lands its M7 grid. The
+# shapes within 2 um of the boundary are kept as they are and the inside is
+# closed. A layer closed over the whole die, boundary and pins included,
+# left the top's router no legal way into the pins: its first detailed
+# route stopped at 40,403 markers along the pin rows.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/vpf_lane.lef
+  write_abstract_lef -bloat_factor 10 -edge_detail 2.0 $view_dir/vpf_lane.lef
   return
 }
 
