@@ -54,7 +54,9 @@ foreach record $records {
 # The enable reaches every flop and clock gate. Placement leaves it a long
 # chain of repair buffers, which the later repair steps do not touch since
 # the enable is held by case analysis, so it is rebuilt here by location.
-set enable_tree [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24 12 12.0]
+# Leaves are BUFx6f with 20 loads: with BUFx4 and 24, one clock gate's SE
+# pin read 0.37 ns at SS, over the 0.32 ns limit.
+set enable_tree [build_enable_tree $block scan_en BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 20 12 12.0]
 set tree [open $report_dir/scan_enable.txt w]
 lassign $enable_tree loads removed built levels
 puts $tree "scan_en tree: $loads loads, $removed cells removed, $built buffers in $levels levels"

@@ -60,7 +60,7 @@ close $summary
 # ---------------------------------------------------------------------------
 # The enable reaches every top flop, the partition clock gates and the eight
 # partitions' scan_en pins. It is rebuilt by location, as in the partition.
-lassign [build_enable_tree $block scan_en BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R 24 12 12.0] \
+lassign [build_enable_tree $block scan_en BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R 20 12 12.0] \
   loads removed built levels
 set tree [open $build_dir/stitch_scan_enable.txt w]
 puts $tree "scan_en tree: $loads loads, $removed cells removed, $built buffers in $levels levels"
