@@ -16,8 +16,7 @@ second reading. P1 was found later by the model check of the slab rotation
 (VPF Slab Rotation Models, section 6.1). T1 and T2 were found by the global
 routes of the top, on a stand-in partition abstract and then on the
 partition's own abstract. Every fix is part of the Volume Persistence
-Filter Specification and the VPF Interface Specification. T2 is open and
-has no fix yet. A later change to the architecture is reviewed in the same
+Filter Specification and the VPF Interface Specification. A later change to the architecture is reviewed in the same
 way and added here.
 
 The findings are listed below with the test or run that covers each.
@@ -195,11 +194,13 @@ The findings are listed below with the test or run that covers each.
        the band between them and the hub, and the upper row's crossbar
        outputs miss by up to 149.8 ps (u_lane4 to u_xbar_stage4).
      - high
-     - None yet, the finding is open. Proposed: stronger drivers on the
-       partition's crossbar and stream outputs, or crossbar pins spread
-       along the whole long edge so that the wires rise to M7 over the
-       partition itself rather than in the channel. A wider channel is not
-       possible within the 12 um limit. A rough trial with the crossbar
-       edges of columns 1 and 4 turned outwards did worse.
-     - the top's global route (Top First Pass: Placement and Global Route,
-       sections 2 to 4)
+     - Every column keeps its crossbar edge east, so each column channel
+       and a 12 um east margin take one column's wires. The band is 100 um
+       high, the partition's ring pins stand at the north end of its east
+       edge with a 6 um north margin for the upper row's ring hops, each
+       partition has its own lane number ties, and a funnel without cells
+       below each channel mouth lets the wires turn into the band. The
+       partition's outputs are sized for 60 fF. The global route before
+       the tree leaves 1,399 gcells over capacity, all at the channel
+       mouths.
+     - the top's global route (Top Second Pass, sections 1 and 2)

@@ -582,18 +582,24 @@ and the top outline follows from it. The sizes are given below.
 ====================  =========================================================================
 Item                  Size or placement
 ====================  =========================================================================
-Partition outline     133.002 x 265.950 um (2,463 sites by 985 rows), long edges vertical
+Partition outline     153.630 x 230.580 um (2,845 sites by 854 rows), long edges vertical
 SRAM block            twelve macros in three columns of four, flush with the north and west edges
 SRAM orientation      pins on M4 at the macro's west edge, outer columns face across a pin channel
 Pin channel           10 um between the two west macro columns, with rows for the SRAM drivers
-Lane logic            east 72.8 um of the partition and the 97.3 um below the SRAM block
-Top outline           566.730 x 613.980 um
+Lane logic            east 93.5 um of the partition and the 62.0 um below the SRAM block
+Top outline           661.554 x 579.420 um
 Partition slots       lanes 0 to 3 in the west half, 4 to 7 in the east half (table below)
-Columns               1 and 3 as drawn, 2 and 4 mirrored (MY), crossbar edges facing
-Channels              11.574 um between columns, 11.682 um between the rows, routing only
-Band                  70.272 um along the south edge, full width, crossbar hub at its centre
-Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, ring, clocks and scan south
-Partition pins        crossbar, slab flags and ring on the east long edge, the rest south
+Columns               all as drawn (R0), crossbar edges east, each facing a channel of its own
+Channels              11.682 um between columns, 11.916 um between the rows, routing only
+Margins               11.988 um east of column 4 for its crossbar wires, 6.12 um north for the
+                      ring, routing only
+Band                  100.224 um along the south edge, full width, crossbar hub at its centre
+Funnels               28 um wide and 20 um deep without cells below each channel mouth
+Clock islands         three rows in the row channel below each upper partition's clock pins
+Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, from 4 um above
+                      the south edge, ring, clocks and scan south
+Partition pins        crossbar and slab flags from the south end of the east long edge, ring at
+                      its north end, the rest south
 Routing               partitions M1 to M6, top to M7, M8 and M9 for power
 ====================  =========================================================================
 
@@ -609,16 +615,22 @@ Row      Column 1  Column 2  Column 3  Column 4
 1        lane 0    lane 1    lane 7    lane 6
 =======  ========  ========  ========  ========
 
-The upper row's streams and the crossbar wires of both rows reach the band on
-M7, which runs vertically over the lower row. No channel has rows, so the
-channels hold routing only and every cell of the top stands in the band.
-Repeaters in the column channels drew the upper row's wires into channels
-that the lower row's crossbar wires already fill, and rows in the row
-channel gained no slack (run records Top Placement Trials on a Stand-in
-Partition Abstract, section 3, and Top First Pass: Placement and Global
-Route, section 4). The upper
-row's outputs therefore have no repeater site between their pins and the
-band.
+Only M7 crosses a partition, so the upper row's streams reach the band on
+M7 over the lower row, and its crossbar wires either do so or run down the
+column channel beside its pins. A lower partition's crossbar wires run
+down its channel into the band. Each column channel and the east margin
+therefore carry the crossbar wires of one column. A lower partition's ring
+hops run through the row channel and an upper partition's through the
+north margin, so that the ring keeps out of the channel mouths. Each
+partition's ``lane_id`` comes from tie cells of its own in the band.
+
+The channels have no rows apart from the clock islands, so every other
+cell of the top stands in the band. Repeaters in the column channels drew
+the upper row's wires into channels that the lower row's crossbar wires
+already fill (run record Top Placement Trials on a Stand-in Partition
+Abstract, section 3). The upper row's wires therefore have no repeater site
+between the band and their pins, and the partition's outputs are sized for
+that wire (section 11).
 
 10.2 Derived sizes and margins
 ------------------------------
@@ -648,44 +660,50 @@ Total                                      18,705
 Core at 53%                                35,292
 =========================================  ===========
 
-At an aspect of 2.0 this gives 2,463 sites by 985 rows, 133.002 x 265.950 um
-(35,372 um2), which the synthesized netlist fills to 52.9%. The same
-placement reached 54.6% after repair. The aspect is 265.950 / 133.002 =
-2.00, within the limit of 1.5 to 2.0. Beside the SRAM block the lane logic
-has 133.002 - 60.16 = 72.8 um by 168.6 um, and below it 97.3 um by
-133.0 um, together about 25,200 um2.
+At an aspect of 2.0 this gave 2,463 sites by 985 rows, 133.002 x 265.950 um
+(35,372 um2). The 963 south pins then had to stand on every second M5 track,
+and the first detailed route of the top stopped at 40,403 markers at the
+pin rows, where the router took the upper row's stream wires up to M7 and
+vias on neighbouring M7 tracks broke the V6 cut spacing (run record Top
+Second Pass, section 3). The partition is now 2,845 sites by 854 rows,
+153.630 x 230.580 um (35,424 um2), at an aspect of 230.580 / 153.630 =
+1.50, within the limit of 1.5 to 2.0. Beside the SRAM block the lane logic
+has 153.63 - 60.16 = 93.5 um by 168.6 um, and below it 62.0 um by
+153.6 um, together about 25,300 um2.
 
 The top outline is computed by the top floorplan script from the
 partition's abstract. It places the partition columns and rows on a
 0.576 um grid, a common multiple of the M2 to M7 pitches, so that partition
-pins land on the top's tracks in both orientations. The column step is
-133.002 + 12 = 145.002 um rounded down to 144.576 um, the row step
-265.950 + 12 = 277.950 um rounded down to 277.632 um, and the band 70 um
-rounded up to 70.272 um. The width is 3 x 144.576 + 133.002 = 566.730 um,
-and the height 70.272 + 277.632 + 265.950 = 613.854 um, rounded up to whole
-rows, is 613.980 um. The plain sums 4 x 133.002 + 3 x 12 = 568.008 um and
-2 x 265.950 + 12 + 70 = 613.900 um differ from these only by the rounding.
-The aspect is 613.980 / 566.730 = 1.08, within 1:1 to 1.3:1, and the
-channels of 11.574 and 11.682 um stay below the 12 um limit.
+pins land on the top's tracks. The column step is 153.630 + 12 = 165.630 um
+rounded down to 165.312 um, the row step 230.580 + 12 = 242.580 um rounded
+down to 242.496 um, and the band 100 um rounded up to 100.224 um. The width
+is 3 x 165.312 + 153.630 + 12 = 661.566 um, rounded down to whole sites,
+661.554 um, which leaves an east margin of 11.988 um for the crossbar wires
+of column 4. The height 100.224 + 242.496 + 230.580 + 6 = 579.300 um,
+rounded up to whole rows, is 579.420 um. The aspect is 661.554 / 579.420 =
+1.14, within 1:1 to 1.3:1, and the channels of 11.682 and 11.916 um stay
+below the 12 um limit.
 
 The partition has 334 pins on its east long edge and 963 on its south
-short edge, from the port list in the VPF Interface Specification. The east
-pins take every fourth M4 track (0.192 um) over the south 64 um of the
-edge, nearest the hub. The south pins take two-track slots on M5 (0.096 um)
-that avoid the M5 supply straps. The 133.002 um edge has 1,223 such slots,
-so the south pins fit with 21% spare before M3 is used.
+short edge, from the port list in the VPF Interface Specification. The 300
+crossbar, slab flag and ``lane_id`` pins take every fourth M4 track
+(0.192 um) from the south end of the east edge, and the 34 ring pins the
+same pitch at its north end. The south pins stand on the 2,811 M5 tracks
+that clear the M5 supply straps, spread evenly, so that neighbours are
+three tracks (0.144 um) apart and 74 pairs beside straps two.
 
 The top has 1,145 signal pins. The 520 pins of each of the west and east
-edges take every second M4 track inside the band, 49.8 um of its 70.3 um,
-and the 105 south pins take every fourth M5 track at the centre of the
-south edge.
+edges take every second M4 track from 4 um above the south edge, 49.8 um of
+the band's 100.2 um, and the 105 south pins take every fourth M5 track at
+the centre of the south edge.
 
 The farthest crossbar wire, from an upper partition in column 1 or 4 to the
-hub, is about 530 um. A partition's crossbar output goes only as far as its
-wire stage in the band below its column, about 340 um of M7 from an upper
-pin in the first pass of the top, and the stage drives the hub rotator in
-the next cycle. The hub registers drive the partition inputs over the whole
-wire in one cycle.
+hub, is about 610 um. A partition's crossbar output goes only as far as its
+wire stage in the band, about 240 um of M7 from an upper pin, and the stage
+drives the hub rotator in the next cycle. The hub registers drive the
+partition inputs over the whole wire in one cycle. The slot and slab flag
+registers have one copy for each partition, so that each copy can stand
+below its column.
 
 At the band's centre line the plan counted about 2,150 wires (1,120
 crossbar, 523 broadcast and 512 gathered after pre-muxing each half)
@@ -697,8 +715,11 @@ global route of the top on the partition's own abstract found about 3,000
 nets routed across the centre line (1,158 on M2, 1,133 on M4 and 817 on
 M6), and no gcell on that line overflows. Its overflow lies at the mouths
 of the two crossbar channels and in the band between them and the hub (run
-record Top First Pass: Placement and Global Route, section 3). That finding
-is open (VPF Design Review, T2).
+record Top First Pass: Placement and Global Route, section 3). The columns
+were first mirrored in pairs, so that two channels each took the crossbar
+wires of four partitions and the centre channel none. The changes of
+section 10.1 followed (VPF Design Review, T2, and run record Top Second
+Pass).
 
 11. Budgets
 ===========

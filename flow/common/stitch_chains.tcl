@@ -225,7 +225,8 @@ proc scan_start_pin {block name} {
   $pin connect $net
   while {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set loads [$old getITerms]
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set load_master [[[[lindex $loads 0] getInst] getMaster] getName]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} $load_master]} {
       error "scan: $name drives more than a buffer chain to its port"
     }
     set buffer [[lindex $loads 0] getInst]

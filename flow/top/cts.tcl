@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# cts.tcl : top clock trees and partition clock branches
+# cts.tcl : top clock trees
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/clock_arrivals.tcl
@@ -15,8 +15,9 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Clock wires
 # ---------------------------------------------------------------------------
-# Tree wires run on M5 to M7, well below the platform's clock estimate.
-set_wire_rc -clock -layer M5
+# Tree wires run on M4 to M7, well below the platform's clock estimate. M6
+# stands for both the band's tree and the M7 branches to the partitions.
+set_wire_rc -clock -layer M6
 
 # ---------------------------------------------------------------------------
 # Trees
@@ -34,14 +35,28 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
 detailed_placement
 check_placement -verbose
 
+# The tree was built on estimated wires, which put the partitions' clock
+# pins about 70 ps late and the top's registers about 150 ps early against
+# the global route at the first pass. It is evened out again on the global
+# route's wires.
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_wire_rc -clock -layer M6
+set_global_routing_layer_adjustment M2-M7 0.1
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+repair_clock_tree -rounds 2
+detailed_placement
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $top_sdc
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_wire_rc -clock -layer M6
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
 
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vpf_lane" *] -filter "name == clk"]
 file delete $build_dir/cts_arrivals.txt

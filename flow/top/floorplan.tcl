@@ -76,13 +76,17 @@ lappend channels [list [lindex $columns end 1] $array_bottom [$die xMax] $array_
 lappend channels [list [$die xMin] $array_top [$die xMax] [$die yMax]]
 # Below each channel mouth the band keeps a funnel without cells, where the
 # crossbar wires that come down the channel turn east and west. With cells
-# and rails there, the turn overflowed the band's top gcells.
-set funnel_half  [ord::microns_to_dbu 14.0]
-set funnel_depth [ord::microns_to_dbu 20.0]
+# and rails there, the turn overflowed the band's top gcells. The funnel
+# reaches further west, under the south-east corner of the lower partition,
+# where its result and spill pins and the upper partition's meet the
+# crossbar wires; the detailed router's last markers lay there.
+set funnel_west  [ord::microns_to_dbu 36.0]
+set funnel_east  [ord::microns_to_dbu 14.0]
+set funnel_depth [ord::microns_to_dbu 28.0]
 set funnels {}
 foreach left $columns right [concat [lrange $columns 1 end] [list [list [$die xMax] [$die xMax]]]] {
-  lappend funnels [list [expr {[lindex $left 1] - $funnel_half}] [expr {$array_bottom - $funnel_depth}] \
-    [expr {min([$die xMax], [lindex $right 0] + $funnel_half)}] $array_bottom]
+  lappend funnels [list [expr {[lindex $left 1] - $funnel_west}] [expr {$array_bottom - $funnel_depth}] \
+    [expr {min([$die xMax], [lindex $right 0] + $funnel_east)}] $array_bottom]
 }
 foreach box $funnels {
   odb::dbBlockage_create $block {*}$box

@@ -9,7 +9,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
