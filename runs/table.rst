@@ -25,9 +25,18 @@ Lane 51f9c4a                    final         +47.8     0.0        +4.6       0 
 Top, stand-in partition view    placement     -167.5    -14,500    --         --        --   --              top_standin_trials.rst
 Top d49ca57                     placement     +21.8     0.0        -20.3      --        --   292,383         top_first_pass.rst
 Top d49ca57                     global route  -149.8    -2,950     -20.2      16,647    --   292,383         top_first_pass.rst
+Lane 018d75e, 133 x 266 um      final         +23.8     0.0        +7.2       0         0    21,265 (60%)    lane_signoff_2.rst
+Lane 018d75e                    sign-off      +33.5     0.0        +6.3       --        0    --              lane_signoff_2.rst
+Top, R0 columns, band 70 um     global route  -209.2    -3,829     -20.2      3,426     --   292,020         top_second_pass.rst
+Top, band 100, ring north, tie  global route  --        --         --         2,429     --   --              top_second_pass.rst
+Top, funnels below the mouths   global route  -257.6    -4,747     -8.1       1,399     --   293,296         top_second_pass.rst
+Top 5c243e9, lane aspect 2.0    detailed      --        --         --         1,592     40,403  --           top_second_pass.rst
+Lane 2c5d1ce, 153.6 x 230.6 um  placement     +41.2     0.0        -8.7       --        --   19,409 (55%)    top_second_pass.rst
+Lane 2c5d1ce                    final         +21.5     0.0        +5.9       0         0    21,157 (60%)    top_second_pass.rst
 ==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
 
-n/r: not recorded. The lane's nine DRC markers are one M4 spacing marker at
+n/r: not recorded; --: not measured at that stage. DRC counts from the
+detailed router's markers. The lane's nine DRC markers are one M4 spacing marker at
 the top edge of each SRAM that has another SRAM directly above it. The SRAM
 rows now stand four M4 pitches apart, which the next routed run must
 confirm. The top's area includes the eight partitions. The stand-in

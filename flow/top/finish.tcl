@@ -46,7 +46,10 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 # ---------------------------------------------------------------------------
 # Extraction and timing
 # ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction keeps its result where the router left shorts, so that
+# timing and sign-off can read the layout; the markers stand as a miss of
+# their own in finish_markers.rpt.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef

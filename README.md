@@ -12,11 +12,15 @@ one filter lane and twelve `fakeram_256x64` SRAMs.
 
 ![Placed top level: eight partitions above the logic band](runs/vpf_top_placed.png)
 
-The design is **not signed off**. The partition is routed and has had one
-whole sign-off run, which stopped at its time limit with three checks
-failed and eight not reached (`runs/lane_signoff_1.rst`). The top is placed
-and globally routed only, and its global route overflows. Every open item
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. The partition is routed and has had
+whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
+layout in `runs/lane_signoff_3.rst`). The top is routed with the
+partitions' abstracts, and its first whole sign-off run is recorded in
+`runs/top_signoff_1.rst`. Every open item stands in `signoff/pending` with
+its figure.
+
+The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -25,45 +29,46 @@ measured result, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | +60.8 ps setup at SS, +3.9 ps hold at FF, by the sign-off slack check | `runs/lane_signoff_1.rst`, `51f9c4a` |
-| Core clock, top | 1.0 GHz at SS | +21.8 ps at placement; -149.8 ps at global route | `runs/top_first_pass.rst`, `d49ca57` |
-| Top global route | no overflow | 16,647 gcells over | `runs/top_first_pass.rst`, `d49ca57` |
-| Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `a2ecb3e` |
-| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar` |
-| Partition size | 25,000 cells (estimate) | 49,055 cells, 19,514 flops after synthesis | `runs/size_columns.rst`, `runs/lane_first_place.rst` |
-| Top size | 17,000 cells (estimate) | 39,376 cells, 13,712 flops after synthesis | `runs/top_first_pass.rst`, `d49ca57` |
-| SLVT share | at most 25% | 2.06% of the routed partition, 0% after synthesis | `runs/lane_measure.rst` |
-| Partition aspect | 1.5 to 2.0 | 2.00 (133.0 x 266.0 um) | `runs/lane_first_place.rst` |
-| Top aspect | 1.0 to 1.3 | 1.08 (566.7 x 614.0 um) | `runs/top_first_pass.rst` |
-| Channels | at most 12 um | 11.57 um and 11.68 um | `runs/top_first_pass.rst` |
-| Partition utilization | 53% at start | 52.9% from synthesis | `runs/lane_first_place.rst` |
+| Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
+| Core clock, top | 1.0 GHz at SS | see the top's sign-off run | `runs/top_signoff_1.rst` |
+| Top global route | no overflow | 468 gcells over before the detailed route | `runs/top_second_pass.rst`, `fc9ac1b` |
+| Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00` |
+| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar`, `59d9f00` |
+| Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `2c5d1ce` |
+| Top size | 17,000 cells (estimate) | 39,274 cells, 13,775 flops after synthesis | synthesis of `59d9f00` |
+| SLVT share | at most 25% | 2.06% of the routed partition of `51f9c4a` | `runs/lane_measure.rst` |
+| Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
+| Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
+| Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
+| Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% | 40.2% with the partition clock running, 0.20% with it stopped at the top's gate | `runs/lane_measure.rst` |
-| Idle power ratio, block | at most 15% | not measured: needs the routed top | |
-| Scan shift | every chain | 5 of 5 partition chains pass; the top's chains are not stitched | `runs/lane_measure.rst` |
-| Static IR drop | 1.0% partition, 2.0% top | not measured: the partition's power check failed | `runs/lane_signoff_1.rst` |
-| Flat timing across levels | met | not run yet | |
+| Idle power ratio, block | at most 15% | see `runs/top_measure.rst` | |
+| Scan shift | every chain | 5 of 5 partition chains pass; the top's 33 chains, see `runs/top_measure.rst` | `runs/lane_measure.rst` |
+| Static IR drop, partition | at most 1.0% | passes the sign-off ir check | `runs/lane_signoff_2.rst` |
+| Flat timing across levels | met | see `runs/flat_timing.txt` | |
 
 ## Known weaknesses
 
-- The top's global route overflows at the mouths of the crossbar channels,
-  which carry the crossbar and ring wires of two lower partitions through
-  11.6 um, and the upper row's outputs have no repeater site over the lower
-  row (`runs/top_first_pass.rst`, design review row T2).
-- The top synthesizes to 39,376 cells against the 34,000 of its limits
-  file, and the partition to 49,055 against an estimate of 25,000
+- The top's crossbar and stream paths into the upper row miss the clock at
+  SS: the wire from the band to an upper partition is about 240 um with no
+  repeater site, and the router takes part of it on M3 and M5 in the
+  column channels.
+- The top's clock tree reaches the partitions' clock pins over a spread of
+  about 140 ps at SS, and the upper row's clock pins see a slow edge over
+  the same unbuffered run.
+- The partition's rtl comparison finds 56 registers whose next state
+  differs from the RTL, and the equivalence check of the partition against
+  the RTL ends undecided, so they cannot be listed as retimed.
+- The top synthesizes to 39,274 cells against the 34,000 of its limits
+  file, and the partition to 49,582 against an estimate of 25,000
   (`runs/size_columns.rst`). Neither was padded or cut.
-- The mutation run of the top passes its bars with four survivors: a wake
-  decode constant of the top ring node, one stuck bit of a difference
-  column, and two stuck conditions in the input logic of the top and the
-  partition. They still need better tests. A fifth, an aliased shadow-word
-  write, is now caught by the read-back at the end of the weights run.
 - With its clock running, an idle partition draws 40.2% of its workload
   standard-cell power, mostly in 4,005 flops on ungated clock branches and
   in the clock tree. The block meets its idle budget only through the top's
-  partition clock gates, and the top's own share is not measured yet.
+  partition clock gates.
 - The bench's twelve runs take about 57 s in the sign-off build against
   the 40 s that it aims at, which slows the mutation and gate-level runs.
-- CI takes about 40 minutes against the 20 it aims at: the mutation run
+- CI takes about 35 minutes against the 20 it aims at: the mutation run
   takes about 18 minutes and the undecided equivalence job 10.
 
 ## Repository
@@ -113,7 +118,9 @@ Other targets:
 | `make fourstate` | four-state run: no control output unknown after reset |
 | `make model` | Murphi models of the slab rotation (outside CI) |
 | `make lane-backend` | routed partition, GDS and views |
-| `make top-groute` | top level to global route |
+| `make top-groute` | top level to global route, to judge a floorplan |
+| `make top-backend` | routed top level and its GDS |
+| `make flat-timing` | timing of both levels with extracted parasitics |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
 | `make handoff` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDC |
 
