@@ -171,7 +171,28 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  --out $(TOP_DIR)/vpf_top.gds > $(TOP_DIR)/gds.log 2>&1 || (tail -20 $(TOP_DIR)/gds.log; exit 1)
 	cp $(TOP_DIR)/vpf_top.gds $@
 
-top-backend: top-gds
+top-backend: top-gds top-views
+
+# ---------------------------------------------------------------------------
+# Views of the routed top: abstract and one timing view a corner, a session each
+# ---------------------------------------------------------------------------
+TOP_VIEWS := $(TOP_DIR)/views/vpf_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/views/vpf_top_$(corner).lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.def FORCE
+	$(call top_stamp,$(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_STAGE_COMMON) flow/top/views.tcl)
+
+$(TOP_DIR)/views/vpf_top.lef: $(TOP_DIR)/views.stamp
+	@mkdir -p $(TOP_DIR)/views
+	$(TOP_ENV) TOP_VIEW=lef $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/views.tcl \
+	  > $(TOP_DIR)/views/log_lef.txt 2>&1 || (tail -20 $(TOP_DIR)/views/log_lef.txt; exit 1)
+
+$(TOP_DIR)/views/vpf_top_%.lib: $(TOP_DIR)/views.stamp
+	@mkdir -p $(TOP_DIR)/views
+	$(TOP_ENV) TOP_VIEW=$* $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/views.tcl \
+	  > $(TOP_DIR)/views/log_$*.txt 2>&1 || (tail -20 $(TOP_DIR)/views/log_$*.txt; exit 1)
 
 # ---------------------------------------------------------------------------
 # Picture and floorplan check
