@@ -46,3 +46,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Coverage
+[[coverage.exclude]]
+module = "top_ring"
+text   = ["default: read_data_q <= 16'd0;"]
+reason = "only addresses 0x00 to 0x04 cross to the core, so the access address never holds 5 to 7"
+
+[[coverage.exclude]]
+module = "lane_ring"
+text   = ["end else if (!core_ack_sync) begin"]
+reason = "a ring reset lasts 8 ring_clk cycles, in which the core side sees the request low and drops its acknowledge while lane_busy keeps its clock running, so no later request finds the acknowledge high"
+
+[[coverage.exclude]]
+module = "lane_ring"
+text   = ["if (!din_valid_q) begin"]
+reason = "a word arrives at a node with a response pending only if a second frame is in the ring, and the host keeps one request outstanding"

@@ -213,6 +213,13 @@ module vpf_tb;
   int filt_stall_pct  = 0;
   int spill_stall_pct = 0;
 
+  // A long gap on vol_ after the third beat of bricks 8 to 15 of volume 1,
+  // one brick for each lane. The lane's other work drains meanwhile, so a
+  // brick that is started before its fourth plane arrives shows.
+  int brick_gap_cycles = 0;
+  int vol_hold         = 0;
+  int brick_gaps       = 0;
+
   // Ring host
   bit          ring_busy         = 1'b0;
   bit          ring_outstanding  = 1'b0;
@@ -455,6 +462,23 @@ module vpf_tb;
       fail($sformatf("control output unknown: vol_tready %b fill_tready %b filt %b%b%b spill %b%b%b",
                      vol_tready, fill_tready, filt_tvalid, filt_tlast, filt_tuser,
                      spill_tvalid, spill_tlast, spill_tuser));
+  end
+
+  // From a core reset to the first fill_tuser beat, which latches the
+  // geometry, vol_ takes at most one beat every two cycles.
+  bit vol_before_latch = 1'b0;
+  bit vol_taken_before = 1'b0;
+
+  always @(posedge clk) begin : discard_rate
+    bit taken;
+    taken = rst_n && vol_tvalid && vol_tready === 1'b1;
+    if (!rst_n) vol_before_latch = 1'b1;
+    if (vol_before_latch && taken) begin
+      note_check("vol_ beats before the geometry latch at most one every two cycles");
+      if (vol_taken_before) fail("vol_ beats taken in consecutive cycles before the geometry latch");
+    end
+    vol_taken_before = taken;
+    if (rst_n && fill_tvalid && fill_tuser && fill_tready === 1'b1) vol_before_latch = 1'b0;
   end
 
   // The four handshake outputs fall with rst_n, without a clock edge
@@ -804,6 +828,12 @@ module vpf_tb;
             fail($sformatf("first vol_ beat of volume %0d taken before its fill was offered", volume));
         end
         if ((vol_pos - vol_vstart[volume]) % 4 == 0) brick_time.push_back($realtime);
+        if (brick_gap_cycles > 0 && volume == 1 && (vol_pos - vol_vstart[1]) % 4 == 2 &&
+            (vol_pos - vol_vstart[1]) / 4 >= 8 && (vol_pos - vol_vstart[1]) / 4 < 16) begin
+          vol_hold   = brick_gap_cycles;
+          brick_gaps = brick_gaps + 1;
+          note_check("long vol_ gap inside one brick of every lane");
+        end
         vol_pos   = vol_pos + 1;
         vol_taken = vol_taken + 1;
       end
@@ -812,7 +842,10 @@ module vpf_tb;
       vol_withdraw = 1'b0;
       vol_tvalid  <= 1'b0;
     end else if (!vol_tvalid || taken) begin
-      if (vol_gap_pct > 0 && $urandom_range(99) < vol_gap_pct) begin
+      if (vol_hold > 0) begin
+        vol_hold = vol_hold - 1;
+        vol_tvalid <= 1'b0;
+      end else if (vol_gap_pct > 0 && $urandom_range(99) < vol_gap_pct) begin
         vol_tvalid <= 1'b0;
       end else if (vol_junk > 0) begin
         vol_offer_junk = 1'b1;
@@ -1049,6 +1082,12 @@ module vpf_tb;
         ring_write(line_node[index], line_addr[index], line_data[index]);
       if (line_volume[index] <= core_resume) mark_line(index);
     end
+
+    // The fill of the first volume is offered only now, so every vol_ beat
+    // without vol_tuser must already have been taken.
+    note_check("vol_ beats without vol_tuser taken before the geometry latch after a core reset");
+    if (vol_junk > 0)
+      fail($sformatf("%0d vol_ beats without vol_tuser not taken before the first fill after a core reset", vol_junk));
     geom_hold = 1'b0;
   endtask
 
@@ -1240,10 +1279,14 @@ module vpf_tb;
   // =========================================================================
   // Reset sweeps across a ring-to-core transfer
   // =========================================================================
-  // A core reset at a swept offset from the start of a ring write: the write
-  // is answered either way, refused exactly when STATUS bit 0 was set.
+  // A core reset at a swept offset from the start of a ring access: the
+  // access is answered either way, refused exactly when STATUS bit 0 was set.
+  // On a lane node every other access is a read, which returns the register
+  // when served and 0 when refused; the shadow registers keep their values
+  // across a core reset.
   int sweep_served;
   int sweep_refused;
+  int sweep_reads;
 
   task automatic core_sweep_pass(input int node, input int address, input int value, input real first, input real last,
                                  input real step, inout real last_refusal);
@@ -1251,14 +1294,23 @@ module vpf_tb;
     logic [15:0] status;
     bit          refused;
     bit          lost;
+    bit          write;
+    int          index;
+    index = 0;
     for (real offset = first; offset < last; offset += step) begin
+      write = (node == 0) || (index % 2 == 0);
+      index = index + 1;
       start_core_pulse(offset, 1);
-      ring_access(node, address, 1'b1, value[15:0], 1'b0, refused, data, lost);
+      ring_access(node, address, write, write ? value[15:0] : 16'h0000, 1'b0, refused, data, lost);
       wait (!core_pulse_busy);
-      if (lost) fail($sformatf("ring write to node %0d lost across a core reset at %0.2f ns", node, offset));
+      if (lost) fail($sformatf("ring access to node %0d lost across a core reset at %0.2f ns", node, offset));
+      if (!write && !refused && data !== value[15:0])
+        fail($sformatf("core reset at %0.2f ns: served read of node %0d returned %04h, expected %04h",
+                       offset, node, data, value[15:0]));
+      if (!write) sweep_reads = sweep_reads + 1;
       ring_read(node, REG_STATUS, status);
       if (status[0] !== refused)
-        fail($sformatf("core reset at %0.2f ns: write refused %0d but STATUS bit 0 is %0d", offset, refused, status[0]));
+        fail($sformatf("core reset at %0.2f ns: access refused %0d but STATUS bit 0 is %0d", offset, refused, status[0]));
       if (status[0]) ring_write(node, REG_STATUS, 16'h0001);
       if (refused) begin
         sweep_refused = sweep_refused + 1;
@@ -1282,12 +1334,13 @@ module vpf_tb;
     span  = $realtime - start + 4.0 * ring_period_ns;
     sweep_served  = 0;
     sweep_refused = 0;
+    sweep_reads   = 0;
     last_refusal  = 0.0;
     core_sweep_pass(node, address, value, 0.0, span, span / 24.0 * 1.013, last_refusal);
     core_sweep_pass(node, address, value, (last_refusal > 12.0) ? last_refusal - 12.0 : 0.0, last_refusal + 12.0, 0.37,
                     last_refusal);
-    $display("core reset sweep on node %0d: %0d writes served, %0d refused, last refusal at %0.2f ns of %0.1f",
-             node, sweep_served, sweep_refused, last_refusal, span);
+    $display("core reset sweep on node %0d: %0d accesses served, %0d refused, %0d of them reads, last refusal at %0.2f ns of %0.1f",
+             node, sweep_served, sweep_refused, sweep_reads, last_refusal, span);
     if (sweep_served == 0 || sweep_refused == 0) fail($sformatf("core reset sweep on node %0d did not cross the transfer", node));
     note_check("core reset in each cycle of a ring-to-core transfer");
   endtask
@@ -1346,12 +1399,17 @@ module vpf_tb;
     if (lost || !refused) fail("ring write to lane 3 in core reset was not refused");
     ring_access(0, REG_GEOM_NY, 1'b0, 16'h0000, 1'b0, refused, data, lost);
     if (lost || !refused) fail("ring read of GEOM_NY in core reset was not refused");
+    ring_access(6, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
+    if (lost || !refused) fail("ring read of lane 5 in core reset was not refused");
     ring_expect(4, REG_STATUS, 16'h0003, 16'h0003, "lane 3 STATUS after a refused write");
+    ring_expect(6, REG_STATUS, 16'h0003, 16'h0003, "lane 5 STATUS after a refused read");
     ring_expect(0, REG_STATUS, 16'h0003, 16'h0003, "top STATUS after a refused read");
     ring_expect(1, REG_STATUS, 16'h0003, 16'h0002, "lane 0 STATUS in core reset");
     ring_write(4, REG_STATUS, 16'h0001);
+    ring_write(6, REG_STATUS, 16'h0001);
     ring_write(0, REG_STATUS, 16'h0001);
     ring_expect(4, REG_STATUS, 16'h0001, 16'h0000, "lane 3 STATUS after clearing");
+    ring_expect(6, REG_STATUS, 16'h0001, 16'h0000, "lane 5 STATUS after clearing");
     ring_expect(0, REG_STATUS, 16'h0001, 16'h0000, "top STATUS after clearing");
     note_check("ring accesses refused in core reset, STATUS bit 0 set and cleared");
     #(period_ns * 0.3);
@@ -1482,11 +1540,20 @@ module vpf_tb;
     ring_write(6, REG_THRESH, thresh_value[5]);
     wait_idle("after lane ring accesses");
 
-    // Frames to the unused nodes pass the ring and leave nothing pending
+    // Frames to the unused nodes, STATUS accesses and top registers neither
+    // wake the partitions nor leave anything pending
     for (int node = LANES + 1; node < NODE_BROADCAST; node++) begin
       bit refused;
       bit lost;
       ring_access(node, 8'h12, 1'b1, 16'h5A00 | node[7:0], 1'b0, refused, data, lost);
+      if (idle_seen) ring_expect(0, REG_STATE, 16'h0001, 16'h0001, $sformatf("STATE after a frame to node %0d", node));
+    end
+    ring_expect(3, REG_STATUS, 16'h0003, 16'h0000, "lane 2 STATUS read while gated");
+    ring_write(NODE_BROADCAST, REG_STATUS, 16'h0001);
+    ring_expect(0, REG_GEOM_NS, 16'hFFFF, geom_value[2], "GEOM_NS read while gated");
+    if (idle_seen) begin
+      note_check("no wake by frames to unused nodes, STATUS or top registers");
+      ring_expect(0, REG_STATE, 16'h0001, 16'h0001, "STATE after STATUS and top register accesses");
     end
     wait_idle("after frames to the unused nodes");
 
@@ -1604,10 +1671,11 @@ module vpf_tb;
     if (errors > 0) finish_run();
 
     if (test_name == "stalls") begin
-      vol_gap_pct     = 30;
-      fill_gap_pct    = 30;
-      filt_stall_pct  = 35;
-      spill_stall_pct = 35;
+      vol_gap_pct      = 30;
+      fill_gap_pct     = 30;
+      filt_stall_pct   = 35;
+      spill_stall_pct  = 35;
+      brick_gap_cycles = 400;
     end
 
     // Both resets from time zero at their minimum lengths
@@ -1647,6 +1715,8 @@ module vpf_tb;
         for (int word = 0; word < 64; word++)
           ring_expect(1 + lane, word, 16'hFFFF, shadow_value[lane][word][15:0], "shadow table word at the end");
     end
+    if (brick_gap_cycles > 0 && brick_gaps != LANES)
+      fail($sformatf("%0d long gaps inside a brick, expected one for each of the %0d lanes", brick_gaps, LANES));
     note_check("every filt_ and spill_ beat and flag in order against the case");
     note_check("stream rules on filt_ and spill_, no transfer in reset, no unknown control output");
 

@@ -56,6 +56,7 @@ def table_lane_variant(lane):
 
 THRESHOLDS_VARIED = [4, 2, 6, 3, 5, 1, 7, 0]
 THRESHOLDS_B = [(3 * lane) % 8 for lane in range(model.LANES)]
+THRESHOLDS_C = [(3 * lane + 4) % 8 for lane in range(model.LANES)]
 
 
 # ---------------------------------------------------------------------------
@@ -236,12 +237,76 @@ def plant_ties(rng, voxels, history, geometry, spacing=3):
 
 
 # ---------------------------------------------------------------------------
+# One difference column against bit 7
+# ---------------------------------------------------------------------------
+def plant_columns(rng, voxels, history, geometry):
+    """Bricks whose best shift rests on bit 7 of one difference column.
+
+    The history around the brick has period 2 in x, so the shifts (0, 0),
+    (-2, 0) and (+2, 0) see the window that the input brick equals, but for
+    one voxel (x, y) of the brick's own history, which is 128 away in all
+    four planes. Shift (0, 0) sees that voxel in column 4y + x and loses to
+    an x shift by 512, so a stuck bit 7 in that column moves the choice to
+    (0, 0). Every lane gets one brick for each column, with bit 7 of the
+    input set in every other one. Returns (slab, bx, by, best shift index).
+    """
+    sites = {lane: [] for lane in range(model.LANES)}
+    for slab in range(len(voxels)):
+        for by in range(1, geometry.ny - 1, 2):
+            for bx in range(1 + (by // 2) % 2, geometry.nx - 1, 2):
+                sites[model.home_bank(bx, by)].append((slab, bx, by))
+
+    planted = []
+    for lane in range(model.LANES):
+        assert len(sites[lane]) >= 16, (lane, len(sites[lane]))
+        order = rng.permutation(len(sites[lane]))[:16]
+        for column, site in enumerate(order):
+            slab, bx, by = sites[lane][site]
+            bit = (lane + column) % 2
+            cx = column % 4
+            cy = column // 4
+            pattern = rng.integers(300, 3800, (4, 4, 2))
+            values = rng.integers(300, 3700, 4)
+            pattern[:, cy, cx % 2] = (values & ~0x80) | (bit << 7)
+
+            for y in range(4 * by - 2, 4 * by + 6):
+                for x in range(4 * bx - 2, 4 * bx + 6):
+                    counts = history[slab][:, y, x] >> 12
+                    history[slab][:, y, x] = (counts << 12) | pattern[:, y % 4, x % 2]
+            for y in range(4):
+                for x in range(4):
+                    voxels[slab][:, 4 * by + y, 4 * bx + x] = pattern[:, y, x % 2]
+
+            own = history[slab][:, 4 * by + cy, 4 * bx + cx]
+            offset = -128 if bit else 128
+            history[slab][:, 4 * by + cy, 4 * bx + cx] = (own & ~model.VOXEL_MASK) | ((own & model.VOXEL_MASK) + offset)
+            planted.append((slab, bx, by, SHIFT_INDEX[(-2, 0)] if cx >= 2 else SHIFT_INDEX[(2, 0)]))
+    return planted
+
+
+def check_columns(planted, outputs):
+    """Each column brick chose its x shift at sum 0, (0, 0) and the other x
+    shift scored 512, and every other shift is far enough away that a change
+    of 512 cannot make it the best."""
+    for slab, bx, by, expected in planted:
+        _, _, best, sads = outputs[slab]
+        scores = sads[by, bx]
+        other = SHIFT_INDEX[(2, 0)] + SHIFT_INDEX[(-2, 0)] - expected
+        assert best[by, bx] == expected, (slab, bx, by, best[by, bx], scores)
+        assert scores[expected] == 0 and scores[0] == 512 and scores[other] == 512, (slab, bx, by, scores)
+        for index, score in enumerate(scores):
+            if index not in (0, 1, 2):
+                assert score < 0 or score >= 2048, (slab, bx, by, scores)
+
+
+# ---------------------------------------------------------------------------
 # Case assembly
 # ---------------------------------------------------------------------------
 class Case:
-    def __init__(self, name, seed, dma, notes):
+    def __init__(self, name, seed, dma, notes, columns=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
+        self.column_rng = np.random.default_rng(seed + 1000) if columns else None
         self.dma = dma
         self.notes = notes
         self.model = model.VpfModel()
@@ -255,7 +320,7 @@ class Case:
         self.spill_lines = []
         self.statistics = {"best": np.zeros(len(model.SHIFTS), dtype=np.int64),
                            "levels": np.zeros(8, dtype=np.int64),
-                           "tied": 0, "planted": 0, "edge": 0}
+                           "tied": 0, "planted": 0, "edge": 0, "columns": 0}
         self.truth = None
 
     def add_ring(self, lines):
@@ -282,10 +347,14 @@ class Case:
         voxels = [measured(self.rng, grid, geometry) for grid in moved]
 
         # Fill of the volume
+        columns = []
         if fill_source == "history":
             history = [fresh_history(self.rng, grid) for grid in self.truth]
             for slab in range(geometry.ns):
                 self.statistics["planted"] += plant_ties(self.rng, voxels[slab], history[slab], geometry)
+            if self.column_rng is not None:
+                columns = plant_columns(self.column_rng, voxels, history, geometry)
+                self.statistics["columns"] += len(columns)
             self.memory.give(index, history)
             fill = self.memory.fill(index)
         elif fill_source == "constant":
@@ -304,6 +373,8 @@ class Case:
 
         # Filter and collect
         outputs = self.model.run_volume(geometry, voxels, fill)
+        if columns:
+            check_columns(columns, outputs)
         self.memory.spill(index, [result for result, _, _, _ in outputs])
         self.geometries.append(geometry)
         self.fill_sources.append(fill_source)
@@ -364,6 +435,8 @@ class Case:
             f"planted_ties {statistics['planted']}",
             f"edge_bricks {statistics['edge']}",
         ]
+        if statistics["columns"]:
+            lines.append(f"column_bricks {statistics['columns']}")
         lines += [f"note {note}" for note in self.notes]
         return lines
 
@@ -409,7 +482,9 @@ def case_rate8():
 
 def case_rate16():
     geometry = model.Geometry(16, 32, 2)
-    case = Case("rate16", 103, "file", [])
+    case = Case("rate16", 103, "file", [
+        "128 bricks choose their shift by bit 7 of one difference column, one for each column in every lane",
+    ], columns=True)
     case.add_ring(setup_lines(geometry, varied_tables(), THRESHOLDS_VARIED))
     case.volume(geometry, "history")
     return case
@@ -463,8 +538,10 @@ def case_weights():
     case = Case("weights", 107, "file", [
         "volume 1 lines load table B into lanes 0 to 3 and half of lane 4 without COMMIT",
         "volume 2 lines complete table B, set new thresholds and COMMIT",
-        "volumes 0 and 1 use table A, volumes 2 and 3 table B",
+        "volumes 0 and 1 use table A, volumes 2 to 4 table B",
         "volume 1 lines start once COMMIT reads 0, so the take-up of volume 0 is complete",
+        "volume 3 lines set new thresholds without COMMIT, and volume 4 takes them up",
+        "the COMMIT of volume 4 is written once volume 3 has started, so it is pending while volume 3 arrives",
     ])
     case.add_ring(setup_lines(geometry, uniform_tables(table_a()), [4] * model.LANES))
     for lane in range(4):
@@ -478,7 +555,11 @@ def case_weights():
     for lane in range(model.LANES):
         case.add_ring([threshold_line(2, lane, THRESHOLDS_B[lane])])
     case.add_ring([commit_line(2)])
+    for lane in range(model.LANES):
+        case.add_ring([threshold_line(3, lane, THRESHOLDS_C[lane])])
+    case.add_ring([commit_line(4)])
     case.volume(geometry, "history")
+    case.volume(geometry, "spill")
     case.volume(geometry, "spill")
     case.volume(geometry, "spill")
     case.volume(geometry, "spill")

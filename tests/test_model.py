@@ -304,3 +304,54 @@ def test_case_matches_model(name):
         previous_spill = expected_spill
         position += count
     assert position == len(vol)
+
+
+# ---------------------------------------------------------------------------
+# Column bricks of rate16
+# ---------------------------------------------------------------------------
+def column_bricks(voxels, history, best, sads):
+    """(home lane, column, bit 7 of the input) of every brick whose x shift
+    wins at sum 0 against 512 for (0, 0), where the two windows differ by 128
+    in one voxel."""
+    padded = np.zeros((4, history.shape[1] + 4, history.shape[2] + 4), dtype=np.int64)
+    padded[:, 2:-2, 2:-2] = history & model.VOXEL_MASK
+    found = set()
+    ny, nx = best.shape
+    for by in range(ny):
+        for bx in range(nx):
+            chosen = best[by, bx]
+            if chosen not in (1, 2) or sads[by, bx, chosen] != 0 or sads[by, bx, 0] != 512:
+                continue
+            dx, _ = model.SHIFTS[chosen]
+            window = padded[:, 2 + 4 * by:6 + 4 * by, 2 + 4 * bx:6 + 4 * bx]
+            brick = voxels[:, 4 * by:4 * by + 4, 4 * bx:4 * bx + 4]
+            moved = padded[:, 2 + 4 * by:6 + 4 * by, 2 + 4 * bx + dx:6 + 4 * bx + dx]
+            assert np.array_equal(brick, moved)
+            differs = np.argwhere(np.any(window != brick, axis=0))
+            if len(differs) != 1:
+                continue
+            y, x = differs[0]
+            if np.all(np.abs(window[:, y, x] - brick[:, y, x]) == 128):
+                bits = set((brick[:, y, x] >> 7) & 1)
+                if len(bits) == 1:
+                    found.add((model.home_bank(bx, by), 4 * y + x, bits.pop()))
+    return found
+
+
+def test_rate16_holds_column_bricks():
+    folder = CASES / "rate16"
+    meta = read_meta(folder / "meta.txt")
+    geometry = model.Geometry(*[int(meta[key][0].split()[0]) for key in ("nx", "ny", "ns")])
+    core = model.VpfModel()
+    for line in read_lines(folder / "ring.txt"):
+        fields = line.split()
+        core.ring_write(int(fields[2], 16), int(fields[3], 16), int(fields[4], 16))
+    core.take_up_tables()
+    voxels = beats_to_slabs(read_beats(folder / "vol.txt"), geometry)
+    history = beats_to_slabs(read_beats(folder / "fill.txt"), geometry)
+    found = set()
+    for voxel_grid, history_grid in zip(voxels, history):
+        _, _, best, sads = model.filter_slab(voxel_grid, history_grid, core.tables(), core.thresholds())
+        found |= column_bricks(voxel_grid, history_grid, best, sads)
+    assert {(lane, column) for lane, column, _ in found} == {(lane, column) for lane in range(8) for column in range(16)}
+    assert {(column, bit) for _, column, bit in found} == {(column, bit) for column in range(16) for bit in (0, 1)}
