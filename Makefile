@@ -34,10 +34,10 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-top-bench:
-	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-bench -j $(THREADS)
+	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-bench -j $(THREADS)
 
 ci-lane-design:
-	signoff run signoff/vpf_lane.toml --only lock,design --out $(CI_DIR)/lane-design -j $(THREADS)
+	signoff run signoff/vpf_lane.toml --only lock,design,coverage --out $(CI_DIR)/lane-design -j $(THREADS)
 
 ci-lane-flow: lane-place check-floorplan
 
@@ -62,7 +62,7 @@ ci-top-early: ci-top-synth
 # it, then the project's own checks. Every step runs even when one before it
 # fails, and the summary names the failures.
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top xbar fourstate measure-lane
+SIGNOFF_STEPS := signoff-lane signoff-top flat_timing xbar fourstate measure-lane
 
 .PHONY: signoff signoff-lane signoff-top handoff
 
@@ -72,18 +72,26 @@ signoff:
 signoff-lane: lane-backend
 	signoff run signoff/vpf_lane.toml --out $(SIGNOFF_DIR)/vpf_lane -j $(THREADS)
 
-# The top has no routed database yet: this step fails at the missing files
-# until the top's back end exists.
-signoff-top: top-groute
+signoff-top: lane-backend top-backend
 	signoff run signoff/vpf_top.toml --out $(SIGNOFF_DIR)/vpf_top -j $(THREADS)
 
-# Hand-off views of the partition: GDS, LEF, Liberty per corner, netlist,
+# Named as its pending row, so that a miss that stands there is reported as
+# a listed miss.
+.PHONY: flat_timing
+flat_timing: lane-backend top-backend
+	$(MAKE) --no-print-directory flat-timing
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
 # SPEF and the constraints by mode.
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: lane-backend
-	@mkdir -p $(HANDOFF_DIR)/vpf_lane
+handoff: lane-backend top-backend
+	@mkdir -p $(HANDOFF_DIR)/vpf_lane $(HANDOFF_DIR)/vpf_top
 	cp $(LANE_DIR)/final.gds $(LANE_DIR)/vpf_lane.lef $(LANE_DIR)/vpf_lane_SS.lib \
 	  $(LANE_DIR)/vpf_lane_TT.lib $(LANE_DIR)/vpf_lane_FF.lib $(LANE_DIR)/final.v \
 	  $(LANE_DIR)/final.spef constraints/vpf_lane_func.sdc constraints/vpf_lane_shift.sdc \
 	  $(HANDOFF_DIR)/vpf_lane/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/vpf_top.lef $(TOP_DIR)/views/vpf_top_SS.lib \
+	  $(TOP_DIR)/views/vpf_top_TT.lib $(TOP_DIR)/views/vpf_top_FF.lib $(TOP_DIR)/final.v \
+	  $(TOP_DIR)/final.spef constraints/vpf_top_func.sdc constraints/vpf_top_shift.sdc \
+	  $(HANDOFF_DIR)/vpf_top/
