@@ -15,7 +15,8 @@ budgets. Findings R1 to R10 came from the first reading and S1 to S4 from a
 second reading. P1 was found later by the model check of the slab rotation
 (VPF Slab Rotation Models, section 6.1). T1 and T2 were found by the global
 routes of the top, on a stand-in partition abstract and then on the
-partition's own abstract. Every fix is part of the Volume Persistence
+partition's own abstract. V1 to V8 came from a review of the revised top
+floorplan by a reviewer who had no part in it. Every fix is part of the Volume Persistence
 Filter Specification and the VPF Interface Specification. A later change to the architecture is reviewed in the same
 way and added here.
 
@@ -201,6 +202,68 @@ The findings are listed below with the test or run that covers each.
        partition has its own lane number ties, and a funnel without cells
        below each channel mouth lets the wires turn into the band. The
        partition's outputs are sized for 60 fF. The global route before
-       the tree leaves 1,399 gcells over capacity, all at the channel
-       mouths.
+       the tree leaves 1,399 gcells over capacity, at the channel mouths
+       and near the hub, and 468 after repair. The upper row's crossbar
+       wires still share the column channels (V1).
      - the top's global route (Top Second Pass, sections 1 and 2)
+   * - V1
+     - The revised floorplan keeps nothing out of the lower column
+       channels: 216 to 247 of each upper partition's 300 east-edge nets
+       run down them on M3, M5 and M7, so each mouth still carries about
+       600 crossbar wires against 658 tracks after the router's reserve.
+     - high
+     - Open. Obstructions on M3, M5 and M7 beside the lower row, and net
+       layer ranges, each cleared the global route but left the detailed
+       router far worse (over 20,000 gcells, and 176,419 markers). The
+       funnels below the mouths let the detailed route run.
+     - Top Second Pass, sections 1 and 3
+   * - V2
+     - No repeater site lies between the band and the upper row, about
+       280 um: the upper row's nets reach the band with slews of 632 to
+       1,486 ps against 320 ps, and u_lane3 to its wire stage fails setup
+       by 173.1 ps where it runs on M3.
+     - high
+     - Open. Listed as the top's slack and electrical misses.
+     - the top's sign-off run (Top Sign-off Run 1)
+   * - V3
+     - The hub and the wire stages have no placement region: stages 0 to 3
+       were placed 90 to 312 um east of their columns.
+     - medium
+     - Regions below each column were tried (trial 3) and raised the
+       global route overflow; none is kept.
+     - Top Second Pass, section 1
+   * - V4
+     - ``xslot``, ``slab_hist`` and ``slab_reads`` each drove all eight
+       partitions from one register, about 713 um to lane 5, and missed
+       the 650 ps input budget by up to 257.6 ps at global route.
+     - medium
+     - One copy of each register for each partition, loaded in the same
+       cycle (RTL ``59d9f00``).
+     - crossbar bench and the twelve bench runs at ``59d9f00``
+   * - V5
+     - The upper row's clock pins see slews of 546 to 548 ps, and at FF no
+       single latency lies within 30 ps of all eight partitions.
+     - medium
+     - Open. Hand-built branches matched in length, with clock islands in
+       the row channel, reached the two rows 90 ps apart and were taken
+       out; the tree is evened out on global-route wires instead.
+     - Top Second Pass, section 2; the top's clocks check
+   * - V6
+     - Ring hops to and between upper partitions run up to 301 um with no
+       repeater site, with slews up to 856 ps at global route.
+     - medium
+     - Open. Listed with the top's electrical misses.
+     - the top's sign-off run
+   * - V7
+     - The partition's ring budgets (4.5 ns each side of a 10 ns period)
+       leave nothing for the wire of a direct hop between partitions.
+     - low
+     - None needed for the layout: both ends are registered, and flat
+       timing covers the hop. The budget split stands as specified.
+     - flat timing of the ring hops
+   * - V8
+     - The upper partitions' ``lane_id`` pins are driven by tie cells in
+       the band over about 337 um, with slews of 402 to 612 ps.
+     - low
+     - Open; the pins are constant in operation.
+     - the top's electrical check

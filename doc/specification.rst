@@ -844,7 +844,7 @@ rate16        16, 32, 2                                 1        1,024     4,096
 stalls        16, 4, 2                                  3        384       1,536
 geometry      8, 1, 2 / 16, 2, 1 / 32, 16, 1 / same     4        1,072     4,288
 oneslab       16, 16, 1                                 3        768       3,072
-weights       8, 8, 1                                   4        256       1,024
+weights       8, 8, 1                                   5        320       1,280
 resets        8, 8, 2                                   4        512       2,048
 ============  ========================================  =======  ========  ========
 
@@ -866,18 +866,23 @@ Run                  Case        Purpose
 workload             workload    sustained rate over several full slabs, ``FIGURE brick_cycles`` and
                                  ``FIGURE diff_columns``, activity for power
 rate8                rate8       NX = 8, two lanes on one bank at a slab boundary, ``brick_cycles``
-rate16               rate16      NX = 16, ``brick_cycles``
-stalls               stalls      random back-pressure and idle gaps on every stream
+rate16               rate16      NX = 16, ``brick_cycles``, 128 bricks whose shift bit 7 of one difference
+                                 column alone decides, one for each column of every lane
+stalls               stalls      random back-pressure and idle gaps on every stream, ``vol_`` held for 400
+                                 cycles inside one brick of each lane
 geometry             geometry    smallest slab, geometry changes between volumes, small-slab rate bound
 oneslab              oneslab     one-slab volumes with a looping DMA, no hang, small-slab rate bound
-weights              weights     table writes during traffic, take-up only after COMMIT, every shadow
-                                 word of every lane read back at the end
-reset_core           resets      core reset alone in mid-traffic, access in the first cycle after it
+weights              weights     table writes during traffic, take-up only after COMMIT, a COMMIT that
+                                 is pending while the volume before arrives, every shadow word of every
+                                 lane read back at the end
+reset_core           resets      core reset alone in mid-traffic, access in the first cycle after it,
+                                 reads and writes refused in each state of a lane node's handshake
 reset_ring           resets      ring reset alone in mid-traffic, ring access in the first cycle after it
 reset_handshake      resets      each reset in the cycle of a handshake on every stream and in each cycle
                                  of a ring-to-core transfer
 reset_both           resets      both resets together at minimum length from a random start state
-idle                 resets      gating after ``IDLE_HOLD`` cycles, wake by every source, idle power activity
+idle                 resets      gating after ``IDLE_HOLD`` cycles, wake by every source, no wake by frames
+                                 to unused ring nodes, idle power activity
 ===================  ==========  ===========================================================================
 
 A separate bench of the top RTL (``make xbar``, ``tests/xbar_tb.sv``) runs
@@ -909,7 +914,7 @@ after reset. The sign-off configuration in ``signoff/`` covers the rest.
 12.4 Status
 -----------
 
-The 18 model checks in ``tests/test_model.py`` pass at commit ``24c7546``.
+The 19 model checks in ``tests/test_model.py`` pass at commit ``2b2bf30``.
 They cover a hand-worked blend, quantization, count update, tie, edge
 brick, home-lane table, beat format and registers, a voxel-by-voxel
 cross-check on random data, and a re-run of every committed case through
