@@ -66,8 +66,14 @@ measured result, with the run and commit that produced it.
   standard-cell power, mostly in 4,005 flops on ungated clock branches and
   in the clock tree. The block meets its idle budget only through the top's
   partition clock gates.
-- The bench's twelve runs take about 57 s in the sign-off build against
-  the 40 s that it aims at, which slows the mutation and gate-level runs.
+- The top's mutation run kills 30 of 30 mutants and 19 of 20 control
+  mutants. The survivor reloads the slab count of a volume from that same
+  volume's entry of the geometry store, which the fill cannot overwrite in
+  time, so no input tells it apart. The partition's run leaves one
+  survivor, `u_out_buf.busy` stuck at 0, which still needs a better test.
+- The bench's twelve runs take 33 to 49 s in the sign-off build,
+  depending on the machine's load, against the 40 s that it aims at. About
+  two thirds of the simulated time is the ring writes that load the tables.
 - CI takes about 35 minutes against the 20 it aims at: the mutation run
   takes about 18 minutes and the undecided equivalence job 10.
 
@@ -103,7 +109,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model checks, the sign-off command on the RTL and testbench
-(lock, design, bench, mutants), the partition's flow to global placement
+(lock, design, bench, mutants, coverage), the partition's flow to global placement
 with its equivalence and floorplan checks, and the early sign-off checks of
 both levels. A step whose name is a row of `signoff/pending` is reported as
 a listed miss and does not fail the run; the equivalence check of the
