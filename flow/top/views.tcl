@@ -10,7 +10,7 @@ if {$view eq "lef"} {
   read_views
   read_db $build_dir/finish.odb
   write_abstract_lef -bloat_factor 10 -edge_detail 2.0 $build_dir/views/vpf_top.lef
-  return
+  exit
 }
 
 # ---------------------------------------------------------------------------
