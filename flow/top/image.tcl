@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# image.tcl : layout picture of the placed top
+# image.tcl : layout picture of the top
 # ---------------------------------------------------------------------------
 set def_file $::env(IMAGE_DEF)
 set png_file $::env(IMAGE_PNG)
@@ -13,7 +13,7 @@ read_lef $lane_lef
 read_def $def_file
 
 # Supply straps would hide the cells.
-save_image -resolution 0.2 \
+save_image -resolution 0.8 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} \
