@@ -199,8 +199,8 @@ $(TOP_DIR)/views/vpf_top_%.lib: $(TOP_DIR)/views.stamp
 # ---------------------------------------------------------------------------
 top-image: $(TOP_DIR)/vpf_top.png
 
-$(TOP_DIR)/vpf_top.png: $(TOP_DIR)/place.odb flow/top/image.tcl
-	IMAGE_DEF=$(abspath $(TOP_DIR)/place.def) IMAGE_PNG=$(abspath $@) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+$(TOP_DIR)/vpf_top.png: $(TOP_DIR)/final.def flow/top/image.tcl
+	IMAGE_DEF=$(abspath $(TOP_DIR)/final.def) IMAGE_PNG=$(abspath $@) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
 	  QT_QPA_PLATFORM=offscreen $(TOP_RUN) openroad -exit -no_init flow/top/image.tcl \
 	  < /dev/null > $(TOP_DIR)/image.log 2>&1 || (tail -20 $(TOP_DIR)/image.log; exit 1)
 
