@@ -10,7 +10,7 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Placed top level: eight partitions above the logic band](runs/vpf_top_placed.png)
+![Routed top level: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. The partition is routed and has had
 whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
