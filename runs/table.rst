@@ -33,6 +33,9 @@ Top, funnels below the mouths   global route  -257.6    -4,747     -8.1       1,
 Top 5c243e9, lane aspect 2.0    detailed      --        --         --         1,592     40,403  --           top_second_pass.rst
 Lane 2c5d1ce, 153.6 x 230.6 um  placement     +41.2     0.0        -8.7       --        --   19,409 (55%)    top_second_pass.rst
 Lane 2c5d1ce                    final         +21.5     0.0        +5.9       0         0    21,157 (60%)    top_second_pass.rst
+Lane 2c5d1ce                    sign-off      +55.0     0.0        +3.4       --        0    --              lane_signoff_3.rst
+Top fc9ac1b                     global route  -561.3    n/r        -29.5      468       --   --              top_second_pass.rst
+Top fc9ac1b                     final         -270.6    -4,721     +12.7      --        3,039  295,828      top_second_pass.rst
 ==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
