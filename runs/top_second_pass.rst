@@ -105,3 +105,52 @@ partition nets and M2 to M6 for the lower row's cut the global route to
 markers (84,383 nets met in more places than its rounds could part). A
 range of M4 to M7 for the upper row alone crowded the band's top edge.
 Neither is kept.
+
+With both changes the top (commit ``fc9ac1b``, 69,148 cells placed, 74,734
+after repair) routed globally with 468 gcells over capacity, and the
+detailed router came down from 47,301 markers in its first round to about
+2,200 by the sixth and stayed there until its time limit, ending with
+3,039: 1,166 end-of-line keep-outs, 610 metal spacings, 508 end-of-line
+spacings, 453 shorts and 221 cut spacings. Nearly all lie at the top of the
+band between x = 300 and 400 um, beside the hub below the mouth of the
+centre channel, and near the mouths of the other two column channels.
+Extraction keeps its result despite the shorts, so the layout could be
+timed; the shorts remain a miss.
+
+4. Routed top
+-------------
+
+The table gives the routed top's figures from the flow's own extraction.
+
+============================  ===========================================
+Item                          Figure
+============================  ===========================================
+Setup, func, SS               -270.6 ps, TNS -4,721 ps
+Hold, func, FF                +12.7 ps
+Setup, func, FF               +166.3 ps
+Router markers                3,039, of which 453 shorts
+Cells                         1,708,430 with fillers and taps
+Top registers, clk, SS        mean 607.7 ps, 597.3 to 617.6
+Partition clock pins, SS      247.3 to 336.6 ps
+Top registers, clk, FF        mean 367.8 ps
+Partition clock pins, FF      164.8 to 207.5 ps
+Port registers                within 10.0 ps of the mean at SS, 5.4 at FF
+============================  ===========================================
+
+With the partitions' own mean register latency (317.4 ps at SS and
+187.1 ps at FF, from the partition's extracted tree), the partitions'
+registers lie 43 ps earlier to 46 ps later than the top's at SS, and 16 ps
+earlier to 27 ps later at FF, against the 30 ps of the specification.
+
+The flat timing across both levels (``make flat-timing``,
+``runs/flat_timing.txt``) reads the top's and the eight partitions'
+SPEFs: setup fails at SS in the functional mode by 270.6 ps on 90 ends, all
+hops between the hub or the broadcast and an upper partition, such as::
+
+   setup -270.6  u_xbar.request_data_q[26]$_DFF_P_/QN -> u_lane2/u_bank.breq_data_q[0]$_SDFF_PP0_/D
+   setup -168.1  u_in.bin_info_q[64]$_DFFE_PP_/QN -> u_lane4/u_in_buf.bin_info_q[0]$_DFF_P_/D
+
+Hold is met at both corners (+2.4 ps at FF), and both corners of the shift
+mode are met. The upper partitions' inputs cross about 240 um from the band
+with no repeater site, and part of them run on M3 and M5 in the column
+channels (design review V1 and V2).
