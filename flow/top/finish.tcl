@@ -37,6 +37,21 @@ foreach line [lrange [split [string trim [read [open $build_dir/stitch_chains.tx
 close $summary
 
 # ---------------------------------------------------------------------------
+# Net names
+# ---------------------------------------------------------------------------
+# A net named like an instance makes the netlist unreadable to Verilog
+# readers (the lane_id ties and their nets share a name), so such a net
+# takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed"
+
+# ---------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ---------------------------------------------------------------------------
 write_db      $build_dir/finish.odb
