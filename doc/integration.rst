@@ -26,7 +26,7 @@ Specification, section 10.2).
 ======================  ================================================================
 Item                    Value
 ======================  ================================================================
-Outline                 566.730 x 613.980 um, aspect 1.08
+Outline                 661.554 x 579.420 um, aspect 1.14
 Signal pins             1,145, on M4 (west and east edges) and M5 (south edge)
 Routing                 M1 to M7 for signals, M8 and M9 for power
 Supply pins             VDD and VSS on M9
@@ -43,21 +43,21 @@ SRAM macros             96 ``fakeram_256x64``, twelve in each partition
 
 Every pin sits on one edge as given below. The top floorplan script places
 the pins from the synthesized netlist and the partition abstract, and the
-positions below are those it writes for the 133.002 x 265.950 um partition
-outline and the 70 um band (script at commit ``4b02a9c``). Every data pin is
+positions below are those it writes for the 153.630 x 230.580 um partition
+outline and the 100 um band (script at commit ``fc9ac1b``). Every data pin is
 registered next to its pin inside the block.
 
 =======  ======  ================  =============================  ======================
 Edge     Layer   Pitch             Span                           Pins
 =======  ======  ================  =============================  ======================
-West     M4      0.096 um          y 10.188 to 60.012 um          520, ``vol_``, ``fill_``
-East     M4      0.096 um          y 10.188 to 60.012 um          520, ``filt_``, ``spill_``
-South    M5      0.192 um          x 273.372 to 293.340 um        105, ring, clocks, resets,
+West     M4      0.096 um          y 4.044 to 53.868 um           520, ``vol_``, ``fill_``
+East     M4      0.096 um          y 4.044 to 53.868 um           520, ``filt_``, ``spill_``
+South    M5      0.192 um          x 320.748 to 340.716 um        105, ring, clocks, resets,
                                                                   scan
 =======  ======  ================  =============================  ======================
 
 The west and east pins lie inside the band of the block's own logic, which
-runs along the south edge up to y = 70.272 um, so the neighbours' buses
+runs along the south edge up to y = 100.224 um, so the neighbours' buses
 reach them on M4 without crossing a partition.
 
 2.2 West edge
@@ -69,16 +69,16 @@ south upwards. Bus bits rise from bit 0 at the south end.
 =======================  =======  ==================
 Pins                     Count    y (um)
 =======================  =======  ==================
-``vol_tdata`` 0 to 255   256      10.188 to 34.668
-``vol_tvalid``           1        34.764
-``vol_tlast``            1        34.860
-``vol_tuser``            1        34.956
-``vol_tready``           1        35.052
-``fill_tdata`` 0 to 255  256      35.148 to 59.628
-``fill_tvalid``          1        59.724
-``fill_tlast``           1        59.820
-``fill_tuser``           1        59.916
-``fill_tready``          1        60.012
+``vol_tdata`` 0 to 255   256      4.044 to 28.524
+``vol_tvalid``           1        28.620
+``vol_tlast``            1        28.716
+``vol_tuser``            1        28.812
+``vol_tready``           1        28.908
+``fill_tdata`` 0 to 255  256      29.004 to 53.484
+``fill_tvalid``          1        53.580
+``fill_tlast``           1        53.676
+``fill_tuser``           1        53.772
+``fill_tready``          1        53.868
 =======================  =======  ==================
 
 2.3 East edge
@@ -90,16 +90,16 @@ south upwards, at the same heights as the west pins.
 ========================  =======  ==================
 Pins                      Count    y (um)
 ========================  =======  ==================
-``filt_tdata`` 0 to 255   256      10.188 to 34.668
-``filt_tvalid``           1        34.764
-``filt_tlast``            1        34.860
-``filt_tuser``            1        34.956
-``filt_tready``           1        35.052
-``spill_tdata`` 0 to 255  256      35.148 to 59.628
-``spill_tvalid``          1        59.724
-``spill_tlast``           1        59.820
-``spill_tuser``           1        59.916
-``spill_tready``          1        60.012
+``filt_tdata`` 0 to 255   256      4.044 to 28.524
+``filt_tvalid``           1        28.620
+``filt_tlast``            1        28.716
+``filt_tuser``            1        28.812
+``filt_tready``           1        28.908
+``spill_tdata`` 0 to 255  256      29.004 to 53.484
+``spill_tvalid``          1        53.580
+``spill_tlast``           1        53.676
+``spill_tuser``           1        53.772
+``spill_tready``          1        53.868
 ========================  =======  ==================
 
 2.4 South edge
@@ -111,17 +111,17 @@ order below.
 =====================  =======  ====================
 Pins                   Count    x (um)
 =====================  =======  ====================
-``scan_in`` 0 to 32    33       273.372 to 279.516
-``scan_en``            1        279.708
-``ring_din`` 0 to 15   16       279.900 to 282.780
-``ring_din_valid``     1        282.972
-``ring_rst_n``         1        283.164
-``ring_clk``           1        283.356
-``clk``                1        283.548
-``rst_n``              1        283.740
-``ring_dout`` 0 to 15  16       283.932 to 286.812
-``ring_dout_valid``    1        287.004
-``scan_out`` 0 to 32   33       287.196 to 293.340
+``scan_in`` 0 to 32    33       320.748 to 326.892
+``scan_en``            1        327.084
+``ring_din`` 0 to 15   16       327.276 to 330.156
+``ring_din_valid``     1        330.348
+``ring_rst_n``         1        330.540
+``ring_clk``           1        330.732
+``clk``                1        330.924
+``rst_n``              1        331.116
+``ring_dout`` 0 to 15  16       331.308 to 334.188
+``ring_dout_valid``    1        334.380
+``scan_out`` 0 to 32   33       334.572 to 340.716
 =====================  =======  ====================
 
 2.5 Partition pins
@@ -130,11 +130,13 @@ Pins                   Count    x (um)
 The partition's own pins matter only inside the block, but they fix the
 top's channels and are listed for the review of the abstract. The lane
 floorplan places 334 pins on the east long edge, on M4 every fourth track
-(0.192 um) from y = 2.028 to 65.964 um, nearest the crossbar hub, and 963
-pins on the south short edge, on M5 in two-track slots between the supply
-straps from x = 2.028 to 130.428 um. The groups run in the order below, as
-the lane floorplan script (commit ``a41b2e5``) places them and the routed
-partition abstract shows them.
+(0.192 um): the 300 crossbar, slab flag and ``lane_id`` pins from
+y = 2.028 to 59.436 um, nearest the crossbar hub, and the 34 ring pins
+from y = 222.204 to 228.540 um. It places 963 pins on the south short edge,
+on M5 tracks clear of the supply straps, mostly three tracks apart, from
+x = 2.028 to 151.596 um. The groups run in the order below, as the lane
+floorplan script (commit ``cb3c38c``) places them and the routed partition
+abstract shows them.
 
 ======  ==========================================================================
 Edge    Groups in order (east from the south, south from the west)
