@@ -43,9 +43,9 @@ load_ff   = 10
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis, and each partition's scan inputs are rewired from the top's ports to the top's flops at the head of its chains"
 
 # Ports that the specification leaves unused
 [[allow]]
