@@ -595,7 +595,6 @@ Margins               11.988 um east of column 4 for its crossbar wires, 6.12 um
                       ring, routing only
 Band                  100.224 um along the south edge, full width, crossbar hub at its centre
 Funnels               28 um wide and 20 um deep without cells below each channel mouth
-Clock islands         three rows in the row channel below each upper partition's clock pins
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, from 4 um above
                       the south edge, ring, clocks and scan south
 Partition pins        crossbar and slab flags from the south end of the east long edge, ring at
@@ -624,8 +623,7 @@ hops run through the row channel and an upper partition's through the
 north margin, so that the ring keeps out of the channel mouths. Each
 partition's ``lane_id`` comes from tie cells of its own in the band.
 
-The channels have no rows apart from the clock islands, so every other
-cell of the top stands in the band. Repeaters in the column channels drew
+The channels have no rows, so every cell of the top stands in the band. Repeaters in the column channels drew
 the upper row's wires into channels that the lower row's crossbar wires
 already fill (run record Top Placement Trials on a Stand-in Partition
 Abstract, section 3). The upper row's wires therefore have no repeater site
