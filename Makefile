@@ -62,7 +62,7 @@ ci-top-early: ci-top-synth
 # it, then the project's own checks. Every step runs even when one before it
 # fails, and the summary names the failures.
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top flat_timing xbar fourstate measure-lane
+SIGNOFF_STEPS := signoff-lane signoff-top flat_timing xbar fourstate measure-lane measure-top
 
 .PHONY: signoff signoff-lane signoff-top handoff
 

@@ -23,7 +23,8 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
 # Netlist reader
 # ===========================================================================
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, partitions=()):
+        self.partitions = {partition.name: partition for partition in partitions}
         text = Path(path).read_text()
         text = re.sub(r"//[^\n]*", "", text)
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -36,6 +37,7 @@ class Netlist:
         self.ports = {}
         self.cells = {}
         self.drivers = {}
+        self.partition_pins = {}
         body = text[text.index(";", header.end()) + 1:text.rindex("endmodule")]
         for statement in body.split(";"):
             statement = statement.strip()
@@ -47,7 +49,7 @@ class Netlist:
             elif words[0] == "wire":
                 continue
             elif words[0] == "assign":
-                raise ValueError(f"{path}: assign statements are not read: {statement[:80]}")
+                self._read_assign(statement)
             else:
                 self._read_cell(statement)
 
@@ -74,6 +76,9 @@ class Netlist:
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
             pins[pin] = net
         self.cells[name] = (master, pins)
+        if master in self.partitions:
+            self._read_partition_pins(name, self.partitions[master], pins)
+            return
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS or not net:
                 continue
@@ -82,8 +87,56 @@ class Netlist:
                     raise ValueError(f"net {bit} has two drivers")
                 self.drivers[bit] = ("cell", name, pin)
 
+    # The router writes scan outputs as plain assignments of one bit
+    def _read_assign(self, statement):
+        match = re.fullmatch(r"assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)", statement, flags=re.S)
+        if not match or "{" in statement:
+            raise ValueError(f"unread assignment: {statement[:80]}")
+        target, source = match.groups()
+        if target in self.drivers and self.drivers[target][0] != "port":
+            raise ValueError(f"net {target} has two drivers")
+        if re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", source):
+            self.drivers[target] = ("constant", source, None)
+        else:
+            self.drivers[target] = ("assign", source, None)
+
+    # Pins of a hardened partition, bit by bit, with the partition's own
+    # port directions and ranges
+    def _read_partition_pins(self, name, partition, pins):
+        bits = {}
+        for pin, net in pins.items():
+            if pin not in partition.ports:
+                raise ValueError(f"{name}: {partition.name} has no port {pin}")
+            direction, width = partition.ports[pin]
+            nets = bus_bits(net)
+            names = [pin] if width is None else [f"{pin}[{bit}]" for bit in bit_range(width)]
+            if len(nets) != len(names):
+                raise ValueError(f"{name}: {len(nets)} nets on {len(names)} bits of {pin}")
+            for bit_name, bit_net in zip(names, nets):
+                bits[bit_name] = bit_net
+                if direction != "output" or not bit_net:
+                    continue
+                if bit_net in self.drivers and self.drivers[bit_net][0] == "cell":
+                    raise ValueError(f"net {bit_net} has two drivers")
+                self.drivers[bit_net] = ("cell", name, bit_name)
+        self.partition_pins[name] = bits
+
     def driver(self, net):
         return self.drivers.get(net)
+
+
+def bus_bits(net):
+    if net.startswith("{"):
+        return [bit.strip() for bit in net.strip("{} ").split(",")]
+    return [net]
+
+
+# Bits from the first to the last bit of a declared range, as a
+# concatenation lists them
+def bit_range(width):
+    msb, lsb = width
+    step = -1 if msb >= lsb else 1
+    return range(msb, lsb + step, step)
 
 
 # ===========================================================================
@@ -108,6 +161,12 @@ def clock_root(netlist, net, cache):
         if source[0] == "port":
             root = source[1]
             break
+        if source[0] == "assign":
+            net = source[1]
+            continue
+        if source[0] != "cell":
+            root = None
+            break
         master, pins = netlist.cells[source[1]]
         if CLOCK_GATE_CELL.match(master):
             net = pins.get("CLK")
@@ -123,11 +182,33 @@ def clock_root(netlist, net, cache):
     return root
 
 
-def trace_chain(netlist, index, clock_cache):
-    """Walks back from scan_out[index] to a scan input; returns the chain or an error."""
+def partition_chain(netlist, instance, pin, context):
+    """Chain of a hardened partition that ends at one of its scan outputs."""
+    master = netlist.cells[instance][0]
+    partition = netlist.partitions[master]
+    match = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+    if not match:
+        return None, f"{instance} drives the chain from its pin {pin}, which is no scan output"
+    key = (master, int(match.group(1)))
+    if key not in context["partition_chains"]:
+        clock_cache = context["partition_clocks"].setdefault(master, {})
+        context["partition_chains"][key] = trace_chain(partition, key[1], clock_cache)
+    return context["partition_chains"][key]
+
+
+def trace_chain(netlist, index, clock_cache, context=None):
+    """Walks back from scan_out[index] to a scan input; returns the chain or an error.
+
+    A chain of a top level passes through hardened partitions, each of which
+    adds the chain of its own netlist that ends at the scan output it drives."""
+    if context is None:
+        context = {"partition_chains": {}, "partition_clocks": {}}
     net = f"scan_out[{index}]"
     flops = []
+    segments = []
+    top_flops = 0
     inverters = 0
+    clocks = set()
     visited = set()
     while True:
         if net in visited:
@@ -141,10 +222,35 @@ def trace_chain(netlist, index, clock_cache):
                 return None, f"net {net} is an output port"
             start = net
             break
+        if source[0] == "constant":
+            return None, f"net {net} is tied to {source[1]}, after {len(flops)} flops from the output"
+        if source[0] == "assign":
+            net = source[1]
+            continue
         cell = source[1]
         master, pins = netlist.cells[cell]
+        if master in netlist.partitions:
+            inner, error = partition_chain(netlist, cell, source[2], context)
+            if error:
+                return None, f"{cell} {master} chain {source[2]}: {error}"
+            if top_flops:
+                segments.append(("top", top_flops))
+                top_flops = 0
+            segments.append((f"{cell}/{source[2]}", inner["length"]))
+            flops.extend(f"{cell}/{name}" for name in reversed(inner["flops"]))
+            inverters += inner["parity"]
+            context.setdefault("passes", []).append((cell, source[2], index))
+            for clock in inner["clocks"]:
+                clock_net = netlist.partition_pins[cell].get(clock)
+                clocks.add(clock_root(netlist, clock_net, clock_cache) if clock_net else None)
+            net = netlist.partition_pins[cell].get(inner["scan_in"])
+            if not net or re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", net):
+                return None, f"{cell}/{inner['scan_in']} is open or constant, after {len(flops)} flops from the output"
+            continue
         if source[2] in ("QN", "Q") and is_scan_flop(master, pins):
             flops.append(cell)
+            top_flops += 1
+            clocks.add(clock_root(netlist, pins.get("CLK"), clock_cache))
             if source[2] == "QN":
                 inverters += 1
             net = pins["SI"]
@@ -157,15 +263,18 @@ def trace_chain(netlist, index, clock_cache):
             return None, f"net {net} is driven by {master} {cell}, which is no chain element"
         if not net or re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
             return None, f"{cell} has a constant or open scan input, after {len(flops)} flops from the output"
+    if top_flops or not segments:
+        segments.append(("top", top_flops))
     flops.reverse()
-    clocks = sorted({clock_root(netlist, netlist.cells[flop][1].get("CLK"), clock_cache) or "?" for flop in flops})
+    segments.reverse()
     chain = {
         "index": index,
         "scan_in": start,
         "length": len(flops),
         "parity": inverters % 2,
-        "clocks": clocks,
+        "clocks": sorted(clock or "?" for clock in clocks),
         "flops": flops,
+        "segments": segments,
     }
     return chain, None
 
@@ -177,10 +286,11 @@ def trace_all(netlist):
         raise ValueError("the netlist has no scan_out port")
     count = abs(width[0] - width[1]) + 1 if width else 1
     clock_cache = {}
+    context = {"partition_chains": {}, "partition_clocks": {}, "passes": []}
     chains = []
     problems = []
     for index in range(count):
-        chain, error = trace_chain(netlist, index, clock_cache)
+        chain, error = trace_chain(netlist, index, clock_cache, context)
         if error:
             problems.append(f"chain {index}: {error}")
             continue
@@ -200,7 +310,21 @@ def trace_all(netlist):
     unchained = [name for name in scan_flops if name not in chained]
     if unchained:
         problems.append(f"{len(unchained)} scan flops lie on no chain, first {unchained[0]}")
-    return chains, len(scan_flops), problems
+
+    # Every chain of every partition exactly once
+    total = len(scan_flops)
+    for master, partition in netlist.partitions.items():
+        inner_chains, inner_flops, inner_problems = trace_all(partition)
+        problems += [f"partition {master}: {problem}" for problem in inner_problems]
+        instances = [name for name, (cell_master, _) in netlist.cells.items() if cell_master == master]
+        for instance in instances:
+            for inner in inner_chains:
+                pin = f"scan_out[{inner['index']}]"
+                passes = [chain for cell, cell_pin, chain in context["passes"] if (cell, cell_pin) == (instance, pin)]
+                if len(passes) != 1:
+                    problems.append(f"{instance}/{pin}: on {len(passes)} chains, not on one")
+        total += inner_flops * len(instances)
+    return chains, total, problems
 
 
 # ===========================================================================
@@ -263,6 +387,10 @@ def print_chains(chains, scan_flops):
         print(f"{chain['index']:<6} {chain['scan_in']:<12} {','.join(chain['clocks']):<10} "
               f"{chain['length']:>7} {chain['parity']:>6}")
     print(f"scan flops {scan_flops}, on chains {sum(chain['length'] for chain in chains)}")
+    if any(len(chain["segments"]) > 1 for chain in chains):
+        print("segments from scan_in to scan_out, top flops and partition chains:")
+        for chain in chains:
+            print(f"{chain['index']:<6} " + " ".join(f"{name} {length}" for name, length in chain["segments"]))
 
 
 # ===========================================================================
@@ -295,10 +423,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for the wrapper and chain table")
     parser.add_argument("--check", metavar="LOG", help="check a simulation log against the chains")
+    parser.add_argument("--partition", action="append", default=[], metavar="NETLIST",
+                        help="netlist of a hardened partition that the netlist instantiates")
     args = parser.parse_args()
 
     try:
-        netlist = Netlist(args.netlist)
+        partitions = [Netlist(path) for path in args.partition]
+        netlist = Netlist(args.netlist, partitions)
+        for partition in partitions:
+            if not any(master == partition.name for master, _ in netlist.cells.values()):
+                raise ValueError(f"{args.netlist} holds no instance of {partition.name}")
         chains, scan_flops, problems = trace_all(netlist)
     except (OSError, ValueError) as error:
         print(f"SCAN ERROR {error}")

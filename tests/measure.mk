@@ -257,3 +257,355 @@ idle-power-selftest: $(POWER_DIR)/workload/power.rpt $(POWER_DIR)/idle/power.rpt
 	  echo "replay passed a flipped record"; exit 1; fi
 	@grep -x 'REPLAY FAIL' $(POWER_DIR)/flipped.log
 	@echo "SELFTEST PASS idle power ratio fails on swapped cases, replay on a flipped record"
+
+# =========================================================================
+# Top level
+# =========================================================================
+# The top is measured with its partitions: its netlist holds eight
+# instances of vpf_lane, and the partition's routed netlist is read beside
+# it. Input files are tested in the recipes and not named as
+# prerequisites, so that no target here starts a stage of the flow.
+MEASURE_TOP_DIR       ?= /var/cache/vpf/measure_top
+MEASURE_TOP_CPUS      ?= 12-14
+MEASURE_TOP_THREADS   ?= 3
+MEASURE_TOP_TIMEOUT   ?= 1800
+MEASURE_TOP_RUN        = taskset -c $(MEASURE_TOP_CPUS) timeout $(MEASURE_TOP_TIMEOUT)
+MEASURE_TOP_KIT       := $(MEASURE_TOP_DIR)/kit
+
+TOP_MEASURE_NETLIST   ?= $(TOP_DIR)/final.v
+TOP_MEASURE_SPEF      ?= $(TOP_DIR)/final.spef
+TOP_MEASURE_DEF       ?=
+TOP_MEASURE_SYNTH     ?= $(TOP_DIR)/synth.v
+TOP_MEASURE_LANE      ?= $(LANE_DIR)/final.v
+TOP_MEASURE_LANE_SPEF ?= $(LANE_DIR)/final.spef
+TOP_MEASURE_LANE_LEF  ?= $(LANE_DIR)/vpf_lane.lef
+TOP_MEASURE_LANE_LIB  ?= $(LANE_DIR)/vpf_lane_TT.lib
+
+.PHONY: measure-top measure-top-selftest measure-top-netlist scan-shift-top scan-shift-top-selftest \
+        slvt-top slvt-top-selftest idle-power-top idle-power-top-selftest
+
+measure-top: scan-shift-top slvt-top idle-power-top
+
+measure-top-selftest: scan-shift-top-selftest slvt-top-selftest idle-power-top-selftest
+
+# $(1) files that must exist
+measure_top_inputs = @for file in $(1); do test -s $$file || { echo "MEASURE ERROR no file $$file"; exit 1; }; done
+
+# The kit's models are prepared by the partition's rules in this folder
+ifneq ($(abspath $(MEASURE_DIR)),$(abspath $(MEASURE_TOP_DIR)))
+$(MEASURE_TOP_KIT)/cells.f $(MEASURE_TOP_KIT)/fakeram_256x64_power.v:
+	@$(MAKE) --no-print-directory MEASURE_DIR=$(MEASURE_TOP_DIR) $@
+endif
+
+# =========================================================================
+# Netlist of a top that is not routed yet
+# =========================================================================
+# A copy of the database is taken first, because the flow may rewrite it.
+# The measurements then run with TOP_MEASURE_NETLIST and TOP_MEASURE_DEF
+# set to the files written here and TOP_MEASURE_SPEF empty, and the power
+# of the top's wires is then estimated from its placement.
+TOP_MEASURE_DB     ?= $(TOP_DIR)/repair.odb
+TOP_SCRATCH_DIR    := $(MEASURE_TOP_DIR)/netlist
+
+measure-top-netlist:
+	$(call measure_top_inputs,$(TOP_MEASURE_DB) $(TOP_MEASURE_LANE_LIB))
+	@mkdir -p $(TOP_SCRATCH_DIR)
+	cp $(TOP_MEASURE_DB) $(TOP_SCRATCH_DIR)/vpf_top.odb
+	@echo "$$(sha256sum $(TOP_MEASURE_DB) | cut -c1-16) $$(date -u -r $(TOP_MEASURE_DB) +%FT%TZ) $(TOP_MEASURE_DB)" \
+	  > $(TOP_SCRATCH_DIR)/source.txt
+	$(call measure_top_netlist,$(TOP_SCRATCH_DIR)/vpf_top.odb,$(TOP_SCRATCH_DIR)/vpf_top) \
+	  < /dev/null > $(TOP_SCRATCH_DIR)/log.txt 2>&1 || { tail -20 $(TOP_SCRATCH_DIR)/log.txt; exit 1; }
+	@test -s $(TOP_SCRATCH_DIR)/vpf_top.v && test -s $(TOP_SCRATCH_DIR)/vpf_top.def
+	@cat $(TOP_SCRATCH_DIR)/source.txt
+	@echo "TOP_MEASURE_NETLIST=$(TOP_SCRATCH_DIR)/vpf_top.v TOP_MEASURE_DEF=$(TOP_SCRATCH_DIR)/vpf_top.def" \
+	  "TOP_MEASURE_SPEF="
+
+# =========================================================================
+# Scan shift through the top's chains
+# =========================================================================
+# Each chain is traced from its scan output through the top's flops into
+# the partition chain that feeds it, on through that chain in the
+# partition's netlist, and back out into the top, so that the table of
+# lengths and parities covers both levels. The simulation then shifts
+# every chain of the block.
+TOP_SCAN_DIR ?= $(MEASURE_TOP_DIR)/scan_top
+
+# $(1) top netlist, $(2) folder
+define scan_shift_top
+	$(call measure_top_inputs,$(1) $(TOP_MEASURE_LANE))
+	@mkdir -p $(2)
+	python3 scripts/scan_shift.py --netlist $(1) --partition $(TOP_MEASURE_LANE) --out $(2) \
+	  | tee $(2)/chains.txt; exit $${PIPESTATUS[0]}
+	@printf '%s\n' tests/scan/scan_shift_tb.sv $(2)/scan_dut.sv $(1) $(TOP_MEASURE_LANE) > $(2)/files.f
+	@cat $(MEASURE_TOP_KIT)/cells.f >> $(2)/files.f
+	@echo $(KIT_SRAM) >> $(2)/files.f
+	@$(MEASURE_TOP_RUN) $(call measure_top_sim,$(2)/files.f,scan_shift_tb,$(2)/cache,1) +incdir+$(2) \
+	  +seed=1 +four_state > $(2)/sim.log 2>&1; \
+	echo "simulator exit $$?" > $(2)/exit.txt
+	@grep -E '^(CHAIN|SCAN)' $(2)/sim.log || true
+	python3 scripts/scan_shift.py --netlist $(1) --partition $(TOP_MEASURE_LANE) --out $(2) \
+	  --check $(2)/sim.log > $(2)/check.txt; status=$$?; grep '^SCAN' $(2)/check.txt; exit $$status
+	@grep -qx 'simulator exit 0' $(2)/exit.txt || { cat $(2)/exit.txt; exit 1; }
+endef
+
+scan-shift-top: $(MEASURE_TOP_KIT)/cells.f
+	$(call scan_shift_top,$(TOP_MEASURE_NETLIST),$(TOP_SCAN_DIR))
+
+# Bad inputs: a cut link into a top flop of chain 5 and a cut link from
+# u_lane3 into u_lane4 on the ring_clk chain, which the trace must name,
+# and a top flop of chain 13 held out of shift, which only the simulation
+# can find.
+TOP_SCAN_BAD := $(MEASURE_TOP_DIR)/scan_bad
+
+# $(1) chain, $(2) pin, $(3) name of the copy
+define scan_cut_top
+	python3 tests/scan/break_chain.py --netlist $(TOP_MEASURE_NETLIST) --partition $(TOP_MEASURE_LANE) \
+	  --chain $(1) --pin $(2) --out $(TOP_SCAN_BAD)/$(3).v
+	@if python3 scripts/scan_shift.py --netlist $(TOP_SCAN_BAD)/$(3).v --partition $(TOP_MEASURE_LANE) \
+	  --out $(TOP_SCAN_BAD)/$(3) > $(TOP_SCAN_BAD)/$(3).log; then \
+	  echo "scan check passed a top netlist with a cut chain"; exit 1; fi
+	@grep '^SCAN FAIL chain $(1):' $(TOP_SCAN_BAD)/$(3).log
+endef
+
+scan-shift-top-selftest: $(MEASURE_TOP_KIT)/cells.f
+	$(call measure_top_inputs,$(TOP_MEASURE_NETLIST) $(TOP_MEASURE_LANE))
+	@mkdir -p $(TOP_SCAN_BAD)
+	$(call scan_cut_top,5,SI,cut_flop)
+	$(call scan_cut_top,32,scan_in,cut_partition)
+	python3 tests/scan/break_chain.py --netlist $(TOP_MEASURE_NETLIST) --partition $(TOP_MEASURE_LANE) \
+	  --chain 13 --pin SE --out $(TOP_SCAN_BAD)/held.v
+	@if $(MAKE) --no-print-directory scan-shift-top TOP_MEASURE_NETLIST=$(TOP_SCAN_BAD)/held.v \
+	  TOP_SCAN_DIR=$(TOP_SCAN_BAD)/held > $(TOP_SCAN_BAD)/held.log 2>&1; then \
+	  echo "scan check passed a top netlist with a flop held out of shift"; exit 1; fi
+	@grep '^SCAN FAIL chain 13:' $(TOP_SCAN_BAD)/held.log
+	@if grep '^SCAN FAIL chain' $(TOP_SCAN_BAD)/held.log | grep -v '^SCAN FAIL chain 13:'; then \
+	  echo "a sound chain failed"; exit 1; fi
+	@echo "SELFTEST PASS top scan shift fails on all three bad netlists"
+
+# =========================================================================
+# SLVT share of the top's own cells
+# =========================================================================
+slvt-top:
+	$(call measure_top_inputs,$(TOP_MEASURE_SYNTH) $(TOP_MEASURE_NETLIST) $(TOP_MEASURE_LANE))
+	python3 scripts/slvt_share_top.py --partition vpf_lane=$(TOP_MEASURE_LANE) $(TOP_MEASURE_SYNTH) \
+	  $(TOP_MEASURE_NETLIST)
+
+# Bad input: the top's synthesized netlist with every RVT cell swapped to SLVT
+slvt-top-selftest:
+	$(call measure_top_inputs,$(TOP_MEASURE_SYNTH))
+	@mkdir -p $(MEASURE_TOP_DIR)/slvt_bad
+	sed 's/^\( *[A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /' $(TOP_MEASURE_SYNTH) > $(MEASURE_TOP_DIR)/slvt_bad/all_slvt.v
+	@if python3 scripts/slvt_share_top.py --partition vpf_lane $(MEASURE_TOP_DIR)/slvt_bad/all_slvt.v \
+	  > $(MEASURE_TOP_DIR)/slvt_bad/log.txt; then echo "SLVT check passed a top over its limit"; exit 1; fi
+	@grep '^SLVT FAIL' $(MEASURE_TOP_DIR)/slvt_bad/log.txt
+	@echo "SELFTEST PASS top SLVT share fails over its limit"
+
+# =========================================================================
+# Idle power ratio of the whole block
+# =========================================================================
+# A gate-level run of the whole block with routed partitions takes too
+# long, so each run holds the top's netlist, one partition as its routed
+# netlist (u_lane$(TOP_POWER_LANE), under the module name
+# vpf_lane_routed) and the other seven as RTL. The top's own cells and the
+# routed partition are measured, and the other partitions are taken equal
+# to the routed one.
+#
+# Workload: the testbench's workload run with every partition as RTL
+# checks the top's netlist against the case and gives the times of vol
+# beats 2048 and 10240 (slabs 1 to 4, steady rate). The mixed run then
+# repeats it up to the window's end, with the activity of the window.
+# Idle: after reset the block receives nothing, with both clocks running.
+# The window opens at TOP_POWER_IDLE_FROM ns, long after the top's gates
+# have stopped the partition clocks, and the testbench fails if any
+# partition clock has an edge in it. Both cases at TT, the partition with
+# its routed parasitics and the top with its own, or with wires estimated
+# from placement where it has no SPEF yet.
+TOP_POWER_DIR         := $(MEASURE_TOP_DIR)/power
+TOP_POWER_SOURCE      ?= $(POWER_SOURCE)
+TOP_POWER_LANE        ?= 0
+TOP_POWER_IDLE_FROM   ?= 1000
+TOP_POWER_IDLE_CYCLES ?= 10000
+TOP_POWER_ROOT_workload := vpf_tb/dut
+TOP_POWER_ROOT_idle     := top_idle_tb/dut
+
+TOP_POWER_LANE_RTL  = $(addprefix $(TOP_POWER_SOURCE)/rtl/,vpf_pkg.sv vpf_sram.sv vpf_clock_gate.sv vpf_sync.sv \
+                      vpf_reset_sync.sv) $(sort $(wildcard $(TOP_POWER_SOURCE)/rtl/lane_*.sv)) \
+                      $(TOP_POWER_SOURCE)/rtl/vpf_lane.sv
+TOP_POWER_BENCH     = $(TOP_POWER_SOURCE)/tb/vpf_tb_stream_check.sv $(TOP_POWER_SOURCE)/tb/vpf_tb.sv \
+                      tests/power/lane_activity.sv
+TOP_POWER_INPUTS    = $(TOP_MEASURE_NETLIST) $(or $(TOP_MEASURE_SPEF),$(TOP_MEASURE_DEF)) $(TOP_MEASURE_LANE) \
+                      $(TOP_MEASURE_LANE_SPEF) $(TOP_MEASURE_LANE_LEF) $(TOP_MEASURE_LANE_LIB) \
+                      $(TOP_POWER_LANE_RTL) $(TOP_POWER_BENCH) tests/power/top_window.sv tests/power/top_idle_tb.sv \
+                      $(wildcard $(TOP_POWER_SOURCE)/tests/cases/workload/*.txt)
+
+.SECONDARY: $(addprefix $(TOP_POWER_DIR)/,workload_top.saif workload_lane.saif idle_top.saif idle_lane.saif \
+            workload_top_pins.saif workload_lane_pins.saif idle_top_pins.saif idle_lane_pins.saif)
+
+# Every file below follows this list of the inputs' sizes and times, so
+# that a new netlist runs them again.
+$(TOP_POWER_DIR)/inputs.txt: measure-force
+	$(call measure_top_inputs,$(TOP_POWER_INPUTS))
+	@mkdir -p $(TOP_POWER_DIR)
+	@for file in $(abspath $(TOP_POWER_INPUTS)); do echo "$$(stat -c '%s %Y' $$file) $$file"; done > $@.new
+	@echo "lane $(TOP_POWER_LANE) idle $(TOP_POWER_IDLE_FROM) $(TOP_POWER_IDLE_CYCLES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Netlists of the mixed runs
+$(TOP_POWER_DIR)/lane_routed.v: $(TOP_POWER_DIR)/inputs.txt
+	sed 's/^module vpf_lane\b/module vpf_lane_routed/' $(TOP_MEASURE_LANE) > $@.new
+	@test $$(grep -c '^module vpf_lane_routed\b' $@.new) -eq 1 \
+	  || { echo "no module vpf_lane in $(TOP_MEASURE_LANE)"; exit 1; }
+	@mv $@.new $@
+
+$(TOP_POWER_DIR)/top_mixed.v: $(TOP_POWER_DIR)/inputs.txt
+	sed 's/^\( *\)vpf_lane u_lane$(TOP_POWER_LANE) (/\1vpf_lane_routed u_lane$(TOP_POWER_LANE) (/' \
+	  $(TOP_MEASURE_NETLIST) > $@.new
+	@test $$(grep -c '^ *vpf_lane_routed u_lane$(TOP_POWER_LANE) (' $@.new) -eq 1 \
+	  || { echo "no instance u_lane$(TOP_POWER_LANE) in $(TOP_MEASURE_NETLIST)"; exit 1; }
+	@mv $@.new $@
+
+# File lists
+# $(1) files
+define top_power_list
+	@printf '%s\n' $(abspath $(1)) > $@
+	@cat $(MEASURE_TOP_KIT)/cells.f >> $@
+	@echo $(abspath $(MEASURE_TOP_KIT)/fakeram_256x64_power.v) >> $@
+endef
+
+TOP_POWER_KIT = $(MEASURE_TOP_KIT)/cells.f $(MEASURE_TOP_KIT)/fakeram_256x64_power.v
+
+$(TOP_POWER_DIR)/full.f: $(TOP_POWER_DIR)/inputs.txt $(TOP_POWER_KIT)
+	$(call top_power_list,$(TOP_POWER_LANE_RTL) $(TOP_MEASURE_NETLIST) $(TOP_POWER_BENCH))
+
+TOP_POWER_MIXED = $(TOP_POWER_DIR)/top_mixed.v $(TOP_POWER_DIR)/lane_routed.v
+
+$(TOP_POWER_DIR)/mixed.f: $(TOP_POWER_MIXED) $(TOP_POWER_KIT)
+	$(call top_power_list,$(TOP_POWER_LANE_RTL) $(TOP_POWER_MIXED) $(TOP_POWER_BENCH) tests/power/top_window.sv)
+
+$(TOP_POWER_DIR)/idle.f: $(TOP_POWER_MIXED) $(TOP_POWER_KIT)
+	$(call top_power_list,$(TOP_POWER_LANE_RTL) $(TOP_POWER_MIXED) tests/power/top_idle_tb.sv)
+
+# Workload with every partition as RTL, to the end of the case
+$(TOP_POWER_DIR)/workload_full.log: $(TOP_POWER_DIR)/full.f
+	@echo "workload run, top netlist with RTL partitions, sources from $(TOP_POWER_SOURCE)"
+	@(cd $(TOP_POWER_SOURCE) && $(MEASURE_TOP_RUN) $(call measure_top_sim,$(abspath $<),vpf_tb lane_activity, \
+	  $(abspath $(TOP_POWER_DIR)/cache_full),1) $(measure_known) +test=workload +period_ns=1) > $@.new 2>&1 \
+	  || { grep -v '^ACTIVITY' $@.new | tail -20; exit 1; }
+	@grep -E '^(FIGURE|checks|BENCH)' $@.new
+	@test "$$(grep -v '^\s*$$' $@.new | grep -v '$(measure_sim_notes)' | tail -1)" = "BENCH PASS" \
+	  || { echo "workload run failed"; exit 1; }
+	@mv $@.new $@
+
+$(TOP_POWER_DIR)/workload_window.txt: $(TOP_POWER_DIR)/workload_full.log
+	python3 scripts/idle_power.py window --log $< --first-beat $(POWER_FIRST_BEAT) \
+	  --last-beat $(POWER_LAST_BEAT) > $@.new
+	@mv $@.new $@
+
+# Workload with the routed partition, from reset to the window's end. Its
+# vol beat at the window's start must fall at the time of the full run.
+$(TOP_POWER_DIR)/workload.saif: $(TOP_POWER_DIR)/mixed.f $(TOP_POWER_DIR)/workload_window.txt
+	@read start end < $(TOP_POWER_DIR)/workload_window.txt; \
+	echo "workload window $$start to $$end ps, u_lane$(TOP_POWER_LANE) routed"; \
+	(cd $(TOP_POWER_SOURCE) && $(MEASURE_TOP_RUN) $(call measure_top_sim,$(abspath $<),vpf_tb lane_activity top_window, \
+	  $(abspath $(TOP_POWER_DIR)/cache_mixed),1) $(measure_known) \
+	  $(call measure_activity,$(abspath $@.new),vpf_tb.dut,$$start) +test=workload +period_ns=1 +stop_ps=$$end) \
+	  > $(TOP_POWER_DIR)/workload.log 2>&1 || { grep -v '^ACTIVITY' $(TOP_POWER_DIR)/workload.log | tail -20; exit 1; }; \
+	grep -qx "ACTIVITY vol beat $(POWER_FIRST_BEAT) at $$start ps" $(TOP_POWER_DIR)/workload.log \
+	  || { echo "vol beat $(POWER_FIRST_BEAT) of the mixed run is not at $$start ps"; exit 1; }
+	@grep '^WINDOW' $(TOP_POWER_DIR)/workload.log
+	@grep -qx 'WINDOW PASS' $(TOP_POWER_DIR)/workload.log
+	@mv $@.new $@
+
+# Idle, from reset
+$(TOP_POWER_DIR)/idle.saif: $(TOP_POWER_DIR)/idle.f
+	$(MEASURE_TOP_RUN) $(call measure_top_sim,$<,top_idle_tb,$(TOP_POWER_DIR)/cache_idle,1) $(measure_known) \
+	  $(call measure_activity,$@.new,top_idle_tb.dut,$(TOP_POWER_IDLE_FROM)000) \
+	  +window_from_ns=$(TOP_POWER_IDLE_FROM) +window_cycles=$(TOP_POWER_IDLE_CYCLES) \
+	  > $(TOP_POWER_DIR)/idle.log 2>&1 || { tail -20 $(TOP_POWER_DIR)/idle.log; exit 1; }
+	@grep '^IDLE' $(TOP_POWER_DIR)/idle.log
+	@grep -qx 'IDLE PASS' $(TOP_POWER_DIR)/idle.log
+	@echo "$(TOP_POWER_IDLE_FROM)000 $$(( ($(TOP_POWER_IDLE_FROM) + $(TOP_POWER_IDLE_CYCLES)) * 1000 ))" \
+	  > $(TOP_POWER_DIR)/idle_window.txt
+	@mv $@.new $@
+
+# Nets of each level, then pin activity
+$(TOP_POWER_DIR)/%_top.saif: $(TOP_POWER_DIR)/%.saif
+	python3 scripts/top_power.py split --saif $< --path $(TOP_POWER_ROOT_$*) --out $@.new
+	@mv $@.new $@
+
+$(TOP_POWER_DIR)/%_lane.saif: $(TOP_POWER_DIR)/%.saif
+	python3 scripts/top_power.py split --saif $< --path $(TOP_POWER_ROOT_$*)/u_lane$(TOP_POWER_LANE) --out $@.new
+	@mv $@.new $@
+
+$(TOP_POWER_DIR)/%_top_pins.saif: $(TOP_POWER_DIR)/%_top.saif
+	python3 scripts/idle_power.py pins --netlist $(TOP_MEASURE_NETLIST) --saif $< --scope $(TOP_POWER_ROOT_$*) \
+	  --window $(TOP_POWER_DIR)/$*_window.txt --out $@.new
+	@mv $@.new $@
+
+$(TOP_POWER_DIR)/%_lane_pins.saif: $(TOP_POWER_DIR)/%_lane.saif
+	python3 scripts/idle_power.py pins --netlist $(TOP_MEASURE_LANE) --saif $< \
+	  --scope $(TOP_POWER_ROOT_$*)/u_lane$(TOP_POWER_LANE) --window $(TOP_POWER_DIR)/$*_window.txt --out $@.new
+	@mv $@.new $@
+
+# Power of each level
+$(TOP_POWER_DIR)/top_%/power.rpt: $(TOP_POWER_DIR)/%_top_pins.saif scripts/top_power.tcl constraints/vpf_top_func.sdc
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_REPORTS=$(@D) POWER_NETLIST=$(TOP_MEASURE_NETLIST) \
+	  POWER_SPEF=$(TOP_MEASURE_SPEF) POWER_DEF=$(TOP_MEASURE_DEF) POWER_SDC=constraints/vpf_top_func.sdc \
+	  POWER_LANE_LEF=$(TOP_MEASURE_LANE_LEF) POWER_LANE_LIB=$(TOP_MEASURE_LANE_LIB) POWER_SAIF=$< \
+	  POWER_SCOPE=$(TOP_POWER_ROOT_$*) $(MEASURE_TOP_RUN) openroad -exit -no_init -threads $(MEASURE_TOP_THREADS) \
+	  scripts/top_power.tcl < /dev/null > $(@D)/log.txt 2>&1 \
+	  || { grep -i error $(@D)/log.txt | tail -20; rm -f $@; exit 1; }
+	@test -s $@ || { echo "no power report"; exit 1; }
+
+# In the idle case the partition's clk is stopped by the top's gate, and
+# its constraints leave clk undefined.
+TOP_POWER_LANE_SDC_workload := constraints/vpf_lane_func.sdc
+TOP_POWER_LANE_SDC_idle     := tests/power/lane_gated.sdc
+
+$(TOP_POWER_DIR)/lane_%/power.rpt: $(TOP_POWER_DIR)/%_lane_pins.saif $(POWER_TOOL_FILES) tests/power/lane_gated.sdc
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_REPORTS=$(@D) POWER_NETLIST=$(TOP_MEASURE_LANE) \
+	  POWER_SDC=$(TOP_POWER_LANE_SDC_$*) POWER_SPEF=$(TOP_MEASURE_LANE_SPEF) POWER_SAIF=$< \
+	  POWER_SCOPE=$(TOP_POWER_ROOT_$*)/u_lane$(TOP_POWER_LANE) $(MEASURE_TOP_RUN) openroad -exit -no_init \
+	  -threads $(MEASURE_TOP_THREADS) flow/power/lane_power.tcl < /dev/null > $(@D)/log.txt 2>&1 \
+	  || { grep -i error $(@D)/log.txt | tail -20; rm -f $@; exit 1; }
+	@test -s $@ || { echo "no power report"; exit 1; }
+
+TOP_POWER_REPORTS = $(addprefix $(TOP_POWER_DIR)/,top_workload/power.rpt top_idle/power.rpt \
+                    lane_workload/power.rpt lane_idle/power.rpt)
+
+idle-power-top: $(TOP_POWER_REPORTS)
+	@echo "top netlist $(TOP_MEASURE_NETLIST), parasitics $(or $(TOP_MEASURE_SPEF),estimated from $(TOP_MEASURE_DEF))" \
+	  > $(TOP_POWER_DIR)/ratio.txt
+	@echo "partition netlist $(TOP_MEASURE_LANE), parasitics $(TOP_MEASURE_LANE_SPEF)" >> $(TOP_POWER_DIR)/ratio.txt
+	@grep -E '^IDLE (u_lane|clk)' $(TOP_POWER_DIR)/idle.log >> $(TOP_POWER_DIR)/ratio.txt
+	@grep '^WINDOW end' $(TOP_POWER_DIR)/workload.log >> $(TOP_POWER_DIR)/ratio.txt
+	@cat $(TOP_POWER_DIR)/ratio.txt
+	python3 scripts/top_power.py report --top-workload $(TOP_POWER_DIR)/top_workload \
+	  --top-idle $(TOP_POWER_DIR)/top_idle --lane-workload $(TOP_POWER_DIR)/lane_workload \
+	  --lane-idle $(TOP_POWER_DIR)/lane_idle --lane $(TOP_POWER_LANE) $(if $(TOP_MEASURE_SPEF),,--estimated) \
+	  | tee -a $(TOP_POWER_DIR)/ratio.txt; exit $${PIPESTATUS[0]}
+
+# Bad inputs: the two cases swapped, so that idle reads above the
+# workload, and a top whose partition clock gates are held open by their
+# test enable, which the idle run must refuse.
+TOP_POWER_BAD := $(TOP_POWER_DIR)/selftest
+
+idle-power-top-selftest: $(TOP_POWER_REPORTS) $(TOP_POWER_DIR)/idle.f
+	@mkdir -p $(TOP_POWER_BAD)
+	@if python3 scripts/top_power.py report --top-workload $(TOP_POWER_DIR)/top_idle \
+	  --top-idle $(TOP_POWER_DIR)/top_workload --lane-workload $(TOP_POWER_DIR)/lane_idle \
+	  --lane-idle $(TOP_POWER_DIR)/lane_workload > $(TOP_POWER_BAD)/swapped.log; then \
+	  echo "idle power check passed swapped cases"; exit 1; fi
+	@grep '^IDLE FAIL' $(TOP_POWER_BAD)/swapped.log
+	python3 tests/power/open_gates.py --netlist $(TOP_POWER_DIR)/top_mixed.v --out $(TOP_POWER_BAD)/gates_open.v
+	@sed 's|^$(abspath $(TOP_POWER_DIR)/top_mixed.v)$$|$(abspath $(TOP_POWER_BAD)/gates_open.v)|' \
+	  $(TOP_POWER_DIR)/idle.f > $(TOP_POWER_BAD)/idle.f
+	@grep -qx '$(abspath $(TOP_POWER_BAD)/gates_open.v)' $(TOP_POWER_BAD)/idle.f
+	@if $(MEASURE_TOP_RUN) $(call measure_top_sim,$(TOP_POWER_BAD)/idle.f,top_idle_tb,$(TOP_POWER_BAD)/cache,1) \
+	  $(measure_known) +window_from_ns=$(TOP_POWER_IDLE_FROM) +window_cycles=1000 \
+	  > $(TOP_POWER_BAD)/gates_open.log 2>&1; then echo "idle run passed with the gates held open"; exit 1; fi
+	@grep -E '^ERROR u_lane' $(TOP_POWER_BAD)/gates_open.log | head -3
+	@grep -qx 'IDLE FAIL' $(TOP_POWER_BAD)/gates_open.log
+	@echo "SELFTEST PASS block idle power fails on swapped cases and on gates held open"
