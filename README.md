@@ -42,10 +42,11 @@ measured result, with the run and commit that produced it.
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% | 40.2% with the partition clock running, 0.20% with it stopped at the top's gate | `runs/lane_measure.rst` |
-| Idle power ratio, block | at most 15% | see `runs/top_measure.rst` | |
-| Scan shift | every chain | 5 of 5 partition chains pass; the top's 33 chains, see `runs/top_measure.rst` | `runs/lane_measure.rst` |
+| Idle power ratio, block | at most 15% | 11.60% (estimate: top measured, partitions from `u_lane0`) | `runs/top_measure.rst`, `10e0e37` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/lane_measure.rst`, `runs/top_measure.rst` |
+| SLVT share, top | at most 25% | 0% of the top's own cells | `runs/top_measure.rst` |
 | Static IR drop, partition | at most 1.0% | passes the sign-off ir check | `runs/lane_signoff_2.rst` |
-| Flat timing across levels | met | see `runs/flat_timing.txt` | |
+| Flat timing across levels | met | -270.6 ps setup at SS (func), hold met (+2.4 ps at FF), shift met | `runs/flat_timing.txt`, `fc8410b` |
 
 ## Known weaknesses
 
