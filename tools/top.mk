@@ -253,6 +253,7 @@ endef
 # $(1) folder, $(2) title, $(3) inputs
 define flat_summary
 	@{ echo "$(2)"; \
+	  echo "written by make flat-timing (scripts/flat_timing.tcl); do not edit"; \
 	  echo "commit  $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', working tree differs')"; \
 	  echo "date    $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "note    SRAM paths rest on the typical SRAM view with the partition's derate at both corners,"; \
