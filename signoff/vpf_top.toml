@@ -47,6 +47,41 @@ ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and each partition's scan inputs are rewired from the top's ports to the top's flops at the head of its chains"
 
+# Crossings of the top ring node and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ack_core_q", "u_ring.cross_request_q", "u_ring.ring_busy_q"]
+reason = "four-phase request and acknowledge between ring_clk and clk, and the ring-busy level that keeps the partition clocks running, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_clocks.u_ring_reset_sync.stage1", "u_clocks.u_ring_reset_sync.stage2"]
+reason = "the ring reset is asserted asynchronously and released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clocks.u_core_reset_sync.stage1", "u_clocks.u_core_reset_sync.stage2"]
+reason = "the core reset is asserted asynchronously and released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clocks.core_reset_n"]
+reason = "the core reset reaches the ring side only through the ring node's core-reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.read_data_q"]
+to     = ["u_ring.cross_read_q"]
+reason = "read data held stable by the core until its acknowledge, which the ring side takes through its synchronizer before it loads cross_read_q"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cross_addr_q", "u_ring.cross_data_q", "u_ring.cross_write_q"]
+to     = ["u_ring.commit_request_q", "u_ring.geom_ns_q", "u_ring.geom_nx_q", "u_ring.geom_ny_q", "u_ring.read_data_q"]
+reason = "address, data and write flag held stable by the ring side while the request is high; the core acts on them only after the request synchronizer"
+
 # Ports that the specification leaves unused
 [[allow]]
 what   = "unread_input"
