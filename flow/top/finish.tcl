@@ -6,7 +6,7 @@ source [file dirname [info script]]/../common/clock_arrivals.tcl
 source [file dirname [info script]]/../common/stitch_chains.tcl
 
 read_corner_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_layers
