@@ -103,7 +103,7 @@ endef
 TOP_STAGE_COMMON := $(TOP_SDC) $(TOP_FLOW) flow/common/clock_arrivals.tcl \
                     $(subst _SS.lib,_FF.lib,$(TOP_LANE_LIB))
 
-.PHONY: top-stitch top-cts top-repair top-route top-finish top-gds top-backend
+.PHONY: top-stitch top-cts top-repair top-route top-eco top-finish top-gds top-backend
 
 top-stitch: $(TOP_DIR)/stitch.odb
 
@@ -141,10 +141,19 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call top_stage,route)
 	@cat $(TOP_DIR)/route_overflow.rpt $(TOP_DIR)/route_slack_repaired.rpt $(TOP_DIR)/route_markers.rpt
 
+top-eco: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_STAGE_COMMON) flow/top/eco.tcl)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call top_stage,eco)
+	@cat $(TOP_DIR)/eco_markers.rpt
+
 top-finish: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_STAGE_COMMON) flow/top/finish.tcl flow/common/stitch_chains.tcl)
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb FORCE
+	$(call top_stamp,$(TOP_DIR)/eco.odb $(TOP_STAGE_COMMON) flow/top/finish.tcl flow/common/stitch_chains.tcl)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
 	$(call top_stage,finish)
