@@ -42,10 +42,10 @@ load_ff   = 10
 
 # Scan
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, and each partition's scan inputs are rewired from the top's ports to the top's flops at the head of its chains"
+reason = "scan flops are swapped in and stitched after synthesis; each partition's scan inputs are rewired from the top's scan ports to the top's flops at the head of its chains, and with scan_en at 0 the partition reads them nowhere, so they are held for the comparison"
 
 # Crossings of the top ring node and the reset synchronizers
 [[crossing]]
