@@ -36,6 +36,7 @@ Lane 2c5d1ce                    final         +21.5     0.0        +5.9       0 
 Lane 2c5d1ce                    sign-off      +55.0     0.0        +3.4       --        0    --              lane_signoff_3.rst
 Top fc9ac1b                     global route  -561.3    n/r        -29.5      468       --   --              top_second_pass.rst
 Top fc9ac1b                     final         -270.6    -4,721     +12.7      --        3,039  295,828      top_second_pass.rst
+Top 10e0e37                     sign-off      -347.3    n/r        met        --        3,039  --           top_signoff_1.rst
 ==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

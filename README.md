@@ -15,8 +15,9 @@ one filter lane and twelve `fakeram_256x64` SRAMs.
 The design is **not signed off**. The partition is routed and has had
 whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
 layout in `runs/lane_signoff_3.rst`). The top is routed with the
-partitions' abstracts, and its first whole sign-off run is recorded in
-`runs/top_signoff_1.rst`. Every open item stands in `signoff/pending` with
+partitions' abstracts, and its first whole sign-off run ended `SIGNOFF
+FAIL` with 16 checks passed (`runs/top_signoff_1.rst`); the partition's
+last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open. Every open item stands in `signoff/pending` with
 its figure.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
@@ -30,7 +31,9 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
-| Core clock, top | 1.0 GHz at SS | see the top's sign-off run | `runs/top_signoff_1.rst` |
+| Core clock, top | 1.0 GHz at SS | -347.3 ps setup at SS on 102 ends into the upper partitions; hold met | `runs/top_signoff_1.rst`, `10e0e37` |
+| Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
+| Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
 | Top global route | no overflow | 468 gcells over before the detailed route | `runs/top_second_pass.rst`, `fc9ac1b` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar`, `59d9f00` |
@@ -54,6 +57,9 @@ measured result, with the run and commit that produced it.
   SS: the wire from the band to an upper partition is about 240 um with no
   repeater site, and the router takes part of it on M3 and M5 in the
   column channels.
+- The top's detailed route leaves 3,039 markers with 453 shorts at the top
+  of the band beside the channel mouths and the hub, and its static drop
+  is 6.78% and 9.55% against 2.0%, at cells beside the funnels.
 - The top's clock tree reaches the partitions' clock pins over a spread of
   about 140 ps at SS, and the upper row's clock pins see a slow edge over
   the same unbuffered run.
