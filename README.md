@@ -81,8 +81,8 @@ measured result, with the run and commit that produced it.
 - The bench's twelve runs take 33 to 49 s in the sign-off build,
   depending on the machine's load, against the 40 s that it aims at. About
   two thirds of the simulated time is the ring writes that load the tables.
-- CI takes about 35 minutes against the 20 it aims at: the mutation run
-  takes about 18 minutes and the undecided equivalence job 10.
+- CI takes about 28 minutes against the 20 it aims at: the mutation run
+  takes about 11 minutes and the undecided equivalence job 9.
 
 ## Repository
 
