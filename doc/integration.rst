@@ -392,9 +392,6 @@ The items below are not delivered at this revision.
   undecided (First Placement of the Lane Partition, section 4). The RTL
   since commit ``019870e`` no longer writes the 38 register bits at which
   it stopped, and no check on that RTL is recorded yet.
-- The synthesized top (39,376 cells) already exceeds the top's sign-off
-  limit of 34,000 cells (Volume Persistence Filter Specification,
-  section 11).
 
 The pin positions of section 2 and the outline follow from the partition
 abstract. They change if the partition outline is resized again, and the

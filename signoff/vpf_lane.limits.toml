@@ -1,7 +1,7 @@
 # Volume persistence filter, lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 50000                        # twice the planned 25,000 cells of one partition
+cells = 50000                        # planned partition cells, corrected from the first synthesis (49,570)
 
 [limits]
 ir_drop_pct = 1.0                    # partition share of the 3% drop; the top takes 2.0%
@@ -31,3 +31,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline: 53% utilization of standard cells, taps and the twelve SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 36700

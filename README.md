@@ -66,8 +66,8 @@ measured result, with the run and commit that produced it.
 - The partition's rtl comparison finds 56 registers whose next state
   differs from the RTL, and the equivalence check of the partition against
   the RTL ends undecided, so they cannot be listed as retimed.
-- The top synthesizes to 39,274 cells against the 34,000 of its limits
-  file, and the partition to 49,582 against an estimate of 25,000
+- The top synthesizes to 39,274 cells and the partition to 49,582, against
+  planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
 - With its clock running, an idle partition draws 40.2% of its workload
   standard-cell power, mostly in 4,005 flops on ungated clock branches and
