@@ -623,12 +623,26 @@ hops run through the row channel and an upper partition's through the
 north margin, so that the ring keeps out of the channel mouths. Each
 partition's ``lane_id`` comes from tie cells of its own in the band.
 
-The channels have no rows, so every cell of the top stands in the band. Repeaters in the column channels drew
-the upper row's wires into channels that the lower row's crossbar wires
-already fill (run record Top Placement Trials on a Stand-in Partition
-Abstract, section 3). The upper row's wires therefore have no repeater site
-between the band and their pins, and the partition's outputs are sized for
-that wire (section 11).
+Every register and logic gate of the top stands in the band. The lower
+row's column channels and the lower part of the east margin have no rows
+and carry that row's crossbar wires only. The upper row's column channels,
+the upper part of the east margin and the row channel keep rows for
+repeaters and clock buffers. The upper row's crossbar and stream wires are
+therefore repeated next to their pins, at the south end of the upper
+partition, and again at the top of the band, and run between the two on
+M7 over the lower row. Those channels stay blocked through global
+placement, so the band's cells are legal before they open, and the
+floorplan check fails on any cell there other than a buffer, an inverter
+or a tap.
+
+The hop that sets the budget is the M7 run over a lower partition, about
+235 um from the row channel to the top of the band. With the kit's M7 at
+12.5 ohm and 0.147 fF a micrometre, that wire is 2.9 kOhm and 35 fF, and
+a BUFx12f drives it with an Elmore delay of about 50 ps. The longest
+single-cycle net, from a hub register to an upper partition's ``breq_`` or
+``xrsp_`` input (about 610 um, section 10.2), thus has repeater sites in
+the band, in the row channel and beside its pin, and no part of it longer
+than that M7 run goes unrepeated.
 
 10.2 Derived sizes and margins
 ------------------------------

@@ -123,23 +123,21 @@ def main():
         if x < die[0] or y < die[1] or x + width > die[2] + 1e-6 or y + height > die[3] + 1e-6:
             fail("%s lies outside the die" % name)
 
-    # Channel keep-outs
+    # Channel keep-outs: the lower row's channels route only, while the
+    # upper row's channels and the row channel keep rows for repeaters
     for k, (left, right) in enumerate(zip(xs[:-1], xs[1:])):
-        for row in ys:
+        for row in ys[:1]:
             box = (left + width, row, right, row + height)
             if not any(b[0] <= box[0] + 1e-3 and b[2] >= box[2] - 1e-3 and b[1] <= box[1] + 1e-3
                        and b[3] >= box[3] - 1e-3 for b in blockages):
                 fail("channel %d at y %.3f um has no placement blockage" % (k + 1, row))
-    margin_box = (xs[-1] + width, ys[0], die[2], ys[1] + height)
-    if margin_box[2] - margin_box[0] > CHANNEL_MAX + 1e-3 or margin_box[2] <= margin_box[0]:
-        fail("east margin is %.3f um wide" % (margin_box[2] - margin_box[0]))
-    elif not any(b[0] <= margin_box[0] + 1e-3 and b[2] >= margin_box[2] - 1e-3 and b[1] <= margin_box[1] + 1e-3
-                 and b[3] >= margin_box[3] - 1e-3 for b in blockages):
-        fail("east margin has no placement blockage")
-    row_box = (die[0], ys[0] + height, die[2], ys[1])
-    if not any(b[0] <= row_box[0] + 1e-3 and b[2] >= row_box[2] - 1e-3 and b[1] <= row_box[1] + 1e-3
-               and b[3] >= row_box[3] - 1e-3 for b in blockages):
-        fail("row channel has no placement blockage")
+    for row in ys[:1]:
+        margin_box = (xs[-1] + width, row, die[2], row + height)
+        if margin_box[2] - margin_box[0] > CHANNEL_MAX + 1e-3 or margin_box[2] <= margin_box[0]:
+            fail("east margin is %.3f um wide" % (margin_box[2] - margin_box[0]))
+        elif not any(b[0] <= margin_box[0] + 1e-3 and b[2] >= margin_box[2] - 1e-3 and b[1] <= margin_box[1] + 1e-3
+                     and b[3] >= margin_box[3] - 1e-3 for b in blockages):
+            fail("east margin at y %.3f um has no placement blockage" % row)
 
     # Logic only in the band
     stray = [c for c in components if c[1] != "vpf_lane" and c[3] >= ys[0]

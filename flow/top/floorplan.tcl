@@ -61,18 +61,28 @@ set array_bottom [lindex $rows 0 0]
 set array_top [lindex $rows end 1]
 set die [$block getDieArea]
 set channels {}
+set repeater_channels {}
+set lower_row [lindex $rows 0]
+set upper_row [lindex $rows end]
 foreach row $rows {
   foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-    lappend channels [list [lindex $left 1] [lindex $row 0] [lindex $right 0] [lindex $row 1]]
+    set box [list [lindex $left 1] [lindex $row 0] [lindex $right 0] [lindex $row 1]]
+    lappend channels $box
+    if {$row eq $upper_row} { lappend repeater_channels $box }
   }
 }
 foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
-  lappend channels [list [$die xMin] [lindex $lower 1] [$die xMax] [lindex $upper 0]]
+  set box [list [$die xMin] [lindex $lower 1] [$die xMax] [lindex $upper 0]]
+  lappend channels $box
+  lappend repeater_channels $box
 }
 
 # The east margin is the channel of the last column's crossbar edge, and
 # the north margin carries the ring between the upper partitions.
-lappend channels [list [lindex $columns end 1] $array_bottom [$die xMax] $array_top]
+lappend channels [list [lindex $columns end 1] [lindex $lower_row 0] [$die xMax] [lindex $lower_row 1]]
+set box [list [lindex $columns end 1] [lindex $upper_row 0] [$die xMax] [lindex $upper_row 1]]
+lappend channels $box
+lappend repeater_channels $box
 lappend channels [list [$die xMin] $array_top [$die xMax] [$die yMax]]
 # Below each channel mouth the band keeps a funnel without cells, where the
 # crossbar wires that come down the channel turn east and west. With cells
@@ -102,12 +112,14 @@ puts "floorplan: [llength $channels] channels, band below [expr {$array_bottom /
 # ---------------------------------------------------------------------------
 cut_rows -halo_width_x 0.5 -halo_width_y 0.5
 
-# The channels lose their rows and hold routing only. Repeaters in the
-# column channels pinned the upper row's wires into them, where the lower
-# row's crossbar wires already fill the tracks. Without them the wires leave
-# through the row channel and run on M7 over the lower row. Rows in the row
-# channel gained no slack and let resized logic drift in.
+# The upper row's column channels, the upper east margin and the row
+# channel keep their rows for repeaters and clock buffers. There the upper
+# row's crossbar wires are repeated next to their pins and again before
+# they run on M7 over the lower row, whose column channels stay plain and
+# carry its own crossbar wires. The channels stay blocked through global
+# placement, so the band's logic is placed before they open.
 foreach box $channels {
+  if {$box in $repeater_channels} continue
   set removed 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]

@@ -30,20 +30,26 @@ close $report
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density 0.3
+detailed_placement
 
 # Channels that keep rows open to repeaters and clock buffers from here on.
+# The band's cells are legal before they open, so none moves into them.
+# The repair placed no buffer under a soft blockage, so the blockage goes.
 set block [ord::get_db_block]
+set opened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax]
         && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
-      $blockage setSoft
+      odb::dbBlockage_destroy $blockage
+      incr opened
       break
     }
   }
 }
+puts "place: $opened channels opened to repeaters"
 
 # ---------------------------------------------------------------------------
 # Repair
