@@ -37,6 +37,10 @@ Lane 2c5d1ce                    sign-off      +55.0     0.0        +3.4       --
 Top fc9ac1b                     global route  -561.3    n/r        -29.5      468       --   --              top_second_pass.rst
 Top fc9ac1b                     final         -270.6    -4,721     +12.7      --        3,039  295,828      top_second_pass.rst
 Top 10e0e37                     sign-off      -347.3    n/r        met        --        3,039  --           top_signoff_1.rst
+Top 5a74d7f, soft channel rows  global route  -140.1    -816       -8.0       92        --   295,412         top_repeater_rows.rst
+Top 5a74d7f, channel rows open  global route  -124.6    -1,077     -8.1       192       --   294,832         top_repeater_rows.rst
+Top 5a74d7f                     repair        +29.1     0.0        +10.0      --        --   295,329         top_repeater_rows.rst
+Top 5a74d7f                     route (GR)    -367.7    n/r        +12.3      222       --   --              top_repeater_rows.rst
 ==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
