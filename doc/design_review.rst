@@ -16,7 +16,9 @@ second reading. P1 was found later by the model check of the slab rotation
 (VPF Slab Rotation Models, section 6.1). T1 and T2 were found by the global
 routes of the top, on a stand-in partition abstract and then on the
 partition's own abstract. V1 to V8 came from a review of the revised top
-floorplan by a reviewer who had no part in it. Every fix is part of the Volume Persistence
+floorplan by a reviewer who had no part in it, and Q1 to Q5 from a
+review of the repeater-row arrangement of the top, given the requirements
+and the specification alone. Every fix is part of the Volume Persistence
 Filter Specification and the VPF Interface Specification. A later change to the architecture is reviewed in the same
 way and added here.
 
@@ -266,4 +268,53 @@ The findings are listed below with the test or run that covers each.
        the band over about 337 um, with slews of 402 to 612 ps.
      - low
      - Open; the pins are constant in operation.
+     - the top's electrical check
+   * - Q1
+     - The specification lets an upper partition's crossbar wires run
+       down a column channel, which also carries the lower row's. A
+       channel of 11.682 um has 182 M7 tracks, so at least 113 of lane 5's
+       300 wires fall to M5 or M3, and from the repeater beside the pin
+       they run about 320 um unrepeated: 343 ps of slew and an arrival of
+       659 ps at ``breq_`` on M5 (784 ps on M3) against the 650 ps budget.
+     - high
+     - Open. The upper row's wires must stay on M7 over the lower
+       partition and be repeated again in the row channel. The global
+       route of the repeater-row floorplan took them down the lower
+       channels on M3, and taking away horizontal capacity in the row
+       channel overflowed it (4,721 gcells).
+     - Top Repeater Rows, sections 4 and 5; the top's slack and
+       electrical checks
+   * - Q2
+     - Repair before routing uses the kit's average wire, on which the
+       235 um hop from the row channel to the band is 7.6 kOhm and
+       40.7 fF, a 319 ps slew from a BUFx12f, so repair spends area and
+       SLVT on misses that M7 does not have.
+     - medium
+     - Open. Repair of the hops needs parasitics from global route, or an
+       estimate with M7's values.
+     - Top Repeater Rows, section 3; the top's SLVT share
+   * - Q3
+     - Every clock branch to the upper row crosses at least 235 um with no
+       site. On the kit's clock estimate a BUFx12f gives a 429 ps slew,
+       and a tree balanced on that estimate reaches the upper partitions
+       about 174 ps early once routed on M7.
+     - medium
+     - Open. Fixed clock buffers at the top of the band and in the row
+       channel, the branch on M7, and balance again after routing.
+     - the top's clocks check and the clock arrivals of the finish stage
+   * - Q4
+     - The specification's floorplan table called every channel routing
+       only, the farthest crossbar pin is about 670 um from the hub rather
+       than 610, and the 50 ps of the M7 hop left out the driver (about
+       115 ps for the stage).
+     - low
+     - The floorplan table and the hop figures of section 10.1 now match
+       the text.
+     - floorplan check
+   * - Q5
+     - The ring hops from the band to lane 0 and from lane 7 to the band
+       have no stated route, and down a lower channel on M3 they give
+       364 ps of slew.
+     - low
+     - Open, with V6.
      - the top's electrical check

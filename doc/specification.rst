@@ -590,9 +590,11 @@ Lane logic            east 93.5 um of the partition and the 62.0 um below the SR
 Top outline           661.554 x 579.420 um
 Partition slots       lanes 0 to 3 in the west half, 4 to 7 in the east half (table below)
 Columns               all as drawn (R0), crossbar edges east, each facing a channel of its own
-Channels              11.682 um between columns, 11.916 um between the rows, routing only
-Margins               11.988 um east of column 4 for its crossbar wires, 6.12 um north for the
-                      ring, routing only
+Channels              11.682 um between columns, 11.916 um between the rows; rows for repeaters
+                      and clock buffers in the upper row's channels and the row channel, the lower
+                      row's channels routing only
+Margins               11.988 um east of column 4 for its crossbar wires (rows beside the upper
+                      row only), 6.12 um north for the ring, routing only
 Band                  100.224 um along the south edge, full width, crossbar hub at its centre
 Funnels               28 um wide and 20 um deep without cells below each channel mouth
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, from 4 um above
@@ -638,9 +640,10 @@ or a tap.
 The hop that sets the budget is the M7 run over a lower partition, about
 235 um from the row channel to the top of the band. With the kit's M7 at
 12.5 ohm and 0.147 fF a micrometre, that wire is 2.9 kOhm and 35 fF, and
-a BUFx12f drives it with an Elmore delay of about 50 ps. The longest
+a BUFx12f drives it in about 115 ps at SS, of which about 50 ps is the
+wire's Elmore delay. The longest
 single-cycle net, from a hub register to an upper partition's ``breq_`` or
-``xrsp_`` input (about 610 um, section 10.2), thus has repeater sites in
+``xrsp_`` input (up to about 670 um to lane 5's highest crossbar pin), thus has repeater sites in
 the band, in the row channel and beside its pin, and no part of it longer
 than that M7 run goes unrepeated.
 

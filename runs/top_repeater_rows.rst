@@ -100,6 +100,12 @@ channels. Closing those channels to it failed before (record Top Second
 Pass, trials 3, 4 and 7) because the lower row's own crossbar wires need
 them.
 
+A third trial took 70% of the M2, M4 and M6 capacity away from the global
+router in the row channel, so that those nets could not run along it. The
+row channel then overflowed (4,721 gcells, the tightest at (338.6, 343.1)
+um, 150% of what detailed routing can fill) with WNS -124.9 ps, and the
+change was not kept.
+
 5. Not yet done
 ---------------
 
