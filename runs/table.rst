@@ -12,36 +12,36 @@ in global-route gcells, and area is the standard-cell and macro area over
 the core. The record named in the last column gives the cause, the fix and
 the report lines.
 
-==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
-Run                             Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)      Record
-==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
-Lane, 72k cells, empty channel  placement     -191.0    -10,792.6  -8.7       --        --   21,475 (54%)    lane_first_place.rst
-Lane, 72k cells, channel rows   placement     0.0       0.0        -8.7       --        --   21,453 (54%)    lane_first_place.rst
-Lane 51f9c4a, 133 x 266 um      placement     +44.1     0.0        -8.7       --        --   19,318 (54.6%)  lane_first_place.rst
-Lane 51f9c4a                    clock tree    -63.1     -353.7     -38.5      --        --   --              lane_backend_1.rst
-Lane 51f9c4a                    repair        +43.2     0.0        +10.0      --        --   20,622          lane_backend_1.rst
-Lane 51f9c4a                    global route  +42.2     n/r        +9.8       0         --   --              lane_backend_1.rst
-Lane 51f9c4a                    final         +47.8     0.0        +4.6       0         9    20,811 (59%)    lane_backend_1.rst
-Top, stand-in partition view    placement     -167.5    -14,500    --         --        --   --              top_standin_trials.rst
-Top d49ca57                     placement     +21.8     0.0        -20.3      --        --   292,383         top_first_pass.rst
-Top d49ca57                     global route  -149.8    -2,950     -20.2      16,647    --   292,383         top_first_pass.rst
-Lane 018d75e, 133 x 266 um      final         +23.8     0.0        +7.2       0         0    21,265 (60%)    lane_signoff_2.rst
-Lane 018d75e                    sign-off      +33.5     0.0        +6.3       --        0    --              lane_signoff_2.rst
-Top, R0 columns, band 70 um     global route  -209.2    -3,829     -20.2      3,426     --   292,020         top_second_pass.rst
-Top, band 100, ring north, tie  global route  --        --         --         2,429     --   --              top_second_pass.rst
-Top, funnels below the mouths   global route  -257.6    -4,747     -8.1       1,399     --   293,296         top_second_pass.rst
-Top 5c243e9, lane aspect 2.0    detailed      --        --         --         1,592     40,403  --           top_second_pass.rst
-Lane 2c5d1ce, 153.6 x 230.6 um  placement     +41.2     0.0        -8.7       --        --   19,409 (55%)    top_second_pass.rst
-Lane 2c5d1ce                    final         +21.5     0.0        +5.9       0         0    21,157 (60%)    top_second_pass.rst
-Lane 2c5d1ce                    sign-off      +55.0     0.0        +3.4       --        0    --              lane_signoff_3.rst
-Top fc9ac1b                     global route  -561.3    n/r        -29.5      468       --   --              top_second_pass.rst
-Top fc9ac1b                     final         -270.6    -4,721     +12.7      --        3,039  295,828      top_second_pass.rst
-Top 10e0e37                     sign-off      -347.3    n/r        met        --        3,039  --           top_signoff_1.rst
-Top 5a74d7f, soft channel rows  global route  -140.1    -816       -8.0       92        --   295,412         top_repeater_rows.rst
-Top 5a74d7f, channel rows open  global route  -124.6    -1,077     -8.1       192       --   294,832         top_repeater_rows.rst
-Top 5a74d7f                     repair        +29.1     0.0        +10.0      --        --   295,329         top_repeater_rows.rst
-Top 5a74d7f                     route (GR)    -367.7    n/r        +12.3      222       --   --              top_repeater_rows.rst
-==============================  ============  ========  =========  =========  ========  ===  ==============  ======================
+==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
+Run                             Stage         WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)      Record
+==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
+Lane, 72k cells, empty channel  placement     -191.0    -10,792.6  -8.7       --        --      21,475 (54%)    lane_first_place.rst
+Lane, 72k cells, channel rows   placement     0.0       0.0        -8.7       --        --      21,453 (54%)    lane_first_place.rst
+Lane 51f9c4a, 133 x 266 um      placement     +44.1     0.0        -8.7       --        --      19,318 (54.6%)  lane_first_place.rst
+Lane 51f9c4a                    clock tree    -63.1     -353.7     -38.5      --        --      --              lane_backend_1.rst
+Lane 51f9c4a                    repair        +43.2     0.0        +10.0      --        --      20,622          lane_backend_1.rst
+Lane 51f9c4a                    global route  +42.2     n/r        +9.8       0         --      --              lane_backend_1.rst
+Lane 51f9c4a                    final         +47.8     0.0        +4.6       0         9       20,811 (59%)    lane_backend_1.rst
+Top, stand-in partition view    placement     -167.5    -14,500    --         --        --      --              top_standin_trials.rst
+Top d49ca57                     placement     +21.8     0.0        -20.3      --        --      292,383         top_first_pass.rst
+Top d49ca57                     global route  -149.8    -2,950     -20.2      16,647    --      292,383         top_first_pass.rst
+Lane 018d75e, 133 x 266 um      final         +23.8     0.0        +7.2       0         0       21,265 (60%)    lane_signoff_2.rst
+Lane 018d75e                    sign-off      +33.5     0.0        +6.3       --        0       --              lane_signoff_2.rst
+Top, R0 columns, band 70 um     global route  -209.2    -3,829     -20.2      3,426     --      292,020         top_second_pass.rst
+Top, band 100, ring north, tie  global route  --        --         --         2,429     --      --              top_second_pass.rst
+Top, funnels below the mouths   global route  -257.6    -4,747     -8.1       1,399     --      293,296         top_second_pass.rst
+Top 5c243e9, lane aspect 2.0    detailed      --        --         --         1,592     40,403  --              top_second_pass.rst
+Lane 2c5d1ce, 153.6 x 230.6 um  placement     +41.2     0.0        -8.7       --        --      19,409 (55%)    top_second_pass.rst
+Lane 2c5d1ce                    final         +21.5     0.0        +5.9       0         0       21,157 (60%)    top_second_pass.rst
+Lane 2c5d1ce                    sign-off      +55.0     0.0        +3.4       --        0       --              lane_signoff_3.rst
+Top fc9ac1b                     global route  -561.3    n/r        -29.5      468       --      --              top_second_pass.rst
+Top fc9ac1b                     final         -270.6    -4,721     +12.7      --        3,039   295,828         top_second_pass.rst
+Top 10e0e37                     sign-off      -347.3    n/r        met        --        3,039   --              top_signoff_1.rst
+Top 5a74d7f, soft channel rows  global route  -140.1    -816       -8.0       92        --      295,412         top_repeater_rows.rst
+Top 5a74d7f, channel rows open  global route  -124.6    -1,077     -8.1       192       --      294,832         top_repeater_rows.rst
+Top 5a74d7f                     repair        +29.1     0.0        +10.0      --        --      295,329         top_repeater_rows.rst
+Top 5a74d7f                     route (GR)    -367.7    n/r        +12.3      222       --      --              top_repeater_rows.rst
+==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
 detailed router's markers. The lane's nine DRC markers are one M4 spacing marker at
