@@ -95,3 +95,12 @@ handoff: lane-backend top-backend
 	  $(TOP_DIR)/views/vpf_top_TT.lib $(TOP_DIR)/views/vpf_top_FF.lib $(TOP_DIR)/final.v \
 	  $(TOP_DIR)/final.spef constraints/vpf_top_func.sdc constraints/vpf_top_shift.sdc \
 	  $(HANDOFF_DIR)/vpf_top/
+
+# ---------------------------------------------------------------------------
+# Pin order of the west and east edges, for the integration notes
+# ---------------------------------------------------------------------------
+.PHONY: pin-order
+pin-order: $(BUILD)/vpf_top/synth.v
+	python3 flow/top/floorplan.py --lef $(TOP_LANE_LEF) --netlist $(BUILD)/vpf_top/synth.v \
+	  --geometry $(BUILD)/vpf_top/pin_order_geometry.tcl --pins $(BUILD)/vpf_top/pin_order_pins.tcl \
+	  --band $(TOP_BAND) --pin-table doc/pin_order.rst

@@ -60,47 +60,17 @@ The west and east pins lie inside the band of the block's own logic, which
 runs along the south edge up to y = 100.224 um, so the neighbours' buses
 reach them on M4 without crossing a partition.
 
-2.2 West edge
--------------
+2.2 West and east edges
+-----------------------
 
-The beamformer and the DMA see the west pins in the order below, from the
-south upwards. Bus bits rise from bit 0 at the south end.
+The beamformer, the DMA and the renderer see the west and east pins in the
+order below, from the south upwards, each bus from bit 0 at its south end
+on every second M4 track (0.096 um). The budget is the delay outside the
+block against the mean arrival of ``clk`` at the port registers. The table
+is written by the top floorplan script from the data that places the pins
+(``make pin-order``).
 
-=======================  =======  ==================
-Pins                     Count    y (um)
-=======================  =======  ==================
-``vol_tdata`` 0 to 255   256      4.044 to 28.524
-``vol_tvalid``           1        28.620
-``vol_tlast``            1        28.716
-``vol_tuser``            1        28.812
-``vol_tready``           1        28.908
-``fill_tdata`` 0 to 255  256      29.004 to 53.484
-``fill_tvalid``          1        53.580
-``fill_tlast``           1        53.676
-``fill_tuser``           1        53.772
-``fill_tready``          1        53.868
-=======================  =======  ==================
-
-2.3 East edge
--------------
-
-The renderer and the DMA see the east pins in the order below, from the
-south upwards, at the same heights as the west pins.
-
-========================  =======  ==================
-Pins                      Count    y (um)
-========================  =======  ==================
-``filt_tdata`` 0 to 255   256      4.044 to 28.524
-``filt_tvalid``           1        28.620
-``filt_tlast``            1        28.716
-``filt_tuser``            1        28.812
-``filt_tready``           1        28.908
-``spill_tdata`` 0 to 255  256      29.004 to 53.484
-``spill_tvalid``          1        53.580
-``spill_tlast``           1        53.676
-``spill_tuser``           1        53.772
-``spill_tready``          1        53.868
-========================  =======  ==================
+.. include:: pin_order.rst
 
 2.4 South edge
 --------------

@@ -118,6 +118,54 @@ def south_pins(bits, die_w, step):
     return [(bit, "M5", first + k * pitch, 0.0) for k, bit in enumerate(bits)]
 
 
+# Budgets that the neighbours see, in ps: input delay for inputs and output
+# delay for outputs, against clk.
+EDGE_BUDGETS = {"vol_": (450, 500), "fill_": (450, 500), "filt_": (450, 500), "spill_": (450, 500)}
+
+
+def pin_table(pins, ports, path):
+    groups = []
+    for bit, layer, x, y in pins:
+        if not bit.startswith(tuple(EDGE_BUDGETS)):
+            continue
+        name = bit.split("[")[0]
+        index = int(bit.split("[")[1].rstrip("]")) if "[" in bit else None
+        if groups and groups[-1]["name"] == name and index is not None:
+            groups[-1]["last"] = (index, y)
+            groups[-1]["count"] += 1
+            continue
+        groups.append({"name": name, "edge": "west" if x == 0.0 else "east", "layer": layer,
+                       "x": x, "first": (index, y), "last": (index, y), "count": 1})
+    rows = []
+    for order, group in enumerate(groups, 1):
+        prefix = group["name"].split("_")[0] + "_"
+        direction = ports[group["name"]]
+        budget = EDGE_BUDGETS[prefix][0 if direction == "input" else 1]
+        bits = "%d to %d" % (group["first"][0], group["last"][0]) if group["count"] > 1 else "--"
+        span = ("%.3f to %.3f" % (group["first"][1], group["last"][1]) if group["count"] > 1
+                else "%.3f" % group["first"][1])
+        kind = "input delay" if direction == "input" else "output delay"
+        rows.append((str(order), group["edge"], "``%s``" % group["name"], direction, bits,
+                     group["layer"], "%.3f" % group["x"], span, "%d ps %s" % (budget, kind)))
+    head = ("Order", "Edge", "Port", "Direction", "Bits", "Layer", "x (um)", "y (um)", "Budget")
+    widths = [max(len(r[k]) for r in rows + [head]) for k in range(len(head))]
+    rule = "  ".join("=" * w for w in widths)
+    line = lambda r: "  ".join(v.ljust(w) for v, w in zip(r, widths)).rstrip()
+    with open(path, "w") as out:
+        out.write(".. Written by flow/top/floorplan.py from the synthesized netlist; do not edit.\n\n")
+        out.write("\n".join([rule, line(head), rule] + [line(r) for r in rows] + [rule]) + "\n")
+
+
+def port_directions(netlist):
+    text = open(netlist).read()
+    header = re.search(r"module\s+vpf_top\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    directions = {}
+    for direction, names in re.findall(r"^\s*(input|output)\s*(?:\[\d+:\d+\])?\s*([^;]+);", header.group(2), re.M):
+        for name in names.split(","):
+            directions[name.strip()] = direction
+    return directions
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -125,6 +173,7 @@ def main():
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--band", type=float, default=BAND)
+    parser.add_argument("--pin-table", help="reStructuredText table of the west and east pins")
     args = parser.parse_args()
 
     width, height = lef_size(args.lef, "vpf_lane")
@@ -162,6 +211,8 @@ def main():
         for bit, layer, x, y in pins:
             out.write("place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -force_to_die_boundary\n"
                       % (bit, layer, x, y))
+    if args.pin_table:
+        pin_table(pins, port_directions(args.netlist), args.pin_table)
     print("floorplan.py: die %.3f x %.3f um, channels %.3f and %.3f um, %d pins"
           % (die_w, die_h, plan["channel_x"], plan["channel_y"], len(pins)))
 
