@@ -17,7 +17,14 @@ whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
 layout in `runs/lane_signoff_3.rst`). The top is routed with the
 partitions' abstracts, and its first whole sign-off run ended `SIGNOFF
 FAIL` with 16 checks passed (`runs/top_signoff_1.rst`); the partition's
-last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open. Every open item stands in `signoff/pending` with
+last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open.
+Since then the top's floorplan keeps repeater rows in the upper row's
+channels and the row channel (`runs/top_repeater_rows.rst`). Judged at
+global route it reached -124.6 ps with 192 gcells over, against -561.3 ps
+and 468 for the routed floorplan, but its route stage lost slew and setup
+on the hops that the router took down the lower channels on M3, so no
+layout of it is routed and the sign-off figures below are still those of
+the earlier floorplan. Every open item stands in `signoff/pending` with
 its figure.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
@@ -35,6 +42,7 @@ measured result, with the run and commit that produced it.
 | Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
 | Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
 | Top global route | no overflow | 468 gcells over before the detailed route | `runs/top_second_pass.rst`, `fc9ac1b` |
+| Top global route, repeater rows | no overflow | 192 gcells over, WNS -124.6 ps at SS (ideal clocks); not routed | `runs/top_repeater_rows.rst`, `5a74d7f` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar`, `59d9f00` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `2c5d1ce` |
@@ -54,9 +62,11 @@ measured result, with the run and commit that produced it.
 ## Known weaknesses
 
 - The top's crossbar and stream paths into the upper row miss the clock at
-  SS: the wire from the band to an upper partition is about 240 um with no
-  repeater site, and the router takes part of it on M3 and M5 in the
-  column channels.
+  SS. The repeater rows now give those wires sites beside the upper pins
+  and in the row channel, but the global router still takes many of the
+  hops from the row channel to the band down the lower column channels on
+  M3 instead of M7 over the partition, where repair cannot meet the slew
+  limit (design review Q1 to Q3).
 - The top's detailed route leaves 3,039 markers with 453 shorts at the top
   of the band beside the channel mouths and the hub, and its static drop
   is 6.78% and 9.55% against 2.0%, at cells beside the funnels.
@@ -135,6 +145,7 @@ Other targets:
 | `make top-backend` | routed top level and its GDS |
 | `make flat-timing` | timing of both levels with extracted parasitics |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
+| `make pin-order` | the west and east pin order of the integration notes, from the floorplan script |
 | `make handoff` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDC |
 
 `build/` holds every result and is never committed.
