@@ -74,22 +74,25 @@ module lane_bank
   // ---------------------------------------------------------------------------
   // The local request passes as many stages as the hub adds to a crossbar
   // request, so it meets the SRAM in slot 0, where no crossbar request is due.
-  logic                    local_stage_valid [HUB_STAGES+1];
-  logic [REQUEST_BITS-1:3] local_stage_data  [HUB_STAGES+1];
+  logic                    local_stage_valid [HUB_STAGES];
+  logic [REQUEST_BITS-4:0] local_stage_data  [HUB_STAGES];
 
-  assign local_stage_valid[0] = local_valid;
-  assign local_stage_data[0]  = {local_region, local_slot, local_plane};
-
-  for (genvar stage = 1; stage <= HUB_STAGES; stage++) begin : g_local_request
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < HUB_STAGES; stage++) begin
         local_stage_valid[stage] <= 1'b0;
-      end else begin
+      end
+    end else begin
+      local_stage_valid[0] <= local_valid;
+      for (int stage = 1; stage < HUB_STAGES; stage++) begin
         local_stage_valid[stage] <= local_stage_valid[stage-1];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    local_stage_data[0] <= local_valid ? {local_region, local_slot, local_plane} : '0;
+    for (int stage = 1; stage < HUB_STAGES; stage++) begin
       local_stage_data[stage] <= local_stage_valid[stage-1] ? local_stage_data[stage-1] : '0;
     end
   end
@@ -101,12 +104,12 @@ module lane_bank
     if (!rst_n) begin
       local_input_valid <= 1'b0;
     end else begin
-      local_input_valid <= local_stage_valid[HUB_STAGES];
+      local_input_valid <= local_stage_valid[HUB_STAGES-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    local_input_data <= local_stage_valid[HUB_STAGES] ? local_stage_data[HUB_STAGES] : '0;
+    local_input_data <= local_stage_valid[HUB_STAGES-1] ? local_stage_data[HUB_STAGES-1] : '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -361,8 +364,8 @@ module lane_bank
 
   always_comb begin
     local_stages_busy = 1'b0;
-    for (int stage = 1; stage <= HUB_STAGES; stage++) begin
-      local_stages_busy = local_stages_busy | local_stage_valid[stage] | return_stage_valid[stage];
+    for (int stage = 0; stage < HUB_STAGES; stage++) begin
+      local_stages_busy = local_stages_busy | local_stage_valid[stage] | return_stage_valid[stage+1];
     end
   end
 

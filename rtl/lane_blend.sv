@@ -143,7 +143,7 @@ module lane_blend
 
   logic [3:0]            stage2_row;
   logic [VOXEL_BITS:0]   stage2_forward  [4];
-  logic [VOXEL_BITS-1:2] stage2_backward [4];
+  logic [VOXEL_BITS-3:0] stage2_backward [4];
   logic [3:0]            stage2_count    [4];
   logic [VOXEL_BITS-1:0] stage2_value    [4];
 
