@@ -885,7 +885,8 @@ rate16               rate16      NX = 16, ``brick_cycles``, 128 bricks whose shi
                                  column alone decides, one for each column of every lane
 stalls               stalls      random back-pressure and idle gaps on every stream, ``vol_`` held for 400
                                  cycles inside one brick of each lane
-geometry             geometry    smallest slab, geometry changes between volumes, small-slab rate bound
+geometry             geometry    smallest slab, geometry changes between volumes, each written only after
+                                 the volume before has latched its own, small-slab rate bound
 oneslab              oneslab     one-slab volumes with a looping DMA, no hang, small-slab rate bound
 weights              weights     table writes during traffic, take-up only after COMMIT, a COMMIT that
                                  is pending while the volume before arrives, every shadow word of every
@@ -899,6 +900,18 @@ reset_both           resets      both resets together at minimum length from a r
 idle                 resets      gating after ``IDLE_HOLD`` cycles, wake by every source, no wake by frames
                                  to unused ring nodes, idle power activity
 ===================  ==========  ===========================================================================
+
+In the geometry run the geometry of volume v+1 is written only after
+volume v has latched its own. The writes start once the first fill beat of
+v has transferred, and the rest of v's fill and its first ``vol_`` beat
+wait until they are done. Volume v is therefore filled, filtered and
+spilled while the geometry registers already hold the next volume's
+values, and its results must still match the case, while volume v+1 takes
+the new geometry. The run fails unless this happens before every volume
+for which the case writes a geometry. The cycles in which a stream waits
+for these writes are left out of the small-slab run time. A write that
+lands in the cycle right after the latch cannot be timed through the ring
+from the bench and is not covered.
 
 A separate bench of the top RTL (``make xbar``, ``tests/xbar_tb.sv``) runs
 the rate8 case, observes every partition's crossbar ports and checks the
@@ -935,6 +948,17 @@ brick, home-lane table, beat format and registers, a voxel-by-voxel
 cross-check on random data, and a re-run of every committed case through
 the model. Each check was seen to fail on a deliberately broken model or
 case file. Both protocol models pass (VPF Slab Rotation Models, section 4).
+
+The partition's mutation run leaves one survivor, the output buffer's
+``busy`` held at 0 (record of the bench runs below). It cannot be seen at
+the block's ports: ``busy`` only keeps the partition clock running, and
+while a brick waits in a lane's output buffer the top is itself active
+(its output sequencer holds the brick from its entry into the sequence
+FIFO to its last ``filt_`` beat, and a write-back waits only while another
+lane holds a brick of the slab before, with its credit out). The lane unit
+testbench (``tests/unit/lane_slab``) catches it, since there the lanes'
+idle state is observed directly, but that bench is not part of the
+sign-off configuration.
 
 No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill

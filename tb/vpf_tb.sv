@@ -207,6 +207,14 @@ module vpf_tb;
   int      fill_wake_edges = -1;
   longint  fill_ring_hold  = 0;
 
+  // Geometry written after the latch (geometry run). The geometry lines of
+  // volume v+1 start once volume v has latched its own, and the rest of v's
+  // fill and its first vol_ beat wait for them. Volume v is then filled,
+  // filtered and spilled while the registers already hold the next geometry.
+  bit      geom_late         = 1'b0;
+  int      geom_late_volumes = 0;
+  longint  geom_late_hold    = 0;
+
   // Random stalls in percent
   int vol_gap_pct     = 0;
   int fill_gap_pct    = 0;
@@ -761,17 +769,31 @@ module vpf_tb;
   // (its first fill beat has transferred). Table lines of volume v start once
   // volume v-1 has started on vol_ and COMMIT reads 0.
   task automatic run_lines(input byte stream);
+    int volume;
     for (int index = 0; index < line_volume.size(); index++) begin
       if (line_stream[index] != stream || line_done[index]) continue;
+      volume = line_volume[index];
       if (stream == "f") begin
-        while (fill_last_started < line_volume[index] - 1) @(posedge clk);
+        while (fill_last_started < volume - 1) @(posedge clk);
       end else begin
-        while (vol_last_started < line_volume[index] - 1) @(posedge clk);
+        while (vol_last_started < volume - 1) @(posedge clk);
         if (line_node[index] != 0 || line_addr[index] != REG_COMMIT) wait_takeup();
       end
       do_line(index);
+      if (geom_late && stream == "f" && volume >= 1 && lines_left_f[volume] == 0 &&
+          fill_pos > fill_vstart[volume - 1] && fill_pos < fill_vstart[volume] && vol_pos <= vol_vstart[volume - 1]) begin
+        geom_late_volumes = geom_late_volumes + 1;
+        note_check("geometry of volume v+1 written after volume v latched, before v's input and the rest of its fill");
+        $display("%0t ns: geometry of volume %0d written after volume %0d latched, at its fill beat %0d of %0d",
+                 $realtime, volume, volume - 1, fill_pos - fill_vstart[volume - 1],
+                 fill_vstart[volume] - fill_vstart[volume - 1]);
+      end
     end
   endtask
+
+  function automatic bit late_geometry_pending(input int volume);
+    return geom_late && volume + 1 < volumes && !lines_ready("f", volume + 1);
+  endfunction
 
   task automatic run_setup_lines();
     for (int index = 0; index < line_volume.size(); index++)
@@ -799,7 +821,7 @@ module vpf_tb;
     if (!traffic_on || vol_pos >= vol_beats.size()) return 1'b0;
     if (vol_beats[vol_pos][257]) begin
       volume = vol_volume[vol_pos];
-      if (volume >= vol_stop_before || !lines_ready("v", volume)) return 1'b0;
+      if (volume >= vol_stop_before || !lines_ready("v", volume) || late_geometry_pending(volume)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -873,6 +895,8 @@ module vpf_tb;
     volume = fill_volume[fill_pos];
     if (fill_beats[fill_pos][257]) begin
       if (geom_hold || volume >= fill_stop_before || !lines_ready("f", volume)) return 1'b0;
+    end else if (late_geometry_pending(volume)) begin
+      return 1'b0;
     end
     if (dma_mode == "loop" && volume > 0) begin
       brick  = (fill_pos - fill_vstart[volume]) / 4;
@@ -927,6 +951,16 @@ module vpf_tb;
           fill_ring_hold = fill_ring_hold + 1;
       end
     end
+  end
+
+  // Cycles in which either stream waits for the next volume's geometry
+  always @(posedge clk) begin : late_geometry_hold
+    bit fill_held;
+    bit vol_held;
+    fill_held = fill_pos < fill_beats.size() && !fill_beats[fill_pos][257] &&
+                late_geometry_pending(fill_volume[fill_pos]);
+    vol_held  = vol_pos < vol_beats.size() && vol_beats[vol_pos][257] && late_geometry_pending(vol_volume[vol_pos]);
+    if (traffic_on && (fill_held || vol_held)) geom_late_hold = geom_late_hold + 1;
   end
 
   // =========================================================================
@@ -1195,11 +1229,12 @@ module vpf_tb;
       end
     end
     // The cycles in which the DMA held a volume's first fill beat for the ring
-    // writes of its geometry are not the block's, so they are taken out.
-    measured = longint'((last_filt_time - first_fill_time) / period_ns) - fill_ring_hold;
+    // writes of its geometry are not the block's, so they are taken out, and
+    // so are those in which the bench held a stream for the next geometry.
+    measured = longint'((last_filt_time - first_fill_time) / period_ns) - fill_ring_hold - geom_late_hold;
     note_check("small-slab run time against the specification's bound");
-    $display("%s: %0d cycles from the first fill beat to the last filt_ beat, less %0d cycles of fill held for geometry writes (bound %0d)",
-             test_name, measured, fill_ring_hold, bound);
+    $display("%s: %0d cycles from the first fill beat to the last filt_ beat, less %0d cycles of fill held for geometry writes and %0d held for the next volume's (bound %0d)",
+             test_name, measured, fill_ring_hold, geom_late_hold, bound);
     if (measured > bound) fail($sformatf("run took %0d cycles, above the bound of %0d", measured, bound));
   endtask
 
@@ -1677,6 +1712,7 @@ module vpf_tb;
       spill_stall_pct  = 35;
       brick_gap_cycles = 400;
     end
+    geom_late = (test_name == "geometry");
 
     // Both resets from time zero at their minimum lengths
     initial_reset_go = 1'b1;
@@ -1717,6 +1753,19 @@ module vpf_tb;
     end
     if (brick_gap_cycles > 0 && brick_gaps != LANES)
       fail($sformatf("%0d long gaps inside a brick, expected one for each of the %0d lanes", brick_gaps, LANES));
+    if (geom_late) begin
+      int written;
+      written = 0;
+      for (int volume = 1; volume < volumes; volume++) begin
+        bit found;
+        found = 1'b0;
+        foreach (line_volume[index]) if (line_volume[index] == volume && line_stream[index] == "f") found = 1'b1;
+        if (found) written = written + 1;
+      end
+      if (geom_late_volumes != written)
+        fail($sformatf("geometry written after the latch of the volume before in %0d volumes, expected %0d",
+                       geom_late_volumes, written));
+    end
     note_check("every filt_ and spill_ beat and flag in order against the case");
     note_check("stream rules on filt_ and spill_, no transfer in reset, no unknown control output");
 
