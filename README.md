@@ -28,7 +28,10 @@ the earlier floorplan. Every open item stands in `signoff/pending` with
 its figure.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Commit `c2a519d` renamed two
+register arrays of the partition after the sign-off register comparison
+paired them wrongly, with the same function (all bench runs pass) and the
+same synthesized size.
 
 ## Targets and results
 
@@ -87,7 +90,11 @@ measured result, with the run and commit that produced it.
   mutants. The survivor reloads the slab count of a volume from that same
   volume's entry of the geometry store, which the fill cannot overwrite in
   time, so no input tells it apart. The partition's run leaves one
-  survivor, `u_out_buf.busy` stuck at 0, which still needs a better test.
+  survivor, `u_out_buf.busy` stuck at 0. It cannot be seen at the block's
+  ports, because the top is itself active while a brick waits in a lane's
+  output buffer (Volume Persistence Filter Specification, section 12.4).
+  The lane unit testbench catches it, but that bench is not part of the
+  sign-off configuration.
 - The bench's twelve runs take 33 to 49 s in the sign-off build,
   depending on the machine's load, against the 40 s that it aims at. About
   two thirds of the simulated time is the ring writes that load the tables.
