@@ -41,6 +41,7 @@ Top 5a74d7f, soft channel rows  global route  -140.1    -816       -8.0       92
 Top 5a74d7f, channel rows open  global route  -124.6    -1,077     -8.1       192       --      294,832         top_repeater_rows.rst
 Top 5a74d7f                     repair        +29.1     0.0        +10.0      --        --      295,329         top_repeater_rows.rst
 Top 5a74d7f                     route (GR)    -367.7    n/r        +12.3      222       --      --              top_repeater_rows.rst
+Lane c2a519d                    final         +34.2     0.0        +7.6       0         0       --              lane_rtl_names.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

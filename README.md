@@ -17,7 +17,9 @@ whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
 layout in `runs/lane_signoff_3.rst`). The top is routed with the
 partitions' abstracts, and its first whole sign-off run ended `SIGNOFF
 FAIL` with 16 checks passed (`runs/top_signoff_1.rst`); the partition's
-last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open.
+last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open;
+that comparison passes on the partition rebuilt from the renamed RTL
+(`runs/lane_rtl_names.rst`), which has had no whole run yet.
 Since then the top's floorplan keeps repeater rows in the upper row's
 channels and the row channel (`runs/top_repeater_rows.rst`). Judged at
 global route it reached -124.6 ps with 192 gcells over, against -561.3 ps
@@ -41,6 +43,7 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
+| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +34.2 ps setup at SS, +7.6 ps hold at FF, 0 router markers, routed and extracted by the flow | `runs/lane_rtl_names.rst`, `c2a519d` |
 | Core clock, top | 1.0 GHz at SS | -347.3 ps setup at SS on 102 ends into the upper partitions; hold met | `runs/top_signoff_1.rst`, `10e0e37` |
 | Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
 | Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
@@ -76,9 +79,10 @@ measured result, with the run and commit that produced it.
 - The top's clock tree reaches the partitions' clock pins over a spread of
   about 140 ps at SS, and the upper row's clock pins see a slow edge over
   the same unbuffered run.
-- The partition's rtl comparison finds 56 registers whose next state
-  differs from the RTL, and the equivalence check of the partition against
-  the RTL ends undecided, so they cannot be listed as retimed.
+- The equivalence check of the placed partition against the RTL ends
+  undecided in CI. The sign-off register comparison now pairs every
+  register (`runs/lane_rtl_names.rst`), but 26 points of the SAD adder
+  trees rest on random cycles there.
 - The top synthesizes to 39,274 cells and the partition to 49,582, against
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
