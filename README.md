@@ -13,19 +13,20 @@ one filter lane and twelve `fakeram_256x64` SRAMs.
 ![Routed top level: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. The partition is routed and has had
-whole sign-off runs (`runs/lane_signoff_2.rst`, and the run on the present
-layout in `runs/lane_signoff_3.rst`). The top is routed with the
-partitions' abstracts, and its first whole sign-off run ended `SIGNOFF
-FAIL` with 16 checks passed (`runs/top_signoff_1.rst`); the partition's
-last run ended `SIGNOFF OPEN` with 25 passed and its rtl comparison open;
-that comparison passes on the partition rebuilt from the renamed RTL
-(`runs/lane_rtl_names.rst`), which has had no whole run yet.
+whole sign-off runs, the last on the layout of commit `2c5d1ce`
+(`runs/lane_signoff_3.rst`), which ended `SIGNOFF OPEN` with 25 checks
+passed and its rtl comparison open. That comparison passes on the
+partition rebuilt from the renamed RTL of commit `c2a519d`
+(`runs/lane_rtl_names.rst`), which has had no whole run yet. The top is
+routed with the partitions' abstracts, and its first whole sign-off run
+ended `SIGNOFF FAIL` with 16 checks passed (`runs/top_signoff_1.rst`).
+
 Since then the top's floorplan keeps repeater rows in the upper row's
 channels and the row channel (`runs/top_repeater_rows.rst`). Judged at
 global route it reached -124.6 ps with 192 gcells over, against -561.3 ps
 and 468 for the routed floorplan, but its route stage lost slew and setup
-on the hops that the router took down the lower channels on M3, so no
-layout of it is routed and the sign-off figures below are still those of
+on the hops that the router took down the lower channels on M3. No layout
+of it is routed, so the top's sign-off figures below are still those of
 the earlier floorplan. Every open item stands in `signoff/pending` with
 its figure.
 
