@@ -53,6 +53,16 @@ hold at FF), and the sign-off command was run on it with
          note: not a full proof: 26 of 60913 compare points rest on 20000 random cycles
                (u_sad.group_q[0][10], u_sad.group_q[0][11], u_sad.group_q[0][12] and 23 more)
 
+A second run alone, ``--only slack,electrical,clocks``, on the same layout
+gave the figures below (the worst slack of each report)::
+
+   PASS  electrical   13 of 13 items passed, 667 s
+   PASS  slack        36 of 36 items passed, 670 s
+
+   func SS setup +56.9 ps   hold +31.4 ps
+   func TT setup +132.1 ps  hold +19.5 ps
+   func FF setup +165.3 ps  hold +9.3 ps
+
 Every register now has a partner and no next state differs, so the
 pending row was removed. The 26 points that rest on random cycles are the
 SAD engine's adder trees (``u_sad.group_q``), which synthesis restructures.

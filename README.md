@@ -44,7 +44,7 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
-| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +34.2 ps setup at SS, +7.6 ps hold at FF, 0 router markers, routed and extracted by the flow | `runs/lane_rtl_names.rst`, `c2a519d` |
+| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF in the sign-off slack check (run alone), electrical passes, 0 router markers | `runs/lane_rtl_names.rst`, `c2a519d` |
 | Core clock, top | 1.0 GHz at SS | -347.3 ps setup at SS on 102 ends into the upper partitions; hold met | `runs/top_signoff_1.rst`, `10e0e37` |
 | Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
 | Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
@@ -103,8 +103,11 @@ measured result, with the run and commit that produced it.
 - The bench's twelve runs take 33 to 49 s in the sign-off build,
   depending on the machine's load, against the 40 s that it aims at. About
   two thirds of the simulated time is the ring writes that load the tables.
-- CI takes about 28 minutes against the 20 it aims at: the mutation run
-  takes about 11 minutes and the undecided equivalence job 9.
+- CI takes about 32 minutes against the 20 it aims at (a clean clone with
+  an empty HOME at commit `e9c3f75`, 7 passed and the undecided
+  equivalence listed): the top's mutation and coverage run takes about 14
+  minutes, the undecided equivalence job 9 and the partition's early
+  sign-off 4.
 
 ## Repository
 
