@@ -110,10 +110,14 @@ change was not kept.
 ---------------
 
 The hops from the row channel to the band must be held to M7 over the
-lower partitions. The next trial gives those nets their own layer range
-(M7 only between the row channel and the band), or places the row-channel
-repeaters directly above their band loads, and is judged at global route
-again: no overflow, slew pins near zero and WNS within 50 ps. The power
+lower partitions. Their repeaters already stand straight above their band
+loads (``net38442`` runs from x = 425.8 to 426.4 um), so the detour is
+not one of placement. The router offers no layer range for single nets,
+so the next trial looks at the drop from M7 into the top of the band
+below each lower partition, where that partition's own south-edge stream
+wires take M3 and M5, and keeps a strip there for the upper row's via
+stacks. It is judged at global route again: no overflow, slew pins near
+zero and WNS within 50 ps. The power
 grid of the band (static drop 6.78% and 9.55% against 2.0%), the clock
 branches to both rows and the routed result are not yet reworked, so no
 sign-off figure of this floorplan exists.
