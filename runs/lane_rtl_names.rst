@@ -58,6 +58,7 @@ gave the figures below (the worst slack of each report)::
 
    PASS  electrical   13 of 13 items passed, 667 s
    PASS  slack        36 of 36 items passed, 670 s
+   PASS  clocks       16 of 16 items passed, 1607 s
 
    func SS setup +56.9 ps   hold +31.4 ps
    func TT setup +132.1 ps  hold +19.5 ps
