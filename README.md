@@ -44,7 +44,7 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
-| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF in the sign-off slack check (run alone), electrical passes, 0 router markers | `runs/lane_rtl_names.rst`, `c2a519d` |
+| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF in the sign-off slack check (run alone), electrical and clocks pass, 0 router markers | `runs/lane_rtl_names.rst`, `c2a519d` |
 | Core clock, top | 1.0 GHz at SS | -347.3 ps setup at SS on 102 ends into the upper partitions; hold met | `runs/top_signoff_1.rst`, `10e0e37` |
 | Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
 | Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
