@@ -266,6 +266,135 @@ def report(workload_dir, idle_dir, limit, netlist_path=None):
 
 
 # ===========================================================================
+# Block sum
+# ===========================================================================
+# The block's figure is the top's own cells and every partition, each from
+# its own reports. Folders and workload figures must differ between
+# partitions, so that one partition's reports cannot stand in for the
+# others.
+def block(top, parts, lanes, limit):
+    names = [name for name, _, _ in parts]
+    expected = [f"u_lane{index}" for index in range(lanes)]
+    problems = []
+    if sorted(names) != sorted(expected) or len(set(names)) != len(names):
+        problems.append(f"partitions given: {' '.join(names) or 'none'}, wanted {' '.join(expected)}")
+    folders = {}
+    for name, workload_dir, idle_dir in [("top", *top)] + parts:
+        for case, folder in (("workload", workload_dir), ("idle", idle_dir)):
+            resolved = Path(folder).resolve()
+            if resolved in folders:
+                problems.append(f"{name} {case} reads {folder}, as {folders[resolved]} does")
+            folders[resolved] = f"{name} {case}"
+
+    figures = {}
+    for name, workload_dir, idle_dir in [("top", *top)] + parts:
+        figures[name] = {}
+        for case, folder in (("workload", workload_dir), ("idle", idle_dir)):
+            groups = read_power(Path(folder) / "power.rpt")
+            share, count = read_annotation(Path(folder) / "annotation.rpt")
+            if share < ANNOTATED_MIN:
+                problems.append(f"{name} {case}: only {share:.1f}% of pins annotated (at least {ANNOTATED_MIN:g}%)")
+            figures[name][case] = (standard_cells(groups), groups["Macro"][3], count, share)
+
+    # Partitions see different traffic, so equal workload figures mean copied reports
+    seen = {}
+    for name in names:
+        key = tuple(figures[name]["workload"][0])
+        if key in seen:
+            problems.append(f"{name} has the workload figures of {seen[key]}")
+        seen.setdefault(key, name)
+
+    print("Standard cells at TT (mW), each part from its own netlist, parasitics and activity")
+    print(f"{'part':<10}{'workload':>10}{'idle':>10}{'idle (%)':>10}{'pins':>10}{'annotated':>11}"
+          f"{'SRAM, workload':>16}{'SRAM, idle':>12}")
+    totals = {"workload": [0.0] * 4, "idle": [0.0] * 4}
+    for name in figures:
+        workload = figures[name]["workload"]
+        idle = figures[name]["idle"]
+        for case in totals:
+            totals[case] = [total + value for total, value in zip(totals[case], figures[name][case][0])]
+        own = 100.0 * idle[0][3] / workload[0][3] if workload[0][3] > 0.0 else float("nan")
+        if workload[0][3] <= 0.0:
+            problems.append(f"{name}: the workload's standard-cell power is zero")
+        annotated = min(workload[3], idle[3])
+        # The top's macro group holds the partitions' timing views, not SRAMs
+        srams = f"{workload[1] * 1e3:16.4f}{idle[1] * 1e3:12.4f}" if name != "top" else ""
+        print(f"{name:<10}{workload[0][3] * 1e3:10.4f}{idle[0][3] * 1e3:10.4f}{own:10.2f}{workload[2]:10d}"
+              f"{annotated:10.1f}%{srams}")
+
+    workload_total = totals["workload"][3]
+    idle_total = totals["idle"][3]
+    print(f"{'block':<10}{workload_total * 1e3:10.4f}{idle_total * 1e3:10.4f}")
+    if workload_total <= 0.0:
+        problems.append("the block's workload standard-cell power is zero")
+    for problem in problems:
+        print(f"IDLE ERROR {problem}")
+    if problems:
+        return 2
+
+    ratio = 100.0 * idle_total / workload_total
+    top_share = 100.0 * figures["top"]["idle"][0][3] / idle_total
+    print(f"block idle, clock running {idle_total * 1e3:8.4f} mW  {ratio:6.2f}% of workload")
+    print(f"share of the top's own cells in the block's idle power: {top_share:.1f}%")
+    verdict = "PASS" if ratio <= limit else "FAIL"
+    print(f"IDLE {verdict} block idle with clock running at {ratio:.2f}% of the workload (limit {limit:g}%),"
+          f" top and {lanes} partitions measured")
+    return 0 if verdict == "PASS" else 1
+
+
+# ===========================================================================
+# Clock arrival at the partitions
+# ===========================================================================
+# The top's clock report gives the mean arrival at its registers and the
+# arrival at each partition's clk pin. The partition's own report gives
+# the arrival from its clk port at its SRAM clock pins. Their sum against
+# the top's registers is the skew at the bank reads.
+ARRIVAL_REGISTERS = re.compile(r"^clk\s+(\w+)\s+registers\s+\d+\s+mean\s+(-?[\d.]+)\s+min\s+(-?[\d.]+)\s+max\s+(-?[\d.]+)")
+ARRIVAL_MACRO = re.compile(r"^clk\s+(\w+)\s+macro clock\s+(\S+)\s+(-?[\d.]+)\s+gap")
+
+
+def read_arrivals(path):
+    registers = {}
+    macros = {}
+    for line in Path(path).read_text().splitlines():
+        match = ARRIVAL_REGISTERS.match(line)
+        if match:
+            registers[match.group(1)] = [float(value) for value in match.groups()[1:]]
+            continue
+        match = ARRIVAL_MACRO.match(line)
+        if match:
+            macros.setdefault(match.group(1), {})[match.group(2)] = float(match.group(3))
+    if not registers:
+        raise ValueError(f"{path}: no clk register line")
+    return registers, macros
+
+
+def skew(top_path, partition_path, lanes):
+    top_registers, top_macros = read_arrivals(top_path)
+    lane_registers, lane_macros = read_arrivals(partition_path)
+    pins = [f"u_lane{index}/clk" for index in range(lanes)]
+    for corner in sorted(top_registers):
+        missing = [pin for pin in pins if pin not in top_macros.get(corner, {})]
+        if missing or corner not in lane_macros:
+            raise ValueError(f"{corner}: no arrival at {missing[0] if missing else 'the partition SRAMs'}")
+        mean = top_registers[corner][0]
+        srams = list(lane_macros[corner].values())
+        inside = (min(srams), max(srams))
+        print(f"clk {corner}: top registers mean {mean:.1f} ps (min {top_registers[corner][1]:.1f}, max "
+              f"{top_registers[corner][2]:.1f}), partition clk port to its {len(srams)} SRAM clock pins "
+              f"{inside[0]:.1f} to {inside[1]:.1f} ps")
+        gaps = []
+        for pin in pins:
+            at_pin = top_macros[corner][pin]
+            low, high = at_pin + inside[0] - mean, at_pin + inside[1] - mean
+            gaps += [low, high]
+            print(f"  {pin:<12} {at_pin:7.1f} ps, {at_pin - mean:+7.1f} ps from the top's registers, "
+                  f"SRAM clocks {low:+7.1f} to {high:+7.1f} ps")
+        print(f"  bank read clocks from {min(gaps):+.1f} to {max(gaps):+.1f} ps of the top's registers")
+    return 0
+
+
+# ===========================================================================
 # Main
 # ===========================================================================
 def main():
@@ -290,8 +419,25 @@ def main():
     report_command.add_argument("--max", type=float, default=IDLE_RATIO_MAX)
     report_command.add_argument("--netlist", help="netlist whose flops are counted by clock branch")
 
+    block_command = commands.add_parser("block", help="block ratio from the top's and every partition's reports")
+    block_command.add_argument("--top", nargs=2, required=True, metavar=("WORKLOAD", "IDLE"),
+                               help="folders of the top's own reports")
+    block_command.add_argument("--part", nargs=3, action="append", default=[], metavar=("NAME", "WORKLOAD", "IDLE"),
+                               help="a partition instance and the folders of its reports")
+    block_command.add_argument("--lanes", type=int, default=8)
+    block_command.add_argument("--max", type=float, default=IDLE_RATIO_MAX)
+
+    skew_command = commands.add_parser("skew", help="clock arrival at the partitions against the top's registers")
+    skew_command.add_argument("--top-arrivals", required=True, help="the top's clock arrival report")
+    skew_command.add_argument("--partition-arrivals", required=True, help="the partition's clock arrival report")
+    skew_command.add_argument("--lanes", type=int, default=8)
+
     args = parser.parse_args()
     try:
+        if args.command == "block":
+            return block(tuple(args.top), [tuple(part) for part in args.part], args.lanes, args.max)
+        if args.command == "skew":
+            return skew(args.top_arrivals, args.partition_arrivals, args.lanes)
         if args.command == "window":
             start, end = window(args.log, args.first_beat, args.last_beat)
             print(start, end)

@@ -284,9 +284,9 @@ TOP_MEASURE_LANE_LIB  ?= $(LANE_DIR)/vpf_lane_TT.lib
 .PHONY: measure-top measure-top-selftest measure-top-netlist scan-shift-top scan-shift-top-selftest \
         slvt-top slvt-top-selftest idle-power-top idle-power-top-selftest
 
-measure-top: scan-shift-top slvt-top idle-power-top
+measure-top: scan-shift-top slvt-top idle-power-block
 
-measure-top-selftest: scan-shift-top-selftest slvt-top-selftest idle-power-top-selftest
+measure-top-selftest: scan-shift-top-selftest slvt-top-selftest idle-power-block-selftest
 
 # $(1) files that must exist
 measure_top_inputs = @for file in $(1); do test -s $$file || { echo "MEASURE ERROR no file $$file"; exit 1; }; done
@@ -609,3 +609,161 @@ idle-power-top-selftest: $(TOP_POWER_REPORTS) $(TOP_POWER_DIR)/idle.f
 	@grep -E '^ERROR u_lane' $(TOP_POWER_BAD)/gates_open.log | head -3
 	@grep -qx 'IDLE FAIL' $(TOP_POWER_BAD)/gates_open.log
 	@echo "SELFTEST PASS block idle power fails on swapped cases and on gates held open"
+
+# =========================================================================
+# Idle power ratio of the block, every partition measured
+# =========================================================================
+# One run holds the top's netlist and all eight partitions as their routed
+# netlist, so that the top's own cells and u_lane0 to u_lane7 each take
+# their own activity from the same workload and idle runs. Each part is
+# then analysed alone at TT with its own parasitics, and the block's
+# figure is the sum of the nine. The workload window is that of the run
+# with RTL partitions above.
+TOP_BLOCK_DIR    := $(MEASURE_TOP_DIR)/power_block
+TOP_BLOCK_LANES  := 0 1 2 3 4 5 6 7
+TOP_BLOCK_WINDOW_workload := $(TOP_POWER_DIR)/workload_window.txt
+TOP_BLOCK_WINDOW_idle     := $(TOP_BLOCK_DIR)/idle_window.txt
+TOP_BLOCK_NETLISTS = $(TOP_POWER_SOURCE)/rtl/vpf_pkg.sv $(TOP_MEASURE_NETLIST) $(TOP_MEASURE_LANE)
+
+.PHONY: idle-power-block idle-power-block-selftest
+
+$(TOP_BLOCK_DIR)/workload.f: $(TOP_POWER_DIR)/inputs.txt $(TOP_POWER_KIT)
+	@mkdir -p $(@D)
+	$(call top_power_list,$(TOP_BLOCK_NETLISTS) $(TOP_POWER_BENCH) tests/power/top_window.sv)
+
+$(TOP_BLOCK_DIR)/idle.f: $(TOP_POWER_DIR)/inputs.txt $(TOP_POWER_KIT)
+	@mkdir -p $(@D)
+	$(call top_power_list,$(TOP_BLOCK_NETLISTS) tests/power/top_idle_tb.sv)
+
+# Workload, from reset to the window's end
+$(TOP_BLOCK_DIR)/workload.saif: $(TOP_BLOCK_DIR)/workload.f $(TOP_BLOCK_WINDOW_workload)
+	@read start end < $(TOP_BLOCK_WINDOW_workload); began=$$(date +%s); \
+	echo "workload window $$start to $$end ps, every partition routed"; \
+	(cd $(TOP_POWER_SOURCE) && $(MEASURE_TOP_RUN) $(call measure_top_sim,$(abspath $<),vpf_tb lane_activity top_window, \
+	  $(abspath $(TOP_BLOCK_DIR)/cache_workload),1) $(measure_known) \
+	  $(call measure_activity,$(abspath $@.new),vpf_tb.dut,$$start) +test=workload +period_ns=1 +stop_ps=$$end) \
+	  > $(TOP_BLOCK_DIR)/workload.log 2>&1 || { grep -v '^ACTIVITY' $(TOP_BLOCK_DIR)/workload.log | tail -20; exit 1; }; \
+	echo "simulation $$(( $$(date +%s) - began )) s" | tee -a $(TOP_BLOCK_DIR)/workload.log; \
+	grep -qx "ACTIVITY vol beat $(POWER_FIRST_BEAT) at $$start ps" $(TOP_BLOCK_DIR)/workload.log \
+	  || { echo "vol beat $(POWER_FIRST_BEAT) of the routed run is not at $$start ps"; exit 1; }
+	@grep '^WINDOW' $(TOP_BLOCK_DIR)/workload.log
+	@grep -qx 'WINDOW PASS' $(TOP_BLOCK_DIR)/workload.log
+	@mv $@.new $@
+
+# Idle, from reset
+$(TOP_BLOCK_DIR)/idle.saif: $(TOP_BLOCK_DIR)/idle.f
+	@began=$$(date +%s); \
+	$(MEASURE_TOP_RUN) $(call measure_top_sim,$<,top_idle_tb,$(TOP_BLOCK_DIR)/cache_idle,1) $(measure_known) \
+	  $(call measure_activity,$@.new,top_idle_tb.dut,$(TOP_POWER_IDLE_FROM)000) \
+	  +window_from_ns=$(TOP_POWER_IDLE_FROM) +window_cycles=$(TOP_POWER_IDLE_CYCLES) \
+	  > $(TOP_BLOCK_DIR)/idle.log 2>&1 || { tail -20 $(TOP_BLOCK_DIR)/idle.log; exit 1; }; \
+	echo "simulation $$(( $$(date +%s) - began )) s" | tee -a $(TOP_BLOCK_DIR)/idle.log
+	@grep '^IDLE' $(TOP_BLOCK_DIR)/idle.log
+	@grep -qx 'IDLE PASS' $(TOP_BLOCK_DIR)/idle.log
+	@echo "$(TOP_POWER_IDLE_FROM)000 $$(( ($(TOP_POWER_IDLE_FROM) + $(TOP_POWER_IDLE_CYCLES)) * 1000 ))" \
+	  > $(TOP_BLOCK_WINDOW_idle)
+	@mv $@.new $@
+
+# Activity and power of the top's own cells. $(1) case
+define top_block_top
+$(TOP_BLOCK_DIR)/$(1)_top.saif: $(TOP_BLOCK_DIR)/$(1).saif
+	python3 scripts/top_power.py split --saif $$< --path $(TOP_POWER_ROOT_$(1)) --out $$@.new
+	@mv $$@.new $$@
+
+$(TOP_BLOCK_DIR)/$(1)_top_pins.saif: $(TOP_BLOCK_DIR)/$(1)_top.saif
+	python3 scripts/idle_power.py pins --netlist $(TOP_MEASURE_NETLIST) --saif $$< --scope $(TOP_POWER_ROOT_$(1)) \
+	  --window $(TOP_BLOCK_WINDOW_$(1)) --out $$@.new
+	@mv $$@.new $$@
+
+$(TOP_BLOCK_DIR)/top_$(1)/power.rpt: $(TOP_BLOCK_DIR)/$(1)_top_pins.saif scripts/top_power.tcl \
+                                     constraints/vpf_top_func.sdc
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_REPORTS=$$(@D) POWER_NETLIST=$(TOP_MEASURE_NETLIST) \
+	  POWER_SPEF=$(TOP_MEASURE_SPEF) POWER_DEF=$(TOP_MEASURE_DEF) POWER_SDC=constraints/vpf_top_func.sdc \
+	  POWER_LANE_LEF=$(TOP_MEASURE_LANE_LEF) POWER_LANE_LIB=$(TOP_MEASURE_LANE_LIB) POWER_SAIF=$$< \
+	  POWER_SCOPE=$(TOP_POWER_ROOT_$(1)) $(MEASURE_TOP_RUN) openroad -exit -no_init -threads $(MEASURE_TOP_THREADS) \
+	  scripts/top_power.tcl < /dev/null > $$(@D)/log.txt 2>&1 \
+	  || { grep -i error $$(@D)/log.txt | tail -20; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "no power report"; exit 1; }
+endef
+
+# Activity and power of one partition. $(1) case, $(2) index
+define top_block_lane
+$(TOP_BLOCK_DIR)/$(1)_lane$(2).saif: $(TOP_BLOCK_DIR)/$(1).saif
+	python3 scripts/top_power.py split --saif $$< --path $(TOP_POWER_ROOT_$(1))/u_lane$(2) --out $$@.new
+	@mv $$@.new $$@
+
+$(TOP_BLOCK_DIR)/$(1)_lane$(2)_pins.saif: $(TOP_BLOCK_DIR)/$(1)_lane$(2).saif
+	python3 scripts/idle_power.py pins --netlist $(TOP_MEASURE_LANE) --saif $$< \
+	  --scope $(TOP_POWER_ROOT_$(1))/u_lane$(2) --window $(TOP_BLOCK_WINDOW_$(1)) --out $$@.new
+	@mv $$@.new $$@
+
+$(TOP_BLOCK_DIR)/lane$(2)_$(1)/power.rpt: $(TOP_BLOCK_DIR)/$(1)_lane$(2)_pins.saif $(POWER_TOOL_FILES) \
+                                          $(TOP_POWER_LANE_SDC_$(1))
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_REPORTS=$$(@D) POWER_NETLIST=$(TOP_MEASURE_LANE) \
+	  POWER_SDC=$(TOP_POWER_LANE_SDC_$(1)) POWER_SPEF=$(TOP_MEASURE_LANE_SPEF) POWER_SAIF=$$< \
+	  POWER_SCOPE=$(TOP_POWER_ROOT_$(1))/u_lane$(2) $(MEASURE_TOP_RUN) openroad -exit -no_init \
+	  -threads $(MEASURE_TOP_THREADS) flow/power/lane_power.tcl < /dev/null > $$(@D)/log.txt 2>&1 \
+	  || { grep -i error $$(@D)/log.txt | tail -20; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "no power report"; exit 1; }
+endef
+
+$(foreach case,workload idle,$(eval $(call top_block_top,$(case))))
+$(foreach case,workload idle,$(foreach lane,$(TOP_BLOCK_LANES),$(eval $(call top_block_lane,$(case),$(lane)))))
+
+.SECONDARY: $(foreach case,workload idle,$(TOP_BLOCK_DIR)/$(case).saif $(TOP_BLOCK_DIR)/$(case)_top.saif \
+            $(TOP_BLOCK_DIR)/$(case)_top_pins.saif $(foreach lane,$(TOP_BLOCK_LANES), \
+            $(TOP_BLOCK_DIR)/$(case)_lane$(lane).saif $(TOP_BLOCK_DIR)/$(case)_lane$(lane)_pins.saif))
+
+TOP_BLOCK_REPORTS = $(foreach case,workload idle,$(TOP_BLOCK_DIR)/top_$(case)/power.rpt \
+                    $(foreach lane,$(TOP_BLOCK_LANES),$(TOP_BLOCK_DIR)/lane$(lane)_$(case)/power.rpt))
+
+# $(1) case read as the workload, $(2) case read as idle
+top_block_parts = --top $(TOP_BLOCK_DIR)/top_$(1) $(TOP_BLOCK_DIR)/top_$(2) $(foreach lane,$(TOP_BLOCK_LANES), \
+                  --part u_lane$(lane) $(TOP_BLOCK_DIR)/lane$(lane)_$(1) $(TOP_BLOCK_DIR)/lane$(lane)_$(2))
+
+# The clock arrival at the partitions comes from the routed top's and the
+# routed partition's clock reports, read as they stand.
+TOP_MEASURE_ARRIVALS  ?= $(dir $(TOP_MEASURE_NETLIST))finish_arrivals.txt
+TOP_MEASURE_LANE_ARRIVALS ?= $(LANE_DIR)/finish/arrivals.txt
+
+idle-power-block: $(TOP_BLOCK_REPORTS)
+	@echo "top netlist $(TOP_MEASURE_NETLIST), parasitics $(TOP_MEASURE_SPEF)" > $(TOP_BLOCK_DIR)/ratio.txt
+	@echo "partition netlist $(TOP_MEASURE_LANE), parasitics $(TOP_MEASURE_LANE_SPEF)" >> $(TOP_BLOCK_DIR)/ratio.txt
+	@grep -E '^(IDLE (u_lane|clk)|simulation)' $(TOP_BLOCK_DIR)/idle.log >> $(TOP_BLOCK_DIR)/ratio.txt
+	@grep -E '^(WINDOW end|simulation)' $(TOP_BLOCK_DIR)/workload.log >> $(TOP_BLOCK_DIR)/ratio.txt
+	@cat $(TOP_BLOCK_DIR)/ratio.txt
+	python3 scripts/idle_power.py skew --top-arrivals $(TOP_MEASURE_ARRIVALS) \
+	  --partition-arrivals $(TOP_MEASURE_LANE_ARRIVALS) | tee -a $(TOP_BLOCK_DIR)/ratio.txt; exit $${PIPESTATUS[0]}
+	python3 scripts/idle_power.py block $(call top_block_parts,workload,idle) \
+	  | tee -a $(TOP_BLOCK_DIR)/ratio.txt; exit $${PIPESTATUS[0]}
+
+# Bad inputs: the two cases swapped for every part, so that idle reads
+# above the workload, u_lane0's reports given for all eight partitions,
+# as the estimate from one partition did, and a top whose partition clock
+# gates are held open, which the idle run must refuse.
+TOP_BLOCK_BAD := $(TOP_BLOCK_DIR)/selftest
+
+idle-power-block-selftest: $(TOP_BLOCK_REPORTS) $(TOP_BLOCK_DIR)/idle.f
+	@mkdir -p $(TOP_BLOCK_BAD)
+	@if python3 scripts/idle_power.py block $(call top_block_parts,idle,workload) \
+	  > $(TOP_BLOCK_BAD)/swapped.log; then \
+	  echo "block idle power check passed swapped cases"; exit 1; fi
+	@grep '^IDLE FAIL' $(TOP_BLOCK_BAD)/swapped.log
+	@if python3 scripts/idle_power.py block --top $(TOP_BLOCK_DIR)/top_workload $(TOP_BLOCK_DIR)/top_idle \
+	  $(foreach lane,$(TOP_BLOCK_LANES),--part u_lane$(lane) $(TOP_BLOCK_DIR)/lane0_workload \
+	  $(TOP_BLOCK_DIR)/lane0_idle) > $(TOP_BLOCK_BAD)/one_lane.log; then \
+	  echo "block idle power check passed one partition's reports for all eight"; exit 1; fi
+	@grep '^IDLE ERROR u_lane1 workload reads' $(TOP_BLOCK_BAD)/one_lane.log
+	python3 tests/power/open_gates.py --netlist $(TOP_MEASURE_NETLIST) --out $(TOP_BLOCK_BAD)/gates_open.v
+	@sed 's|^$(abspath $(TOP_MEASURE_NETLIST))$$|$(abspath $(TOP_BLOCK_BAD)/gates_open.v)|' \
+	  $(TOP_BLOCK_DIR)/idle.f > $(TOP_BLOCK_BAD)/idle.f
+	@grep -qx '$(abspath $(TOP_BLOCK_BAD)/gates_open.v)' $(TOP_BLOCK_BAD)/idle.f
+	@if $(MEASURE_TOP_RUN) $(call measure_top_sim,$(TOP_BLOCK_BAD)/idle.f,top_idle_tb,$(TOP_BLOCK_BAD)/cache,1) \
+	  $(measure_known) +window_from_ns=$(TOP_POWER_IDLE_FROM) +window_cycles=1000 \
+	  > $(TOP_BLOCK_BAD)/gates_open.log 2>&1; then echo "idle run passed with the gates held open"; exit 1; fi
+	@grep -E '^ERROR u_lane' $(TOP_BLOCK_BAD)/gates_open.log | head -3
+	@grep -qx 'IDLE FAIL' $(TOP_BLOCK_BAD)/gates_open.log
+	@echo "SELFTEST PASS block idle power fails on swapped cases, on one partition's reports for all" \
+	  "and on gates held open"
