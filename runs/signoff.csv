@@ -1,0 +1,16 @@
+name,figure,value
+vpf_lane,bench_brick_cycles,43.25
+vpf_lane,bench_diff_columns,16
+vpf_lane,cell_area_um2,12673
+vpf_lane,core_area_um2,35424
+vpf_lane,die_area_um2,35424
+vpf_lane,excepted_endpoints,4504
+vpf_lane,exceptions,10
+vpf_lane,hold_slack_ns,0.009326
+vpf_lane,max_delays_ns,1
+vpf_lane,period_ns,1
+vpf_lane,power_mw,71.7722
+vpf_lane,setup_slack_ns,0.056903
+vpf_lane,synth_cells,49570
+vpf_lane,timed_endpoints,82498
+vpf_lane,wire_length_um,693208
