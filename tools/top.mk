@@ -15,9 +15,10 @@ TOP_BAND     ?= 100
 TOP_SDC      := constraints/vpf_top_func.sdc
 TOP_RTL      := rtl/vpf_pkg.sv rtl/vpf_clock_gate.sv rtl/vpf_reset_sync.sv rtl/vpf_sync.sv \
                 $(sort $(wildcard rtl/top_*.sv)) rtl/vpf_top.sv
-TOP_FLOW     := flow/top/settings.tcl
+TOP_FLOW     := flow/top/settings.tcl tools/top_settings.tcl
 TOP_RUN       = taskset -c $(TOP_CPUS) timeout $(TOP_TIMEOUT)
 TOP_ENV       = TOP_BUILD=$(abspath $(TOP_DIR)) LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+                TOP_TOOL_SETTINGS=$(abspath tools/top_settings.tcl) \
                 LANE_LIB=$(abspath $(TOP_LANE_LIB)) TOP_SDC=$(abspath $(TOP_SDC))
 
 # Writes the stamp only when the hash of the listed files, or a setting
