@@ -285,8 +285,9 @@ rate ``vol_`` carries 32 beats in every 48 cycles, and ``fill_`` and
 =========
 
 The block's supply enters on M9. The top grid has M8 and M9 straps 1.6 um
-wide at a 10.8 um pitch, M7 straps 0.544 um wide at a 21.6 um pitch over
-the whole outline, and M1 and M2 rails along the rows. The M7 straps land
+wide at a 10.8 um pitch, M7 straps 0.288 um wide with one strap of each
+supply every 10.8 um over the whole outline, and M1 and M2 rails along the
+rows. The M7 straps land
 on the partitions' supply pins, which are M6 straps 0.288 um wide at a
 4.32 um pitch across the full partition width. The SoC connects VDD and VSS
 to the M9 straps from its own M9 or above.

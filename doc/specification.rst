@@ -516,7 +516,18 @@ so the reset status reaches every ring node. The core side of each ring
 handshake serves a request only after it has seen the request low since the
 reset, so a request raised before the reset is never served after it. Its
 request synchronizer therefore resets high, and a request counts as seen
-low only once it really is low. The
+low only once it really is low. In the top node the flag that holds the
+core side off until then is also the core-reset status that the ring side
+synchronizes for STATUS bit 1 and for its refusals. The top node refuses an
+access without raising its request while that status shows reset. After
+the request has risen, it refuses only on a status sampled at least two
+``ring_clk`` cycles later, because an earlier sample can still show a reset
+that ended before the request reached the core side, which may then serve
+it. An access is served when a ``ring_clk`` edge falls between its
+acknowledge and the start of a core reset. A reset that starts before that
+edge clears the acknowledge, and the access is refused even if the core
+side had already served it, since the reset then returns the register to
+its reset value. The
 ring reset length covers the two-flop synchronizer, the distribution stage
 and the request flop of the core handshake, whose core side then sees the
 request fall within 3 ``clk`` cycles, and leaves 4 ``ring_clk`` cycles of
@@ -596,7 +607,9 @@ Channels              11.682 um between columns, 11.916 um between the rows; row
 Margins               11.988 um east of column 4 for its crossbar wires (rows beside the upper
                       row only), 6.12 um north for the ring, routing only
 Band                  100.224 um along the south edge, full width, crossbar hub at its centre
-Funnels               28 um wide and 20 um deep without cells below each channel mouth
+Funnels               28 um deep without cells below each channel mouth, from 36 um west of the
+                      mouth to 14 um east of it
+Band strips           10 um without cells along the top of the band below each lower partition
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, from 4 um above
                       the south edge, ring, clocks and scan south
 Partition pins        crossbar and slab flags from the south end of the east long edge, ring at
@@ -626,10 +639,17 @@ north margin, so that the ring keeps out of the channel mouths. Each
 partition's ``lane_id`` comes from tie cells of its own in the band.
 
 Every register and logic gate of the top stands in the band. The lower
-row's column channels and the lower part of the east margin have no rows
-and carry that row's crossbar wires only. The upper row's column channels,
-the upper part of the east margin and the row channel keep rows for
-repeaters and clock buffers. The upper row's crossbar and stream wires are
+row's column channels and the lower part of the east margin have no rows.
+Beside the lower partitions' crossbar pins they carry that row's crossbar
+wires, and above those pins the upper row's crossbar wires on their way
+down to the band, on M5 and M7 only: M2 to M4 are closed there to the
+global router, which otherwise took wires down the channels on M3 at
+36 ohm a micrometre. The upper row's wires over the lower row keep to M4
+to M7, so that they cross a partition on M7. The top 10 um of the band below each lower
+partition keeps no cells, since the partition's own stream wires and the
+upper row's M7 drops both turn along the band there. The upper row's
+column channels, the upper part of the east margin and the row channel
+keep rows for repeaters and clock buffers. The upper row's crossbar and stream wires are
 therefore repeated next to their pins, at the south end of the upper
 partition, and again at the top of the band, and run between the two on
 M7 over the lower row. Those channels stay blocked through global
@@ -891,12 +911,16 @@ oneslab              oneslab     one-slab volumes with a looping DMA, no hang, s
 weights              weights     table writes during traffic, take-up only after COMMIT, a COMMIT that
                                  is pending while the volume before arrives, every shadow word of every
                                  lane read back at the end
-reset_core           resets      core reset alone in mid-traffic, access in the first cycle after it,
-                                 reads and writes refused in each state of a lane node's handshake
-reset_ring           resets      ring reset alone in mid-traffic, ring access in the first cycle after it
+reset_core           resets      core reset alone at minimum length from a random start state, core
+                                 reset alone in mid-traffic with an access on ``vol_``, ``fill_`` and the
+                                 ring in the first cycle after it, ring accesses refused in reset
+reset_ring           resets      ring reset alone at minimum length from a random start state, ring reset
+                                 alone in mid-traffic with a ring access in the first cycle after it,
+                                 frames sent in a ring reset ignored
 reset_handshake      resets      each reset in the cycle of a handshake on every stream and in each cycle
-                                 of a ring-to-core transfer
-reset_both           resets      both resets together at minimum length from a random start state
+                                 of a ring-to-core transfer, the core reset also at a 10.013 ns ring clock
+reset_both           resets      both resets together at minimum length from a random start state and in
+                                 mid-traffic
 idle                 resets      gating after ``IDLE_HOLD`` cycles, wake by every source, no wake by frames
                                  to unused ring nodes, idle power activity
 ===================  ==========  ===========================================================================
@@ -920,6 +944,97 @@ from ``vpf_pkg``. It counts the requests that meet at one bank from lanes on
 different slabs within one brick interval. Reads of a lane's own bank use
 the internal path and are not seen at the ports, so the bench covers the 56
 pairs of a lane and another lane's bank.
+
+Every run starts with both resets at their minimum lengths (section 9.2).
+The run list gives reset_core, reset_ring and reset_both the simulator's
+random initial state, and these runs fail if the output flops all read
+zero before the first clock edge. In reset_core the ring reset comes first
+and the core domain runs on from its random state until its own reset,
+and in reset_ring the order is reversed, so each reset alone meets a
+random state of its own domain. The bench counts the edges of its own
+clock in every reset and fails a run unless the shortest reset of each
+domain lasts exactly 16 ``clk`` or 8 ``ring_clk`` edges. The reset
+conditions of the VPF Interface Specification, section 5, are covered as
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 20 50
+
+   * - Condition
+     - Reset
+     - Run or unit bench
+     - Asserted
+   * - Alone in mid-traffic
+     - ``rst_n``
+     - reset_core, also reset_handshake and idle
+     - Handshake outputs low 50 ps after ``rst_n`` falls and at every edge in reset, no input beat taken in reset, ring accesses to core registers refused with STATUS bit 0 set, a refused threshold write not taken, reset values and COMMIT pending after it, ``filt_`` and ``spill_`` restarting with the case's beats
+   * - Alone in mid-traffic
+     - ``ring_rst_n``
+     - reset_ring
+     - ``ring_dout_valid`` low from the fourth edge in reset, reads in flight lost, geometry and thresholds unchanged, STATUS bit 0 cleared, core traffic matching the case
+   * - Access in the first cycle after it
+     - ``rst_n``
+     - reset_core, three resets
+     - A ``vol_`` beat (from inside a volume, or the first beat of a volume), a ``fill_`` beat and a ring read whose header is taken on the first ``ring_clk`` edge, all offered in that cycle. The four handshake outputs are low at the first four ``clk`` edges, the ``fill_`` beat is taken on the fifth, the first beat of a volume waits for its fill, and the read is refused with STATUS bit 0 set or served with the register's value. The edge checks apply after every core reset of every run.
+   * - Access in the first cycle after it
+     - ``ring_rst_n``
+     - reset_ring
+     - Reads of lane and top registers whose header is taken on the first ``ring_clk`` edge, lost or answered with the right value, and a read in the fourth cycle served
+   * - Minimum length, alone
+     - ``rst_n``
+     - reset_core (start and two resets in traffic), reset_handshake, idle
+     - 16 ``clk`` edges, measured as above
+   * - Minimum length, alone
+     - ``ring_rst_n``
+     - reset_ring, reset_handshake
+     - 8 ``ring_clk`` edges, measured as above
+   * - Minimum length, together
+     - both
+     - reset_both, and the start of every other run but reset_core and reset_ring
+     - Both asserted in the same instant in traffic, the ring read in flight lost, every setup line written again and the case matched after
+   * - Random start state
+     - ``rst_n`` alone
+     - reset_core
+     - Output flops not all zero before the first edge, then every check of the run
+   * - Random start state
+     - ``ring_rst_n`` alone
+     - reset_ring
+     - As for ``rst_n``
+   * - Random start state
+     - both
+     - reset_both
+     - As for ``rst_n``
+   * - Each cycle of a ring-to-core transfer
+     - ``rst_n``
+     - reset_handshake, ``tests/unit/top_ring``, ``tests/unit/lane_ring``
+     - In the run, on the top node (GEOM_NS) and lane 7 (THRESH_SHADOW) at a 2.513 ns ring clock in 0.77 ns steps over the transfer, and on the top node at 10.013 ns in thirds of a ring cycle: every access answered, refused exactly when STATUS bit 0 is set, a served lane read returning the register, a refused top write leaving the reset value. The unit benches assert the reset in every ``clk`` cycle from the request header to the response at a 10 ns ring clock, with the same checks, and refusals that end at one delay once the reset follows the node's request.
+   * - Each cycle of a ring-to-core transfer
+     - ``ring_rst_n``
+     - reset_handshake, ``tests/unit/top_ring``, ``tests/unit/lane_ring``
+     - In the run, on the top node and lane 7 in thirds of a ring cycle over a read: lost or answered right, then a read of another register with another value in the fourth cycle served. The unit benches assert the reset in every ``ring_clk`` cycle from the header to the response.
+   * - Handshake cycle of every stream
+     - both
+     - reset_handshake
+     - A reset in a cycle in which a beat transfers on ``vol_``, ``fill_``, ``filt_`` or ``spill_``, with the checks above
+   * - No transfer while the logic behind the port is in reset
+     - ``rst_n``
+     - every run
+     - No input beat taken and ``filt_tvalid`` and ``spill_tvalid`` low from 50 ps after ``rst_n`` falls to the fourth ``clk`` edge after it rises, core accesses refused while the node shows its core in reset
+   * - No transfer while the logic behind the port is in reset
+     - ``ring_rst_n``
+     - reset_ring
+     - Three frames (a lane write, a top read and a top write) sent from the third to the last edge of a ring reset, no word on ``ring_dout`` in the 64 cycles after it and both registers unchanged
+
+Some conditions are covered only in part. A ``vol_`` beat offered in the
+first cycle after a core reset has been taken on the fifth edge in every
+run, but section 5.1 of the VPF Interface Specification gives no edge for
+it, so that edge is not asserted. A reset shorter than its minimum need
+not fail, and a ring reset of 7 edges passed every check of reset_ring but
+the length check. The ring reset sweeps cut reads only, since whether a cut
+write took effect is free. At the 10.013 ns ring clock the core reset is
+swept in the run on the top node only and in thirds of a ring cycle, and
+each ``clk`` cycle at that clock is left to the unit benches.
 
 12.3 Other checks
 -----------------
@@ -964,10 +1079,28 @@ No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
 of slab f-2. Its only check so far is the message model.
 
+The reset_handshake run and the unit testbench ``tests/unit/top_ring`` fail
+at RTL ``c2a519d`` and stay in as misses. A write to a top register that
+the top node refuses across a core reset can still take effect after the
+reset, against section 9.2 and the VPF Interface Specification, section 6.
+The run shows it only at the 10.013 ns ring clock, where all 13 refused
+writes of GEOM_NS left 3 in place of the reset value 1. The unit testbench
+shows it for core resets from 14 to 53 ``clk`` cycles after the request
+header, and once as a read served with the value after the reset. Two
+causes are seen in ``top_ring``. Its core-side request synchronizer resets
+low, so the core side counts the request as seen low in the first cycles
+after the reset and then serves a request that was raised before it. The
+node also raises its request while its synchronized status may still show
+a reset that has already ended, and refuses the access a ring cycle later,
+after the core side may have served it. The lane node refuses before it
+raises its request and its synchronizer resets high, and its unit
+testbench passes.
+
 The bench and the crossbar bench gave the results below. The crossbar
 bench holds the testbench, so its runs of the workload and rate16 cases at
 commit ``1ced0b4`` also checked those cases and repeated their brick
-intervals. The RTL has not changed since that commit. The scan shift
+intervals. The crossbar bench has not been run again on the RTL of
+``c2a519d``. The scan shift
 simulation, the four-state run and the sign-off configuration have no
 result recorded here for this revision.
 
@@ -975,6 +1108,11 @@ result recorded here for this revision.
 Run                               RTL       Result
 ================================  ========  ===============================================
 ``make bench``, twelve runs       a2ecb3e   all pass, brick intervals as in section 5
+``make bench``, twelve runs       c2a519d   eleven pass, reset_handshake fails with the
+                                            13 refused top writes above, 174 s for
+                                            the twelve runs on one core
+``tests/unit/top_ring``           c2a519d   fails, refused top writes that took effect
+``tests/unit/lane_ring``          c2a519d   pass, 101 core reset and 14 ring reset delays
 ``make xbar`` (rate8)             9f8e72f   pass, 7 cycles between the ports for all 56
                                             pairs of a lane and another lane's bank
 ``make xbar`` (rate8)             1ced0b4   pass, 7 cycles for all 56 pairs, 96 requests

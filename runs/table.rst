@@ -42,6 +42,10 @@ Top 5a74d7f, channel rows open  global route  -124.6    -1,077     -8.1       19
 Top 5a74d7f                     repair        +29.1     0.0        +10.0      --        --      295,329         top_repeater_rows.rst
 Top 5a74d7f                     route (GR)    -367.7    n/r        +12.3      222       --      --              top_repeater_rows.rst
 Lane c2a519d                    final         +34.2     0.0        +7.6       0         0       --              lane_rtl_names.rst
+Top, layer ranges, no xtalk     global route  -113.7    n/r        -8.4       446       --      294,808         top_upper_wires.rst
+Top, M7 straps 10.8 um          route (GR)    -314.3    n/r        -27.5      424       --      --              top_upper_wires.rst
+Top, band strips, M7 counted    route (GR)    -308.9    n/r        -17.8      11        --      --              top_upper_wires.rst
+Top, obstructions, M4 to M7     route (GR)    -317.6    n/r        n/r        194       --      294,836         top_upper_wires.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

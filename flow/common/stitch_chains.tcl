@@ -200,7 +200,7 @@ proc scan_join_pin {block name net} {
     foreach term [$old getITerms] {
       if {[$term isOutputSignal]} { set driver $term } else { incr loads }
     }
-    if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} break
     set buffer [$driver getInst]
     set next [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
@@ -211,7 +211,7 @@ proc scan_join_pin {block name net} {
 }
 
 # Starts a chain at a partition's scan output, given as INSTANCE/PIN. The
-# pin gets a net of its own, and the buffers that carried it to its port
+# pin gets a net of its own, and the repeaters that carried it to its port
 # are removed, so that the port's net is left for the chain's last flop.
 proc scan_start_pin {block name} {
   if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} { error "scan: $name is not INSTANCE/PIN" }
@@ -226,7 +226,7 @@ proc scan_start_pin {block name} {
   while {$old ne "NULL" && ![llength [$old getBTerms]]} {
     set loads [$old getITerms]
     set load_master [[[[lindex $loads 0] getInst] getMaster] getName]
-    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} $load_master]} {
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB|INV)} $load_master]} {
       error "scan: $name drives more than a buffer chain to its port"
     }
     set buffer [[lindex $loads 0] getInst]

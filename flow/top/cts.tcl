@@ -8,6 +8,7 @@ read_corner_views
 read_db $build_dir/stitch.odb
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -42,7 +43,9 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_wire_rc -clock -layer M6
-set_global_routing_layer_adjustment M2-M7 0.1
+set_global_routing_layer_adjustment M2-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+close_lower_channels
 global_route -allow_congestion -congestion_iterations 30
 estimate_parasitics -global_routing
 repair_clock_tree -rounds 2

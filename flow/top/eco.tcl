@@ -9,6 +9,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 
 set block [ord::get_db_block]
 
@@ -43,7 +44,9 @@ puts "eco: [dict size $names] nets in the markers, $cleared rerouted"
 # ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-set_global_routing_layer_adjustment M2-M7 0.1
+set_global_routing_layer_adjustment M2-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+close_lower_channels
 global_route -start_incremental -allow_congestion
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1800

@@ -10,6 +10,7 @@ read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 
 set block [ord::get_db_block]
 

@@ -42,6 +42,20 @@ dict for {index inst} $lanes {
   $inst setPlacementStatus FIRM
 }
 
+# The partitions' abstracts leave thin gaps in their M2 to M6 obstructions,
+# along the edges above all, which the global router took as channels. The
+# top's own obstructions cover each partition on these layers, short of the
+# edges where its pins lie.
+set tech [[ord::get_db] getTech]
+set inset [ord::microns_to_dbu 0.3]
+dict for {index inst} $lanes {
+  set box [$inst getBBox]
+  foreach layer {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] \
+      [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Channels
 # ---------------------------------------------------------------------------
@@ -102,6 +116,20 @@ foreach box $funnels {
   odb::dbBlockage_create $block {*}$box
 }
 
+# The top of the band below each lower partition keeps no cells. There the
+# partition's own stream wires leave its south edge and the upper row's
+# wires come down on M7 over the same columns, and both turn along the band.
+set strip [ord::microns_to_dbu 10.0]
+set strips {}
+foreach inst [dict values $lanes] {
+  set box [$inst getBBox]
+  if {[$box yMin] != $array_bottom} continue
+  lappend strips [list [$box xMin] [expr {$array_bottom - $strip}] [$box xMax] $array_bottom]
+}
+foreach box $strips {
+  odb::dbBlockage_create $block {*}$box
+}
+
 foreach box $channels {
   odb::dbBlockage_create $block {*}$box
 }
@@ -132,8 +160,8 @@ foreach box $channels {
   puts "floorplan: channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
 }
 
-# Band rows that run through a funnel are split around it.
-foreach box $funnels {
+# Band rows that run through a funnel or a strip are split around it.
+foreach box [concat $funnels $strips] {
   lassign $box x0 y0 x1 y1
   foreach row [$block getRows] {
     set row_box [$row getBBox]

@@ -7,12 +7,16 @@ read_views
 read_db $build_dir/place.odb
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-set_global_routing_layer_adjustment M2-M7 0.1
+# M7 over the partitions carries no pins, so its tracks are all counted.
+set_global_routing_layer_adjustment M2-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+close_lower_channels
 
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -congestion_iterations 100 -verbose
 

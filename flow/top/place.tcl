@@ -7,6 +7,7 @@ read_views
 read_db $build_dir/floorplan.odb
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
@@ -36,9 +37,13 @@ detailed_placement
 # The band's cells are legal before they open, so none moves into them.
 # The repair placed no buffer under a soft blockage, so the blockage goes.
 set block [ord::get_db_block]
+set array_bottom [lindex [lsort -integer [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" ? [[$inst getBBox] yMin] : [continue]}
+}]] 0]
 set opened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {[$box yMin] < $array_bottom} continue
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMin] >= [$box xMin] && [$row_box xMax] <= [$box xMax]

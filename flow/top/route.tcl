@@ -9,12 +9,16 @@ read_db $build_dir/repair.odb
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-set_global_routing_layer_adjustment M2-M7 0.1
+# M7 over the partitions carries no pins, so its tracks are all counted.
+set_global_routing_layer_adjustment M2-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+close_lower_channels
 global_route -congestion_report_file $build_dir/route_congestion.rpt -allow_congestion -congestion_iterations 100
 set crowded 0
 if {[file exists $build_dir/route_congestion.rpt]} {
@@ -34,15 +38,25 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_
 # extracted wires came out above the global route's estimate in the
 # partition, hence the wide slew margin.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -skip_gate_cloning {*}$route_repair_options
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The repaired design is routed again from the start: the incremental
+# route left the overflow of thousands of new cells in place.
+global_route -congestion_report_file $build_dir/route_congestion_repaired.rpt -allow_congestion \
+  -congestion_iterations 100
+set crowded_repaired 0
+if {[file exists $build_dir/route_congestion_repaired.rpt]} {
+  set report [open $build_dir/route_congestion_repaired.rpt]
+  set crowded_repaired [regexp -all {violation type} [read $report]]
+  close $report
+}
 estimate_parasitics -global_routing
 report_corner_slacks $build_dir/route_slack_repaired.rpt $corners
+report_checks -path_delay max -scenes SS -group_path_count 200 -format end -digits 1 > $build_dir/route_setup_repaired.rpt
 set summary [open $build_dir/route_overflow.rpt w]
-puts $summary "global route overflow gcells $crowded"
+puts $summary "global route overflow gcells $crowded, after repair $crowded_repaired"
 close $summary
 
 # ---------------------------------------------------------------------------

@@ -88,3 +88,101 @@ proc report_stage {stage {extra ""}} {
   close $summary
   puts [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $wns $tns $hold]
 }
+
+# ---------------------------------------------------------------------------
+# Nets over the lower row
+# ---------------------------------------------------------------------------
+# Nets with pins both above and below the lower row of partitions: the
+# upper row's wires between the row channel and the band.
+proc lower_row_crossings {} {
+  set block [ord::get_db_block]
+  set bottoms {}
+  set tops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    lappend bottoms [[$inst getBBox] yMin]
+    lappend tops [[$inst getBBox] yMax]
+  }
+  if {[llength $tops] == 0} { return {} }
+  set lower_bottom [lindex [lsort -integer $bottoms] 0]
+  set lower_top [lindex [lsort -integer $tops] 0]
+  set crossings {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set above 0
+    set below 0
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      if {[$box yMin] >= $lower_top} { set above 1 }
+      if {[$box yMax] <= $lower_bottom} { set below 1 }
+    }
+    if {$above && $below} { lappend crossings [$net getName] }
+  }
+  return $crossings
+}
+
+# Tool settings that the layout stages share, where the make include gives
+# a file of them. It may add options to the route stage's setup repair.
+set route_repair_options {}
+
+proc apply_tool_settings {} {
+  global route_repair_options
+  if {[info exists ::env(TOP_TOOL_SETTINGS)] && $::env(TOP_TOOL_SETTINGS) ne ""} {
+    source $::env(TOP_TOOL_SETTINGS)
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Lower channels above the crossbar pins
+# ---------------------------------------------------------------------------
+# Above the lower row's crossbar pins a lower column channel carries the
+# upper row's crossbar wires, on their way down to the band. The global
+# router sent them, and wires that drop straight over a partition, down
+# there on M3 at 36 ohm a micrometre. M2 to M4 are closed to it there, up
+# to the ring pins and 1 um into the partitions beside, so that they take
+# M5 and M7.
+proc close_lower_channels {} {
+  set block [ord::get_db_block]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { lappend lanes $inst }
+  }
+  set lower_bottom [lindex [lsort -integer [lmap inst $lanes {[$inst getBBox] yMin}]] 0]
+  set lower {}
+  foreach inst $lanes {
+    if {[[$inst getBBox] yMin] == $lower_bottom} { lappend lower $inst }
+  }
+  set master [[lindex $lower 0] getMaster]
+  set pins_top 0
+  set ring_bottom [$master getHeight]
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    foreach pin [$term getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$shape xMax] != [$master getWidth]} continue
+        if {[$shape yMax] < [$master getHeight] / 2} {
+          set pins_top [expr {max($pins_top, [$shape yMax])}]
+        } else {
+          set ring_bottom [expr {min($ring_bottom, [$shape yMin])}]
+        }
+      }
+    }
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set y0 [ord::dbu_to_microns [expr {$lower_bottom + $pins_top + $margin}]]
+  set y1 [ord::dbu_to_microns [expr {$lower_bottom + $ring_bottom - $margin}]]
+  set edges [lsort -integer [lmap inst $lower {[$inst getBBox] xMax}]]
+  set starts [lsort -integer [lmap inst $lower {[$inst getBBox] xMin}]]
+  lappend starts [[$block getDieArea] xMax]
+  set closed 0
+  set edge [ord::microns_to_dbu 1.0]
+  foreach east $edges west [lrange $starts 1 end] {
+    set box [list [ord::dbu_to_microns [expr {$east - $edge}]] $y0 \
+      [ord::dbu_to_microns [expr {min($west + $edge, [[$block getDieArea] xMax])}]] $y1]
+    foreach layer {M2 M3 M4} {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    }
+    incr closed
+  }
+  puts "lower channels: M2 to M4 closed in $closed channels from $y0 to $y1 um"
+}

@@ -8,6 +8,7 @@ read_views
 read_db $build_dir/place.odb
 read_sdc $top_sdc
 set_layers
+apply_tool_settings
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
