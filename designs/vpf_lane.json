@@ -71,10 +71,10 @@
       "+test=geometry",
       "+test=oneslab",
       "+test=weights",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_handshake",
-      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=idle"
     ]
   },

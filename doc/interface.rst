@@ -181,14 +181,17 @@ Registers of the core domain are reached by a four-phase request and
 acknowledge handshake through ``vpf_sync``, with the address and data held
 stable while the request is high. A node refuses an access when its
 synchronized core-reset status shows reset, or when a core reset arrives
-during the handshake. A refused access returns refused = 1 and sets the
-node's STATUS bit 0. A write of an illegal geometry value (section 4.3) is
-refused in the ring domain before any crossing, also sets STATUS bit 0 and
-leaves the register unchanged. After a core reset, the core side of each
-handshake serves a request only after it has seen the request low, so a
-request raised before the reset is never served after it. Registers of the
-ring domain (STATUS) never cross to the core and are never refused. Writes
-to read-only addresses are ignored and not refused. Unused bits read 0.
+during the handshake before the acknowledge has reached the ring domain. An
+access whose acknowledge the ring domain has taken is served, and a reset
+that follows it returns the register to its reset value. A refused access
+returns refused = 1 and sets the node's STATUS bit 0. A write of an illegal
+geometry value (section 4.3) is refused in the ring domain before any
+crossing, also sets STATUS bit 0 and leaves the register unchanged. After a
+core reset, the core side of each handshake serves a request only after it
+has seen the request low, so a request raised before the reset is never
+served after it. Registers of the ring domain (STATUS) never cross to the
+core and are never refused. Writes to read-only addresses are ignored and
+not refused. Unused bits read 0.
 
 Unused addresses read 0 and ignore writes. The top node answers them in the
 ring domain, so they are never refused. A lane node serves them through its
@@ -318,10 +321,12 @@ source until ``tready`` rises and is then accepted, or discarded if it
 precedes the first ``tuser`` beat. Before the latch, ``vol_tready`` rises
 only for a beat that was seen waiting with ``vol_tuser`` = 0 in the cycle
 before, which the source must hold, so a ``vol_tuser`` beat that follows
-discarded beats is never taken early. A ring access to a core register in the
-first cycles after ``rst_n`` rises is either refused, while the node's
-synchronized status still shows reset (up to 3 ``ring_clk`` cycles), or
-served. An access refused before its handshake started has no effect.
+discarded beats is never taken early. A ring access to a core register in
+the first cycles after ``rst_n`` rises is either refused, while the node's
+synchronized status still shows reset, or served. At the top node the status
+shows reset until the core side has seen the request low after the reset, a
+few ``clk`` cycles after ``rst_n`` rises, and then up to 3 ``ring_clk``
+cycles more. An access refused before its handshake started has no effect.
 
 5.2 Ring reset alone
 --------------------
@@ -382,7 +387,7 @@ given below. "Free" means that either order can occur and both are correct.
    * - Ring access while the node's core is in reset
      - Refused, STATUS bit 0 set, no effect. A read returns 0.
    * - Core reset during a ring handshake
-     - Refused. A register with a reset value holds it after the reset. Whether a shadow table entry or threshold was written is free, so software repeats the write.
+     - Refused if the reset starts before the acknowledge reaches the ring domain, served if after. Either way a register with a reset value holds it after the reset. Whether a shadow table entry or threshold was written is free, so software repeats the write.
    * - Broadcast write while some lane cores are in reset
      - The lanes out of reset take the write. The response is refused, the refusing lanes have STATUS bit 0 set, and software repeats the write to them.
    * - Ring reset during a core access

@@ -71,7 +71,7 @@ module top_ring (
   // Access decode
   logic         core_access;
   logic         write_legal;
-  logic         core_in_reset;
+  logic         core_blocked;
   logic         refused_sticky_q;
 
   // Response
@@ -88,12 +88,13 @@ module top_ring (
   logic         cross_write_q;
   logic [15:0]  cross_data_q;
   logic         cross_refused_q;
+  logic [1:0]   request_age_q;
   logic [15:0]  cross_read_q;
   logic         ack_ring;
 
   // Crossing, core side
   logic         request_core;
-  logic         armed_q;
+  logic         core_blocked_q;
   logic         ack_core_q;
   logic         access;
   logic [15:0]  read_data_q;
@@ -157,13 +158,16 @@ module top_ring (
 
   assign core_access = own_data & (own_addr_q <= LAST_CORE);
 
+  // The core-reset status is taken from the core side's blocked flag. It
+  // stays set after a reset until the core side has seen the request low,
+  // so it also shows a raised request that the core side will never serve.
   vpf_sync #(
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_core_blocked_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     (!rst_n),
-    .q     (core_in_reset)
+    .d     (core_blocked_q),
+    .q     (core_blocked)
   );
 
   // ---------------------------------------------------------------------------
@@ -187,25 +191,36 @@ module top_ring (
     end
   end
 
+  // A raised request is refused only on a status sampled two ring_clk cycles
+  // after it rose. An older sample can still show a reset that ended before
+  // the request reached the core side, which may then serve it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       cross_state_q   <= CROSS_IDLE;
       cross_request_q <= 1'b0;
       cross_refused_q <= 1'b0;
+      request_age_q   <= 2'd0;
     end else begin
       case (cross_state_q)
         CROSS_IDLE: begin
-          if (core_access & (!own_write_q | write_legal)) begin
+          if (core_access & (!own_write_q | write_legal) & core_blocked) begin
+            cross_state_q   <= CROSS_WAIT_DROP;
+            cross_refused_q <= 1'b1;
+          end else if (core_access & (!own_write_q | write_legal)) begin
             cross_state_q   <= CROSS_WAIT_ACK;
             cross_request_q <= 1'b1;
             cross_refused_q <= 1'b0;
+            request_age_q   <= 2'd0;
           end
         end
         CROSS_WAIT_ACK: begin
+          if (request_age_q != 2'd3) begin
+            request_age_q <= request_age_q + 2'd1;
+          end
           if (ack_ring) begin
             cross_state_q   <= CROSS_WAIT_DROP;
             cross_request_q <= 1'b0;
-          end else if (core_in_reset) begin
+          end else if (core_blocked & (request_age_q == 2'd3)) begin
             cross_state_q   <= CROSS_WAIT_DROP;
             cross_request_q <= 1'b0;
             cross_refused_q <= 1'b1;
@@ -265,7 +280,7 @@ module top_ring (
       if (own_write_q) begin
         response_data_q <= node_q;
       end else if (own_addr_q == STATUS_ADDR) begin
-        response_data_q <= {14'd0, core_in_reset, refused_sticky_q};
+        response_data_q <= {14'd0, core_blocked, refused_sticky_q};
       end else begin
         response_data_q <= 16'd0;
       end
@@ -376,24 +391,27 @@ module top_ring (
   // ---------------------------------------------------------------------------
   // Core access handshake
   // ---------------------------------------------------------------------------
-  vpf_sync u_request_sync (
+  // The synchronizer leaves reset high, so only a request that is really low
+  // clears the blocked flag. A request still high from before a core reset
+  // is never served after it, and the ring side refuses it.
+  vpf_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cross_request_q),
     .q     (request_core)
   );
 
-  // A request still high from before a core reset is not served: the core
-  // side waits to see the request low once, and the ring side refuses it.
-  assign access = request_core & armed_q & !ack_core_q;
+  assign access = request_core & !core_blocked_q & !ack_core_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed_q    <= 1'b0;
-      ack_core_q <= 1'b0;
+      core_blocked_q <= 1'b1;
+      ack_core_q     <= 1'b0;
     end else begin
       if (!request_core) begin
-        armed_q <= 1'b1;
+        core_blocked_q <= 1'b0;
       end
       if (!request_core) begin
         ack_core_q <= 1'b0;

@@ -50,8 +50,8 @@ reason = "scan flops are swapped in and stitched after synthesis; each partition
 # Crossings of the top ring node and the reset synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.ack_core_q", "u_ring.cross_request_q", "u_ring.ring_busy_q"]
-reason = "four-phase request and acknowledge between ring_clk and clk, and the ring-busy level that keeps the partition clocks running, each through a two-stage synchronizer"
+from   = ["u_ring.ack_core_q", "u_ring.cross_request_q", "u_ring.ring_busy_q", "u_ring.core_blocked_q"]
+reason = "four-phase request and acknowledge between ring_clk and clk, the ring-busy level that keeps the partition clocks running, and the core side's blocked flag that the ring side reads as the core-reset status, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -64,11 +64,6 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_clocks.u_core_reset_sync.stage1", "u_clocks.u_core_reset_sync.stage2"]
 reason = "the core reset is asserted asynchronously and released through its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_clocks.core_reset_n"]
-reason = "the core reset reaches the ring side only through the ring node's core-reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

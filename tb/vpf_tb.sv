@@ -128,21 +128,23 @@ module vpf_tb;
   string   case_dir;
   string   dma_mode;
   int      seed;
-  int      errors           = 0;
-  longint  cycle            = 0;
-  longint  last_progress    = 0;
-  longint  max_cycles       = 1000000;
-  bit      core_armed       = 1'b0;
-  bit      core_x_armed     = 1'b0;
-  bit      ring_armed       = 1'b0;
-  bit      traffic_on       = 1'b0;
-  bit      geom_hold        = 1'b0;
-  bit      run_done         = 1'b0;
-  int      core_resets      = 0;
-  int      ring_resets      = 0;
-  int      core_reset_edges = 0;
-  int      ring_reset_edges = 0;
-  realtime core_reset_fall  = 0.0;
+  int      errors              = 0;
+  longint  cycle               = 0;
+  longint  last_progress       = 0;
+  longint  max_cycles          = 1000000;
+  bit      core_armed          = 1'b0;
+  bit      core_x_armed        = 1'b0;
+  bit      ring_armed          = 1'b0;
+  bit      traffic_on          = 1'b0;
+  bit      geom_hold           = 1'b0;
+  bit      run_done            = 1'b0;
+  int      core_resets         = 0;
+  int      ring_resets         = 0;
+  int      core_reset_edges    = 0;
+  int      ring_reset_edges    = 0;
+  int      shortest_core_reset = 0;
+  int      shortest_ring_reset = 0;
+  realtime core_reset_fall     = 0.0;
   bit      core_in_reset;
   string   checks_run[$];
 
@@ -240,6 +242,7 @@ module vpf_tb;
   longint      ring_accesses     = 0;
   longint      ring_refused_seen = 0;
   longint      ring_lost_seen    = 0;
+  longint      ring_words_out    = 0;
 
   initial begin
     geom_value         = '{0, 64, 1};
@@ -506,11 +509,86 @@ module vpf_tb;
       ring_reset_edges = ring_reset_edges + 1;
       if (ring_armed && ring_reset_edges >= 4 && ring_dout_valid !== 1'b0) fail("ring_dout_valid high in ring reset");
     end else begin
-      if (ring_reset_edges > 0) ring_armed = 1'b1;
+      if (ring_reset_edges > 0) begin
+        ring_armed = 1'b1;
+        if (shortest_ring_reset == 0 || ring_reset_edges < shortest_ring_reset) shortest_ring_reset = ring_reset_edges;
+      end
       ring_reset_edges = 0;
     end
     if (ring_armed && $isunknown({ring_dout_valid, ring_dout}))
       fail($sformatf("ring output unknown: valid %b data %h", ring_dout_valid, ring_dout));
+  end
+
+  // =========================================================================
+  // First cycles after a core reset
+  // =========================================================================
+  // The synchronizer, the distribution stage and the port flops hold the
+  // block in reset for four clk edges after rst_n rises, so no handshake
+  // output may be high at those edges. A fill_ beat offered in the first
+  // cycle transfers on the fifth edge. The vol_ beat offered then is only
+  // timed, since its edge is not specified.
+  int  core_low_edges      = 0;
+  int  release_edge        = 0;
+  bit  vol_first_offered   = 1'b0;
+  bit  fill_first_offered  = 1'b0;
+  bit  vol_first_user      = 1'b0;
+  bit  vol_edge1           = 1'b0;
+  bit  fill_edge1          = 1'b0;
+  int  vol_first_edge      = 0;
+  int  fill_first_edge     = 0;
+  int  first_cycle_resets  = 0;
+  int  vol_first_count     = 0;
+  int  vol_first_earliest  = 0;
+  int  vol_first_latest    = 0;
+  int  fill_first_count    = 0;
+
+  always @(posedge clk) begin : core_release
+    if (!rst_n) begin
+      if (core_reset_fall < $realtime) core_low_edges = core_low_edges + 1;
+      release_edge = 0;
+    end else if (core_low_edges > 0) begin
+      if (shortest_core_reset == 0 || core_low_edges < shortest_core_reset) shortest_core_reset = core_low_edges;
+      core_low_edges     = 0;
+      release_edge       = 1;
+      vol_first_offered  = vol_tvalid;
+      vol_first_user     = vol_tuser;
+      fill_first_offered = fill_tvalid;
+      vol_edge1          = vol_tvalid;
+      fill_edge1         = fill_tvalid;
+      vol_first_edge     = 0;
+      fill_first_edge    = 0;
+      if (traffic_on) first_cycle_resets = first_cycle_resets + 1;
+    end else if (release_edge > 0 && release_edge < 1000) begin
+      release_edge = release_edge + 1;
+    end
+
+    if (core_armed && release_edge >= 1 && release_edge <= 4) begin
+      note_check("handshake outputs low at the first four clk edges after rst_n rises");
+      if (vol_tready !== 1'b0 || fill_tready !== 1'b0 || filt_tvalid !== 1'b0 || spill_tvalid !== 1'b0)
+        fail($sformatf("handshake output high at clk edge %0d after rst_n rose (vol_tready %b fill_tready %b filt_tvalid %b spill_tvalid %b)",
+                       release_edge, vol_tready, fill_tready, filt_tvalid, spill_tvalid));
+    end
+
+    if (release_edge >= 1 && vol_first_offered && vol_first_edge == 0) begin
+      if (vol_tvalid !== 1'b1) vol_first_offered = 1'b0;
+      else if (vol_tready === 1'b1) vol_first_edge = release_edge;
+      if (vol_first_edge > 0 && !vol_first_user && core_armed) begin
+        vol_first_count = vol_first_count + 1;
+        if (vol_first_earliest == 0 || vol_first_edge < vol_first_earliest) vol_first_earliest = vol_first_edge;
+        if (vol_first_edge > vol_first_latest) vol_first_latest = vol_first_edge;
+      end
+    end
+    if (release_edge >= 1 && fill_first_offered && fill_first_edge == 0) begin
+      if (fill_tvalid !== 1'b1) fill_first_offered = 1'b0;
+      else if (fill_tready === 1'b1) fill_first_edge = release_edge;
+    end
+    if (core_armed && fill_first_offered && release_edge == 5) begin
+      note_check("fill_ beat offered in the first cycle after a core reset taken on the fifth edge");
+      fill_first_count = fill_first_count + 1;
+      if (fill_first_edge != 5)
+        fail($sformatf("fill_ beat offered in the first cycle after rst_n rose not taken on the fifth clk edge (taken on %0d)",
+                       fill_first_edge));
+    end
   end
 
   // =========================================================================
@@ -559,6 +637,7 @@ module vpf_tb;
       ring_rsp_in_frame = 1'b0;
     end else if (ring_armed) begin
       if (ring_dout_valid === 1'b1) begin
+        ring_words_out = ring_words_out + 1;
         progress();
         if (!ring_rsp_in_frame) begin
           ring_frame_header = ring_dout;
@@ -1090,23 +1169,55 @@ module vpf_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // Access right after a core reset: refused while the node still sees the
-  // reset, else served, then the reset values and the geometry of the case.
-  // With full set, every setup line is written again, as after power-up.
-  task automatic core_resume_traffic(input bit full);
+  // Read after a core reset: refused while the node still sees the reset,
+  // else served. A lane's threshold keeps its value across the reset. When
+  // no ring_clk edge has passed since rst_n rose, the header is sent at once,
+  // so that it is taken on the first ring_clk edge after the reset.
+  realtime core_release_time = 0.0;
+  realtime ring_edge_time    = 0.0;
+  bit      ring_first_cycle  = 1'b0;
+
+  always @(posedge rst_n) core_release_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+  task automatic read_after_core_reset(input int node, input string what);
     logic [15:0] data;
+    logic [15:0] expected;
     bit          refused;
     bit          lost;
-    note_check("core registers at reset values after a core reset");
-    ring_access(0, REG_GEOM_NX, 1'b0, 16'h0000, 1'b0, refused, data, lost);
-    if (lost) fail("first ring access after a core reset lost");
+    int          address;
+    string       when;
+    string       outcome;
+    address  = (node == 0) ? REG_GEOM_NX : REG_THRESH;
+    expected = (node == 0) ? 16'h0000 : thresh_value[node - 1];
+    #0.01;
+    ring_first_cycle = rst_n && !ring_busy && ring_edge_time < core_release_time;
+    if (ring_first_cycle) note_check("ring access in the first cycle after a core reset refused or served");
+    ring_access(node, address, 1'b0, 16'h0000, ring_first_cycle, refused, data, lost);
+    if (lost) fail($sformatf("%s: read of node %0d after a core reset lost", what, node));
     if (refused) begin
-      ring_expect(0, REG_STATUS, 16'h0001, 16'h0001, "STATUS after a refused access");
-      ring_write(0, REG_STATUS, 16'h0001);
-      wait_core_status(0, 1'b0);
-      ring_read(0, REG_GEOM_NX, data);
+      ring_expect(node, REG_STATUS, 16'h0001, 16'h0001, "STATUS after a refused access");
+      ring_write(node, REG_STATUS, 16'h0001);
+      wait_core_status(node, 1'b0);
+      ring_read(node, address, data);
     end
-    if (data[1:0] !== 2'd0) fail($sformatf("GEOM_NX reads %04h after a core reset", data));
+    if (data !== expected)
+      fail($sformatf("%s: node %0d address %02h reads %04h after a core reset, expected %04h",
+                     what, node, address, data, expected));
+    when    = "later";
+    outcome = "served";
+    if (ring_first_cycle) when = "in the first ring cycle after it";
+    if (refused) outcome = "refused";
+    $display("%0t ns: %s, read of node %0d %s, %s", $realtime, what, node, when, outcome);
+  endtask
+
+  // Access right after a core reset, then the reset values and the geometry
+  // of the case. With full set, every setup line is written again, as after
+  // power-up.
+  task automatic core_resume_traffic(input bit full, input int first_node = 0);
+    note_check("core registers at reset values after a core reset");
+    read_after_core_reset(first_node, $sformatf("core reset %0d", core_resets));
+    if (first_node != 0) ring_expect(0, REG_GEOM_NX, 16'hFFFF, 16'h0000, "GEOM_NX after a core reset");
     ring_expect(0, REG_GEOM_NY, 16'h007F, 16'd64, "GEOM_NY after a core reset");
     ring_expect(0, REG_GEOM_NS, 16'hFFFF, 16'd1, "GEOM_NS after a core reset");
     ring_expect(0, REG_COMMIT, 16'h0001, 16'h0001, "COMMIT after a core reset");
@@ -1318,7 +1429,8 @@ module vpf_tb;
   // access is answered either way, refused exactly when STATUS bit 0 was set.
   // On a lane node every other access is a read, which returns the register
   // when served and 0 when refused; the shadow registers keep their values
-  // across a core reset.
+  // across a core reset. On the top node a refused write leaves the register
+  // at its reset value.
   int sweep_served;
   int sweep_refused;
   int sweep_reads;
@@ -1347,6 +1459,13 @@ module vpf_tb;
       if (status[0] !== refused)
         fail($sformatf("core reset at %0.2f ns: access refused %0d but STATUS bit 0 is %0d", offset, refused, status[0]));
       if (status[0]) ring_write(node, REG_STATUS, 16'h0001);
+      if (node == 0 && refused) begin
+        if (status[1]) wait_core_status(0, 1'b0);
+        ring_read(0, address, data);
+        if (data !== reset_value(address))
+          fail($sformatf("core reset at %0.2f ns: refused write of %04h to top address %02h took effect, reads %04h, reset value %04h",
+                         offset, value[15:0], address, data, reset_value(address)));
+      end
       if (refused) begin
         sweep_refused = sweep_refused + 1;
         last_refusal  = offset;
@@ -1356,14 +1475,30 @@ module vpf_tb;
     end
   endtask
 
-  // Coarse over the whole access, then in 0.37 ns steps around the last offset
-  // that was refused, which is where the core side of the transfer ends.
-  task automatic sweep_core_reset(input int node, input int address);
+  function automatic logic [15:0] reset_value(input int address);
+    case (address)
+      REG_GEOM_NX: return 16'd0;
+      REG_GEOM_NY: return 16'd64;
+      REG_GEOM_NS: return 16'd1;
+      default:     return 16'd1;
+    endcase
+  endfunction
+
+  // Coarse over the whole access, then in finer steps around the last refused
+  // offset, where the core side acknowledges. Each of the four phases of the
+  // transfer takes at most 3 cycles of the clock that receives it, so the
+  // fine window runs from 3 clk and 3 ring_clk cycles before that offset to
+  // 6 of each after it, with a margin. On the top node the value written
+  // differs from the reset value, so that a refused write that still took
+  // effect shows.
+  task automatic sweep_core_reset(input int node, input int address, input real step);
     real start;
     real span;
     real last_refusal;
+    real fine_first;
+    real fine_last;
     int  value;
-    value = (node == 0) ? geom_value[address] : thresh_value[node - 1];
+    value = (node == 0) ? reset_value(address) + 2 : thresh_value[node - 1];
     start = $realtime;
     ring_write(node, address, value);
     span  = $realtime - start + 4.0 * ring_period_ns;
@@ -1372,20 +1507,25 @@ module vpf_tb;
     sweep_reads   = 0;
     last_refusal  = 0.0;
     core_sweep_pass(node, address, value, 0.0, span, span / 24.0 * 1.013, last_refusal);
-    core_sweep_pass(node, address, value, (last_refusal > 12.0) ? last_refusal - 12.0 : 0.0, last_refusal + 12.0, 0.37,
-                    last_refusal);
-    $display("core reset sweep on node %0d: %0d accesses served, %0d refused, %0d of them reads, last refusal at %0.2f ns of %0.1f",
-             node, sweep_served, sweep_refused, sweep_reads, last_refusal, span);
+    fine_first = last_refusal - 3.0 * (period_ns + ring_period_ns) - 1.5;
+    fine_last  = last_refusal + 6.0 * (period_ns + ring_period_ns) + 3.0;
+    if (fine_first < 0.0) fine_first = 0.0;
+    core_sweep_pass(node, address, value, fine_first, fine_last, step, last_refusal);
+    $display("core reset sweep on node %0d at a %0.3f ns ring clock: %0d accesses served, %0d refused, %0d of them reads, last refusal at %0.2f ns of %0.1f, %0.2f ns steps from %0.2f to %0.2f ns",
+             node, ring_period_ns, sweep_served, sweep_refused, sweep_reads, last_refusal, span, step, fine_first,
+             fine_last);
     if (sweep_served == 0 || sweep_refused == 0) fail($sformatf("core reset sweep on node %0d did not cross the transfer", node));
-    note_check("core reset in each cycle of a ring-to-core transfer");
   endtask
 
   // A ring reset at a swept offset from the start of a ring read, in steps of a
   // third of a ring cycle: the read is lost or answered correctly, and a read
-  // in the fourth cycle after the reset is served.
-  task automatic sweep_ring_reset(input int node, input int address);
+  // in the fourth cycle after the reset is served. That read goes to another
+  // register with another value, so that a late response or acknowledge of
+  // the cut access shows.
+  task automatic sweep_ring_reset(input int node, input int address, input int other_address);
     logic [15:0] data;
     logic [15:0] expected;
+    logic [15:0] other;
     bit          refused;
     bit          lost;
     int          answered;
@@ -1395,6 +1535,8 @@ module vpf_tb;
     answered = 0;
     dropped  = 0;
     expected = (node == 0) ? geom_value[address] : thresh_value[node - 1];
+    other    = (node == 0) ? geom_value[other_address] : shadow_value[node - 1][other_address];
+    if (other === expected) fail($sformatf("ring reset sweep on node %0d: both registers hold %04h", node, other));
     start    = $realtime;
     ring_read(node, address, data);
     span     = $realtime - start + 2.0 * ring_period_ns;
@@ -1410,7 +1552,7 @@ module vpf_tb;
           fail($sformatf("ring read across a ring reset at %0.2f ns returned %04h refused %0d", offset, data, refused));
       end
       wait_ring_cycles(2);
-      ring_expect(node, address, 16'hFFFF, expected, "read in the fourth cycle after a ring reset");
+      ring_expect(node, other_address, 16'hFFFF, other, "read in the fourth cycle after a ring reset");
     end
     $display("ring reset sweep on node %0d: %0d reads lost, %0d answered", node, dropped, answered);
     if (dropped == 0 || answered == 0) fail($sformatf("ring reset sweep on node %0d did not cross the access", node));
@@ -1420,17 +1562,29 @@ module vpf_tb;
   // =========================================================================
   // Test sequences
   // =========================================================================
+  // Both streams must have a beat waiting in the first cycle after the reset,
+  // on vol_ the first beat of a volume when user is set
+  task automatic check_first_cycle_offers(input string what, input bit user);
+    note_check("vol_ and fill_ beats offered in the first cycle after a core reset");
+    if (!vol_edge1 || !fill_edge1 || vol_first_user != user || !ring_first_cycle)
+      fail($sformatf("%s: access in the first cycle after the core reset on vol_ %0d (tuser %0d) fill_ %0d ring %0d",
+                     what, vol_edge1, vol_first_user, fill_edge1, ring_first_cycle));
+    $display("%0t ns: %s, vol_ (tuser %0d), fill_ and ring accesses in the first cycle after it",
+             $realtime, what, vol_first_user);
+  endtask
+
   task automatic test_reset_core();
     logic [15:0] data;
     bit          refused;
     bit          lost;
 
-    // Long core reset in volume 1, with refused ring accesses inside it
+    // Long core reset in volume 1, with refused ring accesses inside it. The
+    // refused write carries a new threshold, which must not be taken.
     wait_vol_beats(vol_vstart[1] + 150);
     mid_cycle();
     core_reset_assert(1 + $urandom_range(2));
     wait_core_status(4, 1'b1);
-    ring_access(4, REG_THRESH, 1'b1, thresh_value[3][15:0], 1'b0, refused, data, lost);
+    ring_access(4, REG_THRESH, 1'b1, 16'((thresh_value[3] + 3) % 8), 1'b0, refused, data, lost);
     if (lost || !refused) fail("ring write to lane 3 in core reset was not refused");
     ring_access(0, REG_GEOM_NY, 1'b0, 16'h0000, 1'b0, refused, data, lost);
     if (lost || !refused) fail("ring read of GEOM_NY in core reset was not refused");
@@ -1449,15 +1603,28 @@ module vpf_tb;
     note_check("ring accesses refused in core reset, STATUS bit 0 set and cleared");
     #(period_ns * 0.3);
     core_reset_release();
-    core_resume_traffic(1'b0);
+    core_resume_traffic(1'b0, 4);
+    check_first_cycle_offers("long core reset", 1'b0);
 
-    // Core reset at its minimum length, with the first beat of the next
-    // volume offered on vol_ in the first cycle after it
+    // Core reset at its minimum length in the next volume. The volume after
+    // it is then held back by its fill, so that vol_ waits with its first beat.
     wait_vol_beats(vol_taken + 300);
     mid_cycle();
     core_reset_pulse(CORE_RESET_CYCLES, 0);
+    fill_stop_before = core_resume;
     core_resume_traffic(1'b0);
-    note_check("core reset in traffic, access on vol_ and fill_ in the first cycle after it");
+    check_first_cycle_offers("core reset at its minimum length", 1'b0);
+
+    // The same with that first beat waiting. It is offered again in the first
+    // cycle after the reset and must wait for the fill of its volume.
+    while (!(vol_tvalid && vol_tuser)) @(posedge clk);
+    wait_cycles(20);
+    mid_cycle();
+    core_reset_pulse(CORE_RESET_CYCLES, 0);
+    fill_stop_before = 1 << 30;
+    core_resume_traffic(1'b0);
+    check_first_cycle_offers("core reset with the first beat of a volume waiting on vol_", 1'b1);
+    note_check("core reset in traffic, access on vol_, fill_ and the ring in the first cycle after it");
     wait_all_done();
   endtask
 
@@ -1493,13 +1660,63 @@ module vpf_tb;
     ring_reset_pulse(RING_RESET_CYCLES);
     wait_ring_cycles(2);
     ring_expect(0, REG_STATUS, 16'h0003, 16'h0000, "STATUS after a ring reset");
+
+    // A top register read in the first cycle after a ring reset
+    ring_reset_pulse(RING_RESET_CYCLES);
+    ring_access(0, REG_GEOM_NS, 1'b0, 16'h0000, 1'b1, refused, data, lost);
+    if (!lost && (refused || data !== geom_value[2][15:0]))
+      fail($sformatf("top read in the first cycle after a ring reset returned %04h refused %0d", data, refused));
+
+    frames_in_ring_reset();
     note_check("ring reset in traffic, frames lost, access in the first and fourth cycle after it");
     wait_all_done();
+  endtask
+
+  // Frames sent while the ring domain is in reset must leave no trace: no
+  // word on ring_dout and no register written. The frames fill the reset
+  // from its third edge, once the reset has reached every node, to its last.
+  task automatic frames_in_ring_reset();
+    int          words_before;
+    logic [15:0] frames[3][2];
+    frames[0] = '{{2'b01, 4'd4, 2'b00, REG_THRESH[7:0]}, 16'((thresh_value[3] + 5) % 8)};
+    frames[1] = '{{2'b10, 4'd0, 2'b00, REG_GEOM_NX[7:0]}, 16'h0000};
+    frames[2] = '{{2'b01, 4'd0, 2'b00, REG_GEOM_NS[7:0]}, 16'(geom_value[2] + 1)};
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1'b1;
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n  = 1'b0;
+    ring_resets = ring_resets + 1;
+    wait_ring_cycles(2);
+    #1.0;
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int word = 0; word < 2; word++) begin
+        ring_din       = frames[frame][word];
+        ring_din_valid = 1'b1;
+        @(posedge ring_clk);
+        #1.0;
+      end
+    end
+    ring_din       = '0;
+    ring_din_valid = 1'b0;
+    #(ring_period_ns * 0.4 - 1.0);
+    ring_rst_n   = 1'b1;
+    words_before = ring_words_out;
+    wait_ring_cycles(RING_TIMEOUT);
+    ring_busy = 1'b0;
+    $display("%0t ns: three frames sent in a ring reset, %0d words on ring_dout after it", $realtime,
+             ring_words_out - words_before);
+    note_check("frames sent in a ring reset ignored");
+    if (ring_words_out != words_before)
+      fail($sformatf("%0d words on ring_dout after frames sent in a ring reset", ring_words_out - words_before));
+    ring_expect(4, REG_THRESH, 16'hFFFF, thresh_value[3], "THRESH_SHADOW after a write sent in a ring reset");
+    ring_expect(0, REG_GEOM_NS, 16'hFFFF, geom_value[2], "GEOM_NS after a write sent in a ring reset");
   endtask
 
   task automatic test_reset_handshake();
     string names[4] = '{"vol", "fill", "filt", "spill"};
     int    stop;
+    real   run_ring_period;
 
     // Core reset in a handshake cycle of every stream
     wait_vol_beats(vol_vstart[1] + 40);
@@ -1528,12 +1745,21 @@ module vpf_tb;
     vol_stop_before  = stop;
     fill_stop_before = stop;
     wait_outputs(stop);
-    sweep_core_reset(0, REG_GEOM_NS);
-    sweep_core_reset(8, REG_THRESH);
+    sweep_core_reset(0, REG_GEOM_NS, 0.77);
+    sweep_core_reset(8, REG_THRESH, 0.77);
+    note_check("core reset in each clk cycle of a ring-to-core transfer");
+
+    // The top node again at the ring clock of the specification, where a
+    // core reset at its minimum length spans less than two ring cycles
+    run_ring_period = ring_period_ns;
+    ring_period_ns  = 10.013;
+    sweep_core_reset(0, REG_GEOM_NS, ring_period_ns / 3.0 * 1.013);
+    ring_period_ns  = run_ring_period;
+    note_check("core reset in each third of a ring cycle of a transfer at the specified ring clock");
     mid_cycle();
     core_reset_pulse(CORE_RESET_CYCLES, 1);
-    sweep_ring_reset(0, REG_GEOM_NS);
-    sweep_ring_reset(8, REG_THRESH);
+    sweep_ring_reset(0, REG_GEOM_NS, REG_GEOM_NY);
+    sweep_ring_reset(8, REG_THRESH, 0);
 
     // Then the last volumes again
     vol_stop_before  = 1 << 30;
@@ -1554,7 +1780,7 @@ module vpf_tb;
     ring_access(6, REG_THRESH, 1'b0, 16'h0000, 1'b0, refused, data, lost);
     wait (!ring_pulse_busy && !core_pulse_busy);
     if (!lost) fail("ring read in flight across both resets was answered");
-    wait_ring_cycles(2);
+    wait_ring_cycles(3);
     core_resume_traffic(1'b1);
     note_check("both resets together in traffic at their minimum lengths, then a full setup");
     wait_all_done();
@@ -1635,6 +1861,11 @@ module vpf_tb;
              filt_rule_checked, ring_accesses, ring_refused_seen, ring_lost_seen);
     $display("checks: core resets %0d, ring resets %0d, reset and unknown-output rules in every cycle",
              core_resets, ring_resets);
+    $display("checks: shortest core reset %0d clk edges, shortest ring reset %0d ring_clk edges",
+             shortest_core_reset, shortest_ring_reset);
+    if (vol_first_count > 0 || fill_first_count > 0)
+      $display("checks: beats offered in the first cycle after a core reset, vol_ %0d taken on edges %0d to %0d, fill_ %0d taken on edge 5",
+               vol_first_count, vol_first_earliest, vol_first_latest, fill_first_count);
     foreach (checks_run[index]) $display("checks: %s", checks_run[index]);
     if (total == 0 && filt_checked > 0 && spill_checked > 0) begin
       $display("BENCH PASS");
@@ -1648,21 +1879,57 @@ module vpf_tb;
   // =========================================================================
   // Processes of the main sequence
   // =========================================================================
+  // The run starts with both resets together from time zero, or with one
+  // reset alone once the other domain has left its own. With the ring first,
+  // the core domain runs on from its start state until its reset comes, and
+  // with the core first the ring domain does.
+  localparam int START_TOGETHER   = 0;
+  localparam int START_RING_FIRST = 1;
+  localparam int START_CORE_FIRST = 2;
+
+  int start_order      = START_TOGETHER;
   bit initial_reset_go = 1'b0;
+  bit core_start_done  = 1'b0;
+  bit ring_start_done  = 1'b0;
   bit lines_go         = 1'b0;
 
   initial begin
     wait (initial_reset_go);
+    if (start_order == START_RING_FIRST) begin
+      rst_n = 1'b1;
+      wait (ring_start_done);
+      wait_ring_cycles(3);
+      mid_cycle();
+      rst_n = 1'b0;
+    end
     wait_cycles(CORE_RESET_CYCLES);
     #(period_ns * 0.3);
     rst_n = 1'b1;
+    core_start_done = 1'b1;
   end
 
   initial begin
     wait (initial_reset_go);
+    if (start_order == START_CORE_FIRST) begin
+      ring_rst_n = 1'b1;
+      wait (core_start_done);
+      wait_cycles(5);
+      mid_cycle();
+      ring_rst_n = 1'b0;
+    end
     wait_ring_cycles(RING_RESET_CYCLES);
     #(ring_period_ns * 0.4);
     ring_rst_n = 1'b1;
+    ring_start_done = 1'b1;
+  end
+
+  // The data output flops have no reset, so a random start state shows at
+  // the ports before the first clock edge.
+  bit start_state_zero = 1'b1;
+
+  initial begin
+    #0.2;
+    start_state_zero = ({filt_tdata, spill_tdata, ring_dout} === '0);
   end
 
   initial begin
@@ -1714,9 +1981,26 @@ module vpf_tb;
     end
     geom_late = (test_name == "geometry");
 
-    // Both resets from time zero at their minimum lengths
+    // Resets at their minimum lengths, each alone in the core and ring reset
+    // runs. Those runs and reset_both must start from a random state.
+    if (test_name == "reset_core") start_order = START_RING_FIRST;
+    if (test_name == "reset_ring") start_order = START_CORE_FIRST;
     initial_reset_go = 1'b1;
-    wait (rst_n && ring_rst_n);
+    #0.3;
+    if (test_name == "reset_core" || test_name == "reset_ring" || test_name == "reset_both") begin
+      note_check("resets at their minimum lengths from a random start state");
+      if (start_state_zero) fail("start state is all zero at the ports, so the resets were not applied to a random state");
+    end
+    begin
+      string order;
+      string state;
+      order = "both resets together";
+      if (start_order == START_RING_FIRST) order = "ring reset, then core reset alone";
+      if (start_order == START_CORE_FIRST) order = "core reset, then ring reset alone";
+      state = start_state_zero ? "all zero" : "not all zero";
+      $display("start: %s, output flops %s before the first clock edge", order, state);
+    end
+    wait (core_start_done && ring_start_done);
     wait_ring_cycles(2);
     wait_core_status(0, 1'b0);
     ring_expect(0, REG_COMMIT, 16'h0001, 16'h0001, "COMMIT pending after reset");
@@ -1766,6 +2050,12 @@ module vpf_tb;
         fail($sformatf("geometry written after the latch of the volume before in %0d volumes, expected %0d",
                        geom_late_volumes, written));
     end
+    // Every run starts with resets at their minimum lengths, and no reset of
+    // the runs is shorter
+    note_check("shortest reset of each domain exactly at its minimum length");
+    if (shortest_core_reset != CORE_RESET_CYCLES || shortest_ring_reset != RING_RESET_CYCLES)
+      fail($sformatf("shortest resets %0d clk and %0d ring_clk edges, the minimum lengths are %0d and %0d",
+                     shortest_core_reset, shortest_ring_reset, CORE_RESET_CYCLES, RING_RESET_CYCLES));
     note_check("every filt_ and spill_ beat and flag in order against the case");
     note_check("stream rules on filt_ and spill_, no transfer in reset, no unknown control output");
 

@@ -114,6 +114,99 @@ module tb_lane_ring;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets across the core handshake
+  // ---------------------------------------------------------------------------
+  // A reset comes a swept number of cycles after the request header enters
+  // ring_din, from before the core request rises to after the response. A
+  // core reset must give a response, refused exactly when STATUS bit 0 is
+  // set, with a served read returning the stored word. Once the reset comes
+  // after the request, refusals must stop at one delay and never start
+  // again. A ring reset may lose the response. Either way the next read, of
+  // another register, must return its own value, so that a stale acknowledge
+  // or read shows.
+  int    request_lead;
+  int    handshake_clk;
+  int    handshake_ring;
+  string core_outcomes;
+
+  task automatic access_outcome(input logic write, input logic [7:0] address, input logic [15:0] data,
+                                output bit ok, output bit refused, output logic [15:0] value);
+    int          waited;
+    logic [15:0] header;
+    send({write ? 2'b01 : 2'b10, NODE, 2'b00, address}, data);
+    waited = 0;
+    while (!ring_dout_valid && waited < 64) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    ok      = ring_dout_valid;
+    header  = ring_dout;
+    refused = header[9];
+    @(negedge ring_clk);
+    value = ring_dout;
+    if (ok && header !== {2'b11, NODE, refused, 1'b0, address}) begin
+      errors++;
+      $display("response header %04x to address %02x", header, address);
+    end
+  endtask
+
+  task automatic sweep_core_pass(input int delay, input bit write);
+    bit          ok;
+    bit          refused;
+    logic [15:0] value;
+    fork
+      access_outcome(write, write ? 8'h08 : 8'h07, 16'h1000 + 16'(delay), ok, refused, value);
+      begin
+        @(posedge ring_din_valid);
+        repeat (delay) @(posedge clk);
+        #0.2 rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #0.2 rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge ring_clk);
+    if (!ok) begin
+      errors++;
+      $display("core reset %0d clk cycles after a header: no response, write %0d", delay, write);
+    end else if (!write && value !== (refused ? 16'h0000 : 16'h1234)) begin
+      errors++;
+      $display("core reset %0d clk cycles after a read header: refused %0d, data %04x", delay, refused, value);
+    end
+    if (!write && delay >= request_lead) core_outcomes = {core_outcomes, refused ? "r" : "s"};
+    access(1'b0, 8'hFF, 16'h0000, 1'b0, {15'd0, refused});
+    access(1'b1, 8'hFF, 16'h0001, 1'b0, 16'h0001);
+    access(1'b0, 8'h40, 16'h0000, 1'b0, 16'h0005);
+  endtask
+
+  task automatic sweep_ring_pass(input int delay);
+    bit          ok;
+    bit          refused;
+    logic [15:0] value;
+    fork
+      access_outcome(1'b0, 8'h07, 16'h0000, ok, refused, value);
+      begin
+        @(posedge ring_din_valid);
+        repeat (delay) @(posedge ring_clk);
+        #0.3 ring_rst_n = 1'b0;
+        repeat (8) @(posedge ring_clk);
+        #0.3 ring_rst_n = 1'b1;
+      end
+    join
+    if (ok && (refused || value !== 16'h1234)) begin
+      errors++;
+      $display("ring reset %0d ring cycles after a read header: refused %0d, data %04x", delay, refused, value);
+    end
+    repeat (12) @(negedge ring_clk);
+    access(1'b0, 8'h40, 16'h0000, 1'b0, 16'h0005);
+    access(1'b0, 8'h07, 16'h0000, 1'b0, 16'h1234);
+    if (ok) begin
+      $display("ring reset %0d ring cycles after the header: read answered", delay);
+    end else begin
+      $display("ring reset %0d ring cycles after the header: read lost", delay);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   initial begin
@@ -212,6 +305,51 @@ module tb_lane_ring;
     repeat (40) @(negedge ring_clk);
     access(1'b1, 8'h09, 16'h0909, 1'b0, 16'h0909);
     access(1'b0, 8'h09, 16'h0000, 1'b0, 16'h0909);
+
+    // A clean handshake timed, from the header to the core request and from
+    // the request to the response
+    fork
+      access(1'b0, 8'h07, 16'h0000, 1'b0, 16'h1234);
+      begin
+        @(posedge ring_din_valid);
+        request_lead = 0;
+        while (!u_ring.core_request) begin
+          @(posedge clk);
+          request_lead++;
+        end
+        handshake_clk = 0;
+        while (u_ring.state != 3'd4) begin
+          @(posedge clk);
+          handshake_clk++;
+        end
+      end
+    join
+    handshake_ring = (request_lead + handshake_clk + 9) / 10;
+    $display("handshake: core request %0d clk cycles after the header, response %0d after the request",
+             request_lead, handshake_clk);
+
+    // Core reset in each clk cycle from the header to the response and beyond
+    for (int delay = 0; delay <= request_lead + handshake_clk + 4; delay++) begin
+      sweep_core_pass(delay, 1'b0);
+      sweep_core_pass(delay, 1'b1);
+    end
+    $display("core reset sweep, outcome by delay from the core request (r refused, s served): %s", core_outcomes);
+    begin
+      int changes;
+      changes = 0;
+      for (int index = 1; index < core_outcomes.len(); index++) begin
+        if (core_outcomes[index] != core_outcomes[index - 1]) changes++;
+      end
+      if (core_outcomes[0] != "r" || core_outcomes[core_outcomes.len() - 1] != "s" || changes != 1) begin
+        errors++;
+        $display("core reset sweep: outcomes %s, expected refusals and then services", core_outcomes);
+      end
+    end
+
+    // Ring reset in each ring_clk cycle from the header to the response
+    for (int delay = 0; delay <= handshake_ring + 3; delay++) begin
+      sweep_ring_pass(delay);
+    end
 
     repeat (10) @(negedge ring_clk);
     if (busy !== 1'b0) begin

@@ -208,6 +208,22 @@ module tb_top_ring;
     repeat (3) @(posedge ring_clk);
   endtask
 
+  // One access whose outcome is judged by the caller
+  task automatic access_outcome(input logic [1:0] op, input logic [7:0] addr, input logic [15:0] data,
+                                output bit ok, output bit refused, output logic [15:0] value);
+    fork
+      send_frame({op, 4'd0, 2'b00, addr}, data);
+      receive_frame(ok);
+    join
+    refused = got_header[9];
+    value   = got_data;
+    if (ok && got_header !== {OP_RESPONSE, 4'd0, refused, 1'b0, addr}) begin
+      $error("response header %h to address %h", got_header, addr);
+      errors++;
+    end
+    repeat (3) @(posedge ring_clk);
+  endtask
+
   task automatic write_top(input logic [7:0] addr, input logic [15:0] data, input bit refused, input string what);
     access(OP_WRITE, 4'd0, addr, data, refused, data, what);
   endtask
@@ -226,6 +242,109 @@ module tb_top_ring;
       busy_cycles++;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Resets across the core handshake
+  // ---------------------------------------------------------------------------
+  // A reset comes a swept number of cycles after the request header enters
+  // ring_din, from before the core request rises to after the response. A
+  // core reset must give a response, refused exactly when STATUS bit 0 is
+  // set, and a refused write leaves the register at its reset value. An
+  // access served while the reset came after the request was served before
+  // the reset, so a read returns the old value and a write is undone. One
+  // served while the reset came first was served after it. Once the reset
+  // comes after the request, refusals must stop at one delay and never start
+  // again. A ring reset may lose the response. Either way the next access,
+  // to another register, must be served with its own value, so that a stale
+  // acknowledge or read shows.
+  int    request_lead;
+  int    handshake_clk;
+  int    handshake_ring;
+  string core_outcomes;
+
+  task automatic sweep_core_pass(input int delay, input bit write);
+    bit          ok;
+    bit          refused;
+    bit          served;
+    logic [15:0] value;
+    logic [15:0] expected;
+    write_top(8'h01, 16'd33, 1'b0, "GEOM_NY before a core reset pass");
+    fork
+      if (write) access_outcome(OP_WRITE, 8'h02, 16'd77, ok, refused, value);
+      else access_outcome(OP_READ, 8'h01, 16'h0000, ok, refused, value);
+      begin
+        @(posedge ring_din_valid);
+        repeat (delay) @(posedge clk);
+        #0.2 rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #0.2 rst_n = 1'b1;
+      end
+    join
+    repeat (5) @(posedge ring_clk);
+    if (!ok) begin
+      $error("core reset %0d clk cycles after a %s header: no response", delay, write ? "write" : "read");
+      errors++;
+    end else if (!write && value !== (refused ? 16'd0 : (delay >= request_lead) ? 16'd33 : 16'd64)) begin
+      $error("core reset %0d clk cycles after a read header: refused %0d, data %h", delay, refused, value);
+      errors++;
+    end
+    if (!write && delay >= request_lead) core_outcomes = {core_outcomes, refused ? "r" : "s"};
+    read_top(8'hFF, {15'd0, refused}, 1'b0, "STATUS after a core reset pass");
+    write_top(8'hFF, 16'h0001, 1'b0, "STATUS clear");
+    if (write) begin
+      expected = (refused || delay >= request_lead) ? 16'd1 : 16'd77;
+      access_outcome(OP_READ, 8'h02, 16'h0000, ok, served, value);
+      if (value !== expected) begin
+        $error("core reset %0d clk cycles after a write header: GEOM_NS %0d after a write refused %0d", delay, value,
+               refused);
+        errors++;
+      end
+    end
+    read_top(8'h01, 16'd64, 1'b0, "GEOM_NY after a core reset pass");
+  endtask
+
+  task automatic sweep_ring_pass(input int delay);
+    bit          ok;
+    bit          refused;
+    logic [15:0] value;
+    write_top(8'h00, 16'h0002, 1'b0, "GEOM_NX before a ring reset pass");
+    write_top(8'h01, 16'd33, 1'b0, "GEOM_NY before a ring reset pass");
+    fork
+      access_outcome(OP_READ, 8'h01, 16'h0000, ok, refused, value);
+      begin
+        @(posedge ring_din_valid);
+        repeat (delay) @(posedge ring_clk);
+        #0.3 ring_rst_n = 1'b0;
+        repeat (8) @(posedge ring_clk);
+        #0.3 ring_rst_n = 1'b1;
+      end
+    join
+    if (ok && (refused || value !== 16'd33)) begin
+      $error("ring reset %0d ring cycles after a read header: refused %0d, data %h", delay, refused, value);
+      errors++;
+    end
+    read_top(8'h00, 16'h0002, 1'b0, "GEOM_NX after a ring reset pass");
+    read_top(8'h01, 16'd33, 1'b0, "GEOM_NY after a ring reset pass");
+    if (ok) begin
+      $display("ring reset %0d ring cycles after the header: read answered", delay);
+    end else begin
+      $display("ring reset %0d ring cycles after the header: read lost", delay);
+    end
+  endtask
+
+  // Refused for the early delays, served for the late ones, one change
+  task automatic check_outcomes(input string what, input string outcomes);
+    int changes;
+    changes = 0;
+    for (int index = 1; index < outcomes.len(); index++) begin
+      if (outcomes[index] != outcomes[index - 1]) changes++;
+    end
+    $display("%s sweep, outcome by delay from the core request (r refused, s served): %s", what, outcomes);
+    if (outcomes[0] != "r" || outcomes[outcomes.len() - 1] != "s" || changes != 1) begin
+      $error("%s sweep: outcomes %s, expected refusals and then services", what, outcomes);
+      errors++;
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -434,6 +553,41 @@ module tb_top_ring;
     repeat (30) @(posedge ring_clk);
     read_top(8'h01, 16'd64, 1'b0, "GEOM_NY after a ring reset");
     read_top(8'hFF, 16'h0000, 1'b0, "STATUS reset by the ring reset");
+
+    // A clean handshake timed, from the header to the request and from the
+    // request to the queued response
+    write_top(8'h01, 16'd33, 1'b0, "GEOM_NY before the sweeps");
+    fork
+      read_top(8'h01, 16'd33, 1'b0, "GEOM_NY, handshake timed");
+      begin
+        @(posedge ring_din_valid);
+        request_lead = 0;
+        while (!dut.cross_request_q) begin
+          @(posedge clk);
+          request_lead++;
+        end
+        handshake_clk = 0;
+        while (!(dut.cross_state_q == 2'd2 && !dut.ack_ring)) begin
+          @(posedge clk);
+          handshake_clk++;
+        end
+      end
+    join
+    handshake_ring = (request_lead + handshake_clk + 9) / 10;
+    $display("handshake: request %0d clk cycles after the header, response %0d after the request",
+             request_lead, handshake_clk);
+
+    // Core reset in each clk cycle from the header to the response and beyond
+    for (int delay = 0; delay <= request_lead + handshake_clk + 4; delay++) begin
+      sweep_core_pass(delay, 1'b0);
+      sweep_core_pass(delay, 1'b1);
+    end
+    check_outcomes("core reset", core_outcomes);
+
+    // Ring reset in each ring_clk cycle from the header to the response
+    for (int delay = 0; delay <= handshake_ring + 3; delay++) begin
+      sweep_ring_pass(delay);
+    end
 
     if (errors != 0) begin
       $fatal(1, "FAIL top_ring: %0d errors", errors);
