@@ -20,40 +20,47 @@ all: signoff
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The README's test command. Each step is a target of its own, so that a
-# failing step is named and the rest still run.
+# failing step is named and the rest still run. The steps run side by side
+# on their own cores: the top's bench on 0-5, the partition's checks on 6-8
+# and its layout on 9-14. A step written TARGET:FIRST waits for FIRST.
 CI_DIR   := $(BUILD)/ci
-CI_STEPS := ci-model ci-top-bench ci-lane-design ci-lane-flow ci-lane-equivalence ci-lane-early \
-            ci-top-synth ci-top-early
+CI_STEPS := ci-top-bench ci-lane-flow ci-model ci-lane-design:ci-model \
+            ci-lane-equivalence:ci-lane-flow ci-lane-early:ci-lane-equivalence \
+            ci-top-synth:ci-lane-flow ci-top-early:ci-top-synth
+CI_BENCH  = taskset -c 0-5
+CI_CHECKS = taskset -c 6-8
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step))))
 
 ci:
-	@scripts/run_steps.sh $(CI_STEPS)
+	@scripts/run_steps.sh --jobs 4 --logs $(CI_DIR)/logs $(CI_STEPS)
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	$(CI_CHECKS) python3 -m pytest -q tests/test_model.py
 
 ci-top-bench:
-	signoff run signoff/vpf_top.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/top-bench -j $(THREADS)
+	$(CI_BENCH) signoff run signoff/vpf_top.toml --only lock,design,bench,mutants,coverage \
+	  --out $(CI_DIR)/top-bench -j 6
 
 ci-lane-design:
-	signoff run signoff/vpf_lane.toml --only lock,design,coverage --out $(CI_DIR)/lane-design -j $(THREADS)
+	$(CI_CHECKS) signoff run signoff/vpf_lane.toml --only lock,design,coverage --out $(CI_DIR)/lane-design -j 3
 
 ci-lane-flow: lane-place check-floorplan
 
 ci-lane-equivalence: lane-equivalence
 
 ci-lane-early: lane-place
-	signoff run signoff/vpf_lane.toml --early $(LANE_DIR)/place.def --out $(CI_DIR)/lane-early -j $(THREADS)
+	$(LANE_RUN) signoff run signoff/vpf_lane.toml --early $(LANE_DIR)/place.def --out $(CI_DIR)/lane-early \
+	  -j $(LANE_THREADS)
 
 # The top is synthesized against the placed partition's views in CI, since
 # the routed views need the whole back end.
 ci-top-synth: lane-abstract
 	$(MAKE) --no-print-directory top-synth TOP_LANE_LEF=$(LANE_DIR)/placed_views/vpf_lane.lef \
-	  TOP_LANE_LIB=$(LANE_DIR)/placed_views/vpf_lane_SS.lib
+	  TOP_LANE_LIB=$(LANE_DIR)/placed_views/vpf_lane_SS.lib TOP_CPUS=6-8 TOP_THREADS=3
 
 ci-top-early: ci-top-synth
-	signoff run signoff/vpf_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/top-early -j $(THREADS)
+	$(CI_CHECKS) signoff run signoff/vpf_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/top-early -j 3
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level

@@ -1079,22 +1079,26 @@ No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
 of slab f-2. Its only check so far is the message model.
 
-The reset_handshake run and the unit testbench ``tests/unit/top_ring`` fail
-at RTL ``c2a519d`` and stay in as misses. A write to a top register that
-the top node refuses across a core reset can still take effect after the
-reset, against section 9.2 and the VPF Interface Specification, section 6.
-The run shows it only at the 10.013 ns ring clock, where all 13 refused
-writes of GEOM_NS left 3 in place of the reset value 1. The unit testbench
-shows it for core resets from 14 to 53 ``clk`` cycles after the request
-header, and once as a read served with the value after the reset. Two
-causes are seen in ``top_ring``. Its core-side request synchronizer resets
-low, so the core side counts the request as seen low in the first cycles
-after the reset and then serves a request that was raised before it. The
-node also raises its request while its synchronized status may still show
-a reset that has already ended, and refuses the access a ring cycle later,
-after the core side may have served it. The lane node refuses before it
-raises its request and its synchronizer resets high, and its unit
-testbench passes.
+The reset_handshake run and the unit testbench ``tests/unit/top_ring``
+failed at RTL ``c2a519d``. A write to a top register that the top node
+refused across a core reset could still take effect after the reset,
+against section 9.2 and the VPF Interface Specification, section 6. The
+run showed it at the 10.013 ns ring clock, where all 13 refused writes of
+GEOM_NS left 3 in place of the reset value 1, and the unit testbench for
+core resets from 14 to 53 ``clk`` cycles after the request header. The
+core-side request synchronizer of ``top_ring`` reset low, so the core side
+took the request as seen low just after the reset and then served a
+request raised before it. The node also raised its request while its
+synchronized status could still show a reset that had ended, and refused
+the access a ring cycle later, after the core side might have served it.
+The node now keeps a blocked flag on the core side, set in reset and
+cleared only once the request is seen low through a synchronizer that
+resets high. The ring side reads that flag through its own synchronizer as
+the core-reset status, refuses an access before raising its request while
+the flag is set, and refuses a raised request only on a status sampled
+two ``ring_clk`` cycles or more after the request rose. Both now pass. The
+lane node already refused before raising its request, and its unit
+testbench passed before and after the change.
 
 The bench and the crossbar bench gave the results below. The crossbar
 bench holds the testbench, so its runs of the workload and rate16 cases at
@@ -1113,6 +1117,10 @@ Run                               RTL       Result
                                             the twelve runs on one core
 ``tests/unit/top_ring``           c2a519d   fails, refused top writes that took effect
 ``tests/unit/lane_ring``          c2a519d   pass, 101 core reset and 14 ring reset delays
+``make bench``, twelve runs       f80349a   all pass, 151 s for the twelve runs on one core
+``make unit``, nine benches       f80349a   all pass, top_ring and lane_ring included,
+                                            top_xbar 7 cycles at the lane ports for all
+                                            64 pairs
 ``make xbar`` (rate8)             9f8e72f   pass, 7 cycles between the ports for all 56
                                             pairs of a lane and another lane's bank
 ``make xbar`` (rate8)             1ced0b4   pass, 7 cycles for all 56 pairs, 96 requests

@@ -29,8 +29,9 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 # =========================================================================
 # The kit's SRAM model ORs a write into the old word. A corrected copy is made
 # in the build folder at run time, so that rewritten regions read back right.
-$(BENCH_DIR)/kit/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
-	@mkdir -p $(BENCH_DIR)/kit
+$(BENCH_DIR)/kit/fakeram_256x64.v $(BENCH_DIR)/xbar_gates/kit/fakeram_256x64.v: \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	@mkdir -p $(@D)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
@@ -80,5 +81,92 @@ xbar: $(BENCH_DIR)/xbar/Vxbar_tb
 	grep '^BENCH ' $(BENCH_DIR)/logs/xbar.log; \
 	grep -q '^XBAR PASS' $(BENCH_DIR)/logs/xbar.log && ! grep -q '^XBAR ERROR' $(BENCH_DIR)/logs/xbar.log
 
+# =========================================================================
+# Crossbar bench on the routed netlists
+# =========================================================================
+# The top netlist with eight copies of the partition netlist, on the kit's
+# cell models and the corrected SRAM model. The bench holds scan_en low.
+XBAR_GATES_DIR  := $(BENCH_DIR)/xbar_gates
+XBAR_GATES_TOP  ?= $(TOP_DIR)/final.v
+XBAR_GATES_LANE ?= $(LANE_DIR)/final.v
+XBAR_GATES_CPUS ?= 12-14
+XBAR_GATES_RUN  ?= +test=rate8
+CELL_MODELS     := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+XBAR_GATES_SRC   = rtl/vpf_pkg.sv $(XBAR_GATES_DIR)/kit/fakeram_256x64.v $(XBAR_GATES_TOP) $(XBAR_GATES_LANE) \
+                   $(XBAR_GATES_DIR)/kit/cells.v $(XBAR_TB)
+
+# The kit has models of the RVT cells only. The LVT and SLVT cells have the
+# same functions, so their models are the RVT ones under their own names.
+$(XBAR_GATES_DIR)/kit/cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@
+
+# The netlists are not prerequisites, because their rules would run the
+# layout. The model is built again when a checksum of its sources changes.
+$(XBAR_GATES_DIR)/sources.sha256: FORCE $(XBAR_GATES_DIR)/kit/cells.v $(XBAR_GATES_DIR)/kit/fakeram_256x64.v
+	@for netlist in $(XBAR_GATES_TOP) $(XBAR_GATES_LANE); do \
+	  [ -f $$netlist ] || { echo "xbar-gates: netlist $$netlist is missing"; exit 1; }; \
+	done
+	@sha256sum $(XBAR_GATES_SRC) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(XBAR_GATES_DIR)/model/Vxbar_tb: $(XBAR_GATES_DIR)/sources.sha256
+	@mkdir -p $(@D)
+	taskset -c $(XBAR_GATES_CPUS) verilator $(VERILATOR_FLAGS) -DXBAR_GATES --top-module xbar_tb --Mdir $(@D) \
+	  $(XBAR_GATES_SRC) > $(XBAR_GATES_DIR)/build.log 2>&1 || (tail -40 $(XBAR_GATES_DIR)/build.log; exit 1)
+
+# Same verdict as the RTL run. XBAR_GATES_RUN takes the bench's plusargs,
+# and +round_trip=N sets another expected delay.
+.PHONY: xbar-gates
+xbar-gates: $(XBAR_GATES_DIR)/model/Vxbar_tb
+	@mkdir -p $(XBAR_GATES_DIR)/logs
+	@log=$(XBAR_GATES_DIR)/logs/$$(echo "$(XBAR_GATES_RUN)" | tr -d '+' | tr ' ' ',').log; \
+	echo "netlists: top $(XBAR_GATES_TOP), partition $(XBAR_GATES_LANE)"; \
+	start=$$(date +%s); \
+	taskset -c $(XBAR_GATES_CPUS) timeout 7200 $< $(XBAR_GATES_RUN) $(BENCH_PERIOD) > $$log 2>&1; \
+	echo "simulation $$(( $$(date +%s) - start )) s, log $$log"; \
+	sed -n '/^crossbar round trip/,/^XBAR /p' $$log; \
+	grep '^BENCH ' $$log; \
+	grep -q '^XBAR PASS' $$log && ! grep -q '^XBAR ERROR' $$log
+
 # Targets that name the four-state simulator
 -include tools/sim.mk
+
+# =========================================================================
+# Unit testbenches
+# =========================================================================
+# Each folder under tests/unit with a files.f is one bench, whose top module
+# is tb_<folder>. It passes when its last line starts with PASS. The lane
+# slab bench reads a case that its generator writes first.
+UNIT_DIR     := $(BENCH_DIR)/unit
+UNIT_BENCHES := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/unit/*/files.f))))
+UNIT_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j $(BENCH_JOBS)
+LANE_SLAB_RTL := rtl/vpf_pkg.sv rtl/vpf_clock_gate.sv rtl/vpf_sync.sv rtl/vpf_reset_sync.sv rtl/vpf_sram.sv \
+                 $(sort $(wildcard rtl/lane_*.sv)) rtl/vpf_lane.sv tests/unit/lane_slab/sram_model.sv \
+                 tests/unit/lane_slab/tb_lane_slab.sv \
+                 -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) unit-lane_slab
+
+unit: $(addprefix unit-,$(UNIT_BENCHES)) unit-lane_slab
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@rm -rf $(UNIT_DIR)/$* && mkdir -p $(UNIT_DIR)/$*
+	@verilator $(UNIT_FLAGS) --top-module tb_$* --Mdir $(UNIT_DIR)/$* -f tests/unit/$*/files.f \
+	  > $(UNIT_DIR)/$*/build.log 2>&1 || (tail -20 $(UNIT_DIR)/$*/build.log; exit 1)
+	@timeout 900 $(UNIT_DIR)/$*/Vtb_$* > $(UNIT_DIR)/$*/run.log 2>&1; \
+	last=$$(grep -v '^- ' $(UNIT_DIR)/$*/run.log | tail -1); \
+	printf '%-12s %s\n' "$*" "$$last"; \
+	case "$$last" in PASS*) ;; *) exit 1 ;; esac
+
+unit-lane_slab:
+	@rm -rf $(UNIT_DIR)/lane_slab && mkdir -p $(UNIT_DIR)/lane_slab
+	@python3 tests/unit/lane_slab/gen_lane_case.py --out $(UNIT_DIR)/lane_slab/case > $(UNIT_DIR)/lane_slab/case.log
+	@verilator $(UNIT_FLAGS) --top-module tb_lane_slab --Mdir $(UNIT_DIR)/lane_slab $(LANE_SLAB_RTL) \
+	  > $(UNIT_DIR)/lane_slab/build.log 2>&1 || (tail -20 $(UNIT_DIR)/lane_slab/build.log; exit 1)
+	@timeout 900 $(UNIT_DIR)/lane_slab/Vtb_lane_slab +case=$(UNIT_DIR)/lane_slab/case \
+	  > $(UNIT_DIR)/lane_slab/run.log 2>&1; \
+	last=$$(grep -v '^- ' $(UNIT_DIR)/lane_slab/run.log | tail -1); \
+	printf '%-12s %s\n' "lane_slab" "$$last"; \
+	case "$$last" in PASS*) ;; *) exit 1 ;; esac
