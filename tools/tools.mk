@@ -28,10 +28,12 @@ LANE_VERSIONS  = gatesyn --version; laypnr --version; eqcheck --version
 # Writes the stamp only when the hash of the listed files and tool versions
 # differs. A stamp lists the stage before it as a prerequisite, so that
 # stage is brought up to date before its content is hashed.
+# Each make writes its own temporary file, since CI runs steps that share
+# stages side by side.
 define lane_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); $(LANE_VERSIONS); } > $@.new 2>&1
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); $(LANE_VERSIONS); } > $$new 2>&1; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs one laypnr stage with the checks that its run record must pass.

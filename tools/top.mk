@@ -23,10 +23,12 @@ TOP_ENV       = TOP_BUILD=$(abspath $(TOP_DIR)) LANE_LEF=$(abspath $(TOP_LANE_LE
 
 # Writes the stamp only when the hash of the listed files, or a setting
 # given as the second argument, differs.
+# Each make writes its own temporary file, since CI runs steps that share
+# stages side by side.
 define top_stamp
 	@mkdir -p $(TOP_DIR)
-	@(sha256sum $(1); echo "$(2)") > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; (sha256sum $(1); echo "$(2)") > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: top-synth top-floorplan top-place top-groute top-image check-top-floorplan top-clean FORCE
