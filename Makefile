@@ -21,14 +21,14 @@ all: signoff
 # ---------------------------------------------------------------------------
 # The README's test command. Each step is a target of its own, so that a
 # failing step is named and the rest still run. The steps run side by side
-# on their own cores: the top's bench on 0-5, the partition's checks on 6-8
-# and its layout on 9-14. A step written TARGET:FIRST waits for FIRST.
+# on their own cores: the top's bench on 0-6, the other checks on 7-8 and
+# the partition's layout on 9-14. A step written TARGET:FIRST waits for FIRST.
 CI_DIR   := $(BUILD)/ci
 CI_STEPS := ci-top-bench ci-lane-flow ci-model ci-lane-design:ci-model \
             ci-lane-equivalence:ci-lane-flow ci-lane-early:ci-lane-equivalence \
             ci-top-synth:ci-lane-flow ci-top-early:ci-top-synth
-CI_BENCH  = taskset -c 0-5
-CI_CHECKS = taskset -c 6-8
+CI_BENCH  = taskset -c 0-6
+CI_CHECKS = taskset -c 7-8
 
 .PHONY: ci $(foreach step,$(CI_STEPS),$(firstword $(subst :, ,$(step))))
 
@@ -40,10 +40,10 @@ ci-model:
 
 ci-top-bench:
 	$(CI_BENCH) signoff run signoff/vpf_top.toml --only lock,design,bench,mutants,coverage \
-	  --out $(CI_DIR)/top-bench -j 6
+	  --out $(CI_DIR)/top-bench -j 7
 
 ci-lane-design:
-	$(CI_CHECKS) signoff run signoff/vpf_lane.toml --only lock,design,coverage --out $(CI_DIR)/lane-design -j 3
+	$(CI_CHECKS) signoff run signoff/vpf_lane.toml --only lock,design,coverage --out $(CI_DIR)/lane-design -j 2
 
 ci-lane-flow: lane-place check-floorplan
 
@@ -57,10 +57,10 @@ ci-lane-early: lane-place
 # the routed views need the whole back end.
 ci-top-synth: lane-abstract
 	$(MAKE) --no-print-directory top-synth TOP_LANE_LEF=$(LANE_DIR)/placed_views/vpf_lane.lef \
-	  TOP_LANE_LIB=$(LANE_DIR)/placed_views/vpf_lane_SS.lib TOP_CPUS=6-8 TOP_THREADS=3
+	  TOP_LANE_LIB=$(LANE_DIR)/placed_views/vpf_lane_SS.lib TOP_CPUS=7-8 TOP_THREADS=2
 
 ci-top-early: ci-top-synth
-	$(CI_CHECKS) signoff run signoff/vpf_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/top-early -j 3
+	$(CI_CHECKS) signoff run signoff/vpf_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/top-early -j 2
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
