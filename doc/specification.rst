@@ -942,8 +942,21 @@ the rate8 case, observes every partition's crossbar ports and checks the
 data and the delay of every return against 3 + 2 ``HUB_STAGES`` cycles, taken
 from ``vpf_pkg``. It counts the requests that meet at one bank from lanes on
 different slabs within one brick interval. Reads of a lane's own bank use
-the internal path and are not seen at the ports, so the bench covers the 56
-pairs of a lane and another lane's bank.
+the internal path and are not seen at the ports. The bench times them inside
+the partition, from ``local_valid`` to ``local_return_valid``, against the
+same delay and checks each plane against the history, so on RTL it covers
+all 64 pairs of a lane and a bank. It prints one line per bank with the
+number of returns and their shortest and longest delay. The plusarg
+``+round_trip=N`` replaces the expected delay, and a run with N = 8 must
+fail on every return.
+
+``make xbar-gates`` runs the same bench on the netlists of the layout: the
+top netlist with eight instances of the partition netlist, the PDK's
+standard-cell models and the corrected SRAM model, with ``scan_en`` held low.
+The PDK contains models of the RVT cells only, so each LVT and SLVT cell is
+simulated with the RVT model of the same function. A netlist keeps only the
+partition ports, so the own-bank path cannot be observed at gate level and
+this run covers the 56 pairs of a lane and another lane's bank.
 
 Every run starts with both resets at their minimum lengths (section 9.2).
 The run list gives reset_core, reset_ring and reset_both the simulator's
@@ -1103,10 +1116,17 @@ testbench passed before and after the change.
 The bench and the crossbar bench gave the results below. The crossbar
 bench holds the testbench, so its runs of the workload and rate16 cases at
 commit ``1ced0b4`` also checked those cases and repeated their brick
-intervals. The crossbar bench has not been run again on the RTL of
-``c2a519d``. The scan shift
+intervals. The scan shift
 simulation, the four-state run and the sign-off configuration have no
 result recorded here for this revision.
+
+The crossbar bench on the netlists has no result yet. The top had no
+netlist from its route or finish stage, so its one build took the top's
+synthesis netlist with the partition's final netlist. The operating system
+stopped the simulator for lack of memory after 51 minutes of elaboration,
+at 14.3 GB, while other runs shared the machine. A lint pass of the
+partition netlist alone takes 5.5 minutes. The own-bank delay is checked
+on RTL only, because the partition netlist has no port on that path.
 
 ================================  ========  ===============================================
 Run                               RTL       Result
@@ -1132,6 +1152,15 @@ crossbar bench, workload          1ced0b4   pass, 7 cycles for all 56 pairs, 495
                                             74.77)
 crossbar bench, rate16            1ced0b4   pass, 7 cycles for all 56 pairs, 98 such
                                             requests, 43.99 cycles a brick
+crossbar bench on RTL (rate8)     f80349a   pass, 7 cycles for all 56 pairs and for
+                                            the own bank of all 8 lanes, 22,288
+                                            returns at the ports and 4,096 own-bank
+                                            reads, 96 requests within 48 cycles of
+                                            another lane's request for another slab
+crossbar bench, round trip 8      f80349a   fails as it must, 26,384 errors, one for
+                                            every return
+``make xbar-gates`` (rate8)       f80349a   no result, the simulator was stopped for
+                                            lack of memory in elaboration
 ``tests/unit/ring_chain``         1ced0b4   pass, worst response in ``ring_clk``
                                             cycles to one lane and to a broadcast 29
                                             and 92 at a 10.007 ns ring clock, 31 and

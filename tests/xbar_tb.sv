@@ -12,6 +12,9 @@ module xbar_tb;
   localparam int SRAM_WORDS = 256;
   localparam int BRICK_WINDOW = 48;
 
+  // Expected delay, which +round_trip=N replaces to show that the check fails
+  int round_trip;
+
   // =========================================================================
   // Bench with its stimulus and checks
   // =========================================================================
@@ -52,12 +55,7 @@ module xbar_tb;
   assign hdma_valid[N] = u_bench.dut.u_lane``N.hdma_valid; \
   assign hdma_write[N] = u_bench.dut.u_lane``N.hdma_write; \
   assign hdma_addr[N]  = u_bench.dut.u_lane``N.hdma_addr; \
-  assign hfill_data[N] = u_bench.dut.u_lane``N.hfill_data; \
-  assign local_req[N]  = u_bench.dut.u_lane``N.local_valid; \
-  assign local_addr[N] = {u_bench.dut.u_lane``N.local_region, u_bench.dut.u_lane``N.local_slot, \
-                          u_bench.dut.u_lane``N.local_plane}; \
-  assign local_ret[N]  = u_bench.dut.u_lane``N.local_return_valid; \
-  assign local_data[N] = u_bench.dut.u_lane``N.local_return_data;
+  assign hfill_data[N] = u_bench.dut.u_lane``N.hfill_data;
 
   `XBAR_LANE(0)
   `XBAR_LANE(1)
@@ -67,6 +65,32 @@ module xbar_tb;
   `XBAR_LANE(5)
   `XBAR_LANE(6)
   `XBAR_LANE(7)
+
+  // Own-bank reads inside the partitions. A netlist keeps only the partition
+  // ports, so there the own-bank path cannot be seen and its monitor is tied off.
+`ifdef XBAR_GATES
+`define XBAR_LOCAL(N) \
+  assign local_req[N]  = 1'b0; \
+  assign local_addr[N] = '0; \
+  assign local_ret[N]  = 1'b0; \
+  assign local_data[N] = '0;
+`else
+`define XBAR_LOCAL(N) \
+  assign local_req[N]  = u_bench.dut.u_lane``N.local_valid; \
+  assign local_addr[N] = {u_bench.dut.u_lane``N.local_region, u_bench.dut.u_lane``N.local_slot, \
+                          u_bench.dut.u_lane``N.local_plane}; \
+  assign local_ret[N]  = u_bench.dut.u_lane``N.local_return_valid; \
+  assign local_data[N] = u_bench.dut.u_lane``N.local_return_data;
+`endif
+
+  `XBAR_LOCAL(0)
+  `XBAR_LOCAL(1)
+  `XBAR_LOCAL(2)
+  `XBAR_LOCAL(3)
+  `XBAR_LOCAL(4)
+  `XBAR_LOCAL(5)
+  `XBAR_LOCAL(6)
+  `XBAR_LOCAL(7)
 
   // =========================================================================
   // Monitor state
@@ -107,6 +131,7 @@ module xbar_tb;
     boundary_pairs = 0;
     armed          = 1'b0;
     debug          = $test$plusargs("xbar_debug");
+    if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = ROUND_TRIP;
     region_count   = '{default: 0};
     for (int lane = 0; lane < LANES; lane++) begin
       for (int region = 0; region < 4; region++) begin
@@ -276,14 +301,14 @@ module xbar_tb;
             pair_count[lane][bank] = pair_count[lane][bank] + 1;
             if (latency < pair_min[lane][bank]) pair_min[lane][bank] = latency;
             if (latency > pair_max[lane][bank]) pair_max[lane][bank] = latency;
-            if (latency != ROUND_TRIP)
+            if (latency != round_trip)
               xbar_fail($sformatf("lane %0d: return from bank %0d after %0d cycles", lane, bank, latency));
             if (xrsp_data[lane] !== expected)
               xbar_fail($sformatf("lane %0d: return of request %04h from bank %0d is %032h, history holds %032h",
                                   lane, request, bank, xrsp_data[lane], expected));
           end
         end
-        if (pending_cycle[lane].size() > 0 && cycle - pending_cycle[lane][0] > ROUND_TRIP + 2) begin
+        if (pending_cycle[lane].size() > 0 && cycle - pending_cycle[lane][0] > round_trip + 2) begin
           xbar_fail($sformatf("lane %0d: no return for request %04h to bank %0d", lane, pending_data[lane][0],
                               pending_bank[lane][0]));
           void'(pending_cycle[lane].pop_front());
@@ -312,7 +337,7 @@ module xbar_tb;
             pair_count[lane][lane] = pair_count[lane][lane] + 1;
             if (latency < pair_min[lane][lane]) pair_min[lane][lane] = latency;
             if (latency > pair_max[lane][lane]) pair_max[lane][lane] = latency;
-            if (latency != ROUND_TRIP)
+            if (latency != round_trip)
               xbar_fail($sformatf("lane %0d: local return after %0d cycles", lane, latency));
             if (local_data[lane] !== bank_words[lane][address[9:8]][4 * address[7:2] + address[1:0]])
               xbar_fail($sformatf("lane %0d: local plane %03h is %064h, history holds %064h", lane, address,
@@ -342,9 +367,20 @@ module xbar_tb;
   // Table of round trips
   // =========================================================================
   always @(posedge u_bench.run_done) begin
-    string line;
-    int    pairs;
-    pairs = 0;
+    string  line;
+    int     cross_pairs;
+    int     own_pairs;
+    longint bank_count [2];
+    int     bank_min   [2];
+    int     bank_max   [2];
+    bit     own_visible;
+    cross_pairs = 0;
+    own_pairs   = 0;
+`ifdef XBAR_GATES
+    own_visible = 1'b0;
+`else
+    own_visible = 1'b1;
+`endif
     $display("crossbar round trip in cycles from xreq_valid to xrsp_valid (min/max over the requests seen)");
     line = "lane \\ bank";
     for (int bank = 0; bank < LANES; bank++) line = {line, $sformatf("  %6d", bank)};
@@ -353,24 +389,57 @@ module xbar_tb;
       line = $sformatf("%11d", lane);
       for (int bank = 0; bank < LANES; bank++) begin
         if (pair_count[lane][bank] > 0) begin
-          line  = {line, $sformatf("  %2d/%-3d", pair_min[lane][bank], pair_max[lane][bank])};
-          pairs = pairs + 1;
+          line = {line, $sformatf("  %2d/%-3d", pair_min[lane][bank], pair_max[lane][bank])};
+          if (bank == lane) own_pairs = own_pairs + 1;
+          else cross_pairs = cross_pairs + 1;
         end else begin
           line = {line, "       -"};
         end
       end
       $display("%s", line);
     end
-    $display("requests %0d, pairs seen %0d of %0d, requests in slot 0 at the ports %0d",
-             requests, pairs, LANES * LANES, local_requests);
+
+    // One line per bank, other lanes' requests first, then its own lane's
+    $display("round trip per bank, expected %0d cycles", round_trip);
+    for (int bank = 0; bank < LANES; bank++) begin
+      bank_count = '{default: 0};
+      bank_min   = '{default: 1 << 30};
+      bank_max   = '{default: -1};
+      for (int lane = 0; lane < LANES; lane++) begin
+        int kind;
+        kind = (lane == bank) ? 1 : 0;
+        if (pair_count[lane][bank] > 0) begin
+          bank_count[kind] = bank_count[kind] + pair_count[lane][bank];
+          if (pair_min[lane][bank] < bank_min[kind]) bank_min[kind] = pair_min[lane][bank];
+          if (pair_max[lane][bank] > bank_max[kind]) bank_max[kind] = pair_max[lane][bank];
+        end
+      end
+      line = $sformatf("bank %0d  crossbar %6d returns  %2d/%-2d", bank, bank_count[0], bank_min[0], bank_max[0]);
+      if (!own_visible)
+        line = {line, "  own lane not observable in the netlist"};
+      else if (bank_count[1] > 0)
+        line = {line, $sformatf("  own lane %6d returns  %2d/%-2d", bank_count[1], bank_min[1], bank_max[1])};
+      else
+        line = {line, "  own lane none seen"};
+      $display("%s", line);
+    end
+
+    $display("requests %0d, pairs seen %0d of %0d with another lane's bank and %0d of %0d with the own bank%s",
+             requests, cross_pairs, LANES * (LANES - 1), own_pairs, LANES, own_visible ? "" : " (not observable)");
+    $display("requests in slot 0 at the ports %0d", local_requests);
     $display("requests at a bank within %0d cycles of another lane's request for another slab: %0d", BRICK_WINDOW,
              boundary_pairs);
     $display("requests per region: %0d %0d %0d", region_count[0], region_count[1], region_count[2]);
-    $display("own-bank pairs (the diagonal) use the internal slot-0 path, timed from the request to its return stage");
-    if (errors == 0 && pairs >= LANES * LANES && boundary_pairs > 0 && requests > 0)
+    if (own_visible)
+      $display("own-bank pairs (the diagonal) use the internal slot-0 path, timed from the request to its return stage");
+    else
+      $display("own-bank pairs (the diagonal) use the internal slot-0 path, which has no port on the partition netlist");
+    if (errors == 0 && cross_pairs == LANES * (LANES - 1) && (own_pairs == LANES || !own_visible) &&
+        boundary_pairs > 0 && requests > 0)
       $display("XBAR PASS");
     else
-      $display("XBAR FAIL: %0d errors, %0d pairs, %0d boundary pairs", errors, pairs, boundary_pairs);
+      $display("XBAR FAIL: %0d errors, %0d + %0d pairs, %0d boundary pairs", errors, cross_pairs, own_pairs,
+               boundary_pairs);
   end
 
 endmodule
