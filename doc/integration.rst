@@ -35,6 +35,13 @@ Core corner             SS, 0.63 V, 100 C for setup
 SRAM macros             96 ``fakeram_256x64``, twelve in each partition
 ======================  ================================================================
 
+The partition is signed off in a whole run of the sign-off command (run
+record Fourth Sign-off Run of the Lane Partition). The top is routed but
+not signed off, and its open items are listed in section 11. The top's
+routed figures in these notes are those of its earlier floorplan (the
+routed top of commit ``10e0e37``), because no layout of the present
+floorplan is routed in detail yet.
+
 2. Pins
 =======
 
@@ -72,7 +79,7 @@ is written by the top floorplan script from the data that places the pins
 
 .. include:: pin_order.rst
 
-2.4 South edge
+2.3 South edge
 --------------
 
 The south pins are centred on the edge and run from west to east in the
@@ -94,7 +101,7 @@ Pins                   Count    x (um)
 ``scan_out`` 0 to 32   33       334.572 to 340.716
 =====================  =======  ====================
 
-2.5 Partition pins
+2.4 Partition pins
 ------------------
 
 The partition's own pins matter only inside the block, but they fix the
@@ -144,9 +151,10 @@ The delays are budgets at the SS corner, with the driving cell
 ``BUFx2_ASAP7_75t_R`` and a load of 10 fF on every output. The ring ports
 and scan chain 32 are timed on ``ring_clk``, the other ports on ``clk``. The
 scan chains carry no data in the functional mode, where ``scan_en`` is held
-at 0, but their ports keep these budgets so that their paths stay timed. The four streams are AXI4-Stream, and a source
-must hold its beat while ``tvalid`` is high and ``tready`` is low (VPF
-Interface Specification, section 3.1).
+at 0, but their ports keep these budgets so that their paths stay timed.
+The four streams are AXI4-Stream, and a source must hold its beat while
+``tvalid`` is high and ``tready`` is low (VPF Interface Specification,
+section 3.1).
 
 4. Clocks, resets and test
 ==========================
@@ -190,9 +198,11 @@ Reset           Minimum length                          Effect alone
 The four handshake outputs ``vol_tready``, ``fill_tready``, ``filt_tvalid``
 and ``spill_tvalid`` fall as soon as ``rst_n`` falls, so no beat transfers
 on the edge at which the reset arrives. ``fill_tready`` is high from the
-fourth ``clk`` edge after ``rst_n`` rises. A ring access in the first 3
-``ring_clk`` cycles after either reset may be refused or lost and must be
-repeated.
+fourth ``clk`` edge after ``rst_n`` rises. A ring access to a core register
+can be refused until a few ``clk`` cycles and then up to 3 ``ring_clk``
+cycles after ``rst_n`` rises, and a frame in the first 3 ``ring_clk`` cycles
+after ``ring_rst_n`` rises may be lost. Either access must be repeated (VPF
+Interface Specification, sections 5.1 and 5.2).
 
 A core reset restarts the volume count of both input streams. Its pairing
 rule is binding on the beamformer and the DMA. After a core reset the block
@@ -211,15 +221,29 @@ contents through a core reset and are unknown after power-up.
 --------
 
 The block has 33 scan chains and shifts at 100 MHz in mode ``shift``, with
-``scan_en`` = 1. Chains 0 to 31 are the partitions' ``clk`` chains, chain
-4i+j being chain j of lane i, with the top's own ``clk`` flops at their
-heads. Chain 32 is the ``ring_clk`` chain through the top and every
-partition. Within a partition the stitched chains hold 4,859 or 4,860 flops
-on ``clk`` and 75 on ``ring_clk`` (run record First Routed Lane, section 4).
-Every scan flop inverts, so a chain of odd length returns its data
-inverted at ``scan_out``. The top's share of the chains is not yet
-stitched. ``scan_en`` must be 0 in functional mode, where every clock gate
-follows its idle enable.
+``scan_en`` = 1. Chain 4i+j runs through the top's own ``clk`` flops into
+chain j of lane i, and from there through more top flops to its
+``scan_out``. The flops at the tail keep the wire from an upper partition
+within one cycle in the functional mode, where the scan ports have the
+stream budgets. Chain 32 is the ``ring_clk`` chain through the top and
+every partition, from ``u_lane0`` to ``u_lane7``. The chains traced on the
+routed top of the earlier floorplan (commit ``10e0e37``) are given below
+(run record Measurements of the Routed Top, section 1).
+
+========  ============  ======================  ====================  ==============
+Chains    Clock         Top flops               Partition flops       Length
+========  ============  ======================  ====================  ==============
+0 to 31   ``clk``       212 or 213 at each end  4,930 or 4,931        5,355 to 5,357
+32        ``ring_clk``  162                     78 in each partition  786
+========  ============  ======================  ====================  ==============
+
+All 172,179 scan flops of the block lie on a chain, and every chain passed
+the scan shift simulation. The kit's scan flop has an inverting output
+only, so a chain returns its data inverted at ``scan_out`` when it holds an
+odd number of flops and inverters. The stitching stage lists the length
+and parity of each chain. The two reset synchronizers keep their
+asynchronous reset and stay off the chains. ``scan_en`` must be 0 in
+functional mode, where every clock gate follows its idle enable.
 
 5. Register ring host
 =====================
@@ -281,90 +305,325 @@ a volume (Volume Persistence Filter Specification, section 6.4). At full
 rate ``vol_`` carries 32 beats in every 48 cycles, and ``fill_`` and
 ``spill_`` each 4N beats in a slab of 6N cycles.
 
-7. Supply
-=========
+7. Outline and keep-outs
+========================
 
-The block's supply enters on M9. The top grid has M8 and M9 straps 1.6 um
-wide at a 10.8 um pitch, M7 straps 0.288 um wide with one strap of each
-supply every 10.8 um over the whole outline, and M1 and M2 rails along the
-rows. The M7 straps land
-on the partitions' supply pins, which are M6 straps 0.288 um wide at a
-4.32 um pitch across the full partition width. The SoC connects VDD and VSS
-to the M9 straps from its own M9 or above.
+The top floorplan script (``flow/top/floorplan.py``) computes the outline
+and the partition slots from the size in the partition abstract,
+153.630 x 230.580 um, and the derivation is given in the Volume Persistence
+Filter Specification, section 10.2. The core is the whole die. The rows stop
+one row (0.270 um) short of the south and north edges, so that the rails
+stay inside the die (``flow/top/floorplan.tcl``). The outline and its
+regions are given below, with x from the west edge and y from the south
+edge.
 
-The static IR drop limit of 3% per rail is shared as 1.0% within a
-partition and 2.0% at the top, with 2.5 mW taken for each SRAM macro while
-it is accessed. No drop analysis is recorded yet for either level.
+===================  ==================================================  ==========
+Region               Extent (um)                                         Width (um)
+===================  ==================================================  ==========
+Die                  x 0 to 661.554, y 0 to 579.420                      --
+Band                 y 0 to 100.224, full width                          100.224
+Lower row            y 100.224 to 330.804                                230.580
+Row channel          y 330.804 to 342.720, full width                    11.916
+Upper row            y 342.720 to 573.300                                230.580
+North margin         y 573.300 to 579.420, full width                    6.120
+Column channels      x 153.630 to 165.312, 318.942 to 330.624,           11.682
+                     484.254 to 495.936, in both rows
+East margin          x 649.566 to 661.554, in both rows                  11.988
+===================  ==================================================  ==========
 
-8. Hand-off views
-=================
+The floorplan script places the partitions at the origins below, on a
+0.576 um grid so that their pins land on the top's tracks, and fixes
+them. Every partition stands as drawn (R0), with its crossbar edge east.
 
-The views are built by make from a clean checkout and land in the build
-folder. The table below gives the target and the file of each view that
-exists now. The constraints are committed sources.
+===========  ======  ===  ================  ===========
+Instance     Column  Row  Origin (um)       Orientation
+===========  ======  ===  ================  ===========
+``u_lane0``  1       1    0.000, 100.224    R0
+``u_lane1``  2       1    165.312, 100.224  R0
+``u_lane2``  2       2    165.312, 342.720  R0
+``u_lane3``  1       2    0.000, 342.720    R0
+``u_lane4``  3       2    330.624, 342.720  R0
+``u_lane5``  4       2    495.936, 342.720  R0
+``u_lane6``  4       1    495.936, 100.224  R0
+``u_lane7``  3       1    330.624, 100.224  R0
+===========  ======  ===  ================  ===========
 
-===================  ==============================  =================================================
-View                 Make target                     File
-===================  ==============================  =================================================
-Partition GDS        ``lane-gds``                    ``build/vpf_lane/final.gds``
-Partition LEF        ``lane-views``                  ``build/vpf_lane/vpf_lane.lef``
-Partition Liberty    ``lane-views``                  ``build/vpf_lane/vpf_lane_SS.lib``, ``_TT.lib``,
-                                                     ``_FF.lib``
-Partition netlist    ``lane-finish``                 ``build/vpf_lane/final.v``
-Partition SPEF       ``lane-finish``                 ``build/vpf_lane/final.spef``
-Partition DEF        ``lane-finish``                 ``build/vpf_lane/final.def``
-Partition SDC        none                            ``constraints/vpf_lane_func.sdc``,
-                                                     ``constraints/vpf_lane_shift.sdc``
-Placed partition     ``lane-abstract``               ``build/vpf_lane/placed_views/``
-views
-Top netlist          ``top-synth``                   ``build/vpf_top/synth.v``, synthesized only
-Top placement        ``top-place``, ``top-groute``   ``build/vpf_top/place.odb``, ``groute.odb``
-Top SDC              none                            ``constraints/vpf_top_func.sdc``,
-                                                     ``constraints/vpf_top_shift.sdc``
-===================  ==============================  =================================================
+Every register and logic gate of the top is placed in the band. The keep-outs
+below hold the channels and the top of the band for the wires that turn
+there. The first four are made by ``flow/top/floorplan.tcl``, and the last
+by the procedure ``close_lower_channels`` of ``flow/top/settings.tcl``,
+which the global route, clock tree, route and ECO stages call.
 
-``make lane-backend`` builds the partition's GDS, LEF and Liberty views
-together, and ``make handoff`` copies the partition's GDS, LEF, Liberty
-views, netlist, SPEF and constraints into ``build/handoff/vpf_lane/``. The partition GDS holds the SRAMs as empty cells, because the kit
-has no layout for ``fakeram_256x64``, so the SRAM layout is merged at the
-chip level. The Liberty views of the partition are written from its routed
-and extracted layout, one a corner. The top is synthesized against these
-views, or in continuous integration against the placed views.
+=========================  ==============================================  ===================================
+Keep-out                   Extent (um)                                     Kind
+=========================  ==============================================  ===================================
+Obstructions over the      each partition outline less 0.3 um on every     routing obstruction on M2 to M6
+partitions                 side
+Channels and margins       every column channel, the row channel and the   hard placement blockage
+                           east and north margins
+Funnels                    y 72.224 to 100.224, x 117.630 to 179.312,      placement blockage, band rows split
+                           282.942 to 344.624, 448.254 to 509.936 and      around it
+                           613.566 to 661.554
+Band-top strips            y 90.224 to 100.224, x 0 to 153.630, 165.312    placement blockage, band rows split
+                           to 318.942, 330.624 to 484.254 and 495.936 to   around it
+                           649.566
+Lower channels above the   y 161.672 to 320.416, x 152.630 to 166.312,     M2 to M4 closed to the global
+crossbar pins              317.942 to 331.624, 483.254 to 496.936 and      router
+                           648.566 to 661.554
+=========================  ==============================================  ===================================
 
-9. Not yet delivered
-====================
+Each funnel lies below a channel mouth, from 36 um west of it to 14 um
+east of it and 28 um deep, where the crossbar wires that come down the
+channel turn into the band. Each band-top strip is 10 um deep and as wide
+as the lower partition above it, because that partition's stream wires and
+the upper row's M7 drops both turn along the band there. The lower channels
+are closed from 2 um above the highest crossbar pin of the lower row to
+2 um below its lowest ring pin, and 1 um into the partitions beside them,
+so that the upper row's wires take M5 and M7 there. The figures of that row
+follow from the pins of the present partition abstract.
 
-The items below are not delivered at this revision.
+The lower row's column channels, the lower east margin and the north margin
+have no rows and carry wires only. The upper row's three column channels,
+the row channel over the full width and the upper east margin keep their
+rows for repeaters and clock buffers. They stay blocked through global
+placement and are opened after the first legalization by the place stage
+(``flow/top/place.tcl``), so that the band's cells are placed first. The
+floorplan check fails on any cell there other than a buffer, an inverter
+or a tap. Rows are cut 0.5 um around every partition, taps stand every
+25 um and at every row end, and the eight partition clock gates share a
+region of 12 x 12 um at the centre of the band (``flow/top/floorplan.tcl``).
 
-- The top is neither routed nor extracted. Its flow stops at global
-  routing, so there is no top GDS, LEF, Liberty, netlist after layout or
-  SPEF, and no flat timing across both levels.
-- Neither level is signed off. No sign-off run has passed for the partition
-  or the top. ``make signoff`` rebuilds the partition to GDS, runs the
-  sign-off command on both levels, the crossbar bench and the four-state
-  run, and names every step that fails. Its step ``measure-lane`` has no
-  rule in this revision and fails, and its top step fails until the top
-  has a routed database. No run of it is recorded.
-- The top's first global route (run record Top First Pass: Placement and
-  Global Route) leaves 16,647 gcells of overflow at the mouths of the
-  crossbar channels and a worst slack of -149.8 ps on the upper row's
-  crossbar outputs (VPF Design Review, T2). No fix is in place yet.
-- The top's flops are not yet swapped to scan flops, and its share of the
-  33 chains is not stitched.
-- No drop analysis and no measurement of the idle power ratio is recorded
-  yet for either level.
-- The routed partition (run record First Routed Lane) meets setup and hold
-  at SS and FF by the flow's own timer, but the router leaves nine Metal
-  Spacing markers on M4 at the top edge of every SRAM that has another
-  SRAM above it, and hold at FF through the XOR2 and XNOR2 cells is not
-  checked by the flow. The SRAM rows now stand 0.192 um apart to clear
-  those markers, and no routed run of that floorplan is recorded yet.
-- The equivalence check of the placed partition against the RTL stays
-  undecided (First Placement of the Lane Partition, section 4). The RTL
-  since commit ``019870e`` no longer writes the 38 register bits at which
-  it stopped, and no check on that RTL is recorded yet.
+Signals route on M2 to M7 and clocks on M4 to M7 (``flow/top/settings.tcl``).
+The top's layout settings hold every net with pins above and below the lower
+row to M4 to M7, so that it crosses a lower partition on M7.
 
 The pin positions of section 2 and the outline follow from the partition
 abstract. They change if the partition outline is resized again, and the
 neighbours should take them from the top floorplan of the delivered
 revision.
+
+8. Supply
+=========
+
+The block's supply enters on M9. The grid of each level is given below,
+from the top's power grid script (``flow/top/pdn.tcl``) and the partition's
+flow settings (``flow/lane/config.tcl``).
+
+=====  =========  ===========  ====================================================
+Layer  Level      Width (um)   Placement
+=====  =========  ===========  ====================================================
+M1     both       0.018        rails along the rows
+M2     both       0.018        rails along the rows
+M5     partition  0.120        straps in pairs 0.072 um apart, 4.32 um pitch
+M6     partition  0.288        straps in pairs 0.096 um apart, 4.32 um pitch, across
+                               the full partition width, the partition's supply pins
+M7     top        0.288        one strap of each supply every 10.8 um over the
+                               whole outline
+M8     top        1.6          straps at a 10.8 um pitch
+M9     top        1.6          straps at a 10.8 um pitch, the block's supply pins
+=====  =========  ===========  ====================================================
+
+The band's rails reach the M7 straps through stacked vias, which keep M4
+and M6 free for the east-west buses. The M7 straps land on the partitions'
+M6 straps. The SoC connects VDD and VSS to the M9 straps from its own M9
+or above.
+
+The static IR drop limit of 3% per rail is shared as 1.0% within a
+partition and 2.0% at the top, because the drops of the two levels add.
+Each SRAM macro is taken at 2.5 mW while it is accessed. The drops measured
+so far are given below.
+
+==============================  =====  =========================================  ===========================================
+Level                           Limit  Static drop                                Run record
+==============================  =====  =========================================  ===========================================
+Partition                       1.0%   0.44%, passes                              Fourth Sign-off Run of the Lane Partition,
+                                                                                  section 2
+Top, earlier floorplan          2.0%   6.78% on VDD (47.4 mV at (656.1, 70.2)),   First Sign-off Run of the Top, section 3
+(commit ``10e0e37``)                   9.55% on VSS (66.9 mV at (179.9, 98.6))
+Top, present grid               2.0%   not analysed                               Upper Row's Wires over the Lower Row,
+                                                                                  section 3
+==============================  =====  =========================================  ===========================================
+
+The top's analysis took the supply at the 61 M9 pin shapes of each net. Its
+worst drops lie at rail ends beside the funnels at the top of the band. The
+worst VSS rail end lay 20 um from its nearest via stack, because the strap
+to the west of it fell inside the funnel. The present grid has an M7 strap
+of each supply every 10.8 um in place of every 21.6 um, at half the width,
+so that no rail end lies more than 10.8 um from a strap.
+
+The power figures are given below, at TT. The SRAM figures rest on the
+abstract SRAM model and are estimates. The two runs give different SRAM
+power for a partition under the workload, and the difference has not been
+traced. The top's figures are those of the earlier floorplan.
+
+===================================  ================================================  ===========================================
+Figure                               Value                                             Run record
+===================================  ================================================  ===========================================
+Partition, workload                  71.77 mW, of which 60.63 mW in the SRAMs          Fourth Sign-off Run of the Lane Partition,
+                                                                                       section 2
+Block standard cells, workload       241.445 mW, the top 63.395 mW and each partition  Measurements of the Routed Top, section 2
+                                     22.163 to 22.310 mW
+Block standard cells, idle           27.788 mW with ``clk`` running, 11.51% of the     Measurements of the Routed Top, section 2
+                                     workload (limit 15%)
+SRAMs of one partition               33.88 mW under the workload, 1.55 mW idle         Measurements of the Routed Top, section 2
+===================================  ================================================  ===========================================
+
+The idle figure holds with the partition clock gates of section 4.1, which
+leave each idle partition its leakage alone (0.076 mW). The simulations had
+no delays, so glitch power is left out.
+
+9. Partition budgets
+====================
+
+The eight partitions are instances of one hardened block, which is built
+and signed off against one set of port budgets. The partition budgets are
+given in the Volume Persistence Filter Specification, section 11, Budgets.
+The SoC sees the partitions only through the top's ports, so the budgets
+matter to chip integration only for the review of the partition abstract.
+
+10. Hand-off views
+==================
+
+The views are built by make from a clean checkout into the build folder.
+``make lane-backend`` builds the partition's GDS, LEF and Liberty views,
+and ``make top-backend`` the top's GDS, LEF and Liberty views on the routed
+partition. ``make handoff`` runs both and copies the GDS, LEF, Liberty
+views, netlist, SPEF and constraints of each level into
+``build/handoff/vpf_lane/`` and ``build/handoff/vpf_top/``. The table below
+gives the target and the file of each view. The constraints are committed
+sources, and the DEF files are not copied.
+
+====================  =========================  =================================================
+View                  Make target                File
+====================  =========================  =================================================
+Partition GDS         ``lane-gds``               ``build/vpf_lane/final.gds``
+Partition LEF         ``lane-views``             ``build/vpf_lane/vpf_lane.lef``
+Partition Liberty     ``lane-views``             ``build/vpf_lane/vpf_lane_SS.lib``, ``_TT.lib``,
+                                                 ``_FF.lib``
+Partition netlist     ``lane-finish``            ``build/vpf_lane/final.v``
+Partition SPEF        ``lane-finish``            ``build/vpf_lane/final.spef``
+Partition DEF         ``lane-finish``            ``build/vpf_lane/final.def``
+Partition SDC         none                       ``constraints/vpf_lane_func.sdc``,
+                                                 ``constraints/vpf_lane_shift.sdc``
+Placed partition      ``lane-abstract``          ``build/vpf_lane/placed_views/``
+views
+Top GDS               ``top-gds``                ``build/vpf_top/final.gds``
+Top LEF               ``top-views``              ``build/vpf_top/views/vpf_top.lef``
+Top Liberty           ``top-views``              ``build/vpf_top/views/vpf_top_SS.lib``, ``_TT.lib``,
+                                                 ``_FF.lib``
+Top netlist           ``top-finish``             ``build/vpf_top/final.v``
+Top SPEF              ``top-finish``             ``build/vpf_top/final.spef``
+Top DEF               ``top-finish``             ``build/vpf_top/final.def``
+Top SDC               none                       ``constraints/vpf_top_func.sdc``,
+                                                 ``constraints/vpf_top_shift.sdc``
+Top synthesized       ``top-synth``              ``build/vpf_top/synth.v``
+netlist
+Top placement         ``top-place``,             ``build/vpf_top/place.odb``, ``groute.odb``
+                      ``top-groute``
+====================  =========================  =================================================
+
+Both GDS files hold the SRAMs as empty cells, because the kit has no layout
+for ``fakeram_256x64``, so the SRAM layout is merged at the chip level. The
+top's GDS takes the partition's GDS and the standard cells. The Liberty
+views of each level are written from its routed and extracted layout, one
+a corner. The netlists leave out fillers and taps. The top is synthesized
+against the partition's routed views, or in continuous integration against
+the placed views.
+
+A checkout builds the top from its present floorplan, of which no layout
+is routed in detail yet (section 11). The last routed top is that of commit
+``10e0e37`` on the earlier floorplan, and no run record covers the top's
+LEF and Liberty views.
+
+11. Known limits
+================
+
+The partition is signed off. Its whole run from a clean clone of commit
+``3dea623``, on the layout of the RTL of commit ``c2a519d``, ended
+``SIGNOFF PASS`` with 28 checks passed (run record Fourth Sign-off Run of the
+Lane Partition, section 2). The top is not signed off. Its first whole run,
+on the routed top of commit ``10e0e37`` with the partition of commit
+``2c5d1ce``, ended ``SIGNOFF FAIL`` with 16 checks passed (run record First
+Sign-off Run of the Top). Four of its failures (structure, equiv, rtl and
+crossings) came from the configuration, and those checks pass when run
+alone on the same layout with the present configuration. The checks that
+stay open are given below, with the figures of that run.
+
+===========  ==========================================================================
+Check        Figure on the earlier floorplan
+===========  ==========================================================================
+lvs          253 shorts and 1 open (``net31559``), from the router's 3,039 markers, 453
+             of them shorts, at the top of the band beside the channel mouths and the hub
+routing      39 of 42 rule items fail on the same markers, and ``net31559`` is open
+drc          spacing rules that stock blocks do not break (M4.S.2 x410, M5.S.2 x96,
+             M6.S.2 x44 and more), at the places of the router's markers
+parasitics   1 of 85,954 loaded nets has no parasitics, the open net
+electrical   slew over 0.32 ns on 2,112 pins at SS, worst 1.258 ns, on the unbuffered
+             runs between the band and the upper partitions, and 4 ports that meet logic
+             without a buffer (``filt_tvalid``, ``ring_din_valid``, ``ring_rst_n``,
+             ``scan_out[32]``)
+slack        setup at SS in the functional mode -347.3 ps on 102 of 32,912 ends
+             (``u_xbar.request_data_q[26]`` to ``u_lane2/breq_data[0]``), -70.5 ps at
+             TT, and -3.6 ps on the output path of ``spill_tvalid``. Hold is met at
+             every corner.
+ir           6.78% on VDD and 9.55% on VSS against 2.0% (section 8)
+levels       open, because the partition's run was then open. The partition has passed
+             since, and no whole run of the top has followed.
+record       no figures of the top are recorded until a whole run passes
+===========  ==========================================================================
+
+The other known limits are the following.
+
+- Flat timing across both levels with extracted parasitics fails. Setup at
+  SS in the functional mode misses by 270.6 ps on 90 ends, all hops between
+  the hub or the broadcast and an upper partition, and hold (+2.4 ps at FF)
+  and the shift mode are met (flat timing record, Flat timing of vpf_top
+  with eight routed vpf_lane partitions, on the routed top of the earlier
+  floorplan). Its SRAM paths rest on the typical SRAM view and are
+  estimates.
+- The present floorplan of the top adds the repeater rows, the obstructions
+  over the partitions, the closed lower channels, the band-top strips and
+  the M7 straps every 10.8 um of sections 7 and 8. It has been judged at
+  global route only. At the route stage's global route the clock is still
+  missed by about 250 to 320 ps (-317.6 ps with 194 gcells over in the last
+  trial), on the upper partitions' crossbar and stream hops that detour
+  through the row channel and a lower column channel (run record Upper
+  Row's Wires over the Lower Row, sections 2 and 4). Every figure of the top
+  in these notes is therefore that of the earlier floorplan.
+- The top's registers on partition paths miss the specification's 30 ps
+  from the partitions' latency. With the partitions' own mean latency, the
+  partitions' registers lie 43 ps earlier to 46 ps later than the top's at
+  SS (run record Top Second Pass, section 4). The bank read clocks lie from
+  -64.2 to +42.7 ps of the top's registers at SS, and five partitions fall
+  outside 30 ps (estimate, run record Measurements of the Routed Top,
+  section 2).
+- The block meets its idle power limit only through the top's partition
+  clock gates. An idle partition with its clock running draws 40.2% of its
+  workload standard-cell power (run record Measured targets of the routed
+  lane).
+- The sign-off register comparison of the partition rests 26 of 60,913
+  compare points, the adder groups of the difference engine, on 20,000
+  random cycles rather than a proof (run record Fourth Sign-off Run of the
+  Lane Partition). The equivalence check of the placed partition against
+  the RTL in continuous integration ends undecided.
+- The partition's mutation run leaves one survivor, the output buffer's
+  ``busy`` held at 0, which cannot be seen at the block's ports. The lane
+  unit testbench catches it, but it is not part of the sign-off
+  configuration (Volume Persistence Filter Specification, section 12.4).
+  The top's run leaves one control survivor, in the reload of a volume's
+  slab count from the geometry store, which no input tells apart.
+- No bench run yet covers a change to a smaller slab between volumes, whose
+  rule on the spill of slab f-2 is checked by the message model alone
+  (Volume Persistence Filter Specification, section 12.4).
+- ``make signoff`` rebuilds both levels to GDS, runs the sign-off command
+  on each, the flat timing, the crossbar bench, the four-state run and the
+  measurements of both levels, and names every step that fails. No whole
+  run of it is recorded, and the partition was signed off through its step
+  ``signoff-lane``. No result of the four-state run is recorded.
+- The partition synthesizes to 49,582 cells and the top to 39,274, against
+  the plan's estimates of 25,000 and 17,000 and within the corrected sizes
+  of 50,000 and 40,000 (Volume Persistence Filter Specification, section
+  11).
+- The bench's twelve runs take 33 to 49 s in the sign-off build against
+  the 40 s aimed at, and continuous integration takes about 32 minutes
+  against 20.
