@@ -1088,6 +1088,20 @@ testbench (``tests/unit/lane_slab``) catches it, since there the lanes'
 idle state is observed directly, but that bench is not part of the
 sign-off configuration.
 
+The top's mutation run leaves one control mutant alive: the condition
+``accept_state_q != ACCEPT_RUN`` of ``top_in`` held at 1 for the load of
+``slab_last_q``, which then reloads ``geom_ns_last[accept_ptr_q]`` in every
+cycle of a volume instead of only before its first beat. The reload gives
+the same value, so no input can tell the mutant apart. ``top_dma`` writes
+only the geometry entry at ``geom_write_ptr_q``. A first beat is counted
+only once its geometry is known (``accept_ptr_q != geom_write_ptr``), and
+the write pointer stays less than four entries ahead of the spill pointer
+(an assertion in ``top_dma`` that every bench run checks). The spill
+pointer cannot pass the volume being accepted, since that volume's spill
+ends only after its last brick. While a volume is counted, the write
+pointer is therefore one to three entries ahead of ``accept_ptr_q``, and
+the entry that ``slab_last_q`` reads is never written.
+
 No committed case changes to a smaller slab between volumes, so no bench
 run yet covers the finding of section 6.4 on ``hist_ready`` and the spill
 of slab f-2. Its only check so far is the message model.
