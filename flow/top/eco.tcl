@@ -50,9 +50,21 @@ close_lower_channels
 global_route -start_incremental -allow_congestion
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1800
+finish_route
 detailed_route -check_only -output_drc $build_dir/eco_drc_check.rpt
-set summary [open $build_dir/eco_markers.rpt w]
-puts $summary "router markers [count_markers $build_dir/eco_drc_check.rpt]"
-close $summary
 
-write_db $build_dir/eco.odb
+# The reroute is kept only when it leaves fewer markers than the route
+# stage. Ripped up over the lower row, where M7 cannot jog, the nets came
+# back with thousands of shorts before the last repair.
+set before [count_markers $build_dir/route_drc_check.rpt]
+set after  [count_markers $build_dir/eco_drc_check.rpt]
+set summary [open $build_dir/eco_markers.rpt w]
+if {$after < $before} {
+  puts $summary "router markers $after (route stage $before), reroute kept"
+  write_db $build_dir/eco.odb
+} else {
+  puts $summary "router markers $before, reroute left $after and is dropped"
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
+  file copy -force $build_dir/route_drc_check.rpt $build_dir/eco_drc_check.rpt
+}
+close $summary
