@@ -793,6 +793,86 @@ At 16 columns the brick interval leaves 4 cycles (8%) of margin and the
 crossbar leaves one slot per bank per brick. The crossbar round trip has no
 cycle to spare. At 8 columns the interval has no margin. The sustained input uses 32 of every 48 cycles of ``vol_``.
 
+The partition's port budgets are derived from the top's layout by ``make
+partition-budgets``, which writes the budget constraints of both modes.
+For each partition pin it takes the latest arrival at SS (input) or the
+required time set by the top's capture register, with its setup and
+uncertainty (output), against the edge at the partition's clock pin
+midway between early and late. It then moves both to the reference of the
+partition's own port delays, the register nearest its mean clock latency
+(309.9 ps for ``clk`` and 192.7 ps for ``ring_clk`` at SS), and keeps the
+worst over the eight partitions. The last run read the routed top of
+24 December 2026 (route stage, wires estimated from placement, top WNS
+-112.4 ps in ``func``). Its figures in ``func`` are given below, as the
+equivalent partition input or output delay, beside the partition's own
+figure and the flat extracted slack of the same boundary. A group is a
+miss where the layout needs a larger delay than the partition's
+constraints assume. The flat slack is the one recorded for the earlier
+routed top (commit 00d433f), whose record lists only its ten worst
+setup paths, all at or below -110.3 ps. A dash marks a group with none
+of them.
+
+===================  ========  ======  ===========  ==============  ======  =========
+Port group           Clock     Side    Layout (ps)  Partition (ps)  Result  Flat (ps)
+===================  ========  ======  ===========  ==============  ======  =========
+``xrsp_data``        clk       input   828.7        650             miss    -192.0
+``bin_data``         clk       input   736.7        650             miss    --
+``breq_data``        clk       input   703.7        650             miss    -270.6
+``rst_n``            clk       input   702.6        650             miss    --
+``slab_reads``       clk       input   694.9        650             miss    --
+``hdma_addr``        clk       input   688.6        650             miss    --
+``bin_info``         clk       input   682.7        650             miss    -168.1
+``hfill_data``       clk       input   681.0        650             miss    --
+``slab_hist``        clk       input   669.9        650             miss    --
+``res_req``          clk       input   664.1        650             miss    --
+``bin_valid``        clk       input   641.4        650             safe    --
+``xrsp_valid``       clk       input   638.6        650             safe    --
+``breq_valid``       clk       input   632.9        650             safe    --
+``xslot``            clk       input   623.3        650             safe    --
+``hdma_valid``       clk       input   618.4        650             safe    --
+``scan_in[3:0]``     clk       input   604.1        650             safe    --
+``hdma_write``       clk       input   507.1        650             safe    --
+``res_valid``        clk       output  856.7        700             miss    --
+``hspill_valid``     clk       output  808.3        700             miss    --
+``brsp_data``        clk       output  773.9        700             miss    -141.1
+``slab_rd_done``     clk       output  751.7        700             miss    --
+``res_data``         clk       output  734.2        700             miss    --
+``take_done``        clk       output  700.5        700             miss    --
+``slab_wr_done``     clk       output  676.9        700             safe    --
+``hspill_data``      clk       output  669.9        700             safe    --
+``res_avail``        clk       output  669.1        700             safe    --
+``bin_free``         clk       output  661.1        700             safe    --
+``xreq_data``        clk       output  656.8        700             safe    --
+``brsp_valid``       clk       output  654.1        700             safe    --
+``lane_busy``        clk       output  579.9        700             safe    --
+``xreq_valid``       clk       output  572.2        700             safe    --
+``scan_out[3:0]``    clk       output  559.3        700             safe    --
+``ring_rst_n``       ring_clk  input   1351.2       4500            safe    --
+``scan_in[4]``       ring_clk  input   849.4        4500            safe    --
+``ring_din``         ring_clk  input   637.0        4500            safe    --
+``ring_din_valid``   ring_clk  input   535.2        4500            safe    --
+``scan_out[4]``      ring_clk  output  4657.6       4500            miss    --
+``ring_dout_valid``  ring_clk  output  923.0        4500            safe    --
+``ring_dout``        ring_clk  output  880.4        4500            safe    --
+===================  ========  ======  ===========  ==============  ======  =========
+
+Seventeen groups miss in ``func``. The inputs arrive up to 178.7 ps later
+than the 650 ps that the partition assumes (``xrsp_data``), and the
+outputs must be ready up to 156.7 ps earlier than its 700 ps allow
+(``res_valid``). Every ``clk`` group stays within 856.7 ps, so in
+``shift`` against 4.5 ns only ``scan_out[4]`` misses, by the same
+157.6 ps, since the ring runs at 10 ns in both modes. That output feeds
+the next partition's ``scan_in[4]`` directly, whose timing view requires
+it 5,505 ps after the sending partition's ``ring_clk`` edge, while the
+path still has 4,763.9 ps of slack. The weakest driver of most input
+groups is an INVx1 repeater, with slews up to 509 ps, and the largest load
+on an output is 48.4 fF (``res_data``), within the 60 fF that the
+partition assumes. The ``lane_id`` pins and ``scan_en`` are constant at
+the top and carry no budget. Hold is not budgeted, so the budget files
+keep the partition's own minimum delays of 0. The routed partition read
+with the ``func`` budget file gives a WNS of -96.5 ps, at
+``xrsp_data``.
+
 The sizes come from the runs of the synthesis at the slow corner with RVT
 and LVT cells given below. The partitions are abstracts in the top's runs.
 

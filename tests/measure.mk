@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# measure.mk : scan shift, SLVT share and idle power of the lane
+# measure.mk : scan shift, SLVT share, idle power and partition budgets
 # ---------------------------------------------------------------------------
 MEASURE_DIR     := $(BUILD)/measure
 MEASURE_CPUS    ?= 0-2,8
@@ -767,3 +767,87 @@ idle-power-block-selftest: $(TOP_BLOCK_REPORTS) $(TOP_BLOCK_DIR)/idle.f
 	@grep -qx 'IDLE FAIL' $(TOP_BLOCK_BAD)/gates_open.log
 	@echo "SELFTEST PASS block idle power fails on swapped cases, on one partition's reports for all" \
 	  "and on gates held open"
+
+# =========================================================================
+# Partition budgets from the top layout
+# =========================================================================
+# The latest top database is copied, because the flow may rewrite it, and
+# the router writes its DEF: the openroad release here cannot read the
+# router's database schema. Each mode writes its budget constraints.
+BUDGET_DIR           := $(BUILD)/budgets
+BUDGET_CPUS          ?= 8-11
+BUDGET_THREADS       ?= 4
+BUDGET_TIMEOUT       ?= 1800
+BUDGET_RUN            = taskset -c $(BUDGET_CPUS) timeout $(BUDGET_TIMEOUT)
+BUDGET_TOP_DB        ?= $(firstword $(wildcard $(TOP_DIR)/route.odb $(TOP_DIR)/repair.odb $(TOP_DIR)/cts.odb))
+BUDGET_LANE_LEF      ?= $(LANE_DIR)/vpf_lane.lef
+BUDGET_LANE_LIB      ?= $(LANE_DIR)/vpf_lane_SS.lib
+BUDGET_LANE_ARRIVALS ?= $(LANE_DIR)/finish/arrivals.txt
+BUDGET_MODES         := func shift
+
+.PHONY: partition-budgets partition-budgets-selftest partition-budgets-def
+
+partition-budgets partition-budgets-selftest partition-budgets-def: MEASURE_TOP_CPUS = $(BUDGET_CPUS)
+partition-budgets partition-budgets-selftest partition-budgets-def: MEASURE_TOP_THREADS = $(BUDGET_THREADS)
+
+# $(1) session folder, $(2) mode, $(3) DEF or database, $(4) constraints
+# written, $(5) partition Liberty
+define budget_session
+	@rm -rf $(1) && mkdir -p $(1)
+	@BUDGET_MODE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUDGET_DB=$(3) BUDGET_SOURCE="$$(cat $(BUDGET_DIR)/source.txt)" \
+	  BUDGET_LANE_LEF=$(BUDGET_LANE_LEF) BUDGET_LANE_LIB=$(strip $(5)) BUDGET_LANE_ARRIVALS=$(BUDGET_LANE_ARRIVALS) \
+	  BUDGET_REPORTS=$(1) BUDGET_SDC=$(strip $(4)) $(BUDGET_RUN) openroad -exit -no_init -threads $(BUDGET_THREADS) \
+	  scripts/partition_budgets.tcl < /dev/null > $(1)/log.txt 2>&1; \
+	echo "exit $$?" > $(1)/exit.txt
+
+endef
+
+# The database is read as it stands and converted on every run: naming it
+# as a prerequisite would start the top's flow.
+partition-budgets-def:
+	@test -n "$(BUDGET_TOP_DB)" || { echo "BUDGET ERROR no top database in $(TOP_DIR)"; exit 1; }
+	$(call measure_top_inputs,$(BUDGET_TOP_DB) $(TOP_MEASURE_LANE_LIB))
+	@mkdir -p $(BUDGET_DIR)
+	cp $(BUDGET_TOP_DB) $(BUDGET_DIR)/vpf_top.odb
+	@echo "$(BUDGET_TOP_DB) sha256 $$(sha256sum $(BUDGET_TOP_DB) | cut -c1-16) of $$(date -u -r $(BUDGET_TOP_DB) +%FT%TZ)" \
+	  > $(BUDGET_DIR)/source.txt
+	$(call measure_top_netlist,$(BUDGET_DIR)/vpf_top.odb,$(BUDGET_DIR)/vpf_top) \
+	  < /dev/null > $(BUDGET_DIR)/convert.log 2>&1 || { tail -20 $(BUDGET_DIR)/convert.log; exit 1; }
+	@test -s $(BUDGET_DIR)/vpf_top.def
+	@rm $(BUDGET_DIR)/vpf_top.odb
+
+partition-budgets: partition-budgets-def
+	@cat $(BUDGET_DIR)/source.txt
+	$(foreach mode,$(BUDGET_MODES),$(call budget_session,$(BUDGET_DIR)/$(mode),$(mode),$(abspath $(BUDGET_DIR)/vpf_top.def),\
+	  constraints/vpf_lane_budget_$(mode).sdc,$(BUDGET_LANE_LIB)))
+	@for mode in $(BUDGET_MODES); do \
+	  grep -A60 "^partition budgets $$mode:" $(BUDGET_DIR)/$$mode/log.txt \
+	    || grep -E '^Error|partition_budgets:' $(BUDGET_DIR)/$$mode/log.txt | tail -5; \
+	done
+	@for mode in $(BUDGET_MODES); do grep -qx 'exit 0' $(BUDGET_DIR)/$$mode/exit.txt \
+	  || { echo "BUDGET FAIL $$mode: $$(cat $(BUDGET_DIR)/$$mode/exit.txt)"; exit 1; }; done
+	@echo "BUDGETS WRITTEN constraints/vpf_lane_budget_func.sdc constraints/vpf_lane_budget_shift.sdc"
+
+# Bad inputs, one functional session each: the top with u_lane5 renamed,
+# a partition Liberty that does not exist, and a top DEF that does not
+# exist. Each must end on its own message, without constraints.
+BUDGET_BAD := $(BUDGET_DIR)/selftest
+
+partition-budgets-selftest: partition-budgets-def
+	@rm -rf $(BUDGET_BAD) && mkdir -p $(BUDGET_BAD)
+	sed 's/\bu_lane5\b/u_lane9/g' $(BUDGET_DIR)/vpf_top.def > $(BUDGET_BAD)/renamed.def
+	@grep -q 'u_lane9 vpf_lane' $(BUDGET_BAD)/renamed.def
+	$(call budget_session,$(BUDGET_BAD)/renamed,func,$(abspath $(BUDGET_BAD)/renamed.def),$(BUDGET_BAD)/renamed.sdc,\
+	  $(BUDGET_LANE_LIB))
+	$(call budget_session,$(BUDGET_BAD)/no_lib,func,$(abspath $(BUDGET_DIR)/vpf_top.def),$(BUDGET_BAD)/no_lib.sdc,$(BUDGET_BAD)/none.lib)
+	$(call budget_session,$(BUDGET_BAD)/no_top,func,$(abspath $(BUDGET_BAD)/none.def),$(BUDGET_BAD)/no_top.sdc,\
+	  $(BUDGET_LANE_LIB))
+	@for case in renamed:'partition u_lane5 is missing' no_lib:'none.lib is missing' no_top:'none.def is missing'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if grep -qx 'exit 0' $(BUDGET_BAD)/$$name/exit.txt; then echo "budgets passed bad input $$name"; exit 1; fi; \
+	  test ! -e $(BUDGET_BAD)/$$name.sdc || { echo "budgets wrote constraints for bad input $$name"; exit 1; }; \
+	  grep -m1 "partition_budgets: .*$$message" $(BUDGET_BAD)/$$name/log.txt \
+	    || { echo "budgets failed on $$name without its message"; exit 1; }; \
+	  echo "  $$name: $$(cat $(BUDGET_BAD)/$$name/exit.txt)"; \
+	done
+	@echo "SELFTEST PASS partition budgets fail on a renamed partition, a missing Liberty and a missing top"
