@@ -52,6 +52,23 @@ foreach net [$block getNets] {
 }
 puts "finish: $renamed nets renamed"
 
+# A port buffer left the port's name on the net inside it, while a Verilog
+# netlist gives the port's net that name, so the netlist and the SPEF
+# named two different nets alike. The two nets swap names.
+set swapped 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getName] eq [$port getName]} continue
+  set named [$block findNet [$port getName]]
+  if {$named eq "NULL"} continue
+  set outer_name [$net getName]
+  $named rename "${outer_name}_swap"
+  $net rename [$port getName]
+  $named rename $outer_name
+  incr swapped
+}
+puts "finish: $swapped port nets take their port's name"
+
 # ---------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ---------------------------------------------------------------------------
