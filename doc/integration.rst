@@ -605,7 +605,8 @@ The other known limits are the following.
   compare points, the adder groups of the difference engine, on 20,000
   random cycles rather than a proof (run record Fourth Sign-off Run of the
   Lane Partition). The equivalence check of the placed partition against
-  the RTL in continuous integration ends undecided.
+  the RTL in continuous integration proves them equal, with an x in the
+  reference taken as any value.
 - The partition's mutation run leaves one survivor, the output buffer's
   ``busy`` held at 0, which cannot be seen at the block's ports. The lane
   unit testbench catches it, but it is not part of the sign-off

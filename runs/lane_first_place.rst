@@ -133,6 +133,10 @@ crossing bound alone led to budgeting ``lane_id`` on ``ring_clk``.
   ============================================  =======================  ========
 
   Removing the unneeded bits from the RTL should let the paired job decide.
+  The job was later decided by taking an x in the reference as any value,
+  since the reference reads some arrays out of range: the placed partition
+  of commit ``159a416`` is proven equal to its RTL in 23 s, and a netlist with
+  one NAND2 turned into a NOR2 is found different.
 - Clocks are ideal. Hold is not repaired, and the scan chains are not
   stitched at this stage, so the chain order is not checked.
 - Timing is reported at SS only.

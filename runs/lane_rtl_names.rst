@@ -68,7 +68,9 @@ Every register now has a partner and no next state differs, so the
 pending row was removed. The 26 points that rest on random cycles are the
 SAD engine's adder trees (``u_sad.group_q``), which synthesis restructures.
 No whole sign-off run of the rebuilt partition has been made yet, and the
-equivalence of the placed netlist with the RTL in CI still ends undecided.
+equivalence of the placed netlist with the RTL in CI still ended
+undecided then. It was decided at commit ``159a416``, where an x in the
+reference is taken as any value (23 s, equivalent).
 
 ==============================  =================  ==================================
 Item                            Before, 2c5d1ce    After, c2a519d
