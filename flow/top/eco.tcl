@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : reroute of the nets in the top's router markers
+# eco.tcl : top timing repair on extracted wires, marker reroute
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/clock_arrivals.tcl
@@ -11,7 +11,45 @@ read_sdc $top_sdc
 set_layers
 apply_tool_settings
 
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Timing repair on the extracted layout
+# ---------------------------------------------------------------------------
+# The route stage repairs on global-route estimates. Its last setup misses
+# (u_lane4 results into the output columns, -131.0 ps at SS) are fixed on
+# the extracted wires, where a few cells change and their nets are routed
+# again below.
+proc repair_extracted {name} {
+  global platform build_dir corners route_repair_options
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+  report_corner_slacks $build_dir/${name}_slack.rpt $corners
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 0 -skip_gate_cloning {*}$route_repair_options
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  check_placement
+  file delete $build_dir/$name.spef
+}
+
+proc reroute {name} {
+  global build_dir
+  set_global_routing_layer_adjustment M2-M6 0.1
+  set_global_routing_layer_adjustment M7 0.0
+  close_lower_channels
+  global_route -start_incremental -allow_congestion
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/${name}_drc.rpt -droute_time_limit 1800
+  finish_route
+  detailed_route -check_only -output_drc $build_dir/${name}_drc_check.rpt
+}
+
+repair_extracted eco_first
 
 # ---------------------------------------------------------------------------
 # Nets in the markers
@@ -44,27 +82,17 @@ puts "eco: [dict size $names] nets in the markers, $cleared rerouted"
 # ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-set_global_routing_layer_adjustment M2-M6 0.1
-set_global_routing_layer_adjustment M7 0.0
-close_lower_channels
-global_route -start_incremental -allow_congestion
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1800
-finish_route
-detailed_route -check_only -output_drc $build_dir/eco_drc_check.rpt
+reroute eco_first
 
-# The reroute is kept only when it leaves fewer markers than the route
-# stage. Ripped up over the lower row, where M7 cannot jog, the nets came
-# back with thousands of shorts before the last repair.
+# The reroute moves wires of the repaired paths, so the repair runs once
+# more on the new extraction, and only its changed nets are routed again.
+repair_extracted eco_second
+reroute eco
+
 set before [count_markers $build_dir/route_drc_check.rpt]
 set after  [count_markers $build_dir/eco_drc_check.rpt]
 set summary [open $build_dir/eco_markers.rpt w]
-if {$after < $before} {
-  puts $summary "router markers $after (route stage $before), reroute kept"
-  write_db $build_dir/eco.odb
-} else {
-  puts $summary "router markers $before, reroute left $after and is dropped"
-  file copy -force $build_dir/route.odb $build_dir/eco.odb
-  file copy -force $build_dir/route_drc_check.rpt $build_dir/eco_drc_check.rpt
-}
+puts $summary "router markers $after (route stage $before)"
 close $summary
+
+write_db $build_dir/eco.odb
