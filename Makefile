@@ -89,7 +89,7 @@ flat_timing: lane-backend top-backend
 	$(MAKE) --no-print-directory flat-timing
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF and the constraints by mode.
+# SPEF and the constraints by mode, with the partition's budgets.
 HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: lane-backend top-backend
@@ -97,6 +97,7 @@ handoff: lane-backend top-backend
 	cp $(LANE_DIR)/final.gds $(LANE_DIR)/vpf_lane.lef $(LANE_DIR)/vpf_lane_SS.lib \
 	  $(LANE_DIR)/vpf_lane_TT.lib $(LANE_DIR)/vpf_lane_FF.lib $(LANE_DIR)/final.v \
 	  $(LANE_DIR)/final.spef constraints/vpf_lane_func.sdc constraints/vpf_lane_shift.sdc \
+	  constraints/vpf_lane_budget_func.sdc constraints/vpf_lane_budget_shift.sdc \
 	  $(HANDOFF_DIR)/vpf_lane/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/vpf_top.lef $(TOP_DIR)/views/vpf_top_SS.lib \
 	  $(TOP_DIR)/views/vpf_top_TT.lib $(TOP_DIR)/views/vpf_top_FF.lib $(TOP_DIR)/final.v \
