@@ -265,7 +265,7 @@ idle-power-selftest: $(POWER_DIR)/workload/power.rpt $(POWER_DIR)/idle/power.rpt
 # instances of vpf_lane, and the partition's routed netlist is read beside
 # it. Input files are tested in the recipes and not named as
 # prerequisites, so that no target here starts a stage of the flow.
-MEASURE_TOP_DIR       ?= /var/cache/vpf/measure_top
+MEASURE_TOP_DIR       ?= $(BUILD)/measure_top
 MEASURE_TOP_CPUS      ?= 12-14
 MEASURE_TOP_THREADS   ?= 3
 MEASURE_TOP_TIMEOUT   ?= 1800
