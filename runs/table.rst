@@ -46,6 +46,10 @@ Top, layer ranges, no xtalk     global route  -113.7    n/r        -8.4       44
 Top, M7 straps 10.8 um          route (GR)    -314.3    n/r        -27.5      424       --      --              top_upper_wires.rst
 Top, band strips, M7 counted    route (GR)    -308.9    n/r        -17.8      11        --      --              top_upper_wires.rst
 Top, obstructions, M4 to M7     route (GR)    -317.6    n/r        n/r        194       --      294,836         top_upper_wires.rst
+Top f80349a, obstructed         route (GR)    -156.2    n/r        +11.5      153       --      --              top_route_eco.rst
+Top f80349a, obstructed         route         n/r       n/r        n/r        --        722     --              top_route_eco.rst
+Top 96d66e6, marker ECO         final         -131.0    -408.7     +6.8       --        559     296,218.6       top_route_eco.rst
+Top 4659b70, timing ECO         final         +0.4      0.0        +12.2      --        543     296,236.9       top_route_eco.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

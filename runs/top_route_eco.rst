@@ -89,17 +89,22 @@ that netlist gave::
 4. Results
 ----------
 
-The table compares the routed top of the earlier floorplan with this one.
+The second repair on the extraction after the reroute (commit
+``4659b70``) took the last four ends to +0.4 ps at SS, with 543 markers.
+Flat timing of that layout is within 9.1 ps in the functional mode at SS,
+on 14 paths from the ``spill_tready`` port (450 ps input delay) and one
+scan output, and met elsewhere. The table compares the routed top of the
+earlier floorplan with this one.
 
-==========================  ======================  ======================  ======================
-Figure                      ``10e0e37`` (routed)    ECO step 1              ECO step 3
-==========================  ======================  ======================  ======================
-Setup at SS, flow           -347.3 ps (sign-off)    -131.0 ps, 18 ends      -32.5 ps, 4 ends
-Hold at FF, flow            met                     +6.8 ps                 +12.2 ps
-Router markers              3,039                   559                     491
-Pins over the slew limit    2,112                   1,041                   1,027
-Flat timing, func SS        -270.6 ps               -130.7 ps, 31 ends      not run
-==========================  ======================  ======================  ======================
+==========================  ====================  ====================  ====================  ====================
+Figure                      ``10e0e37``           ECO step 1            ECO step 3            ``4659b70``
+==========================  ====================  ====================  ====================  ====================
+Setup at SS, flow           -347.3 ps (sign-off)  -131.0 ps, 18 ends    -32.5 ps, 4 ends      +0.4 ps
+Hold at FF, flow            met                   +6.8 ps               +12.2 ps              +12.2 ps
+Router markers              3,039                 559                   491                   543
+Pins over the slew limit    2,112                 1,041                 1,027                 1,026
+Flat timing, func SS        -270.6 ps             -130.7 ps, 31 ends    not run               -9.1 ps, 14 ends
+==========================  ====================  ====================  ====================  ====================
 
 Not done here: the drop analysis of the M7 straps every 10.8 um, the
 clock skew of the partitions against 30 ps, and a whole sign-off run of
