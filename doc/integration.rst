@@ -36,11 +36,12 @@ SRAM macros             96 ``fakeram_256x64``, twelve in each partition
 ======================  ================================================================
 
 The partition is signed off in a whole run of the sign-off command (run
-record Fourth Sign-off Run of the Lane Partition). The top is routed but
-not signed off, and its open items are listed in section 11. The top's
-routed figures in these notes are those of its earlier floorplan (the
-routed top of commit ``10e0e37``), because no layout of the present
-floorplan is routed in detail yet.
+record Fourth Sign-off Run of the Lane Partition). The top is routed on its
+present floorplan and passed through its ECO stage (run record Top
+Detailed Route and ECO on the Obstructed Floorplan), but is not signed
+off, and its open items are listed in section 11. Figures of the top in
+these notes are those of commit ``4659b70`` unless a section names the
+earlier floorplan (the routed top of commit ``10e0e37``).
 
 2. Pins
 =======
@@ -440,8 +441,9 @@ Partition                       1.0%   0.44%, passes                            
                                                                                   section 2
 Top, earlier floorplan          2.0%   6.78% on VDD (47.4 mV at (656.1, 70.2)),   First Sign-off Run of the Top, section 3
 (commit ``10e0e37``)                   9.55% on VSS (66.9 mV at (179.9, 98.6))
-Top, present grid               2.0%   not analysed                               Upper Row's Wires over the Lower Row,
-                                                                                  section 3
+Top, present grid               2.0%   1.41% on VDD (9.9 mV at (317.5, 71.8)),    Second Sign-off Run of the Top, section 3
+(commit ``4659b70``)                   1.84% on VSS (12.9 mV at (154.2, 331.3)),
+                                       passes
 ==============================  =====  =========================================  ===========================================
 
 The top's analysis took the supply at the 61 M9 pin shapes of each net. Its
@@ -530,10 +532,10 @@ a corner. The netlists leave out fillers and taps. The top is synthesized
 against the partition's routed views, or in continuous integration against
 the placed views.
 
-A checkout builds the top from its present floorplan, of which no layout
-is routed in detail yet (section 11). The last routed top is that of commit
-``10e0e37`` on the earlier floorplan, and no run record covers the top's
-LEF and Liberty views.
+A checkout builds the top from its present floorplan, routed and passed
+through its ECO stage (section 11). ``make handoff`` was run on the layout
+of commit ``4659b70`` and gathered every view of both levels, but no run
+record checks the top's LEF and Liberty views against its layout.
 
 11. Known limits
 ================
@@ -541,62 +543,49 @@ LEF and Liberty views.
 The partition is signed off. Its whole run from a clean clone of commit
 ``3dea623``, on the layout of the RTL of commit ``c2a519d``, ended
 ``SIGNOFF PASS`` with 28 checks passed (run record Fourth Sign-off Run of the
-Lane Partition, section 2). The top is not signed off. Its first whole run,
-on the routed top of commit ``10e0e37`` with the partition of commit
-``2c5d1ce``, ended ``SIGNOFF FAIL`` with 16 checks passed (run record First
-Sign-off Run of the Top). Four of its failures (structure, equiv, rtl and
-crossings) came from the configuration, and those checks pass when run
-alone on the same layout with the present configuration. The checks that
-stay open are given below, with the figures of that run.
+Lane Partition, section 2). The top is not signed off. Its second whole
+run, on the routed top of commit ``4659b70`` (run record Second Sign-off Run
+of the Top), left the checks below open.
 
 ===========  ==========================================================================
-Check        Figure on the earlier floorplan
+Check        Figure
 ===========  ==========================================================================
-lvs          253 shorts and 1 open (``net31559``), from the router's 3,039 markers, 453
-             of them shorts, at the top of the band beside the channel mouths and the hub
-routing      39 of 42 rule items fail on the same markers, and ``net31559`` is open
-drc          spacing rules that stock blocks do not break (M4.S.2 x410, M5.S.2 x96,
-             M6.S.2 x44 and more), at the places of the router's markers
-parasitics   1 of 85,954 loaded nets has no parasitics, the open net
-electrical   slew over 0.32 ns on 2,112 pins at SS, worst 1.258 ns, on the unbuffered
-             runs between the band and the upper partitions, and 4 ports that meet logic
-             without a buffer (``filt_tvalid``, ``ring_din_valid``, ``ring_rst_n``,
-             ``scan_out[32]``)
-slack        setup at SS in the functional mode -347.3 ps on 102 of 32,912 ends
-             (``u_xbar.request_data_q[26]`` to ``u_lane2/breq_data[0]``), -70.5 ps at
-             TT, and -3.6 ps on the output path of ``spill_tvalid``. Hold is met at
-             every corner.
-ir           6.78% on VDD and 9.55% on VSS against 2.0% (section 8)
-levels       open, because the partition's run was then open. The partition has passed
-             since, and no whole run of the top has followed.
-record       no figures of the top are recorded until a whole run passes
+slack        setup at SS in the functional mode -18.9 ps on 31 of 32,916 ends
+             (``u_lane4/res_data[77]`` to ``u_out.column_data_q[461]``); hold and the
+             other corners and the shift mode met
+electrical   slew over 0.32 ns on 1,917 pins at SS, worst 1.023 ns, on the hops between
+             the row channel and the band over the lower row
+lvs          19 shorts, where the router's markers lie
+drc          31 markers in six spacing rules at the corner of ``u_lane7`` beside the row
+             channel, on 778 of 3,886 windows
+routing      543 router markers, at the top of the band and in the row channel
 ===========  ==========================================================================
 
 The other known limits are the following.
 
-- Flat timing across both levels with extracted parasitics fails. Setup at
-  SS in the functional mode misses by 270.6 ps on 90 ends, all hops between
-  the hub or the broadcast and an upper partition, and hold (+2.4 ps at FF)
-  and the shift mode are met (flat timing record, Flat timing of vpf_top
-  with eight routed vpf_lane partitions, on the routed top of the earlier
-  floorplan). Its SRAM paths rest on the typical SRAM view and are
+- Flat timing across both levels with extracted parasitics misses setup
+  at SS in the functional mode by 9.1 ps on 14 ends, paths from the
+  ``spill_tready`` port into ``u_dma.out_data_q`` and one to
+  ``scan_out[3]``. FF and the shift mode are met (flat timing record, Flat
+  timing of vpf_top with eight routed vpf_lane partitions, commit
+  ``4659b70``). Its SRAM paths rest on the typical SRAM view and are
   estimates.
-- The present floorplan of the top adds the repeater rows, the obstructions
-  over the partitions, the closed lower channels, the band-top strips and
-  the M7 straps every 10.8 um of sections 7 and 8. It has been judged at
-  global route only. At the route stage's global route the clock is still
-  missed by about 250 to 320 ps (-317.6 ps with 194 gcells over in the last
-  trial), on the upper partitions' crossbar and stream hops that detour
-  through the row channel and a lower column channel (run record Upper
-  Row's Wires over the Lower Row, sections 2 and 4). Every figure of the top
-  in these notes is therefore that of the earlier floorplan.
-- The top's registers on partition paths miss the specification's 30 ps
-  from the partitions' latency. With the partitions' own mean latency, the
-  partitions' registers lie 43 ps earlier to 46 ps later than the top's at
-  SS (run record Top Second Pass, section 4). The bank read clocks lie from
-  -64.2 to +42.7 ps of the top's registers at SS, and five partitions fall
-  outside 30 ps (estimate, run record Measurements of the Routed Top,
-  section 2).
+- The upper row's wires cross the lower row on M7, where no cell can
+  stand, so about 1,900 pins stay over the slew limit and the router cannot
+  move such a wire off its track (run record Top Detailed Route and ECO on
+  the Obstructed Floorplan, sections 1 and 2).
+- The partitions' clock pins lie 42 ps apart at SS. With each partition's
+  own mean latency, its registers lie -16.1 to +25.9 ps from the mean of
+  the top's at SS and -1.8 to +25.3 ps at FF, within the specification's
+  30 ps by these means (flow figures of commit ``4659b70``), and the
+  sign-off clocks check passes (run record Second Sign-off Run of the
+  Top). The bank read
+  clocks of the gated branches lay from -64.2 to +42.7 ps of the top's
+  registers at SS on the earlier floorplan (estimate, run record
+  Measurements of the Routed Top, section 2), and were not measured again.
+- The partition's own constraints are looser than the top's layout needs
+  on 17 of 39 port groups (Volume Persistence Filter Specification,
+  section 11).
 - The block meets its idle power limit only through the top's partition
   clock gates. An idle partition with its clock running draws 40.2% of its
   workload standard-cell power (run record Measured targets of the routed

@@ -176,3 +176,23 @@ not part of the target.
   bad-input run with open gates only counts clock edges.
 - The scan shift and SLVT rows of the first table were not run again at
   commit ``2b275ff``.
+
+5. Routed top of the ECO stage
+------------------------------
+
+``make idle-power-block``, ``make scan-shift-top`` and ``make slvt-top``
+ran again on the routed top of commit ``4659b70`` (obstructed floorplan,
+ECO stage) with the partition of commit ``3dea623``::
+
+   block       238.7173   28.0005
+   block idle, clock running  28.0005 mW   11.73% of workload
+   IDLE PASS block idle with clock running at 11.73% of the workload (limit 15%), top and 8 partitions measured
+
+The top's own cells draw 27.39 of the 28.00 mW idle, 97.8%. At SS the
+partitions' SRAM clocks, the bank reads behind the partition gates, lie
+from -29.8 to +29.8 ps of the mean of the top's registers (``u_lane2`` and
+``u_lane6`` at the ends), inside 30 ps, against -64.2 to +42.7 ps on the
+earlier layout. At FF they lie from -6.2 to +32.6 ps, and ``u_lane5``'s
+SRAM clocks are up to 2.6 ps outside 30 ps. All 33 top chains pass the scan shift simulation, and the
+top's own cells hold no SLVT cell (1.88% of the block's cells, all in the
+partitions).
