@@ -12,29 +12,35 @@ one filter lane and twelve `fakeram_256x64` SRAMs.
 
 ![Routed top level: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
 
-The design is **not signed off**. The partition is routed and has had
-whole sign-off runs, the last on the layout of commit `2c5d1ce`
-(`runs/lane_signoff_3.rst`), which ended `SIGNOFF OPEN` with 25 checks
-passed and its rtl comparison open. That comparison passes on the
-partition rebuilt from the renamed RTL of commit `c2a519d`
-(`runs/lane_rtl_names.rst`), which has had no whole run yet. The top is
-routed with the partitions' abstracts, and its first whole sign-off run
-ended `SIGNOFF FAIL` with 16 checks passed (`runs/top_signoff_1.rst`).
+The design is **not signed off**. The partition is signed off: a whole
+run of the sign-off command from a clean clone of commit `3dea623`,
+placed beside the locked limits, ended `SIGNOFF PASS`
+(`runs/lane_signoff_4.rst`), and the partition's RTL, constraints and flow
+are unchanged since. The top is not signed off.
 
-Since then the top's floorplan keeps repeater rows in the upper row's
-channels and the row channel (`runs/top_repeater_rows.rst`). Judged at
-global route it reached -124.6 ps with 192 gcells over, against -561.3 ps
-and 468 for the routed floorplan, but its route stage lost slew and setup
-on the hops that the router took down the lower channels on M3. No layout
-of it is routed, so the top's sign-off figures below are still those of
-the earlier floorplan. Every open item stands in `signoff/pending` with
-its figure.
+The top's floorplan with obstructions over the partitions and the lower
+channels closed to M2 to M4 (commit `cb1bfab`) is now routed in detail.
+The route stage ends with 722 router markers, and an ECO stage on the
+routed database repairs setup, hold and slew twice on the extracted wires
+and reroutes the markers' nets. Its layout (commit `4659b70`) meets setup
+at SS (+0.4 ps) and hold at FF (+12.2 ps) in the flow, with 543 markers
+and 1,026 pins over the slew limit on hops that have no repeater site over
+the lower row (`runs/top_route_eco.rst`). A whole sign-off run of that
+commit from a clean clone beside the locked limits ended `SIGNOFF FAIL`
+with 21 checks passed, among them structure, equiv, rtl, gatesim,
+crossings, clocks, grid and placement; ir and parasitics failed only on
+stale pending rows, and slack (-18.9 ps on 31 ends), electrical (1,917
+slew pins), lvs (19 shorts), drc (31 markers), routing, levels and record
+stay open (`runs/top_signoff_2.rst`). Every open item
+stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
 register arrays of the partition after the sign-off register comparison
-paired them wrongly, with the same function (all bench runs pass) and the
-same synthesized size.
+paired them wrongly, with the same function and the same synthesized
+size. Commit `f80349a` changed the top's ring node after the new reset
+tests failed: a top write refused across a core reset could still take
+effect (Volume Persistence Filter Specification, section 12.4).
 
 ## Targets and results
 
@@ -43,71 +49,72 @@ measured result, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | +21.5 ps setup at SS, +5.9 ps hold at FF, routed and extracted by the flow | `runs/top_second_pass.rst`, `2c5d1ce` |
-| Core clock, partition (renamed RTL) | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF in the sign-off slack check (run alone), electrical and clocks pass, 0 router markers | `runs/lane_rtl_names.rst`, `c2a519d` |
-| Core clock, top | 1.0 GHz at SS | -347.3 ps setup at SS on 102 ends into the upper partitions; hold met | `runs/top_signoff_1.rst`, `10e0e37` |
-| Top routing | no marker | 3,039 router markers, 453 shorts; 2,071 and 290 after the reroute stage (trial) | `runs/top_second_pass.rst`, `runs/top_signoff_1.rst` |
-| Static IR drop, top | at most 2.0% | 6.78% VDD, 9.55% VSS | `runs/top_signoff_1.rst`, `10e0e37` |
-| Top global route | no overflow | 468 gcells over before the detailed route | `runs/top_second_pass.rst`, `fc9ac1b` |
-| Top global route, repeater rows | no overflow | 192 gcells over, WNS -124.6 ps at SS (ideal clocks); not routed | `runs/top_repeater_rows.rst`, `5a74d7f` |
-| Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00` |
-| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles, flop to flop, for all 64 lane-bank pairs | `make xbar`, `59d9f00` |
-| Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `2c5d1ce` |
-| Top size | 17,000 cells (estimate) | 39,274 cells, 13,775 flops after synthesis | synthesis of `59d9f00` |
-| SLVT share | at most 25% | 2.06% of the routed partition of `51f9c4a` | `runs/lane_measure.rst` |
+| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in a whole sign-off run that passed | `runs/lane_signoff_4.rst`, `3dea623` |
+| Core clock, top | 1.0 GHz at SS | +0.4 ps setup at SS, +12.2 ps hold at FF in the flow's extracted timing; the sign-off slack check puts it at -18.9 ps on 31 of 32,916 ends | `runs/top_route_eco.rst`, `4659b70` |
+| Top routing | no marker | 543 router markers after the ECO stage (3,039 on the floorplan of `10e0e37`) | `runs/top_route_eco.rst`, `4659b70` |
+| Top global route | no overflow | 16 gcells over at the route stage, 153 after its repair | `runs/top_route_eco.rst`, `f80349a` |
+| Slew, top | at most 320 ps | 1,026 pins over in the flow, on hops between the row channel and the band | `runs/top_route_eco.rst`, `4659b70` |
+| Static IR drop, partition | at most 1.0% | 0.44% | `runs/lane_signoff_4.rst`, `3dea623` |
+| Static IR drop, top | at most 2.0% | 1.41% VDD, 1.84% VSS, passes the sign-off ir check | `runs/top_signoff_2.rst`, `4659b70` |
+| Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
+| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; not run on the netlists | `make xbar`, `f80349a` |
+| Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
+| Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
+| SLVT share | at most 25% | 2.06% of the routed partition; 0% of the top's own cells, 1.88% of the block | `runs/lane_measure.rst`; `make slvt-top`, `4659b70` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% | 40.2% with the partition clock running, 0.20% with it stopped at the top's gate | `runs/lane_measure.rst` |
-| Idle power ratio, block | at most 15% | 11.60% (estimate: top measured, partitions from `u_lane0`) | `runs/top_measure.rst`, `10e0e37` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/lane_measure.rst`, `runs/top_measure.rst` |
-| SLVT share, top | at most 25% | 0% of the top's own cells | `runs/top_measure.rst` |
-| Static IR drop, partition | at most 1.0% | passes the sign-off ir check | `runs/lane_signoff_2.rst` |
-| Flat timing across levels | met | -270.6 ps setup at SS (func), hold met (+2.4 ps at FF), shift met | `runs/flat_timing.txt`, `fc8410b` |
+| Idle power ratio, block | at most 15% | 11.73%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks within -29.8 to +29.8 ps of the top's registers at SS | `runs/top_measure.rst`, `4659b70` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/lane_measure.rst`; `make scan-shift-top`, `4659b70` |
+| Flat timing across levels | met | -9.1 ps setup at SS (func) on 14 paths from `spill_tready` and one scan output; FF and the shift mode met | `runs/flat_timing.txt`, `4659b70` |
+| Partition budgets | from the top's layout | 17 of 39 port groups need more than the partition's own constraints give (`xrsp_data` 828.7 ps against 650) | Volume Persistence Filter Specification, section 11; `1bb5287` |
+| CI time | about 20 minutes | 23.3 minutes, 8 steps passed, with the top's route running beside it | clean clone of `5ce76f2`, empty HOME |
 
 ## Known weaknesses
 
-- The top's crossbar and stream paths into the upper row miss the clock at
-  SS. The repeater rows now give those wires sites beside the upper pins
-  and in the row channel, but the global router still takes many of the
-  hops from the row channel to the band down the lower column channels on
-  M3 instead of M7 over the partition, where repair cannot meet the slew
-  limit (design review Q1 to Q3).
-- The top's detailed route leaves 3,039 markers with 453 shorts at the top
-  of the band beside the channel mouths and the hub, and its static drop
-  is 6.78% and 9.55% against 2.0%, at cells beside the funnels.
-- The top's clock tree reaches the partitions' clock pins over a spread of
-  about 140 ps at SS, and the upper row's clock pins see a slow edge over
-  the same unbuffered run.
-- The equivalence check of the placed partition against the RTL ends
-  undecided in CI. The sign-off register comparison now pairs every
-  register (`runs/lane_rtl_names.rst`), but 26 points of the SAD adder
-  trees rest on random cycles there.
-- The top synthesizes to 39,274 cells and the partition to 49,582, against
+- The upper row's wires reach the band over about 240 um of M7 above the
+  lower row, where no cell can stand. Repair cannot buffer those hops, so
+  1,026 pins stay over the slew limit, and the detailed router, which
+  cannot move an M7 wire there off its track, stalls at 34,000 to 41,000
+  violations before its final repair. Closing them needs a repeater site
+  on the way or a different arrangement of the upper row (design review
+  Q1 to Q3).
+- The top's route leaves 543 router markers, at the top of the band and
+  in the row channel.
+- The sign-off timer misses setup at SS by 18.9 ps on 31 ends, results of
+  `u_lane4` into the top's output columns, where the flow's extraction of
+  the same layout finds +0.4 ps.
+- The partition's own constraints are looser than the top's layout needs
+  on 17 of 39 port groups (Volume Persistence Filter Specification,
+  section 11). The partition was signed off against its own constraints.
+- The partitions' clock pins are 42 ps apart at SS. The sign-off clocks
+  check passes, and with each partition's own mean insertion delay its
+  registers sit -16.1 to +25.9 ps from the mean of the top's at SS, and
+  its SRAM clocks -29.8 to +29.8 ps, at the edge of the specification's
+  30 ps. At FF the SRAM clocks of `u_lane5` lie up to 32.6 ps from them.
+- The crossbar bench on the layout's netlists (`make xbar-gates`) has no
+  result: its one build ran out of memory while other runs shared the
+  machine. The own bank's round trip is checked on RTL only.
+- The top synthesizes to 39,820 cells and the partition to 49,582, against
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
 - With its clock running, an idle partition draws 40.2% of its workload
-  standard-cell power, mostly in 4,005 flops on ungated clock branches and
-  in the clock tree. The block meets its idle budget only through the top's
-  partition clock gates.
-- The top's mutation run kills 30 of 30 mutants and 19 of 20 control
-  mutants. The survivor reloads the slab count of a volume from that same
-  volume's entry of the geometry store, which the fill cannot overwrite in
-  time, so no input tells it apart. The partition's run leaves one
-  survivor, `u_out_buf.busy` stuck at 0. It cannot be seen at the block's
-  ports, because the top is itself active while a brick waits in a lane's
-  output buffer (Volume Persistence Filter Specification, section 12.4).
-  The lane unit testbench catches it, but that bench is not part of the
-  sign-off configuration.
-- The bench's twelve runs take 33 to 49 s in the sign-off build,
-  depending on the machine's load, against the 40 s that it aims at. About
-  two thirds of the simulated time is the ring writes that load the tables.
-- CI takes about 32 minutes against the 20 it aims at (a clean clone with
-  an empty HOME at commit `e9c3f75`, 7 passed and the undecided
-  equivalence listed): the top's mutation and coverage run takes about 14
-  minutes, the undecided equivalence job 9 and the partition's early
-  sign-off 4.
+  standard-cell power. The block meets its idle budget only through the
+  top's partition clock gates.
+- The partition's mutation run leaves one survivor, `u_out_buf.busy` stuck
+  at 0, which cannot be seen at the block's ports; the lane unit testbench
+  (`make unit`) catches it, but that bench is not part of the sign-off
+  configuration. The top's surviving control mutant is equivalent to the
+  RTL, by the argument of the specification's section 12.4.
+- The bench's twelve runs take about 150 s on one core (80 s in the
+  sign-off build), against the 40 s that it aims at.
+- CI took 23.3 minutes against the 20 it aims at, measured while the top's
+  route ran on four of the cores. The top's mutation and coverage run
+  sets that time.
+- `make signoff` has not yet run whole from a clean checkout, so no
+  release is declared.
 
 ## Repository
 
@@ -141,26 +148,30 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model checks, the sign-off command on the RTL and testbench
-(lock, design, bench, mutants, coverage), the partition's flow to global placement
-with its equivalence and floorplan checks, and the early sign-off checks of
-both levels. A step whose name is a row of `signoff/pending` is reported as
-a listed miss and does not fail the run; the equivalence check of the
-placed partition is such a step, because it ends undecided.
+(lock, design, bench, mutants, coverage), the partition's flow to global
+placement with its floorplan check, the proof that the placed partition
+equals its RTL, and the early sign-off checks of both levels. The steps run
+side by side on fixed cores. A step whose name is a row of
+`signoff/pending` is reported as a listed miss and does not fail the run.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make bench` | every testbench run in Verilator |
-| `make xbar` | crossbar round trip of every lane-bank pair |
+| `make unit` | the nine unit testbenches |
+| `make xbar` | crossbar round trip of every lane-bank pair on RTL |
+| `make xbar-gates` | the same on the layout's netlists |
 | `make fourstate` | four-state run: no control output unknown after reset |
 | `make model` | Murphi models of the slab rotation (outside CI) |
 | `make lane-backend` | routed partition, GDS and views |
 | `make top-groute` | top level to global route, to judge a floorplan |
-| `make top-backend` | routed top level and its GDS |
+| `make top-backend` | routed top level after its ECO stage, GDS and views |
 | `make flat-timing` | timing of both levels with extracted parasitics |
+| `make partition-budgets` | the partition's port budgets from the top's layout, as constraints |
+| `make measure-lane`, `make measure-top` | scan shift, SLVT share and idle power of each level |
 | `make signoff` | every level rebuilt and signed off, then the own checks |
 | `make pin-order` | the west and east pin order of the integration notes, from the floorplan script |
-| `make handoff` | the partition's GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the partition's budgets |
 
 `build/` holds every result and is never committed.
