@@ -68,19 +68,28 @@ ci-top-early: ci-top-synth
 # Rebuilds each level from the committed files, runs the sign-off command on
 # it, then the project's own checks. Every step runs even when one before it
 # fails, and the summary names the failures.
-SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-lane signoff-top flat_timing xbar fourstate measure-lane measure-top
+#
+# The partition's sign-off runs beside the top's layout, and the top's
+# sign-off starts once both have ended, so that one sign-off runs at a
+# time. Each whole run records its figures in runs/signoff.csv.
+SIGNOFF_DIR         := $(BUILD)/signoff
+SIGNOFF_TOP_THREADS ?= 10
+SIGNOFF_STEPS       := lane-backend xbar fourstate \
+                       signoff-lane:lane-backend top-backend:lane-backend \
+                       measure-lane:signoff-lane flat_timing:top-backend \
+                       measure-top:measure-lane+top-backend \
+                       signoff-top:signoff-lane+top-backend
 
 .PHONY: signoff signoff-lane signoff-top handoff
 
 signoff:
-	@scripts/run_steps.sh $(SIGNOFF_STEPS)
+	@scripts/run_steps.sh --jobs 4 --logs $(SIGNOFF_DIR)/logs $(SIGNOFF_STEPS)
 
 signoff-lane: lane-backend
-	signoff run signoff/vpf_lane.toml --out $(SIGNOFF_DIR)/vpf_lane -j $(THREADS)
+	signoff run signoff/vpf_lane.toml --out $(SIGNOFF_DIR)/vpf_lane -j $(THREADS) --record
 
 signoff-top: lane-backend top-backend
-	signoff run signoff/vpf_top.toml --out $(SIGNOFF_DIR)/vpf_top -j $(THREADS)
+	signoff run signoff/vpf_top.toml --out $(SIGNOFF_DIR)/vpf_top -j $(SIGNOFF_TOP_THREADS) --record
 
 # Named as its pending row, so that a miss that stands there is reported as
 # a listed miss.

@@ -6,7 +6,7 @@
 #
 # A step is a make target, or TARGET:FIRST for a target that starts only
 # after the step FIRST has ended, so that both do not build a shared
-# prerequisite at once. A step whose name is a row of signoff/pending is an
+# prerequisite at once. FIRST may name several steps joined by '+'. A step whose name is a row of signoff/pending is an
 # open item: its failure is printed and counted as a listed miss, and does
 # not fail the run.
 set -u
@@ -41,10 +41,12 @@ for step in "$@"; do
 done
 
 for first in "${firsts[@]}"; do
-  if [ -n "${first}" ] && [[ ! " ${targets[*]} " == *" ${first} "* ]]; then
-    echo "run_steps.sh: ${first} is not a step of this run"
-    exit 2
-  fi
+  for name in ${first//+/ }; do
+    if [[ ! " ${targets[*]} " == *" ${name} "* ]]; then
+      echo "run_steps.sh: ${name} is not a step of this run"
+      exit 2
+    fi
+  done
 done
 
 if [ -z "${logs}" ]; then
@@ -98,9 +100,11 @@ while :; do
     first="${firsts[${index}]}"
     [ "${state[${target}]}" = waiting ] || continue
     [ "${running}" -lt "${jobs}" ] || break
-    if [ -n "${first}" ] && [ "${state[${first}]}" != ended ]; then
-      continue
-    fi
+    ready=1
+    for name in ${first//+/ }; do
+      [ "${state[${name}]}" = ended ] || ready=0
+    done
+    [ "${ready}" -eq 1 ] || continue
     start_of[${target}]=$(date +%s)
     make --no-print-directory "${target}" > "${logs}/${target}.log" 2>&1 &
     pid_of[${target}]=$!
