@@ -1038,6 +1038,20 @@ simulated with the RVT model of the same function. A netlist keeps only the
 partition ports, so the own-bank path cannot be observed at gate level and
 this run covers the 56 pairs of a lane and another lane's bank.
 
+Assertions in the RTL check the round trip of section 7 in every run of the
+testbench, also where the sign-off runs it on a netlist. In ``lane_fetch``
+every tracked crossbar request must see ``xrsp_valid`` at the last tracking
+stage and every own-bank read must see ``local_return_valid`` one stage
+earlier, and neither return may arrive at any other time. In ``vpf_top``
+each partition's ``xrsp_valid`` must rise exactly the delay between the
+lane ports after its ``xreq_valid``, and at no other time. The checks in
+``lane_fetch`` therefore run inside the top's netlist, and those in
+``vpf_top`` around the partition's netlist. A cycle is checked only out of
+reset, the top's checks pass over a request that a core reset cut short,
+and nothing is checked in the first 64 cycles of a run, because a run can
+start from a random state before its first core reset. The assertions add
+no logic, and synthesis gives the same netlists with them.
+
 Every run starts with both resets at their minimum lengths (section 9.2).
 The run list gives reset_core, reset_ring and reset_both the simulator's
 random initial state, and these runs fail if the output flops all read
@@ -1255,6 +1269,15 @@ crossbar bench, round trip 8      f80349a   fails as it must, 26,384 errors, one
                                             every return
 ``make xbar-gates`` (rate8)       f80349a   no result, the simulator was stopped for
                                             lack of memory in elaboration
+round-trip assertions             d47add6   ``make bench`` and ``make xbar`` pass with
+                                            them. None fired in 46 more runs from
+                                            random and all-ones start states, four of
+                                            which stopped at the first edge on the
+                                            assertions of ``top_out`` and ``top_dma``.
+                                            Copies with a bank's return one cycle
+                                            late, repeated or dropped, or an own-bank
+                                            return dropped or early, fail at the
+                                            matching assertion
 ``tests/unit/ring_chain``         1ced0b4   pass, worst response in ``ring_clk``
                                             cycles to one lane and to a broadcast 29
                                             and 92 at a 10.007 ns ring clock, 31 and

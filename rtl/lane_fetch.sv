@@ -407,4 +407,33 @@ module lane_fetch
 
   assign busy = active | tracking;
 
+  // ---------------------------------------------------------------------------
+  // Round-trip assertions
+  // ---------------------------------------------------------------------------
+  // A reset clears the tracking stages together with the returns in flight,
+  // so a request that a reset cuts short is neither expected nor returned.
+  // The checks start CHECK_START edges into a run, after the first core reset
+  // of every bench run, because a run can start the lane from a random state
+  // in which the tracking stages, the hub and the banks disagree. Verilator
+  // gives $past the value 0 before the run has that many edges. A four-state
+  // run starts unknown instead, and an unknown condition skips the check.
+  localparam int CHECK_START = 64;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(1'b1, CHECK_START)) begin
+      if (track_valid[ROUND_TRIP] && !track_local[ROUND_TRIP]) begin
+        remote_return_on_time: assert (xrsp_valid);
+      end
+      if (xrsp_valid) begin
+        remote_return_expected: assert (track_valid[ROUND_TRIP] && !track_local[ROUND_TRIP]);
+      end
+      if (track_valid[ROUND_TRIP-1] && track_local[ROUND_TRIP-1]) begin
+        local_return_on_time: assert (local_return_valid);
+      end
+      if (local_return_valid) begin
+        local_return_expected: assert (track_valid[ROUND_TRIP-1] && track_local[ROUND_TRIP-1]);
+      end
+    end
+  end
+
 endmodule

@@ -795,4 +795,30 @@ module vpf_top
     .ring_dout_valid (ring_chain_valid[8])
   );
 
+  // ---------------------------------------------------------------------------
+  // Crossbar round-trip assertions
+  // ---------------------------------------------------------------------------
+  // Each return must reach a partition's xrsp_valid exactly PORT_ROUND_TRIP
+  // cycles after its request left xreq_valid, whatever the bank. A cycle is
+  // checked only when core_reset_n was high both then and PORT_ROUND_TRIP + 1
+  // cycles before. The shortest core reset is longer than that span, and a
+  // reset inside it drops the request. The checks start CHECK_START edges
+  // into a run, after the first core reset of every bench run, because a run
+  // can start from a random state in which the hub and the banks disagree.
+  localparam int PORT_ROUND_TRIP = 3 + 2 * HUB_STAGES;
+  localparam int CHECK_START     = 64;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_round_trip
+    always_ff @(posedge clk) begin
+      if (core_reset_n && $past(core_reset_n, PORT_ROUND_TRIP + 1) && $past(1'b1, CHECK_START)) begin
+        if ($past(xreq_valid[lane], PORT_ROUND_TRIP)) begin
+          return_on_time: assert (xrsp_valid[lane]);
+        end
+        if (xrsp_valid[lane]) begin
+          return_expected: assert ($past(xreq_valid[lane], PORT_ROUND_TRIP));
+        end
+      end
+    end
+  end
+
 endmodule
