@@ -1269,7 +1269,7 @@ crossbar bench, round trip 8      f80349a   fails as it must, 26,384 errors, one
                                             every return
 ``make xbar-gates`` (rate8)       f80349a   no result, the simulator was stopped for
                                             lack of memory in elaboration
-round-trip assertions             d47add6   ``make bench`` and ``make xbar`` pass with
+round-trip assertions             e46209a   ``make bench`` and ``make xbar`` pass with
                                             them. None fired in 46 more runs from
                                             random and all-ones start states, four of
                                             which stopped at the first edge on the
