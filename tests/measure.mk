@@ -268,7 +268,9 @@ idle-power-selftest: $(POWER_DIR)/workload/power.rpt $(POWER_DIR)/idle/power.rpt
 MEASURE_TOP_DIR       ?= $(BUILD)/measure_top
 MEASURE_TOP_CPUS      ?= 12-14
 MEASURE_TOP_THREADS   ?= 3
-MEASURE_TOP_TIMEOUT   ?= 1800
+# The block's workload simulation takes about 1,300 s alone; at 1,800 s it
+# ran out of time once while other runs shared its cores.
+MEASURE_TOP_TIMEOUT   ?= 3600
 MEASURE_TOP_RUN        = taskset -c $(MEASURE_TOP_CPUS) timeout $(MEASURE_TOP_TIMEOUT)
 MEASURE_TOP_KIT       := $(MEASURE_TOP_DIR)/kit
 
