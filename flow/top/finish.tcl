@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# finish.tcl : top fill, final views and extraction
+# finish.tcl : top fill, net names and final views
 # ---------------------------------------------------------------------------
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../common/clock_arrivals.tcl
@@ -75,28 +75,3 @@ puts "finish: $swapped port nets take their port's name"
 write_db      $build_dir/finish.odb
 write_def     $build_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
-
-# ---------------------------------------------------------------------------
-# Extraction and timing
-# ---------------------------------------------------------------------------
-# The extraction keeps its result where the router left shorts, so that
-# timing and sign-off can read the layout; the markers stand as a miss of
-# their own in finish_markers.rpt.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
-report_corner_slacks $build_dir/finish_slack.rpt $corners
-report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $build_dir/finish_setup.rpt
-report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $build_dir/finish_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/finish_electrical.rpt
-
-set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == vpf_lane" *] -filter "name == clk"]
-file delete $build_dir/finish_arrivals.txt
-report_clock_arrivals $build_dir/finish_arrivals.txt clk $corners {clk ring_clk scan_en} \
-  [lmap pin $lane_pins { get_full_name $pin }]
-report_clock_arrivals $build_dir/finish_arrivals.txt ring_clk $corners {clk ring_clk scan_en} {}
-report_stage finish

@@ -62,7 +62,11 @@ close $summary
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_time_limit 3000
+# The search stops after its fourth iteration. Iterations 2 to 5 left
+# 40,700 to 41,400 violations, and a time limit stopped it at a point that
+# depended on the machine's load, so runs of the same inputs differed (722
+# and 652 markers). The final repair of finish_route does the rest.
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 4
 finish_route
 detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
 set report [open $build_dir/route_markers.rpt w]
