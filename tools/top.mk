@@ -8,7 +8,7 @@
 TOP_DIR      := $(BUILD)/vpf_top
 TOP_THREADS  ?= 4
 TOP_CPUS     ?= 0-3
-TOP_TIMEOUT  ?= 3600
+TOP_TIMEOUT  ?= 7200
 TOP_LANE_LEF ?= $(BUILD)/vpf_lane/vpf_lane.lef
 TOP_LANE_LIB ?= $(BUILD)/vpf_lane/vpf_lane_SS.lib
 TOP_BAND     ?= 100
@@ -144,24 +144,57 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call top_stage,route)
 	@cat $(TOP_DIR)/route_overflow.rpt $(TOP_DIR)/route_slack_repaired.rpt $(TOP_DIR)/route_markers.rpt
 
+# The timing repairs on the routed top read the parasitics that openroad
+# extracts from the DEF, as sign-off does: laypnr's own extraction of the
+# same layout gave +0.4 ps and 1,026 pins over the slew limit where sign-off
+# saw -18.9 ps and 1,917 pins.
+TOP_EXTRACT = LANE_LEF=$(abspath $(TOP_LANE_LEF)) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+              $(TOP_RUN) openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/extract.tcl \
+              > $(3) 2>&1 || (tail -20 $(3); exit 1)
+
+$(TOP_DIR)/route.def: $(TOP_DIR)/route.stamp $(TOP_DIR)/route.odb
+	$(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/route_def.tcl \
+	  > $(TOP_DIR)/route_def.log 2>&1 || (tail -20 $(TOP_DIR)/route_def.log; exit 1)
+
+$(TOP_DIR)/route.spef: $(TOP_DIR)/route.def flow/top/extract.tcl
+	$(call TOP_EXTRACT,$(abspath $<),$(abspath $@),$(TOP_DIR)/route_extract.log)
+
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_STAGE_COMMON) flow/top/eco.tcl)
+$(TOP_DIR)/eco_first.stamp: $(TOP_DIR)/route.spef FORCE
+	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_STAGE_COMMON) flow/top/eco.tcl)
+
+$(TOP_DIR)/eco_first.odb: $(TOP_DIR)/eco_first.stamp
+	TOP_ECO_ROUND=1 $(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/eco.tcl \
+	  > $(TOP_DIR)/eco_first.log 2>&1 || (tail -20 $(TOP_DIR)/eco_first.log; exit 1)
+	@cat $(TOP_DIR)/eco_first_slack.rpt $(TOP_DIR)/eco_first_markers.rpt
+
+$(TOP_DIR)/eco_first.spef: $(TOP_DIR)/eco_first.odb flow/top/extract.tcl
+	$(call TOP_EXTRACT,$(abspath $(TOP_DIR)/eco_first.def),$(abspath $@),$(TOP_DIR)/eco_first_extract.log)
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/eco_first.spef FORCE
+	$(call top_stamp,$(TOP_DIR)/eco_first.odb $(TOP_DIR)/eco_first.spef $(TOP_STAGE_COMMON) flow/top/eco.tcl)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
-	$(call top_stage,eco)
-	@cat $(TOP_DIR)/eco_markers.rpt
+	TOP_ECO_ROUND=2 $(TOP_ENV) $(TOP_RUN) laypnr -threads $(TOP_THREADS) -exit flow/top/eco.tcl \
+	  > $(TOP_DIR)/eco.log 2>&1 || (tail -20 $(TOP_DIR)/eco.log; exit 1)
+	@cat $(TOP_DIR)/eco_slack.rpt $(TOP_DIR)/eco_markers.rpt
 
-top-finish: $(TOP_DIR)/final.def
+top-finish: $(TOP_DIR)/finish_summary.rpt
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call top_stamp,$(TOP_DIR)/eco.odb $(TOP_STAGE_COMMON) flow/top/finish.tcl flow/common/stitch_chains.tcl)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
 	$(call top_stage,finish)
-	@cat $(TOP_DIR)/finish_summary.rpt $(TOP_DIR)/finish_slack.rpt $(TOP_DIR)/finish_markers.rpt \
-	  $(TOP_DIR)/finish_arrivals.txt
+	@cat $(TOP_DIR)/finish_markers.rpt
+
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.def flow/top/extract.tcl
+	$(call TOP_EXTRACT,$(abspath $<),$(abspath $@),$(TOP_DIR)/final_extract.log)
+
+$(TOP_DIR)/finish_summary.rpt: $(TOP_DIR)/final.spef flow/top/report.tcl
+	$(call top_stage,report)
+	@cat $(TOP_DIR)/finish_summary.rpt $(TOP_DIR)/finish_slack.rpt $(TOP_DIR)/finish_arrivals.txt
 
 # The partition's GDS holds its SRAMs as empty cells, as the kit has no
 # SRAM layout.
@@ -183,7 +216,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  --out $(TOP_DIR)/vpf_top.gds > $(TOP_DIR)/gds.log 2>&1 || (tail -20 $(TOP_DIR)/gds.log; exit 1)
 	cp $(TOP_DIR)/vpf_top.gds $@
 
-top-backend: top-gds top-views
+top-backend: top-gds top-views top-finish
 
 # ---------------------------------------------------------------------------
 # Views of the routed top: abstract and one timing view a corner, a session each
@@ -193,7 +226,7 @@ TOP_VIEWS := $(TOP_DIR)/views/vpf_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/v
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
 
-$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.def FORCE
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.spef FORCE
 	$(call top_stamp,$(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_STAGE_COMMON) flow/top/views.tcl)
 
 $(TOP_DIR)/views/vpf_top.lef: $(TOP_DIR)/views.stamp
