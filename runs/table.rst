@@ -50,6 +50,11 @@ Top f80349a, obstructed         route (GR)    -156.2    n/r        +11.5      15
 Top f80349a, obstructed         route         n/r       n/r        n/r        --        722     --              top_route_eco.rst
 Top 96d66e6, marker ECO         final         -131.0    -408.7     +6.8       --        559     296,218.6       top_route_eco.rst
 Top 4659b70, timing ECO         final         +0.4      0.0        +12.2      --        543     296,236.9       top_route_eco.rst
+Top d47add6, make signoff       final         -5.4      -5.4       +12.2      153       480     296,236.4       release_1_0.rst
+Top d47add6, make signoff       sign-off      -23.0     -163.9     met        --        480     --              release_1_0.rst
+Top b2bc873, ECO on OpenROAD    route         n/r       n/r        n/r        153       768     --              top_eco_extraction.rst
+Top b2bc873, ECO on OpenROAD    final         +10.8     0.0        +11.8      --        552     296,247.5       top_eco_extraction.rst
+Top b2bc873, slack check only   sign-off      +11.2     0.0        +11.8      --        552     --              top_eco_extraction.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
