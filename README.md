@@ -10,29 +10,31 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Routed top level: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
+![Routed top level of release 1.0 (commit d47add6): eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
 
-The design is **not signed off**. The partition is signed off: a whole
-run of the sign-off command from a clean clone of commit `3dea623`,
-placed beside the locked limits, ended `SIGNOFF PASS`
-(`runs/lane_signoff_4.rst`), and the partition's RTL, constraints and flow
-are unchanged since. The top is not signed off.
+The design is **not signed off**. Release 1.0 is commit `d47add6`: one
+`make signoff` from a clean clone beside the locked limits rebuilt both
+levels to GDS and ran the sign-off command on each in one build
+(`runs/release_1_0.rst`). The partition is signed off there
+(`SIGNOFF PASS vpf_lane`, 28 checks passed). The top is not: `SIGNOFF FAIL
+vpf_top` with 23 checks passed, levels and record failing only on their
+stale pending rows, and slack (-23.0 ps at SS on 28 ends), electrical
+(1,910 pins over the slew limit), lvs (7 shorts), drc (14 markers) and
+routing (109 violations in the sampled tiles) open. Of the own checks,
+scan shift, SLVT, the four-state run, the crossbar bench and the block's
+idle power pass; flat timing (-11.4 ps) and the idle power of a partition
+alone with its clock running (37.08%) do not. Every open item stands in
+`signoff/pending` with its figure and cause.
 
-The top's floorplan with obstructions over the partitions and the lower
-channels closed to M2 to M4 (commit `cb1bfab`) is now routed in detail.
-The route stage ends with 722 router markers, and an ECO stage on the
-routed database repairs setup, hold and slew twice on the extracted wires
-and reroutes the markers' nets. Its layout (commit `4659b70`) meets setup
-at SS (+0.4 ps) and hold at FF (+12.2 ps) in the flow, with 543 markers
-and 1,026 pins over the slew limit on hops that have no repeater site over
-the lower row (`runs/top_route_eco.rst`). A whole sign-off run of that
-commit from a clean clone beside the locked limits ended `SIGNOFF FAIL`
-with 21 checks passed, among them structure, equiv, rtl, gatesim,
-crossings, clocks, grid and placement; ir and parasitics failed only on
-stale pending rows, and slack (-18.9 ps on 31 ends), electrical (1,917
-slew pins), lvs (19 shorts), drc (31 markers), routing, levels and record
-stay open (`runs/top_signoff_2.rst`). Every open item
-stands in `signoff/pending` with its figure.
+After the release the top's ECO stage repairs on the extraction that
+sign-off makes (commit `b2bc873`, `runs/top_eco_extraction.rst`). The
+router's own extraction had read about 20 ps better than sign-off's on the
+same layout. On that flow's layout the sign-off slack check passes (+11.2
+ps setup at SS, +11.8 ps hold at FF) and flat timing reads -0.5 ps on one
+end; the slew misses (1,854 pins) stay. The rest of the sign-off command
+has not run on that layout. Commit `e46209a` adds crossbar round-trip
+assertions to the RTL, with the same synthesized netlists; no whole run
+has judged it yet.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
@@ -49,43 +51,43 @@ measured result, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in a whole sign-off run that passed | `runs/lane_signoff_4.rst`, `3dea623` |
-| Core clock, top | 1.0 GHz at SS | +0.4 ps setup at SS, +12.2 ps hold at FF in the flow's extracted timing; the sign-off slack check puts it at -18.9 ps on 31 of 32,916 ends | `runs/top_route_eco.rst`, `4659b70` |
-| Top routing | no marker | 543 router markers after the ECO stage (3,039 on the floorplan of `10e0e37`) | `runs/top_route_eco.rst`, `4659b70` |
+| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the release's sign-off, which passed | `runs/release_1_0.rst`, `d47add6` |
+| Core clock, top | 1.0 GHz at SS | -23.0 ps setup at SS on 28 of 32,916 ends, hold met, in the release's sign-off; +11.2 ps setup at SS and +11.8 ps hold at FF in the sign-off slack check alone on the layout of the ECO on the sign-off extraction | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst`, `b2bc873` |
+| Top routing | no marker | 480 router markers after the ECO stage; sign-off found 7 shorts, 14 DRC markers and 109 routing violations in its samples; 552 markers on the flow of `b2bc873` | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst` |
 | Top global route | no overflow | 16 gcells over at the route stage, 153 after its repair | `runs/top_route_eco.rst`, `f80349a` |
-| Slew, top | at most 320 ps | 1,026 pins over in the flow, on hops between the row channel and the band | `runs/top_route_eco.rst`, `4659b70` |
-| Static IR drop, partition | at most 1.0% | 0.44% | `runs/lane_signoff_4.rst`, `3dea623` |
-| Static IR drop, top | at most 2.0% | 1.41% VDD, 1.84% VSS, passes the sign-off ir check | `runs/top_signoff_2.rst`, `4659b70` |
+| Slew, top | at most 320 ps | 1,910 pins over at SS in sign-off, on hops between the row channel and the band; 1,854 on the flow of `b2bc873` | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst` |
+| Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/release_1_0.rst`, `d47add6` |
+| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.84% VSS, passes the sign-off ir check | `runs/release_1_0.rst`, `d47add6` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
-| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; not run on the netlists | `make xbar`, `f80349a` |
+| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; RTL assertions check it in every testbench run, not yet run on the netlists by sign-off | `runs/release_1_0.rst`, `d47add6`; assertions `e46209a` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
 | Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
-| SLVT share | at most 25% | 2.06% of the routed partition; 0% of the top's own cells, 1.88% of the block | `runs/lane_measure.rst`; `make slvt-top`, `4659b70` |
+| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.88% of the block | `runs/release_1_0.rst`, `d47add6` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
-| Idle power ratio, partition | at most 15% | 40.2% with the partition clock running, 0.20% with it stopped at the top's gate | `runs/lane_measure.rst` |
-| Idle power ratio, block | at most 15% | 11.73%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks within -29.8 to +29.8 ps of the top's registers at SS | `runs/top_measure.rst`, `4659b70` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/lane_measure.rst`; `make scan-shift-top`, `4659b70` |
-| Flat timing across levels | met | -9.1 ps setup at SS (func) on 14 paths from `spill_tready` and one scan output; FF and the shift mode met | `runs/flat_timing.txt`, `4659b70` |
+| Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/release_1_0.rst`, `d47add6` |
+| Idle power ratio, block | at most 15% | 11.73%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks within -29.8 to +29.8 ps of the top's registers at SS (second run of the step, after a time-out in the make signoff run) | `runs/release_1_0.rst`, `d47add6` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6` |
+| Flat timing across levels | met | -11.4 ps setup at SS (func) on 15 paths from `spill_tready`; -0.5 ps on one on the flow of `b2bc873`; FF and the shift mode met | `runs/flat_timing.txt`, `d47add6`; `runs/top_eco_extraction.rst` |
 | Partition budgets | from the top's layout | 17 of 39 port groups need more than the partition's own constraints give (`xrsp_data` 828.7 ps against 650) | Volume Persistence Filter Specification, section 11; `1bb5287` |
-| CI time | about 20 minutes | 23.3 minutes, 8 steps passed, with the top's route running beside it | clean clone of `5ce76f2`, empty HOME |
+| CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
 
 ## Known weaknesses
 
 - The upper row's wires reach the band over about 240 um of M7 above the
   lower row, where no cell can stand. Repair cannot buffer those hops, so
-  1,026 pins stay over the slew limit, and the detailed router, which
-  cannot move an M7 wire there off its track, stalls at 34,000 to 41,000
-  violations before its final repair. Closing them needs a repeater site
-  on the way or a different arrangement of the upper row (design review
-  Q1 to Q3).
-- The top's route leaves 543 router markers, at the top of the band and
-  in the row channel.
-- The sign-off timer misses setup at SS by 18.9 ps on 31 ends, results of
-  `u_lane4` into the top's output columns, where the flow's extraction of
-  the same layout finds +0.4 ps.
+  1,854 to 1,910 pins stay over the slew limit, and wider wires on them
+  left the router 65,323 markers. Closing them needs a repeater site on
+  the way or a different arrangement of the upper row (design review Q1
+  to Q3).
+- The top's route leaves 480 to 552 router markers, most at the corner of
+  `u_lane7` beside the row channel and at the top of the band, where
+  sign-off finds its shorts, DRC markers and routing violations.
+- Release 1.0 misses setup at SS by 23.0 ps in sign-off. The ECO on the
+  sign-off extraction that followed meets it in the slack check alone,
+  but no whole run has judged that layout.
 - The partition's own constraints are looser than the top's layout needs
   on 17 of 39 port groups (Volume Persistence Filter Specification,
   section 11). The partition was signed off against its own constraints.
@@ -96,13 +98,19 @@ measured result, with the run and commit that produced it.
   30 ps. At FF the SRAM clocks of `u_lane5` lie up to 32.6 ps from them.
 - The crossbar bench on the layout's netlists (`make xbar-gates`) has no
   result: its one build ran out of memory while other runs shared the
-  machine. The own bank's round trip is checked on RTL only.
+  machine. The RTL assertions of commit `e46209a` check the round trip in
+  every run of the sign-off testbench, but no sign-off run has included
+  them yet. Assertions of `top_out` and `top_dma` fire at the first edge
+  of four of 46 runs from random start states, before the first reset.
 - The top synthesizes to 39,820 cells and the partition to 49,582, against
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
-- With its clock running, an idle partition draws 40.2% of its workload
-  standard-cell power. The block meets its idle budget only through the
-  top's partition clock gates.
+- With its clock running, an idle partition draws 37.08% of its workload
+  standard-cell power, so `make measure-lane` fails. The block meets its
+  idle budget only through the top's partition clock gates.
+- The detailed router stopped at a time limit until commit `ec7b248`, so
+  two builds of the same inputs differed (722 and 652 markers). It now
+  stops after a fixed number of iterations.
 - The partition's mutation run leaves one survivor, `u_out_buf.busy` stuck
   at 0, which cannot be seen at the block's ports; the lane unit testbench
   (`make unit`) catches it, but that bench is not part of the sign-off
@@ -110,11 +118,11 @@ measured result, with the run and commit that produced it.
   RTL, by the argument of the specification's section 12.4.
 - The bench's twelve runs take about 150 s on one core (80 s in the
   sign-off build), against the 40 s that it aims at.
-- CI took 23.3 minutes against the 20 it aims at, measured while the top's
-  route ran on four of the cores. The top's mutation and coverage run
-  sets that time.
-- `make signoff` has not yet run whole from a clean checkout, so no
-  release is declared.
+- CI took 18.7 minutes on the last landing, and 23.3 minutes in a dry run
+  while the top's route shared the cores. The top's mutation and coverage
+  run sets that time.
+- `make signoff` takes about five hours. Its measure-top step once ran
+  out of time while other runs shared its cores, and was run again alone.
 
 ## Repository
 
@@ -170,7 +178,7 @@ Other targets:
 | `make flat-timing` | timing of both levels with extracted parasitics |
 | `make partition-budgets` | the partition's port budgets from the top's layout, as constraints |
 | `make measure-lane`, `make measure-top` | scan shift, SLVT share and idle power of each level |
-| `make signoff` | every level rebuilt and signed off, then the own checks |
+| `make signoff` | every level rebuilt and signed off, one sign-off at a time, then the own checks; the figures go to `runs/signoff.csv` |
 | `make pin-order` | the west and east pin order of the integration notes, from the floorplan script |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the partition's budgets |
 
