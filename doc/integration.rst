@@ -35,13 +35,12 @@ Core corner             SS, 0.63 V, 100 C for setup
 SRAM macros             96 ``fakeram_256x64``, twelve in each partition
 ======================  ================================================================
 
-The partition is signed off in a whole run of the sign-off command (run
-record Fourth Sign-off Run of the Lane Partition). The top is routed on its
-present floorplan and passed through its ECO stage (run record Top
-Detailed Route and ECO on the Obstructed Floorplan), but is not signed
-off, and its open items are listed in section 11. Figures of the top in
-these notes are those of commit ``4659b70`` unless a section names the
-earlier floorplan (the routed top of commit ``10e0e37``).
+Release 1.0 is commit ``d47add6``, whose ``make signoff`` from a clean
+clone signed off the partition and left the top open (run record Release
+1.0: Whole Sign-off Run of Commit d47add6). The top is routed on its
+present floorplan and passed through its ECO stage, but is not signed off,
+and its open items are listed in section 11. Figures of the top in these
+notes are those of release 1.0 unless a section names another commit.
 
 2. Pins
 =======
@@ -540,36 +539,40 @@ record checks the top's LEF and Liberty views against its layout.
 11. Known limits
 ================
 
-The partition is signed off. Its whole run from a clean clone of commit
-``3dea623``, on the layout of the RTL of commit ``c2a519d``, ended
-``SIGNOFF PASS`` with 28 checks passed (run record Fourth Sign-off Run of the
-Lane Partition, section 2). The top is not signed off. Its second whole
-run, on the routed top of commit ``4659b70`` (run record Second Sign-off Run
-of the Top), left the checks below open.
+The partition is signed off. The ``make signoff`` run of release 1.0 ended
+``SIGNOFF PASS`` for it with 28 checks passed, +56.9 ps of setup at SS and
++9.3 ps of hold at FF. The top is not signed off. That run left the checks
+below open at the top (run record Release 1.0: Whole Sign-off Run of
+Commit d47add6, section 3). The ECO stage of commit ``b2bc873`` repairs on
+the extraction that sign-off makes, and the sign-off command's slack and
+electrical checks alone on its layout gave the figures in the last column
+(run record Top ECO on the Sign-off Extraction).
 
-===========  ==========================================================================
-Check        Figure
-===========  ==========================================================================
-slack        setup at SS in the functional mode -18.9 ps on 31 of 32,916 ends
-             (``u_lane4/res_data[77]`` to ``u_out.column_data_q[461]``); hold and the
-             other corners and the shift mode met
-electrical   slew over 0.32 ns on 1,917 pins at SS, worst 1.023 ns, on the hops between
-             the row channel and the band over the lower row
-lvs          19 shorts, where the router's markers lie
-drc          31 markers in six spacing rules at the corner of ``u_lane7`` beside the row
-             channel, on 778 of 3,886 windows
-routing      543 router markers, at the top of the band and in the row channel
-===========  ==========================================================================
+===========  ==================================================  ==========================
+Check        Release 1.0                                         ECO stage of ``b2bc873``
+===========  ==================================================  ==========================
+slack        setup at SS in the functional mode -23.0 ps on 28   passed, +11.2 ps setup at
+             of 32,916 ends (``u_lane4/hspill_data[185]`` to     SS, +11.8 ps hold at FF
+             ``u_dma.column_data_q[697]``); hold, the other
+             corners and the shift mode met
+electrical   slew over 0.32 ns on 1,910 pins at SS, worst        1,854 pins at SS
+             1.014 ns, on the hops between the row channel and
+             the band over the lower row
+lvs          7 shorts, where the router's markers lie            not run
+drc          14 markers in four spacing rules (M5.S.2, M6.S.2,   not run
+             V5, V6) at the corner of ``u_lane7`` beside the
+             row channel and at the top of the band
+routing      480 router markers, 109 violations in the sampled   552 router markers
+             tiles
+===========  ==================================================  ==========================
 
 The other known limits are the following.
 
 - Flat timing across both levels with extracted parasitics misses setup
-  at SS in the functional mode by 9.1 ps on 14 ends, paths from the
-  ``spill_tready`` port into ``u_dma.out_data_q`` and one to
-  ``scan_out[3]``. FF and the shift mode are met (flat timing record, Flat
-  timing of vpf_top with eight routed vpf_lane partitions, commit
-  ``4659b70``). Its SRAM paths rest on the typical SRAM view and are
-  estimates.
+  at SS in the functional mode by 11.4 ps on 15 ends in release 1.0, and
+  by 0.5 ps on 1 end on the layout of ``b2bc873``, paths from the
+  ``spill_tready`` port into ``u_dma.out_data_q``. FF and the shift mode
+  are met. Its SRAM paths rest on the typical SRAM view and are estimates.
 - The upper row's wires cross the lower row on M7, where no cell can
   stand, so about 1,900 pins stay over the slew limit and the router cannot
   move such a wire off its track (run record Top Detailed Route and ECO on
@@ -579,17 +582,17 @@ The other known limits are the following.
   the top's at SS and -1.8 to +25.3 ps at FF, within the specification's
   30 ps by these means (flow figures of commit ``4659b70``), and the
   sign-off clocks check passes (run record Second Sign-off Run of the
-  Top). The bank read
-  clocks of the gated branches lay from -64.2 to +42.7 ps of the top's
-  registers at SS on the earlier floorplan (estimate, run record
-  Measurements of the Routed Top, section 2), and were not measured again.
+  Top). The bank read clocks of the gated branches lie from -29.8 to
+  +29.8 ps of the top's registers at SS in release 1.0 (estimate on the
+  typical SRAM view, run record Release 1.0: Whole Sign-off Run of Commit
+  d47add6, section 5).
 - The partition's own constraints are looser than the top's layout needs
   on 17 of 39 port groups (Volume Persistence Filter Specification,
   section 11).
 - The block meets its idle power limit only through the top's partition
-  clock gates. An idle partition with its clock running draws 40.2% of its
-  workload standard-cell power (run record Measured targets of the routed
-  lane).
+  clock gates. An idle partition with its clock running draws 37.08% of
+  its workload standard-cell power, and 0.21% with its clock stopped. The
+  block idle with its clock running draws 11.73% (release 1.0).
 - The sign-off register comparison of the partition rests 26 of 60,913
   compare points, the adder groups of the difference engine, on 20,000
   random cycles rather than a proof (run record Fourth Sign-off Run of the
@@ -607,9 +610,10 @@ The other known limits are the following.
   (Volume Persistence Filter Specification, section 12.4).
 - ``make signoff`` rebuilds both levels to GDS, runs the sign-off command
   on each, the flat timing, the crossbar bench, the four-state run and the
-  measurements of both levels, and names every step that fails. No whole
-  run of it is recorded, and the partition was signed off through its step
-  ``signoff-lane``. No result of the four-state run is recorded.
+  measurements of both levels, and names every step that fails. Its run
+  of release 1.0 took 4 h 56 min, passed the four-state run and the
+  crossbar bench, and failed the top's sign-off, the partition's idle
+  measurement and, by a time-out since raised, the top's measurements.
 - The partition synthesizes to 49,582 cells and the top to 39,274, against
   the plan's estimates of 25,000 and 17,000 and within the corrected sizes
   of 50,000 and 40,000 (Volume Persistence Filter Specification, section
