@@ -19,9 +19,11 @@ set view_dir $build_dir/views
 # shapes within 2 um of the boundary are kept as they are and the inside is
 # closed. A layer closed over the whole die, boundary and pins included,
 # left the top's router no legal way into the pins: its first detailed
-# route stopped at 40,403 markers along the pin rows.
+# route stopped at 40,403 markers along the pin rows. The edge shapes are
+# not bloated, because bloated they merged into one M5 strip over the
+# south pins and every top wire into such a pin broke its spacing.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_factor 10 -edge_detail 2.0 $view_dir/vpf_lane.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $view_dir/vpf_lane.lef
   return
 }
 

@@ -130,6 +130,23 @@ foreach box $strips {
   odb::dbBlockage_create $block {*}$box
 }
 
+# The row channel keeps no cells at each column channel's mouth either.
+# Repeaters gathered there (294 cells from 474 to 486 um at the third mouth)
+# and the crossbar wires that turn into the column channel overflowed the
+# row channel's gcells beside the lower partition's corner, where the
+# router's last markers lay. As at the band's funnels, the keep-out reaches
+# further west, over the lower partition's corner.
+set mouth_west [ord::microns_to_dbu 12.0]
+set mouth_east [ord::microns_to_dbu 4.0]
+set mouths {}
+foreach left $columns right [concat [lrange $columns 1 end] [list [list [$die xMax] [$die xMax]]]] {
+  lappend mouths [list [expr {[lindex $left 1] - $mouth_west}] [lindex $lower_row 1] \
+    [expr {min([$die xMax], [lindex $right 0] + $mouth_east)}] [lindex $upper_row 0]]
+}
+foreach box $mouths {
+  odb::dbBlockage_create $block {*}$box
+}
+
 foreach box $channels {
   odb::dbBlockage_create $block {*}$box
 }
@@ -160,8 +177,9 @@ foreach box $channels {
   puts "floorplan: channel at ([expr {[lindex $box 0] / 1000.0}], [expr {[lindex $box 1] / 1000.0}]) um, $removed rows removed"
 }
 
-# Band rows that run through a funnel or a strip are split around it.
-foreach box [concat $funnels $strips] {
+# Band rows that run through a funnel or a strip, and row channel rows at a
+# mouth, are split around it.
+foreach box [concat $funnels $strips $mouths] {
   lassign $box x0 y0 x1 y1
   foreach row [$block getRows] {
     set row_box [$row getBBox]
