@@ -350,7 +350,7 @@ Instance     Column  Row  Origin (um)       Orientation
 
 Every register and logic gate of the top is placed in the band. The keep-outs
 below hold the channels and the top of the band for the wires that turn
-there. The first four are made by ``flow/top/floorplan.tcl``, and the last
+there. The first five are made by ``flow/top/floorplan.tcl``, and the last
 by the procedure ``close_lower_channels`` of ``flow/top/settings.tcl``,
 which the global route, clock tree, route and ECO stages call.
 
@@ -367,6 +367,9 @@ Funnels                    y 72.224 to 100.224, x 117.630 to 179.312,      place
 Band-top strips            y 90.224 to 100.224, x 0 to 153.630, 165.312    placement blockage, band rows split
                            to 318.942, 330.624 to 484.254 and 495.936 to   around it
                            649.566
+Row channel mouths         y 330.804 to 342.720, x 141.630 to 169.312,     placement blockage, row channel
+                           306.942 to 334.624, 472.254 to 499.936 and      rows split around it
+                           637.566 to 661.554
 Lower channels above the   y 161.672 to 320.416, x 152.630 to 166.312,     M2 to M4 closed to the global
 crossbar pins              317.942 to 331.624, 483.254 to 496.936 and      router
                            648.566 to 661.554
@@ -376,7 +379,11 @@ Each funnel lies below a channel mouth, from 36 um west of it to 14 um
 east of it and 28 um deep, where the crossbar wires that come down the
 channel turn into the band. Each band-top strip is 10 um deep and as wide
 as the lower partition above it, because that partition's stream wires and
-the upper row's M7 drops both turn along the band there. The lower channels
+the upper row's M7 drops both turn along the band there. The row channel
+keeps no cells at each column channel's mouth either, from 12 um west of
+it to 4 um east of it, where the crossbar wires turn between the row
+channel and the column channels. Repeaters had gathered there, and the
+router's last markers lay beside the corner of ``u_lane7``. The lower channels
 are closed from 2 um above the highest crossbar pin of the lower row to
 2 um below its lowest ring pin, and 1 um into the partitions beside them,
 so that the upper row's wires take M5 and M7 there. The figures of that row

@@ -610,6 +610,8 @@ Band                  100.224 um along the south edge, full width, crossbar hub 
 Funnels               28 um deep without cells below each channel mouth, from 36 um west of the
                       mouth to 14 um east of it
 Band strips           10 um without cells along the top of the band below each lower partition
+Mouths                the row channel without cells at each column channel's mouth, from 12 um
+                      west of it to 4 um east of it
 Pins                  ``vol_`` and ``fill_`` west, ``filt_`` and ``spill_`` east, from 4 um above
                       the south edge, ring, clocks and scan south
 Partition pins        crossbar and slab flags from the south end of the east long edge, ring at

@@ -55,6 +55,10 @@ Top d47add6, make signoff       sign-off      -23.0     -163.9     met        --
 Top b2bc873, ECO on OpenROAD    route         n/r       n/r        n/r        153       768     --              top_eco_extraction.rst
 Top b2bc873, ECO on OpenROAD    final         +10.8     0.0        +11.8      --        552     296,247.5       top_eco_extraction.rst
 Top b2bc873, slack check only   sign-off      +11.2     0.0        +11.8      --        552     --              top_eco_extraction.rst
+Top 47320ca, top-backend        route         -156.2    n/r        +11.5      153       768     --              top_abstract_mouths.rst
+Top 47320ca, top-backend        final         +10.8     0.0        +11.8      --        552     296,247.5       top_abstract_mouths.rst
+Top 45c0511, abstract, mouths   route         -41.0     n/r        +10.9      1         0       --              top_abstract_mouths.rst
+Top 45c0511, abstract, mouths   final         +18.7     0.0        +13.9      --        0       295,812.7       top_abstract_mouths.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
