@@ -450,6 +450,9 @@ Top, earlier floorplan          2.0%   6.78% on VDD (47.4 mV at (656.1, 70.2)), 
 Top, present grid               2.0%   1.41% on VDD (9.9 mV at (317.5, 71.8)),    Second Sign-off Run of the Top, section 3
 (commit ``4659b70``)                   1.84% on VSS (12.9 mV at (154.2, 331.3)),
                                        passes
+Top, row channel mouths         2.0%   1.70% on VDD (11.9 mV at (651.2, 71.8)),   Third Sign-off Run of the Top, section 1
+(commit ``45c0511``)                   2.02% on VSS (14.2 mV at (657.9, 71.6)),
+                                       fails on VSS
 ==============================  =====  =========================================  ===========================================
 
 The top's analysis took the supply at the 61 M9 pin shapes of each net. Its
@@ -457,7 +460,10 @@ worst drops lie at rail ends beside the funnels at the top of the band. The
 worst VSS rail end lay 20 um from its nearest via stack, because the strap
 to the west of it fell inside the funnel. The present grid has an M7 strap
 of each supply every 10.8 um in place of every 21.6 um, at half the width,
-so that no rail end lies more than 10.8 um from a strap.
+so that no rail end lies more than 10.8 um from a strap. On the layout of
+commit ``45c0511`` the worst drops of both supplies lie at the east edge of
+the band, in the rows just below the east funnel, beside repair buffers
+there, and VSS exceeds the top's share by 0.02 points.
 
 The power figures are given below, at TT. The SRAM figures rest on the
 abstract SRAM model and are estimates. The two runs give different SRAM
@@ -550,40 +556,44 @@ The partition is signed off. The ``make signoff`` run of release 1.0 ended
 ``SIGNOFF PASS`` for it with 28 checks passed, +56.9 ps of setup at SS and
 +9.3 ps of hold at FF. The top is not signed off. That run left the checks
 below open at the top (run record Release 1.0: Whole Sign-off Run of
-Commit d47add6, section 3). The ECO stage of commit ``b2bc873`` repairs on
-the extraction that sign-off makes, and the sign-off command's slack and
-electrical checks alone on its layout gave the figures in the last column
-(run record Top ECO on the Sign-off Extraction).
+Commit d47add6, section 3). The top of commit ``45c0511`` repairs on the
+extraction that sign-off makes and is routed without markers, and its
+sign-off run gave the figures in the last column (run record Third
+Sign-off Run of the Top).
 
-===========  ==================================================  ==========================
-Check        Release 1.0                                         ECO stage of ``b2bc873``
-===========  ==================================================  ==========================
-slack        setup at SS in the functional mode -23.0 ps on 28   passed, +11.2 ps setup at
-             of 32,916 ends (``u_lane4/hspill_data[185]`` to     SS, +11.8 ps hold at FF
+===========  ==================================================  ==============================
+Check        Release 1.0                                         Top of ``45c0511``
+===========  ==================================================  ==============================
+slack        setup at SS in the functional mode -23.0 ps on 28   passed, +19.3 ps setup at SS,
+             of 32,916 ends (``u_lane4/hspill_data[185]`` to     +13.9 ps hold at FF
              ``u_dma.column_data_q[697]``); hold, the other
              corners and the shift mode met
-electrical   slew over 0.32 ns on 1,910 pins at SS, worst        1,854 pins at SS
-             1.014 ns, on the hops between the row channel and
+electrical   slew over 0.32 ns on 1,910 pins at SS, worst        1,947 pins at SS, worst
+             1.014 ns, on the hops between the row channel and   0.722 ns, on the same hops
              the band over the lower row
-lvs          7 shorts, where the router's markers lie            not run
-drc          14 markers in four spacing rules (M5.S.2, M6.S.2,   not run
+lvs          7 shorts, where the router's markers lie            passed
+drc          14 markers in four spacing rules (M5.S.2, M6.S.2,   passed
              V5, V6) at the corner of ``u_lane7`` beside the
              row channel and at the top of the band
-routing      480 router markers, 109 violations in the sampled   552 router markers
+routing      480 router markers, 109 violations in the sampled   no router marker; the sign-off
+                                                                 check, not finished, found
+                                                                 17,107 in its first tiling,
+                                                                 nearly all at partition pins
              tiles
-===========  ==================================================  ==========================
+ir           passed, 1.54% VDD and 1.84% VSS                     1.70% VDD, 2.02% VSS, fails
+===========  ==================================================  ==============================
 
 The other known limits are the following.
 
 - Flat timing across both levels with extracted parasitics misses setup
-  at SS in the functional mode by 11.4 ps on 15 ends in release 1.0, and
-  by 0.5 ps on 1 end on the layout of ``b2bc873``, paths from the
-  ``spill_tready`` port into ``u_dma.out_data_q``. FF and the shift mode
-  are met. Its SRAM paths rest on the typical SRAM view and are estimates.
+  at SS in the functional mode by 11.4 ps on 15 ends in release 1.0, paths
+  from the ``spill_tready`` port into ``u_dma.out_data_q``, and is met in
+  both modes at SS and FF on the layout of ``45c0511`` (+19.2 ps setup at
+  SS, +7.8 ps hold at FF). Its SRAM paths rest on the typical SRAM view
+  and are estimates.
 - The upper row's wires cross the lower row on M7, where no cell can
-  stand, so about 1,900 pins stay over the slew limit and the router cannot
-  move such a wire off its track (run record Top Detailed Route and ECO on
-  the Obstructed Floorplan, sections 1 and 2).
+  stand, so about 1,900 pins stay over the slew limit (1,947 on the layout
+  of ``45c0511``, run record Third Sign-off Run of the Top).
 - The partitions' clock pins lie 42 ps apart at SS. With each partition's
   own mean latency, its registers lie -16.1 to +25.9 ps from the mean of
   the top's at SS and -1.8 to +25.3 ps at FF, within the specification's
@@ -592,7 +602,9 @@ The other known limits are the following.
   Top). The bank read clocks of the gated branches lie from -29.8 to
   +29.8 ps of the top's registers at SS in release 1.0 (estimate on the
   typical SRAM view, run record Release 1.0: Whole Sign-off Run of Commit
-  d47add6, section 5).
+  d47add6, section 5). On the layout of ``45c0511`` they lie from -0.1 to
+  +83.4 ps at SS, and the partitions' clock pins spread over 63 ps at FF
+  (run record Third Sign-off Run of the Top, section 3).
 - The partition's own constraints are looser than the top's layout needs
   on 17 of 39 port groups (Volume Persistence Filter Specification,
   section 11).

@@ -59,6 +59,7 @@ Top 47320ca, top-backend        route         -156.2    n/r        +11.5      15
 Top 47320ca, top-backend        final         +10.8     0.0        +11.8      --        552     296,247.5       top_abstract_mouths.rst
 Top 45c0511, abstract, mouths   route         -41.0     n/r        +10.9      1         0       --              top_abstract_mouths.rst
 Top 45c0511, abstract, mouths   final         +18.7     0.0        +13.9      --        0       295,812.7       top_abstract_mouths.rst
+Top 45c0511, sign-off           sign-off      +19.3     0.0        +13.9      --        0       --              top_signoff_3.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

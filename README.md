@@ -10,7 +10,7 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Routed top level of release 1.0 (commit d47add6): eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
+![Routed top level of commit 45c0511: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. Release 1.0 is commit `d47add6`: one
 `make signoff` from a clean clone beside the locked limits rebuilt both
@@ -26,15 +26,25 @@ idle power pass; flat timing (-11.4 ps) and the idle power of a partition
 alone with its clock running (37.08%) do not. Every open item stands in
 `signoff/pending` with its figure and cause.
 
-After the release the top's ECO stage repairs on the extraction that
-sign-off makes (commit `b2bc873`, `runs/top_eco_extraction.rst`). The
-router's own extraction had read about 20 ps better than sign-off's on the
-same layout. On that flow's layout the sign-off slack check passes (+11.2
-ps setup at SS, +11.8 ps hold at FF) and flat timing reads -0.5 ps on one
-end; the slew misses (1,854 pins) stay. The rest of the sign-off command
-has not run on that layout. Commit `e46209a` adds crossbar round-trip
-assertions to the RTL, with the same synthesized netlists; no whole run
-has judged it yet.
+After the release, the top's ECO stage repairs on the extraction that
+sign-off makes (commit `b2bc873`, `runs/top_eco_extraction.rst`), and the
+top's router ends without a marker (commit `45c0511`,
+`runs/top_abstract_mouths.rst`): the partition's abstract no longer bloats
+its edge shapes into a strip over its pins, and the row channel keeps no
+cells at the column channels' mouths. The top's sign-off run on the layout
+of `45c0511` (`runs/top_signoff_3.rst`) passes slack, lvs and drc; its
+electrical check stays open on 1,947 pins over the slew limit, its ir
+check fails by 0.02 points on VSS (2.02%), and its routing check had not
+ended when the run was recorded: in its first tiling the router's checker
+found 17,107 markers, 16,656 of them end-of-line keep-out markers of no
+area where a top wire meets a partition pin in the new abstract. Flat
+timing and the top's measurements pass on that layout. That run is not a
+whole `make signoff`: its partition is that of the `make signoff` run of
+commit `47320ca`, stopped after its layout stages, whose partition
+sign-off passed (`SIGNOFF PASS vpf_lane`, 28 checks). Commit `e46209a` adds crossbar
+round-trip assertions to the RTL, with the same synthesized netlists;
+the testbench runs of both levels' sign-off, on RTL and netlists, passed
+with them.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
@@ -52,25 +62,25 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the release's sign-off, which passed | `runs/release_1_0.rst`, `d47add6` |
-| Core clock, top | 1.0 GHz at SS | -23.0 ps setup at SS on 28 of 32,916 ends, hold met, in the release's sign-off; +11.2 ps setup at SS and +11.8 ps hold at FF in the sign-off slack check alone on the layout of the ECO on the sign-off extraction | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst`, `b2bc873` |
-| Top routing | no marker | 480 router markers after the ECO stage; sign-off found 7 shorts, 14 DRC markers and 109 routing violations in its samples; 552 markers on the flow of `b2bc873` | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst` |
-| Top global route | no overflow | 16 gcells over at the route stage, 153 after its repair | `runs/top_route_eco.rst`, `f80349a` |
-| Slew, top | at most 320 ps | 1,910 pins over at SS in sign-off, on hops between the row channel and the band; 1,854 on the flow of `b2bc873` | `runs/release_1_0.rst`, `d47add6`; `runs/top_eco_extraction.rst` |
+| Core clock, top | 1.0 GHz at SS | +19.3 ps setup at SS and +13.9 ps hold at FF in the sign-off run of `45c0511`, slack check passed; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
+| Top routing | no marker | no router marker after the route and ECO stages; the sign-off lvs and drc checks pass, the sign-off routing check, not finished, found 17,107 markers in its first tiling, 16,656 of them end-of-line keep-out markers of no area at the partitions' pins in the unbloated abstract; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
+| Top global route | no overflow | 2 gcells over at the route stage, 1 after its repair | `runs/top_abstract_mouths.rst`, `45c0511` |
+| Slew, top | at most 320 ps | 1,947 pins over at SS in sign-off, worst 0.722 ns, on hops between the row channel and the band; 1,910 in the release, worst 1.014 ns | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
 | Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/release_1_0.rst`, `d47add6` |
-| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.84% VSS, passes the sign-off ir check | `runs/release_1_0.rst`, `d47add6` |
+| Static IR drop, top | at most 2.0% | 1.70% VDD, 2.02% VSS, over by 0.02 points on VSS at the east edge of the band below the east funnel; 1.54% and 1.84% in the release | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
-| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; RTL assertions check it in every testbench run, not yet run on the netlists by sign-off | `runs/release_1_0.rst`, `d47add6`; assertions `e46209a` |
+| Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; the RTL assertions of `e46209a` check it in every testbench run, and the sign-off bench and gate simulations of both levels passed with them | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
 | Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
-| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.88% of the block | `runs/release_1_0.rst`, `d47add6` |
+| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.89% of the block | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/release_1_0.rst`, `d47add6` |
-| Idle power ratio, block | at most 15% | 11.73%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks within -29.8 to +29.8 ps of the top's registers at SS (second run of the step, after a time-out in the make signoff run) | `runs/release_1_0.rst`, `d47add6` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6` |
-| Flat timing across levels | met | -11.4 ps setup at SS (func) on 15 paths from `spill_tready`; -0.5 ps on one on the flow of `b2bc873`; FF and the shift mode met | `runs/flat_timing.txt`, `d47add6`; `runs/top_eco_extraction.rst` |
+| Idle power ratio, block | at most 15% | 11.58%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -0.1 to +83.4 ps of the top's registers at SS (-29.8 to +29.8 ps in the release) | `runs/top_signoff_3.rst`, `45c0511` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
+| Flat timing across levels | met | met in both modes at SS and FF: +19.2 ps setup at SS, +7.8 ps hold at FF (func); -11.4 ps in the release | `runs/flat_timing.txt`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
 | Partition budgets | from the top's layout | 17 of 39 port groups need more than the partition's own constraints give (`xrsp_data` 828.7 ps against 650) | Volume Persistence Filter Specification, section 11; `1bb5287` |
 | CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
 
@@ -78,29 +88,38 @@ measured result, with the run and commit that produced it.
 
 - The upper row's wires reach the band over about 240 um of M7 above the
   lower row, where no cell can stand. Repair cannot buffer those hops, so
-  1,854 to 1,910 pins stay over the slew limit, and wider wires on them
-  left the router 65,323 markers. Closing them needs a repeater site on
-  the way or a different arrangement of the upper row (design review Q1
-  to Q3).
-- The top's route leaves 480 to 552 router markers, most at the corner of
-  `u_lane7` beside the row channel and at the top of the band, where
-  sign-off finds its shorts, DRC markers and routing violations.
-- Release 1.0 misses setup at SS by 23.0 ps in sign-off. The ECO on the
-  sign-off extraction that followed meets it in the slack check alone,
-  but no whole run has judged that layout.
+  1,947 pins stay over the slew limit at SS (worst 0.722 ns), and wider
+  wires on them left the router 65,323 markers. Even a clean route at
+  double width would leave the worst hops near 0.47 ns by their resistance
+  and capacitance. Closing them needs a repeater site on the way or a
+  different arrangement of the upper row (design review Q1 to Q3).
+- Release 1.0 misses setup at SS by 23.0 ps and leaves shorts and DRC
+  markers in sign-off. The layout of `45c0511` passes slack, lvs and drc
+  in its top sign-off run, but no whole `make signoff` has judged it.
+- The unbloated partition abstract gives each pin as a 0.084 um stub with
+  the partition's wire beyond it as an abutting obstruction, so the
+  sign-off routing check sees a line end at every pin that a top wire
+  meets (16,656 end-of-line keep-out markers of no area in its first
+  tiling), while drc and lvs on the merged layout pass. The abstract must
+  carry that wire as part of the pin, or leave it out.
+- The top's static drop on VSS is 2.02% on the layout of `45c0511`, 0.02
+  points over the top's share, at the east edge of the band in the rows
+  just below the east funnel (1.84% in the release). The grid there is
+  not yet changed.
 - The partition's own constraints are looser than the top's layout needs
   on 17 of 39 port groups (Volume Persistence Filter Specification,
   section 11). The partition was signed off against its own constraints.
-- The partitions' clock pins are 42 ps apart at SS. The sign-off clocks
-  check passes, and with each partition's own mean insertion delay its
-  registers sit -16.1 to +25.9 ps from the mean of the top's at SS, and
-  its SRAM clocks -29.8 to +29.8 ps, at the edge of the specification's
-  30 ps. At FF the SRAM clocks of `u_lane5` lie up to 32.6 ps from them.
+- The partitions' clock pins spread over 63 ps at FF on the layout of
+  `45c0511` (42 ps in the release), and their SRAM clocks lie from -0.1
+  to +83.4 ps of the mean of the top's registers at SS (-29.8 to +29.8 ps
+  in the release). The sign-off clocks check, which judges the
+  port registers against their partitions' latency, passes on both
+  layouts.
 - The crossbar bench on the layout's netlists (`make xbar-gates`) has no
   result: its one build ran out of memory while other runs shared the
   machine. The RTL assertions of commit `e46209a` check the round trip in
-  every run of the sign-off testbench, but no sign-off run has included
-  them yet. Assertions of `top_out` and `top_dma` fire at the first edge
+  every run of the sign-off testbench, and the sign-off bench and gate
+  simulations of both levels passed with them. Assertions of `top_out` and `top_dma` fire at the first edge
   of four of 46 runs from random start states, before the first reset.
 - The top synthesizes to 39,820 cells and the partition to 49,582, against
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
