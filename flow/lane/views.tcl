@@ -21,7 +21,10 @@ set view_dir $build_dir/views
 # left the top's router no legal way into the pins: its first detailed
 # route stopped at 40,403 markers along the pin rows. The edge shapes are
 # not bloated, because bloated they merged into one M5 strip over the
-# south pins and every top wire into such a pin broke its spacing.
+# south pins and every top wire into such a pin broke its spacing. The
+# make rule then moves each pin's own wire from the obstructions into the
+# pin (abstract_pins.py), since a top wire that ended on the stub met that
+# wire as an obstruction at its line end.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $view_dir/vpf_lane.lef
   return

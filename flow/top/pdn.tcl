@@ -19,6 +19,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+
+# The pattern leaves the east end of every row 10.8 um from its last ground
+# strap, against 5.4 um elsewhere, and the port drivers at the band's east
+# end dropped 2.02% on VSS there. One more ground strap runs along the east
+# edge.
+set east_strap [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]] - 0.6}]
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch 10.8 -nets VSS -number_of_straps 1 \
+  -offset $east_strap
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
