@@ -133,7 +133,8 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/gds.stamp
 lane-views: $(LANE_DIR)/vpf_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/vpf_lane_$(corner).lib)
 
 $(LANE_DIR)/views.stamp: $(LANE_DIR)/final.def FORCE
-	$(call lane_stamp,$(LANE_DIR)/final.def $(LANE_DIR)/final.spef $(LANE_BE_COMMON) flow/lane/views.tcl)
+	$(call lane_stamp,$(LANE_DIR)/final.def $(LANE_DIR)/final.spef $(LANE_BE_COMMON) flow/lane/views.tcl \
+	  flow/lane/abstract_pins.py)
 
 # $(1) view: lef or a corner
 define lane_view
@@ -145,7 +146,7 @@ endef
 
 $(LANE_DIR)/vpf_lane.lef: $(LANE_DIR)/views.stamp
 	$(call lane_view,lef)
-	cp $(LANE_DIR)/views/vpf_lane.lef $@
+	python3 flow/lane/abstract_pins.py --in $(LANE_DIR)/views/vpf_lane.lef --out $@
 
 $(LANE_DIR)/vpf_lane_SS.lib: $(LANE_DIR)/views.stamp
 	$(call lane_view,SS)
