@@ -59,6 +59,15 @@ if {[llength $port_buffers] > 0} {
   set_dont_touch [get_cells $port_buffers]
 }
 puts "repair: [llength $port_buffers] ports buffered"
+
+# Each wire between the band and the upper row gets a repeater at both ends
+# of its hop over the lower row. The hop nets keep their drivers, and take
+# the layers that the tool settings give to nets over the lower row.
+source $flow_dir/hops.tcl
+set hops [insert_hop_repeaters BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R]
+set_dont_touch [get_nets $hops]
+apply_tool_settings
+detailed_placement
 global_connect
 
 estimate_parasitics -placement
