@@ -129,7 +129,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 top-repair: $(TOP_DIR)/repair.odb
 
 $(TOP_DIR)/repair.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call top_stamp,$(TOP_DIR)/cts.odb $(TOP_STAGE_COMMON) flow/top/repair.tcl)
+	$(call top_stamp,$(TOP_DIR)/cts.odb $(TOP_STAGE_COMMON) flow/top/repair.tcl flow/top/hops.tcl)
 
 $(TOP_DIR)/repair.odb: $(TOP_DIR)/repair.stamp
 	$(call top_stage,repair)
