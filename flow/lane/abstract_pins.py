@@ -11,6 +11,13 @@ top's checker counts as an end-of-line keep-out marker although the layout
 has one wire there. Shapes on the pin's layer that touch the stub, and
 those that touch them in turn, belong to the pin's net, since two nets'
 shapes on one layer never touch. They are written as part of the pin.
+
+The abstract holds no cuts, so a top via dropped onto a pin could stand
+next to the partition's own via on the same wire, and did so 79 times in
+the sampled windows of the sign-off DRC. The metal layers below and above
+each signal pin are closed over its shapes, so that no via fits onto the
+pin and top wires enter it on its own layer. The router dropped vias onto
+pins through obstructions on the cut layers themselves.
 """
 
 import argparse
@@ -59,7 +66,7 @@ def parse(lines):
     for number, line in enumerate(lines):
         if m := PIN.match(line):
             pin, use, layer = m.group(1), None, None
-            pins[pin] = {"use": None, "shapes": [], "end": None}
+            pins[pin] = {"name": pin, "use": None, "shapes": [], "end": None}
             continue
         if pin is not None:
             if m := USE.match(line):
@@ -158,17 +165,45 @@ def main():
                     text.append("        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;")
         insert[pins[name]["end"]] = text
 
+    # Obstructions on the neighbouring metal layers over every signal pin,
+    # written at the end of OBS
+    cuts = []
+    for pin in pins.values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        shapes = [(layer, rect) for layer, rect, _ in pin["shapes"]] + moved.get(pin["name"], [])
+        for layer, rect in shapes:
+            match = re.fullmatch(r"M(\d+)", layer or "")
+            if not match:
+                sys.exit(f"abstract_pins: pin {pin['name']} on layer {layer}")
+            level = int(match.group(1))
+            for neighbour in (f"M{level - 1}", f"M{level + 1}"):
+                if neighbour != "M0":
+                    cuts.append((neighbour, rect))
+    obs_end = max(number for _, _, number in obstructions) + 1
+    while lines[obs_end].strip() != "END":
+        obs_end += 1
+    cut_text = []
+    for cut in sorted({cut for cut, _ in cuts}):
+        cut_text.append(f"    LAYER {cut} ;")
+        for cut_layer, rect in cuts:
+            if cut_layer == cut:
+                cut_text.append("     RECT  " + " ".join(f"{value:g}" for value in rect) + " ;")
+
     with open(args.out, "w") as out:
         for number, line in enumerate(lines):
             if number in dropped:
                 continue
             if number in insert:
                 out.write("\n".join(insert[number]) + "\n")
+            if number == obs_end:
+                out.write("\n".join(cut_text) + "\n")
             out.write(line + "\n")
 
     extended = sum(1 for shapes in moved.values() if shapes)
     print(f"abstract_pins: {len(dropped)} obstructions taken into pins, "
-          f"{extended} of {len(pins)} pins extended beyond their stub")
+          f"{extended} of {len(pins)} pins extended beyond their stub, "
+          f"{len(cuts)} obstructions over them on the layers beside")
 
 
 if __name__ == "__main__":
