@@ -225,8 +225,15 @@ The findings are listed below with the test or run that covers each.
        1,486 ps against 320 ps, and u_lane3 to its wire stage fails setup
        by 173.1 ps where it runs on M3.
      - high
-     - Open. Listed as the top's slack and electrical misses.
-     - the top's sign-off run (Top Sign-off Run 1)
+     - Open. Each such wire now has a repeater at both ends of its hop,
+       which runs straight down M7 (median 262 um), and setup is met. On
+       the sign-off extraction only a hop with free tracks on both sides
+       meets the limit (233 ps against 361 and 491 ps with one or two
+       neighbours), and that needs about 2,526 M7 tracks a column against
+       about 2,375. The limit needs a repeater site over the lower row,
+       fewer wires across it, or a band of the upper row's own.
+     - the top's sign-off run (Top Sign-off Run 1); Top Hops over the
+       Lower Row, sections 3 to 5
    * - V3
      - The hub and the wire stages have no placement region: stages 0 to 3
        were placed 90 to 312 um east of their columns.
@@ -277,13 +284,15 @@ The findings are listed below with the test or run that covers each.
        they run about 320 um unrepeated: 343 ps of slew and an arrival of
        659 ps at ``breq_`` on M5 (784 ps on M3) against the 650 ps budget.
      - high
-     - Open. The upper row's wires must stay on M7 over the lower
-       partition and be repeated again in the row channel. The global
-       route of the repeater-row floorplan took them down the lower
-       channels on M3, and taking away horizontal capacity in the row
-       channel overflowed it (4,721 gcells).
-     - Top Repeater Rows, sections 4 and 5; the top's slack and
-       electrical checks
+     - Repeaters at both ends of each hop, spread evenly over the column,
+       keep the upper row's wires on M7 over the lower partition and out
+       of the lower channels; the route has no marker and meets setup.
+       Their slew stays open with V2. Earlier, the global route of the
+       repeater-row floorplan took them down the lower channels on M3,
+       and taking away horizontal capacity in the row channel overflowed
+       it (4,721 gcells).
+     - Top Repeater Rows, sections 4 and 5; Top Hops over the Lower Row;
+       the top's slack and electrical checks
    * - Q2
      - Repair before routing uses the kit's average wire, on which the
        235 um hop from the row channel to the band is 7.6 kOhm and

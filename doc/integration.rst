@@ -401,8 +401,10 @@ or a tap. Rows are cut 0.5 um around every partition, taps stand every
 region of 12 x 12 um at the centre of the band (``flow/top/floorplan.tcl``).
 
 Signals route on M2 to M7 and clocks on M4 to M7 (``flow/top/settings.tcl``).
-The top's layout settings hold every net with pins above and below the lower
-row to M4 to M7, so that it crosses a lower partition on M7.
+Every wire between the band and the upper row is cut by two repeaters, one
+in the row channel and one in the band straight below it, and the hop
+between them crosses the lower partition on M7 (``flow/top/hops.tcl``). The
+top's layout settings hold these hops to M4 to M7.
 
 The pin positions of section 2 and the outline follow from the partition
 abstract. They change if the partition outline is resized again, and the
@@ -425,7 +427,8 @@ M5     partition  0.120        straps in pairs 0.072 um apart, 4.32 um pitch
 M6     partition  0.288        straps in pairs 0.096 um apart, 4.32 um pitch, across
                                the full partition width, the partition's supply pins
 M7     top        0.288        one strap of each supply every 10.8 um over the
-                               whole outline
+                               whole outline, and one ground strap 0.6 um inside
+                               the east edge
 M8     top        1.6          straps at a 10.8 um pitch
 M9     top        1.6          straps at a 10.8 um pitch, the block's supply pins
 =====  =========  ===========  ====================================================
@@ -453,6 +456,9 @@ Top, present grid               2.0%   1.41% on VDD (9.9 mV at (317.5, 71.8)),  
 Top, row channel mouths         2.0%   1.70% on VDD (11.9 mV at (651.2, 71.8)),   Third Sign-off Run of the Top, section 1
 (commit ``45c0511``)                   2.02% on VSS (14.2 mV at (657.9, 71.6)),
                                        fails on VSS
+Top, east ground strap          2.0%   1.54% on VDD (10.8 mV at (76.8, 214.4)),   Fourth Sign-off Run of the Top, section 1
+(commit ``aa5acef``)                   1.50% on VSS (10.5 mV at (407.4, 456.5)),
+                                       passes
 ==============================  =====  =========================================  ===========================================
 
 The top's analysis took the supply at the 61 M9 pin shapes of each net. Its
@@ -463,7 +469,11 @@ of each supply every 10.8 um in place of every 21.6 um, at half the width,
 so that no rail end lies more than 10.8 um from a strap. On the layout of
 commit ``45c0511`` the worst drops of both supplies lie at the east edge of
 the band, in the rows just below the east funnel, beside repair buffers
-there, and VSS exceeds the top's share by 0.02 points.
+there, and VSS exceeds the top's share by 0.02 points. There the east end of
+every row lay 10.8 um from its last ground strap, against 5.4 um elsewhere,
+so a ground strap now runs along the east edge. With it the top passes on
+the layout of ``aa5acef``, whose worst nodes lie at SRAM supply pins
+inside the partitions.
 
 The power figures are given below, at TT. The SRAM figures rest on the
 abstract SRAM model and are estimates. The two runs give different SRAM
@@ -592,8 +602,11 @@ The other known limits are the following.
   SS, +7.8 ps hold at FF). Its SRAM paths rest on the typical SRAM view
   and are estimates.
 - The upper row's wires cross the lower row on M7, where no cell can
-  stand, so about 1,900 pins stay over the slew limit (1,947 on the layout
-  of ``45c0511``, run record Third Sign-off Run of the Top).
+  stand. Each now runs as one straight hop of at least 241 um between two
+  repeaters, and on the sign-off extraction such a hop gives edges of 320
+  to 525 ps, so 2,664 pins stay over the slew limit on the layout of
+  ``aa5acef`` (1,947 on that of ``45c0511``, run record Top Hops over the
+  Lower Row).
 - The partitions' clock pins lie 42 ps apart at SS. With each partition's
   own mean latency, its registers lie -16.1 to +25.9 ps from the mean of
   the top's at SS and -1.8 to +25.3 ps at FF, within the specification's

@@ -651,19 +651,30 @@ to M7, so that they cross a partition on M7. The top 10 um of the band below eac
 partition keeps no cells, since the partition's own stream wires and the
 upper row's M7 drops both turn along the band there. The upper row's
 column channels, the upper part of the east margin and the row channel
-keep rows for repeaters and clock buffers. The upper row's crossbar and stream wires are
-therefore repeated next to their pins, at the south end of the upper
-partition, and again at the top of the band, and run between the two on
-M7 over the lower row. Those channels stay blocked through global
+keep rows for repeaters and clock buffers. Every wire between the band
+and the upper row is cut into a hop by two repeaters, one in the row
+channel above its upper pins and one in the band straight below, placed
+at the repair stage. The hops of a column keep the order of their pins,
+stand evenly spaced from 6 um inside its west edge to the mouth keep-out,
+and take turns over the row channel's rows and the band's top 17 um, so
+that each hop runs straight down M7 over the lower partition. Those channels stay blocked through global
 placement, so the band's cells are legal before they open, and the
 floorplan check fails on any cell there other than a buffer, an inverter
 or a tap.
 
-The hop that sets the budget is the M7 run over a lower partition, about
-235 um from the row channel to the top of the band. With the kit's M7 at
-12.5 ohm and 0.147 fF a micrometre, that wire is 2.9 kOhm and 35 fF, and
-a BUFx12f drives it in about 115 ps at SS, of which about 50 ps is the
-wire's Elmore delay. The longest
+The hop that sets the budget is the M7 run over a lower partition, at
+least 241 um from the row channel to the band below the band strip. With
+the kit's M7 at 12.5 ohm and 0.147 fF a micrometre, a 250 um hop is 3.1
+kOhm and 37 fF, and a BUFx12f drives it in about 115 ps at SS, of which
+about 55 ps is the wire's Elmore delay. On the sign-off extraction the
+hop's edge follows its coupling to the neighbouring hops: with both
+adjacent M7 tracks free it is about 36 fF and 233 ps, with a neighbour on
+one side 52 fF and 361 ps, and on both sides 68 fF and 491 ps. Only the
+first meets the slew limit of 320 ps, and it takes two tracks a hop,
+about 2,526 a column against about 2,375 over a partition and its
+channel. The slew limit is therefore not met on the hops of this
+arrangement (run record Top Hops over the Lower Row), and no wider M7
+helps: the kit's next width is 0.16 um. The longest
 single-cycle net, from a hub register to an upper partition's ``breq_`` or
 ``xrsp_`` input (up to about 670 um to lane 5's highest crossbar pin), thus has repeater sites in
 the band, in the row channel and beside its pin, and no part of it longer

@@ -60,6 +60,13 @@ Top 47320ca, top-backend        final         +10.8     0.0        +11.8      --
 Top 45c0511, abstract, mouths   route         -41.0     n/r        +10.9      1         0       --              top_abstract_mouths.rst
 Top 45c0511, abstract, mouths   final         +18.7     0.0        +13.9      --        0       295,812.7       top_abstract_mouths.rst
 Top 45c0511, sign-off           sign-off      +19.3     0.0        +13.9      --        0       --              top_signoff_3.rst
+Top f463af4, pin wires, strap   route         -166.3    n/r        +9.8       201       240     --              top_hops.rst
+Top f463af4, pin wires, strap   final         -26.8     -31.9      +11.0      --        1,834   296,399.9       top_hops.rst
+Top aa5acef, hop repeaters      route         -93.5     n/r        +10.0      5         0       --              top_hops.rst
+Top aa5acef, hop repeaters      final         +0.1      0.0        +11.8      --        0       296,553.0       top_hops.rst
+Top aa5acef, sign-off           sign-off      n/r       n/r       n/r       --        418     --              top_signoff_4.rst
+Top 910cb09, no via on pins     route         -4.4      n/r        +4.9       4         0       --              top_hops.rst
+Top 910cb09, no via on pins     final         +22.7     0.0        +13.0      --        0       296,659.7       top_hops.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the

@@ -10,7 +10,7 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Routed top level of commit 45c0511: eight partitions above the logic band, the upper row's wires on M7 over the lower row](runs/vpf_top_routed.png)
+![Routed top level of commit 910cb09: eight partitions above the logic band, the upper row's hops on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. Release 1.0 is commit `d47add6`: one
 `make signoff` from a clean clone beside the locked limits rebuilt both
@@ -29,21 +29,24 @@ alone with its clock running (37.08%) do not. Every open item stands in
 After the release, the top's ECO stage repairs on the extraction that
 sign-off makes (commit `b2bc873`, `runs/top_eco_extraction.rst`), and the
 top's router ends without a marker (commit `45c0511`,
-`runs/top_abstract_mouths.rst`): the partition's abstract no longer bloats
-its edge shapes into a strip over its pins, and the row channel keeps no
-cells at the column channels' mouths. The top's sign-off run on the layout
-of `45c0511` (`runs/top_signoff_3.rst`) passes slack, lvs and drc; its
-electrical check stays open on 1,947 pins over the slew limit, its ir
-check fails by 0.02 points on VSS (2.02%), and its routing check had not
-ended when the run was recorded: in its first tiling the router's checker
-found 17,107 markers, 16,656 of them end-of-line keep-out markers of no
-area where a top wire meets a partition pin in the new abstract. Flat
-timing and the top's measurements pass on that layout. That run is not a
-whole `make signoff`: its partition is that of the `make signoff` run of
-commit `47320ca`, stopped after its layout stages, whose partition
-sign-off passed (`SIGNOFF PASS vpf_lane`, 28 checks). Commit `e46209a` adds crossbar
-round-trip assertions to the RTL, with the same synthesized netlists;
-the testbench runs of both levels' sign-off, on RTL and netlists, passed
+`runs/top_abstract_mouths.rst`). Three later changes follow
+(`runs/top_hops.rst`): the partition's abstract carries each pin's own
+wire as part of the pin and closes the metal layers beside it (commits
+`a03b2bd` and `910cb09`), the top's grid has a ground strap along its east
+edge, and every wire between the band and the upper row is cut into one
+straight M7 hop between two repeaters (commit `e803c67`). The top's
+sign-off run on the layout of `aa5acef` (`runs/top_signoff_4.rst`) passes
+slack, lvs, clocks, power, grid and the bench and gate simulations; the
+routing check's first tiling found 418 markers of the top's own wires and
+none at a partition pin (16,656 there on `45c0511`); drc failed on 79 via
+spacing markers from top vias on partition pins, which `910cb09` removes
+(no via on a pin in its build, not yet through the drc check); the
+electrical check stays open on 2,664 pins over the slew limit, all on the
+hops over the lower row. The ir check passes with the east strap (1.54% on VDD, 1.50% on VSS). That run is not a whole `make
+signoff`: its partition is that of the `make signoff` run of commit
+`47320ca`, whose partition sign-off passed (`SIGNOFF PASS vpf_lane`, 28
+checks). Commit `e46209a` adds crossbar round-trip assertions to the RTL;
+the testbench runs of both levels' sign-off, on RTL and netlists, pass
 with them.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
@@ -62,56 +65,48 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the release's sign-off, which passed | `runs/release_1_0.rst`, `d47add6` |
-| Core clock, top | 1.0 GHz at SS | +19.3 ps setup at SS and +13.9 ps hold at FF in the sign-off run of `45c0511`, slack check passed; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
-| Top routing | no marker | no router marker after the route and ECO stages; the sign-off lvs and drc checks pass, the sign-off routing check, not finished, found 17,107 markers in its first tiling, 16,656 of them end-of-line keep-out markers of no area at the partitions' pins in the unbloated abstract; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
-| Top global route | no overflow | 2 gcells over at the route stage, 1 after its repair | `runs/top_abstract_mouths.rst`, `45c0511` |
-| Slew, top | at most 320 ps | 1,947 pins over at SS in sign-off, worst 0.722 ns, on hops between the row channel and the band; 1,910 in the release, worst 1.014 ns | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
+| Core clock, top | 1.0 GHz at SS | +22.7 ps setup at SS and +13.0 ps hold at FF in the flow on the layout of `910cb09`; slack check passed in the sign-off run of `aa5acef`; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_hops.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
+| Top routing | no marker | no router marker after the route and ECO stages and no top via on a partition pin (`910cb09`); on the layout of `aa5acef` lvs passes, drc fails on 79 via spacing markers from vias on pins, and the routing check's first tiling found 418 markers of the top's own wires, none at a partition pin; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_hops.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
+| Top global route | no overflow | 26 gcells over at the route stage, 4 after its repair | `runs/top_hops.rst`, `910cb09` |
+| Slew, top | at most 320 ps | 2,664 pins over at SS in sign-off, worst 0.855 ns, all on the hops over the lower row (2,663 in the flow of `910cb09`); 1,947 on `45c0511`; 1,910 in the release | `runs/top_signoff_4.rst`, `aa5acef`; `runs/top_hops.rst` |
 | Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/release_1_0.rst`, `d47add6` |
-| Static IR drop, top | at most 2.0% | 1.70% VDD, 2.02% VSS, over by 0.02 points on VSS at the east edge of the band below the east funnel; 1.54% and 1.84% in the release | `runs/top_signoff_3.rst`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
+| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `aa5acef`, with the ground strap along the east edge; 1.70% and 2.02% on `45c0511` | `runs/top_signoff_4.rst`, `aa5acef`; `runs/top_signoff_3.rst`, `45c0511` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; the RTL assertions of `e46209a` check it in every testbench run, and the sign-off bench and gate simulations of both levels passed with them | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
 | Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
-| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.89% of the block | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
+| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.87% of the block | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_4.rst`, `aa5acef` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/release_1_0.rst`, `d47add6` |
-| Idle power ratio, block | at most 15% | 11.58%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -0.1 to +83.4 ps of the top's registers at SS (-29.8 to +29.8 ps in the release) | `runs/top_signoff_3.rst`, `45c0511` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
-| Flat timing across levels | met | met in both modes at SS and FF: +19.2 ps setup at SS, +7.8 ps hold at FF (func); -11.4 ps in the release | `runs/flat_timing.txt`, `45c0511`; `runs/release_1_0.rst`, `d47add6` |
+| Idle power ratio, block | at most 15% | 11.67%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -1.6 to +50.6 ps of the top's registers at SS (-29.8 to +29.8 ps in the release) | `runs/top_signoff_4.rst`, `aa5acef` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_4.rst`, `aa5acef` |
+| Flat timing across levels | met | met in both modes at SS and FF: +0.5 ps setup at SS, +9.2 ps hold at FF (func); -11.4 ps in the release | `runs/flat_timing.txt`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
 | Partition budgets | from the top's layout | 17 of 39 port groups need more than the partition's own constraints give (`xrsp_data` 828.7 ps against 650) | Volume Persistence Filter Specification, section 11; `1bb5287` |
 | CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
 
 ## Known weaknesses
 
-- The upper row's wires reach the band over about 240 um of M7 above the
-  lower row, where no cell can stand. Repair cannot buffer those hops, so
-  1,947 pins stay over the slew limit at SS (worst 0.722 ns), and wider
-  wires on them left the router 65,323 markers. Even a clean route at
-  double width would leave the worst hops near 0.47 ns by their resistance
-  and capacitance. Closing them needs a repeater site on the way or a
-  different arrangement of the upper row (design review Q1 to Q3).
+- The upper row's wires cross the lower row as straight M7 hops of at
+  least 241 um between two repeaters, where no cell can stand. On the
+  sign-off extraction a hop meets the slew limit only with free tracks on
+  both sides, and the 1,263 hops of a column do not fit over a partition
+  that way, so 2,664 pins stay over the limit (worst 0.855 ns). Closing
+  them needs a repeater site over the lower row, fewer wires across it or
+  a band of the upper row's own (design review V2 and Q1 to Q3).
 - Release 1.0 misses setup at SS by 23.0 ps and leaves shorts and DRC
-  markers in sign-off. The layout of `45c0511` passes slack, lvs and drc
-  in its top sign-off run, but no whole `make signoff` has judged it.
-- The unbloated partition abstract gives each pin as a 0.084 um stub with
-  the partition's wire beyond it as an abutting obstruction, so the
-  sign-off routing check sees a line end at every pin that a top wire
-  meets (16,656 end-of-line keep-out markers of no area in its first
-  tiling), while drc and lvs on the merged layout pass. The abstract must
-  carry that wire as part of the pin, or leave it out.
-- The top's static drop on VSS is 2.02% on the layout of `45c0511`, 0.02
-  points over the top's share, at the east edge of the band in the rows
-  just below the east funnel (1.84% in the release). The grid there is
-  not yet changed.
+  markers in sign-off. No whole `make signoff` has judged a later layout.
+- The sign-off routing check finds markers of the top's own wires (418
+  in the first tiling on `aa5acef`) that the router's own check does not
+  report. The layout of `910cb09`, which removes the vias on partition
+  pins behind the DRC markers of `aa5acef`, has not been signed off.
 - The partition's own constraints are looser than the top's layout needs
   on 17 of 39 port groups (Volume Persistence Filter Specification,
   section 11). The partition was signed off against its own constraints.
-- The partitions' clock pins spread over 63 ps at FF on the layout of
-  `45c0511` (42 ps in the release), and their SRAM clocks lie from -0.1
-  to +83.4 ps of the mean of the top's registers at SS (-29.8 to +29.8 ps
+- The partitions' SRAM clocks lie from -1.6 to +50.6 ps of the mean of
+  the top's registers at SS on the layout of `aa5acef` (-29.8 to +29.8 ps
   in the release). The sign-off clocks check, which judges the
   port registers against their partitions' latency, passes on both
   layouts.
