@@ -64,7 +64,7 @@ Top f463af4, pin wires, strap   route         -166.3    n/r        +9.8       20
 Top f463af4, pin wires, strap   final         -26.8     -31.9      +11.0      --        1,834   296,399.9       top_hops.rst
 Top aa5acef, hop repeaters      route         -93.5     n/r        +10.0      5         0       --              top_hops.rst
 Top aa5acef, hop repeaters      final         +0.1      0.0        +11.8      --        0       296,553.0       top_hops.rst
-Top aa5acef, sign-off           sign-off      n/r       n/r       n/r       --        418     --              top_signoff_4.rst
+Top aa5acef, sign-off
 Top 910cb09, no via on pins     route         -4.4      n/r        +4.9       4         0       --              top_hops.rst
 Top 910cb09, no via on pins     final         +22.7     0.0        +13.0      --        0       296,659.7       top_hops.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
