@@ -814,77 +814,75 @@ uncertainty (output), against the edge at the partition's clock pin
 midway between early and late. It then moves both to the reference of the
 partition's own port delays, the register nearest its mean clock latency
 (309.9 ps for ``clk`` and 192.7 ps for ``ring_clk`` at SS), and keeps the
-worst over the eight partitions. The last run read the routed top of
-24 December 2026 (route stage, wires estimated from placement, top WNS
--112.4 ps in ``func``). Its figures in ``func`` are given below, as the
-equivalent partition input or output delay, beside the partition's own
-figure and the flat extracted slack of the same boundary. A group is a
-miss where the layout needs a larger delay than the partition's
-constraints assume. The flat slack is the one recorded for the earlier
-routed top (commit 00d433f), whose record lists only its ten worst
-setup paths, all at or below -110.3 ps. A dash marks a group with none
-of them.
+worst over the eight partitions. ``make partition-budget-slack`` times
+the routed partition against the budget constraints at SS and fails on a
+negative slack in either mode.
 
-===================  ========  ======  ===========  ==============  ======  =========
-Port group           Clock     Side    Layout (ps)  Partition (ps)  Result  Flat (ps)
-===================  ========  ======  ===========  ==============  ======  =========
-``xrsp_data``        clk       input   828.7        650             miss    -192.0
-``bin_data``         clk       input   736.7        650             miss    --
-``breq_data``        clk       input   703.7        650             miss    -270.6
-``rst_n``            clk       input   702.6        650             miss    --
-``slab_reads``       clk       input   694.9        650             miss    --
-``hdma_addr``        clk       input   688.6        650             miss    --
-``bin_info``         clk       input   682.7        650             miss    -168.1
-``hfill_data``       clk       input   681.0        650             miss    --
-``slab_hist``        clk       input   669.9        650             miss    --
-``res_req``          clk       input   664.1        650             miss    --
-``bin_valid``        clk       input   641.4        650             safe    --
-``xrsp_valid``       clk       input   638.6        650             safe    --
-``breq_valid``       clk       input   632.9        650             safe    --
-``xslot``            clk       input   623.3        650             safe    --
-``hdma_valid``       clk       input   618.4        650             safe    --
-``scan_in[3:0]``     clk       input   604.1        650             safe    --
-``hdma_write``       clk       input   507.1        650             safe    --
-``res_valid``        clk       output  856.7        700             miss    --
-``hspill_valid``     clk       output  808.3        700             miss    --
-``brsp_data``        clk       output  773.9        700             miss    -141.1
-``slab_rd_done``     clk       output  751.7        700             miss    --
-``res_data``         clk       output  734.2        700             miss    --
-``take_done``        clk       output  700.5        700             miss    --
-``slab_wr_done``     clk       output  676.9        700             safe    --
-``hspill_data``      clk       output  669.9        700             safe    --
-``res_avail``        clk       output  669.1        700             safe    --
-``bin_free``         clk       output  661.1        700             safe    --
-``xreq_data``        clk       output  656.8        700             safe    --
-``brsp_valid``       clk       output  654.1        700             safe    --
-``lane_busy``        clk       output  579.9        700             safe    --
-``xreq_valid``       clk       output  572.2        700             safe    --
-``scan_out[3:0]``    clk       output  559.3        700             safe    --
-``ring_rst_n``       ring_clk  input   1351.2       4500            safe    --
-``scan_in[4]``       ring_clk  input   849.4        4500            safe    --
-``ring_din``         ring_clk  input   637.0        4500            safe    --
-``ring_din_valid``   ring_clk  input   535.2        4500            safe    --
-``scan_out[4]``      ring_clk  output  4657.6       4500            miss    --
-``ring_dout_valid``  ring_clk  output  923.0        4500            safe    --
-``ring_dout``        ring_clk  output  880.4        4500            safe    --
-===================  ========  ======  ===========  ==============  ======  =========
+The figures below come from the finished top of commit ``910cb09`` with
+its extraction (top WNS +23.0 ps in ``func``). Each group is given in
+``func`` as the equivalent partition input or output delay, beside the
+partition's own figure, the slack of the routed partition against the
+budget constraints, and the worst flat extracted slack through the group
+(``runs/flat_timing.txt``). A group is a miss where the layout needs a
+larger delay than the partition's own constraints assume. The scan
+groups of both clocks share one figure against the budget.
 
-Seventeen groups miss in ``func``. The inputs arrive up to 178.7 ps later
-than the 650 ps that the partition assumes (``xrsp_data``), and the
-outputs must be ready up to 156.7 ps earlier than its 700 ps allow
-(``res_valid``). Every ``clk`` group stays within 856.7 ps, so in
-``shift`` against 4.5 ns only ``scan_out[4]`` misses, by the same
-157.6 ps, since the ring runs at 10 ns in both modes. That output feeds
-the next partition's ``scan_in[4]`` directly, whose timing view requires
-it 5,505 ps after the sending partition's ``ring_clk`` edge, while the
-path still has 4,763.9 ps of slack. The weakest driver of most input
-groups is an INVx1 repeater, with slews up to 509 ps, and the largest load
-on an output is 48.4 fF (``res_data``), within the 60 fF that the
-partition assumes. The ``lane_id`` pins and ``scan_en`` are constant at
+===================  ========  ======  ===========  ==============  ======  ==============  =========
+Port group           Clock     Side    Layout (ps)  Partition (ps)  Result  Against budget  Flat (ps)
+===================  ========  ======  ===========  ==============  ======  ==============  =========
+``hdma_addr``        clk       input   681.2        650             miss    21.2            115.1
+``xrsp_data``        clk       input   678.4        650             miss    52.2            63.3
+``slab_reads``       clk       input   669.7        650             miss    76.2            108.4
+``hfill_data``       clk       input   664.4        650             miss    24.0            106.2
+``breq_data``        clk       input   651.5        650             miss    89.2            107.8
+``bin_data``         clk       input   647.6        650             safe    73.4            107.2
+``bin_info``         clk       input   641.7        650             safe    87.5            104.5
+``slab_hist``        clk       input   631.9        650             safe    112.4           125.0
+``xslot``            clk       input   627.8        650             safe    112.1           117.2
+``res_req``          clk       input   623.7        650             safe    114.4           121.9
+``breq_valid``       clk       input   592.6        650             safe    130.1           142.7
+``xrsp_valid``       clk       input   590.2        650             safe    159.8           162.1
+``scan_in[3:0]``     clk       input   585.8        650             safe    154.3           158.1
+``rst_n``            clk       input   577.5        650             safe    159.7           194.9
+``hdma_write``       clk       input   563.1        650             safe    180.1           184.9
+``hdma_valid``       clk       input   560.1        650             safe    210.3           218.7
+``bin_valid``        clk       input   547.7        650             safe    210.4           216.7
+``res_data``         clk       output  787.5        700             miss    43.3            23.1
+``res_valid``        clk       output  776.3        700             miss    64.6            34.2
+``hspill_valid``     clk       output  760.6        700             miss    89.6            55.3
+``hspill_data``      clk       output  751.7        700             miss    79.0            68.7
+``brsp_data``        clk       output  745.5        700             miss    60.2            47.1
+``slab_rd_done``     clk       output  722.7        700             miss    111.9           80.6
+``xreq_data``        clk       output  711.3        700             miss    113.1           89.1
+``slab_wr_done``     clk       output  682.6        700             safe    146.5           117.7
+``brsp_valid``       clk       output  682.4        700             safe    146.1           124.4
+``take_done``        clk       output  671.1        700             safe    177.2           146.8
+``lane_busy``        clk       output  654.6        700             safe    193.2           158.5
+``bin_free``         clk       output  603.2        700             safe    241.3           210.2
+``res_avail``        clk       output  603.2        700             safe    233.5           196.6
+``scan_out[3:0]``    clk       output  490.4        700             safe    325.9           314.8
+``xreq_valid``       clk       output  466.5        700             safe    379.9           340.7
+``ring_rst_n``       ring_clk  input   1322.6       4500            safe    8367.4          8318.7
+``scan_in[4]``       ring_clk  input   809.6        4500            safe    154.3           8769.6
+``ring_din``         ring_clk  input   640.9        4500            safe    9152.0          9168.5
+``ring_din_valid``   ring_clk  input   491.6        4500            safe    9313.2          9268.0
+``scan_out[4]``      ring_clk  output  4639.2       4500            miss    325.9           4753.1
+``ring_dout_valid``  ring_clk  output  1053.6       4500            safe    8674.4          8672.8
+``ring_dout``        ring_clk  output  938.9        4500            safe    8765.0          8817.5
+===================  ========  ======  ===========  ==============  ======  ==============  =========
+
+Thirteen groups miss in ``func``. Inputs arrive up to 31.2 ps later than
+the 650 ps that the partition assumes (``hdma_addr``), and outputs must be
+ready up to 87.5 ps earlier than its 700 ps allow (``res_data``). The
+routed partition meets every budget, with a worst slack of +21.2 ps in
+``func`` (``hdma_addr``) and +112.0 ps in ``shift``, so its own margin
+covers the misses, and flat timing passes through every group. In
+``shift`` only ``scan_out[4]`` misses, by 139.2 ps, since the ring runs at
+10 ns in both modes. The weakest driver of most input groups is an INVx1
+repeater of the top. The ``lane_id`` pins and ``scan_en`` are constant at
 the top and carry no budget. Hold is not budgeted, so the budget files
-keep the partition's own minimum delays of 0. The routed partition read
-with the ``func`` budget file gives a WNS of -96.5 ps, at
-``xrsp_data``.
+keep the partition's own minimum delays of 0, and flat timing lists the
+hold slack through each group at FF.
 
 The sizes come from the runs of the synthesis at the slow corner with RVT
 and LVT cells given below. The partitions are abstracts in the top's runs.

@@ -194,6 +194,43 @@ foreach {side delay} {setup max hold min} {
 }
 
 # ===========================================================================
+# Partition boundary by port group
+# ===========================================================================
+# In func, the worst path through each group of partition pins, one for each
+# path group that it reaches, beside the partition's port budgets.
+set boundary {}
+if {$mode eq "func"} {
+  # A group held constant at the top reports no path.
+  set pin_groups [dict create]
+  set lanes {}
+  for {set index 0} {$index < $lane_count} {incr index} {
+    lappend lanes [get_cells u_lane$index]
+  }
+  foreach pin [get_pins -of_objects $lanes] {
+    set name [get_full_name $pin]
+    regsub {\[[0-9]+\]$} [regsub {^.*/} $name {}] {} base
+    if {$base in {clk ring_clk}} continue
+    dict lappend pin_groups [list $base [get_property $pin direction]] $name
+  }
+  if {[dict size $pin_groups] == 0} { error "flat_timing: no partition pins found to group" }
+  foreach key [lsort [dict keys $pin_groups]] {
+    lassign $key base direction
+    foreach {side delay} {setup max hold min} {
+      set ends [find_timing_paths -through [get_pins [dict get $pin_groups $key]] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        lappend boundary [list $side $base $direction -- --]
+      }
+      foreach end $ends {
+        set clock [get_property $end endpoint_clock]
+        lappend boundary [list $side $base $direction [expr {$clock eq "" ? "none" : [get_name $clock]}] \
+          [format %.1f [get_property $end slack]]]
+      }
+    }
+  }
+}
+
+# ===========================================================================
 # Summary
 # ===========================================================================
 # A negative slack ends the session with exit status 1 after its row is
@@ -217,6 +254,14 @@ foreach side {setup hold} {
   foreach end [dict get $figures $side worst] {
     puts $paths [format "  %-5s %9.1f  %s -> %s" $side [get_property $end slack] \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+# Setup is listed at SS and hold at FF.
+foreach side [expr {$corner eq "SS" ? "setup" : "hold"}] {
+  foreach line [lsort -index 1 $boundary] {
+    lassign $line line_side base direction clock slack
+    if {$line_side ne $side} continue
+    puts $paths [format "  %-5s %9s  boundary %-18s %-7s %s" $side $slack $base $direction $clock]
   }
 }
 close $paths

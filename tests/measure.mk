@@ -781,7 +781,11 @@ BUDGET_CPUS          ?= 8-11
 BUDGET_THREADS       ?= 4
 BUDGET_TIMEOUT       ?= 1800
 BUDGET_RUN            = taskset -c $(BUDGET_CPUS) timeout $(BUDGET_TIMEOUT)
-BUDGET_TOP_DB        ?= $(firstword $(wildcard $(TOP_DIR)/route.odb $(TOP_DIR)/repair.odb $(TOP_DIR)/cts.odb))
+BUDGET_TOP_DB        ?= $(firstword $(wildcard $(TOP_DIR)/finish.odb $(TOP_DIR)/route.odb $(TOP_DIR)/repair.odb \
+                          $(TOP_DIR)/cts.odb))
+# The finished top is read with its extraction, earlier ones with wires
+# estimated from placement.
+BUDGET_SPEF          ?= $(if $(filter %/finish.odb,$(BUDGET_TOP_DB)),$(abspath $(TOP_DIR)/final.spef))
 BUDGET_LANE_LEF      ?= $(LANE_DIR)/vpf_lane.lef
 BUDGET_LANE_LIB      ?= $(LANE_DIR)/vpf_lane_SS.lib
 BUDGET_LANE_ARRIVALS ?= $(LANE_DIR)/finish/arrivals.txt
@@ -797,6 +801,7 @@ partition-budgets partition-budgets-selftest partition-budgets-def: MEASURE_TOP_
 define budget_session
 	@rm -rf $(1) && mkdir -p $(1)
 	@BUDGET_MODE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUDGET_DB=$(3) BUDGET_SOURCE="$$(cat $(BUDGET_DIR)/source.txt)" \
+	  BUDGET_SPEF=$(BUDGET_SPEF) \
 	  BUDGET_LANE_LEF=$(BUDGET_LANE_LEF) BUDGET_LANE_LIB=$(strip $(5)) BUDGET_LANE_ARRIVALS=$(BUDGET_LANE_ARRIVALS) \
 	  BUDGET_REPORTS=$(1) BUDGET_SDC=$(strip $(4)) $(BUDGET_RUN) openroad -exit -no_init -threads $(BUDGET_THREADS) \
 	  scripts/partition_budgets.tcl < /dev/null > $(1)/log.txt 2>&1; \
@@ -829,6 +834,27 @@ partition-budgets: partition-budgets-def
 	@for mode in $(BUDGET_MODES); do grep -qx 'exit 0' $(BUDGET_DIR)/$$mode/exit.txt \
 	  || { echo "BUDGET FAIL $$mode: $$(cat $(BUDGET_DIR)/$$mode/exit.txt)"; exit 1; }; done
 	@echo "BUDGETS WRITTEN constraints/vpf_lane_budget_func.sdc constraints/vpf_lane_budget_shift.sdc"
+
+# The routed partition against the budget constraints at SS, worst setup
+# slack for each port group. It fails on a negative slack in either mode.
+BUDGET_SLACK_DIR := $(BUDGET_DIR)/slack
+BUDGET_SLACK_SDC ?= constraints/vpf_lane_budget_MODE.sdc
+
+.PHONY: partition-budget-slack
+partition-budget-slack:
+	@rm -rf $(BUDGET_SLACK_DIR) && mkdir -p $(BUDGET_SLACK_DIR)
+	@for mode in $(BUDGET_MODES); do \
+	  BUDGET_MODE=$$mode BUDGET_SLACK_SDC=$(subst MODE,$$mode,$(BUDGET_SLACK_SDC)) \
+	    BUDGET_SLACK_REPORT=$(BUDGET_SLACK_DIR)/$$mode.txt LANE_BUILD=$(abspath $(LANE_DIR)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(BUDGET_RUN) openroad -exit -no_init -threads $(BUDGET_THREADS) \
+	    scripts/partition_budget_slack.tcl < /dev/null > $(BUDGET_SLACK_DIR)/$$mode.log 2>&1; \
+	  echo "exit $$?" > $(BUDGET_SLACK_DIR)/$$mode.exit; \
+	  cat $(BUDGET_SLACK_DIR)/$$mode.txt 2>/dev/null || grep -E '^Error' $(BUDGET_SLACK_DIR)/$$mode.log | tail -3; \
+	  grep '^partition budget slack' $(BUDGET_SLACK_DIR)/$$mode.log; \
+	done
+	@for mode in $(BUDGET_MODES); do grep -qx 'exit 0' $(BUDGET_SLACK_DIR)/$$mode.exit \
+	  || { echo "BUDGET SLACK FAIL $$mode: $$(cat $(BUDGET_SLACK_DIR)/$$mode.exit)"; exit 1; }; done
+	@echo "BUDGET SLACK PASS the routed partition meets its budgets in both modes"
 
 # Bad inputs, one functional session each: the top with u_lane5 renamed,
 # a partition Liberty that does not exist, and a top DEF that does not
