@@ -77,6 +77,7 @@ SIGNOFF_TOP_THREADS ?= 10
 SIGNOFF_STEPS       := lane-backend xbar fourstate \
                        signoff-lane:lane-backend top-backend:lane-backend \
                        measure-lane:signoff-lane flat_timing:top-backend \
+                       partition-budget-slack:lane-backend \
                        measure-top:measure-lane+top-backend \
                        signoff-top:signoff-lane+top-backend
 

@@ -191,6 +191,7 @@ Other targets:
 | `make top-backend` | routed top level after its ECO stage, GDS and views |
 | `make flat-timing` | timing of both levels with extracted parasitics |
 | `make partition-budgets` | the partition's port budgets from the top's layout, as constraints |
+| `make partition-budget-slack` | the routed partition timed against those budgets, in both modes |
 | `make measure-lane`, `make measure-top` | scan shift, SLVT share and idle power of each level |
 | `make signoff` | every level rebuilt and signed off, one sign-off at a time, then the own checks; the figures go to `runs/signoff.csv` |
 | `make pin-order` | the west and east pin order of the integration notes, from the floorplan script |
