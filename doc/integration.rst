@@ -618,9 +618,11 @@ The other known limits are the following.
   d47add6, section 5). On the layout of ``45c0511`` they lie from -0.1 to
   +83.4 ps at SS, and the partitions' clock pins spread over 63 ps at FF
   (run record Third Sign-off Run of the Top, section 3).
-- The partition's own constraints are looser than the top's layout needs
-  on 17 of 39 port groups (Volume Persistence Filter Specification,
-  section 11).
+- The partition's own port delays are looser than the finished top of
+  commit ``910cb09`` needs on 13 of 39 port groups (Volume Persistence
+  Filter Specification, section 11). The routed partition meets the
+  budget constraints written from that top, by +21.2 ps in ``func`` and
+  +112.0 ps in ``shift``.
 - The block meets its idle power limit only through the top's partition
   clock gates. An idle partition with its clock running draws 37.08% of
   its workload standard-cell power, and 0.21% with its clock stopped. The

@@ -84,7 +84,7 @@ measured result, with the run and commit that produced it.
 | Idle power ratio, block | at most 15% | 11.67%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -1.6 to +50.6 ps of the top's registers at SS (-29.8 to +29.8 ps in the release) | `runs/top_signoff_4.rst`, `aa5acef` |
 | Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_4.rst`, `aa5acef` |
 | Flat timing across levels | met | met in both modes at SS and FF: +0.5 ps setup at SS, +9.2 ps hold at FF (func); -11.4 ps in the release | `runs/flat_timing.txt`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
-| Partition budgets | from the top's layout | 17 of 39 port groups need more than the partition's own constraints give (`xrsp_data` 828.7 ps against 650) | Volume Persistence Filter Specification, section 11; `1bb5287` |
+| Partition budgets | from the top's layout | 13 of 39 port groups need more than the partition's own port delays (`res_data` 787.5 ps against 700); the routed partition meets every budget, +21.2 ps in func and +112.0 ps in shift | Volume Persistence Filter Specification, section 11; finished top of `910cb09`, `make partition-budget-slack` |
 | CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
 
 ## Known weaknesses
@@ -102,9 +102,11 @@ measured result, with the run and commit that produced it.
   in the first tiling on `aa5acef`) that the router's own check does not
   report. The layout of `910cb09`, which removes the vias on partition
   pins behind the DRC markers of `aa5acef`, has not been signed off.
-- The partition's own constraints are looser than the top's layout needs
-  on 17 of 39 port groups (Volume Persistence Filter Specification,
-  section 11). The partition was signed off against its own constraints.
+- The partition's own port delays are looser than the finished top of
+  `910cb09` needs on 13 of 39 port groups (Volume Persistence Filter
+  Specification, section 11). The partition was signed off against its
+  own constraints, and its routed layout meets the budget constraints
+  too (+21.2 ps in func).
 - The partitions' SRAM clocks lie from -1.6 to +50.6 ps of the mean of
   the top's registers at SS on the layout of `aa5acef` (-29.8 to +29.8 ps
   in the release). The sign-off clocks check, which judges the
