@@ -231,7 +231,17 @@ The findings are listed below with the test or run that covers each.
        meets the limit (233 ps against 361 and 491 ps with one or two
        neighbours), and that needs about 2,526 M7 tracks a column against
        about 2,375. The limit needs a repeater site over the lower row,
-       fewer wires across it, or a band of the upper row's own.
+       fewer wires across it, or a band of the upper row's own. A north
+       band needs the upper row mirrored north to south, which moves its
+       crossbar pins, now 2.0 to 59.4 um from the stream edge, about
+       170 um further from the hub on a crossbar with no cycle to spare.
+       The partition's DMA buses (``hfill_data`` and ``hspill_data``, 256
+       bits each) are busy on fewer than one cycle in ten. At 128 bits a
+       column would carry about 1,006 hops, or 2,012 tracks with a free
+       track on each side, but a word would then take two cycles at its
+       bank, and the DMA engines, which serve one bank at a time, would
+       need two banks in flight to keep 4N beats in 6N cycles. Either
+       change needs RTL in both levels and a review before it is built.
      - the top's sign-off run (Top Sign-off Run 1); Top Hops over the
        Lower Row, sections 3 to 5
    * - V3
