@@ -459,6 +459,8 @@ Top, row channel mouths         2.0%   1.70% on VDD (11.9 mV at (651.2, 71.8)), 
 Top, east ground strap          2.0%   1.54% on VDD (10.8 mV at (76.8, 214.4)),   Fourth Sign-off Run of the Top, section 1
 (commit ``aa5acef``)                   1.50% on VSS (10.5 mV at (407.4, 456.5)),
                                        passes
+Top, no via on partition pins   2.0%   1.54% on VDD (10.8 mV),                    Fifth Sign-off Run of the Top, section 1
+(commit ``910cb09``)                   1.50% on VSS (10.5 mV), passes
 ==============================  =====  =========================================  ===========================================
 
 The top's analysis took the supply at the 61 M9 pin shapes of each net. Its
@@ -604,8 +606,9 @@ The other known limits are the following.
 - The upper row's wires cross the lower row on M7, where no cell can
   stand. Each now runs as one straight hop of at least 241 um between two
   repeaters, and on the sign-off extraction such a hop gives edges of 320
-  to 525 ps, so 2,664 pins stay over the slew limit on the layout of
-  ``aa5acef`` (1,947 on that of ``45c0511``, run record Top Hops over the
+  to 525 ps, so 2,663 pins stay over the slew limit on the layout of
+  ``910cb09`` (2,664 on ``aa5acef``, 1,947 on ``45c0511``, run records
+  Fifth Sign-off Run of the Top and Top Hops over the
   Lower Row).
 - The partitions' clock pins lie 42 ps apart at SS. With each partition's
   own mean latency, its registers lie -16.1 to +25.9 ps from the mean of

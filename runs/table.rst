@@ -64,13 +64,15 @@ Top f463af4, pin wires, strap   route         -166.3    n/r        +9.8       20
 Top f463af4, pin wires, strap   final         -26.8     -31.9      +11.0      --        1,834   296,399.9       top_hops.rst
 Top aa5acef, hop repeaters      route         -93.5     n/r        +10.0      5         0       --              top_hops.rst
 Top aa5acef, hop repeaters      final         +0.1      0.0        +11.8      --        0       296,553.0       top_hops.rst
-Top aa5acef, sign-off
+Top aa5acef, sign-off           sign-off      met       0.0        met        --        79      --              top_signoff_4.rst
 Top 910cb09, no via on pins     route         -4.4      n/r        +4.9       4         0       --              top_hops.rst
 Top 910cb09, no via on pins     final         +22.7     0.0        +13.0      --        0       296,659.7       top_hops.rst
+Top 910cb09, sign-off           sign-off      +23.0     0.0        +13.0      --        0       --              top_signoff_5.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
-detailed router's markers. The lane's nine DRC markers are one M4 spacing marker at
+detailed router's markers, except in the sign-off rows of aa5acef and
+910cb09, which give the markers that the sign-off DRC check judged. The lane's nine DRC markers are one M4 spacing marker at
 the top edge of each SRAM that has another SRAM directly above it. The SRAM
 rows now stand four M4 pitches apart, which the next routed run must
 confirm. The top's area includes the eight partitions. The stand-in

@@ -35,19 +35,20 @@ wire as part of the pin and closes the metal layers beside it (commits
 `a03b2bd` and `910cb09`), the top's grid has a ground strap along its east
 edge, and every wire between the band and the upper row is cut into one
 straight M7 hop between two repeaters (commit `e803c67`). The top's
-sign-off run on the layout of `aa5acef` (`runs/top_signoff_4.rst`) passes
-slack, lvs, clocks, power, grid and the bench and gate simulations; the
-routing check's first tiling found 418 markers of the top's own wires and
-none at a partition pin (16,656 there on `45c0511`); drc failed on 79 via
-spacing markers from top vias on partition pins, which `910cb09` removes
-(no via on a pin in its build, not yet through the drc check); the
-electrical check stays open on 2,664 pins over the slew limit, all on the
-hops over the lower row. The ir check passes with the east strap (1.54% on VDD, 1.50% on VSS). That run is not a whole `make
+sign-off run on the layout of `910cb09` (`runs/top_signoff_5.rst`) passes
+every check but one: slack (+23.0 ps setup at SS, +13.0 ps hold at FF),
+lvs, drc, routing (no judged marker, no open and no short), clocks,
+power, grid, ir (1.54% on VDD, 1.50% on VSS) and the bench and gate
+simulations. The drc and routing checks failed there only on their stale
+pending rows, which are removed. The electrical check stays open on 2,663
+pins over the slew limit, all on the hops over the lower row, so the top
+is not signed off. That run is not a whole `make
 signoff`: its partition is that of the `make signoff` run of commit
 `47320ca`, whose partition sign-off passed (`SIGNOFF PASS vpf_lane`, 28
-checks). Commit `e46209a` adds crossbar round-trip assertions to the RTL;
-the testbench runs of both levels' sign-off, on RTL and netlists, pass
-with them.
+checks). Commit `e46209a` adds crossbar round-trip assertions to the RTL.
+They run in the sign-off testbench on RTL, and in the gate simulations
+those of each level run around the other level's netlist (Volume
+Persistence Filter Specification, section 12.2); all pass.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
@@ -65,25 +66,25 @@ measured result, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the release's sign-off, which passed | `runs/release_1_0.rst`, `d47add6` |
-| Core clock, top | 1.0 GHz at SS | +22.7 ps setup at SS and +13.0 ps hold at FF in the flow on the layout of `910cb09`; slack check passed in the sign-off run of `aa5acef`; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_hops.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
-| Top routing | no marker | no router marker after the route and ECO stages and no top via on a partition pin (`910cb09`); on the layout of `aa5acef` lvs passes, drc fails on 79 via spacing markers from vias on pins, and the routing check's first tiling found 418 markers of the top's own wires, none at a partition pin; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_hops.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
+| Core clock, top | 1.0 GHz at SS | +23.0 ps setup at SS and +13.0 ps hold at FF in the sign-off run of `910cb09`; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_5.rst`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
+| Top routing | no marker | sign-off of `910cb09`: lvs, drc and routing pass, with no judged marker, no open and no short (334 and 86 markers at tile edges in the two tilings, none in both); the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_5.rst`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
 | Top global route | no overflow | 26 gcells over at the route stage, 4 after its repair | `runs/top_hops.rst`, `910cb09` |
-| Slew, top | at most 320 ps | 2,664 pins over at SS in sign-off, worst 0.855 ns, all on the hops over the lower row (2,663 in the flow of `910cb09`); 1,947 on `45c0511`; 1,910 in the release | `runs/top_signoff_4.rst`, `aa5acef`; `runs/top_hops.rst` |
+| Slew, top | at most 320 ps | 2,663 pins over at SS in sign-off, worst 0.779 ns, all on the hops over the lower row; 2,664 on `aa5acef`, 1,947 on `45c0511`, 1,910 in the release | `runs/top_signoff_5.rst`, `910cb09`; `runs/top_hops.rst` |
 | Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/release_1_0.rst`, `d47add6` |
-| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `aa5acef`, with the ground strap along the east edge; 1.70% and 2.02% on `45c0511` | `runs/top_signoff_4.rst`, `aa5acef`; `runs/top_signoff_3.rst`, `45c0511` |
+| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `910cb09`, with the ground strap along the east edge; 1.70% and 2.02% on `45c0511` | `runs/top_signoff_5.rst`, `910cb09`; `runs/top_signoff_3.rst`, `45c0511` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; the RTL assertions of `e46209a` check it in every testbench run, and the sign-off bench and gate simulations of both levels passed with them | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
 | Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
-| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells, 1.87% of the block | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_4.rst`, `aa5acef` |
+| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells (0 of 82,223), 1.87% of the block on `aa5acef` | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_5.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/release_1_0.rst`, `d47add6` |
-| Idle power ratio, block | at most 15% | 11.67%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -1.6 to +50.6 ps of the top's registers at SS (-29.8 to +29.8 ps in the release) | `runs/top_signoff_4.rst`, `aa5acef` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_4.rst`, `aa5acef` |
-| Flat timing across levels | met | met in both modes at SS and FF: +0.5 ps setup at SS, +9.2 ps hold at FF (func); -11.4 ps in the release | `runs/flat_timing.txt`, `aa5acef`; `runs/release_1_0.rst`, `d47add6` |
+| Idle power ratio, block | at most 15% | 11.43%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -12.7 to +55.9 ps of the top's registers at SS (-29.8 to +29.8 ps in the release, estimates on the typical SRAM view) | `runs/top_signoff_5.rst`, `910cb09` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_5.rst`, `910cb09` |
+| Flat timing across levels | met | met in both modes at SS and FF: +23.1 ps setup at SS, +0.3 ps hold at FF (func), with the worst slack through each partition port group; -11.4 ps in the release | `runs/flat_timing.txt`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
 | Partition budgets | from the top's layout | 13 of 39 port groups need more than the partition's own port delays (`res_data` 787.5 ps against 700); the routed partition meets every budget, +21.2 ps in func and +112.0 ps in shift | Volume Persistence Filter Specification, section 11; finished top of `910cb09`, `make partition-budget-slack` |
 | CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
 
@@ -93,28 +94,30 @@ measured result, with the run and commit that produced it.
   least 241 um between two repeaters, where no cell can stand. On the
   sign-off extraction a hop meets the slew limit only with free tracks on
   both sides, and the 1,263 hops of a column do not fit over a partition
-  that way, so 2,664 pins stay over the limit (worst 0.855 ns). Closing
+  that way, so 2,663 pins stay over the limit (worst 0.779 ns). Closing
   them needs a repeater site over the lower row, fewer wires across it or
-  a band of the upper row's own (design review V2 and Q1 to Q3).
+  a band of the upper row's own, each an RTL change in both levels
+  (design review V2 and Q1 to Q3). This is the one check that keeps the
+  top from sign-off.
 - Release 1.0 misses setup at SS by 23.0 ps and leaves shorts and DRC
   markers in sign-off. No whole `make signoff` has judged a later layout.
-- The sign-off routing check finds markers of the top's own wires (418
-  in the first tiling on `aa5acef`) that the router's own check does not
-  report. The layout of `910cb09`, which removes the vias on partition
-  pins behind the DRC markers of `aa5acef`, has not been signed off.
+- The layout of `910cb09` was signed off with `make signoff-top` alone,
+  on the partition of the `make signoff` run of `47320ca`; no whole
+  `make signoff` from a clean clone has judged it.
 - The partition's own port delays are looser than the finished top of
   `910cb09` needs on 13 of 39 port groups (Volume Persistence Filter
   Specification, section 11). The partition was signed off against its
   own constraints, and its routed layout meets the budget constraints
   too (+21.2 ps in func).
-- The partitions' SRAM clocks lie from -1.6 to +50.6 ps of the mean of
-  the top's registers at SS on the layout of `aa5acef` (-29.8 to +29.8 ps
-  in the release). The sign-off clocks check, which judges the
+- The partitions' SRAM clocks lie from -12.7 to +55.9 ps of the mean of
+  the top's registers at SS on the layout of `910cb09` (-29.8 to +29.8 ps
+  in the release), estimates on the typical SRAM view. The sign-off clocks check, which judges the
   port registers against their partitions' latency, passes on both
   layouts.
 - The crossbar bench on the layout's netlists (`make xbar-gates`) has no
-  result: its one build ran out of memory while other runs shared the
-  machine. The RTL assertions of commit `e46209a` check the round trip in
+  result: its first build ran out of memory while other runs shared the
+  machine, and a second was still elaborating the two netlists after
+  78 minutes (14.7 GB) when it was stopped. The RTL assertions of commit `e46209a` check the round trip in
   every run of the sign-off testbench, and the sign-off bench and gate
   simulations of both levels passed with them. Assertions of `top_out` and `top_dma` fire at the first edge
   of four of 46 runs from random start states, before the first reset.
@@ -137,8 +140,11 @@ measured result, with the run and commit that produced it.
 - CI took 18.7 minutes on the last landing, and 23.3 minutes in a dry run
   while the top's route shared the cores. The top's mutation and coverage
   run sets that time.
-- `make signoff` takes about five hours. Its measure-top step once ran
-  out of time while other runs shared its cores, and was run again alone.
+- `make signoff` took 4 h 56 min for release 1.0. The top's sign-off
+  alone now takes 4 h 44 min (`runs/top_signoff_5.rst`), most of it in the
+  routing check's strips, so a whole run is expected to take over six
+  hours. Its measure-top step once ran out of time while other runs
+  shared its cores, and was run again alone.
 
 ## Repository
 
