@@ -1280,6 +1280,8 @@ crossbar bench, round trip 8      f80349a   fails as it must, 26,384 errors, one
                                             every return
 ``make xbar-gates`` (rate8)       f80349a   no result, the simulator was stopped for
                                             lack of memory in elaboration
+``make xbar-gates`` (rate8)       910cb09   no result, stopped after 78 min still in
+                                            elaboration (14.7 GB)
 round-trip assertions             e46209a   ``make bench`` and ``make xbar`` pass with
                                             them. None fired in 46 more runs from
                                             random and all-ones start states, four of
