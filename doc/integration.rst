@@ -174,7 +174,7 @@ Clock         Mode ``func``     Mode ``shift``    Use
 ============  ================  ================  ===============================================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. ``clk`` must run
-whenever the block is in use, including during a core reset. The block
+at all times, idle or not, including during a core reset. The block
 stops its partition clocks by itself when idle, behind one clock gate for
 each partition near the root, so the SoC need not gate ``clk`` between
 volumes. After 16 idle cycles the gates close, and a beat offered on

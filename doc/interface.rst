@@ -107,9 +107,10 @@ for at least two cycles. After a core reset ``fill_tready`` stays high while
 beats are discarded, the first beat with ``fill_tuser`` = 1 is accepted at
 once, and the latch follows at the end of the next cycle. The first ``vol_``
 beat of a volume is accepted only after that volume's geometry has been
-latched, and until then ``vol_tready`` is low for it. If COMMIT is pending
-when the first beat of a volume is accepted on ``vol_``, that volume takes
-up the shadow weight tables (section 4.5).
+latched, and until then ``vol_tready`` is low for it. The first volume whose
+first beat is accepted on ``vol_`` after COMMIT was set, by a write of 1 or
+by a core reset, takes up the shadow tables (section 4.5). Later volumes
+keep its tables until the next COMMIT.
 
 The block counts ``vol_`` and ``fill_`` beats one cycle after the pins. A
 beat that may be the last of a volume therefore gets ``tready`` for one
@@ -191,7 +192,8 @@ core reset, the core side of each handshake serves a request only after it
 has seen the request low, so a request raised before the reset is never
 served after it. Registers of the ring domain (STATUS) never cross to the
 core and are never refused. Writes to read-only addresses are ignored and
-not refused. Unused bits read 0.
+not refused. Unused bits read 0 and are ignored on writes, so a geometry
+value is judged on its field bits alone.
 
 Unused addresses read 0 and ignore writes. The top node answers them in the
 ring domain, so they are never refused. A lane node serves them through its
@@ -216,7 +218,7 @@ Address  Name      Bits     Function                                            
 0x01     GEOM_NY   6:0      NY, 1 to 64, 0 or above 64 refused                                  64
 0x02     GEOM_NS   15:0     slabs per volume, 0 refused                                         1
 0x03     COMMIT    0        write 1: take up the shadow tables at the next volume start,        1
-                            read: take-up pending
+                            write 0: no effect, read: take-up pending
 0x04     STATE     1:0      read only, bit 0 partition clocks stopped, bit 1 prefill done       0
                             since the last core reset
 0xFF     STATUS    1:0      bit 0 refused (sticky, write 1 to clear), bit 1 core in reset       0
@@ -247,9 +249,11 @@ count c.
 4.5 Take-up
 -----------
 
-COMMIT pending is set by a write of 1 to COMMIT and by a core reset. At the
-first beat of a volume accepted on ``vol_`` while COMMIT is pending, the top
-marks the first brick of that volume sent to each lane. Each lane copies its
+COMMIT pending is set by a write of 1 to COMMIT and by a core reset. The
+first volume whose first beat is accepted on ``vol_`` after COMMIT was set,
+by a write of 1 or by a core reset, takes up the shadow tables. Later
+volumes keep its tables until the next COMMIT. The top marks the first
+brick of the take-up volume sent to each lane. Each lane copies its
 shadow table and threshold to the working copy when that brick reaches the
 blend, before blending it, and pulses ``take_done``. COMMIT pending clears
 once all eight lanes have pulsed. A COMMIT write while COMMIT is pending has
@@ -280,7 +284,7 @@ Write, some cores in reset         the others write, each refusing node sets its
                                    STATUS bit 0 and keeps its register
 Write to STATUS (0xFF)             each clears its STATUS bit 0 if data bit 0 is   refused 0, write data
                                    1, without crossing to its core
-Read                               none                                            refused 1, data 0
+Read                               none, no STATUS bit is set                      refused 1, data 0
 =================================  ==============================================  ==========================
 
 The eight core handshakes of a broadcast write run one after another, so
@@ -303,6 +307,8 @@ Port or state                      During and after ``rst_n`` low
 ``vol_tready``, ``fill_tready``    low from the cycle ``rst_n`` falls, so no beat transfers on that edge
 ``fill_tready`` after reset        high from the fourth ``clk`` edge after ``rst_n`` rises, so the first beat
                                    can transfer on the fifth
+``vol_tready`` after reset         low at the first four ``clk`` edges after ``rst_n`` rises, so a beat
+                                   transfers at the fifth at the earliest
 ``fill_`` after reset              beats accepted at full rate and discarded until one with ``fill_tuser`` = 1,
                                    which is accepted and latches the geometry of the first volume
 ``vol_`` after reset               beats with ``vol_tuser`` = 0 accepted and discarded, at most one every two
@@ -333,7 +339,8 @@ cycles more. An access refused before its handshake started has no effect.
 
 ``ring_rst_n`` must be low for at least 8 ``ring_clk`` cycles with
 ``ring_clk`` running. Frames in flight are lost and get no response,
-``ring_dout_valid`` is low and ``ring_din`` is ignored. Every STATUS register
+``ring_dout_valid`` is low from the third ``ring_clk`` edge after
+``ring_rst_n`` falls, and ``ring_din`` is ignored. Every STATUS register
 returns to 0 apart from bit 1, which shows the core reset. A core access in
 progress is abandoned, and whether its write took effect is free, so the host
 repeats it. Core traffic and core registers are not affected. A frame

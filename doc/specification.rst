@@ -73,8 +73,8 @@ then slab, then volume.
 
 Brick (bx, by) has its home bank b = (bx + 3 by) mod 8 and its slot
 k = by (NX/8) + floor(bx/8), which is below 64. Each lane receives exactly
-N/8 bricks of every slab in increasing slot order, and consecutive bricks go
-to consecutive lanes. A brick is processed by the lane of its home bank.
+N/8 bricks of every slab in increasing slot order, and consecutive bricks of
+a row go to consecutive lanes. A brick is processed by the lane of its home bank.
 
 The eight neighbours of a brick lie in seven banks other than its own. The
 bank offsets are given below, and the slot of a neighbour follows from its
