@@ -71,14 +71,17 @@ ci-top-early: ci-top-synth
 #
 # The partition's sign-off runs beside the top's layout, and the top's
 # sign-off starts once both have ended, so that one sign-off runs at a
-# time. Each whole run records its figures in runs/signoff.csv.
+# time. Each whole run records its figures in runs/signoff.csv. The
+# partition's scan shift, SLVT share and idle power are steps of their own,
+# so that a pending row of one of them covers no other.
 SIGNOFF_DIR         := $(BUILD)/signoff
 SIGNOFF_TOP_THREADS ?= 10
 SIGNOFF_STEPS       := lane-backend xbar fourstate \
                        signoff-lane:lane-backend top-backend:lane-backend \
-                       measure-lane:signoff-lane flat_timing:top-backend \
+                       scan-shift-lane:signoff-lane slvt:scan-shift-lane \
+                       idle-power-lane:slvt flat_timing:top-backend \
                        partition-budget-slack:lane-backend \
-                       measure-top:measure-lane+top-backend \
+                       measure-top:idle-power-lane+top-backend \
                        signoff-top:signoff-lane+top-backend
 
 .PHONY: signoff signoff-lane signoff-top handoff
