@@ -1668,6 +1668,7 @@ module vpf_tb;
       fail($sformatf("top read in the first cycle after a ring reset returned %04h refused %0d", data, refused));
 
     frames_in_ring_reset();
+    frames_at_ring_release();
     note_check("ring reset in traffic, frames lost, access in the first and fourth cycle after it");
     wait_all_done();
   endtask
@@ -1711,6 +1712,146 @@ module vpf_tb;
       fail($sformatf("%0d words on ring_dout after frames sent in a ring reset", ring_words_out - words_before));
     ring_expect(4, REG_THRESH, 16'hFFFF, thresh_value[3], "THRESH_SHADOW after a write sent in a ring reset");
     ring_expect(0, REG_GEOM_NS, 16'hFFFF, geom_value[2], "GEOM_NS after a write sent in a ring reset");
+  endtask
+
+  // Frames at the release of a ring reset, one reset of the minimum length
+  // for each case. A frame whose header is sampled at one of the first three
+  // ring_clk edges after ring_rst_n rises may be lost, but only whole, and
+  // from the fourth edge on it is served. Every data word reads as a request
+  // to an unused node, so one taken for a header leaves ring_dout on its own.
+  bit          release_watch = 1'b0;
+  int          release_edges = 0;
+  logic [15:0] release_words[$];
+  int          release_word_edges[$];
+
+  always @(posedge ring_clk) begin : release_capture
+    if (release_watch) begin
+      release_edges = release_edges + 1;
+      if (ring_dout_valid === 1'b1) begin
+        release_words.push_back(ring_dout);
+        release_word_edges.push_back(release_edges);
+      end
+    end
+  end
+
+  task automatic ring_release_case(input int header_edge, input string kind);
+    logic [15:0] header;
+    logic [15:0] payload;
+    logic [15:0] response_header;
+    logic [15:0] response_data;
+    logic [15:0] data;
+    bit          refused;
+    bit          lost;
+    bit          served;
+    string       words;
+    string       outcome;
+
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1'b1;
+
+    // Lane STATUS, top GEOM_NY, or a frame that comes back unchanged
+    case (kind)
+      "lane": begin
+        header          = {2'b10, 4'd5, 2'b00, REG_STATUS[7:0]};
+        payload         = {2'b10, 4'd14, 2'b00, 8'h88};
+        response_header = {2'b11, 4'd5, 2'b00, REG_STATUS[7:0]};
+        response_data   = 16'h0000;
+      end
+      "top": begin
+        header          = {2'b10, 4'd0, 2'b00, REG_GEOM_NY[7:0]};
+        payload         = {2'b10, 4'd13, 2'b00, 8'h11};
+        response_header = {2'b11, 4'd0, 2'b00, REG_GEOM_NY[7:0]};
+        response_data   = 16'(geom_value[1]);
+      end
+      default: begin
+        header          = {2'b10, 4'd12, 2'b00, 8'h21};
+        payload         = {2'b10, 4'd12, 2'b00, 8'h22};
+        response_header = header;
+        response_data   = payload;
+      end
+    endcase
+
+    // Ring reset at its minimum length
+    @(posedge ring_clk);
+    #1.0;
+    ring_reset_pulse(RING_RESET_CYCLES);
+    release_words.delete();
+    release_word_edges.delete();
+    release_edges = 0;
+    release_watch = 1'b1;
+    if (!ring_armed) fail("ring host monitor not armed at the release of a ring reset");
+
+    // Header sampled at the chosen edge, data word at the next
+    if (header_edge > 1) begin
+      wait_ring_cycles(header_edge - 1);
+      #1.0;
+    end
+    if (release_edges != header_edge - 1)
+      fail($sformatf("ring release case: header driven after edge %0d, wanted after edge %0d",
+                     release_edges, header_edge - 1));
+    ring_outstanding = 1'b1;
+    ring_din         = header;
+    ring_din_valid   = 1'b1;
+    @(posedge ring_clk);
+    #1.0;
+    ring_din         = payload;
+    @(posedge ring_clk);
+    #1.0;
+    ring_din         = '0;
+    ring_din_valid   = 1'b0;
+
+    // Every word on ring_dout until well past the response bound
+    while (release_edges < header_edge + RING_LOST_WAIT) begin
+      @(posedge ring_clk);
+      #1.0;
+    end
+    release_watch = 1'b0;
+    ring_accesses = ring_accesses + 1;
+
+    words = "";
+    foreach (release_words[index])
+      words = {words, $sformatf(" %04h at edge %0d", release_words[index], release_word_edges[index])};
+    served = release_words.size() == 2 && release_words[0] === response_header &&
+             release_words[1] === response_data && release_word_edges[1] == release_word_edges[0] + 1 &&
+             release_word_edges[0] - header_edge <= RING_TIMEOUT;
+    if (release_words.size() == 0) begin
+      outcome          = "lost";
+      ring_outstanding = 1'b0;
+      ring_lost_seen   = ring_lost_seen + 1;
+      if (header_edge >= 4)
+        fail($sformatf("%s frame %04h %04h with its header at ring_clk edge %0d after a ring reset was lost",
+                       kind, header, payload, header_edge));
+    end else if (served) begin
+      outcome = "served";
+    end else begin
+      outcome          = "broken";
+      ring_outstanding = 1'b0;
+      fail($sformatf("%s frame %04h %04h with its header at ring_clk edge %0d after a ring reset: ring_dout gave%s, expected nothing or %04h %04h within %0d cycles",
+                     kind, header, payload, header_edge, words, response_header, response_data, RING_TIMEOUT));
+    end
+    $display("%0t ns: frame at ring reset release, header at edge %0d, %s node %0d, %s", $realtime, header_edge,
+             kind, header[13:10], outcome);
+
+    // Next access to the same kind of node, to another address, so that a
+    // late or shifted response of the case shows in its header
+    ring_busy = 1'b0;
+    case (kind)
+      "lane": ring_expect(5, REG_THRESH, 16'hFFFF, thresh_value[4], "THRESH_SHADOW after a frame at a ring reset release");
+      "top":  ring_expect(0, REG_GEOM_NS, 16'hFFFF, geom_value[2], "GEOM_NS after a frame at a ring reset release");
+      default: begin
+        ring_access(12, 8'h23, 1'b1, 16'hA5C3, 1'b0, refused, data, lost);
+        if (lost) fail("frame to node 12 after a frame at a ring reset release lost");
+      end
+    endcase
+  endtask
+
+  task automatic frames_at_ring_release();
+    for (int header_edge = 1; header_edge <= 4; header_edge++) begin
+      ring_release_case(header_edge, "lane");
+      ring_release_case(header_edge, "top");
+      ring_release_case(header_edge, "unused");
+    end
+    note_check("frames at the first four ring_clk edges after a ring reset lost whole or served");
   endtask
 
   task automatic test_reset_handshake();
