@@ -344,8 +344,12 @@ cycles more. An access refused before its handshake started has no effect.
 returns to 0 apart from bit 1, which shows the core reset. A core access in
 progress is abandoned, and whether its write took effect is free, so the host
 repeats it. Core traffic and core registers are not affected. A frame
-presented in the first 3 ``ring_clk`` cycles after ``ring_rst_n`` rises may
-be lost, and every frame from the fourth cycle on is served.
+whose header is sampled at one of the first 3 rising ``ring_clk`` edges
+after ``ring_rst_n`` rises may be lost, and every frame whose header is
+sampled from the fourth edge on is served. A lost frame is lost whole, so
+no word of it acts in a node or leaves ``ring_dout``. The top node follows
+the frame phase of ``ring_din`` through the reset and drops the data word
+of a frame whose header came before the release.
 
 5.3 Both resets
 ---------------

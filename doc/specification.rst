@@ -1143,13 +1143,20 @@ given below.
      - ``ring_rst_n``
      - reset_ring
      - Three frames (a lane write, a top read and a top write) sent from the third to the last edge of a ring reset, no word on ``ring_dout`` in the 64 cycles after it and both registers unchanged
+   * - Frame at the release of a reset
+     - ``ring_rst_n``
+     - reset_ring
+     - After a reset of 8 ``ring_clk`` cycles, a read with its header sampled at the first, second, third or fourth edge after the release, to lane 4, to the top node and to the unused node 12, each with a data word that decodes as a request: the frame lost whole (no word on ``ring_dout`` in 120 cycles) or served right, served at the fourth edge, and the next access answered with the right data. Edges 1 and 2 are lost and edges 3 and 4 served
 
 Some conditions are covered only in part. A ``vol_`` beat offered in the
 first cycle after a core reset has been taken on the fifth edge in every
 run, but section 5.1 of the VPF Interface Specification gives no edge for
 it, so that edge is not asserted. A reset shorter than its minimum need
 not fail, and a ring reset of 7 edges passed every check of reset_ring but
-the length check. The ring reset sweeps cut reads only, since whether a cut
+the length check. The frames sent at the release of a ring reset are reads
+whose data words decode as requests to unused nodes, so a stray word that a
+lane node takes as its own request, which would leave the lane-access flag
+of section 9.3 set, is not shown by that run, and no write is sent there. The ring reset sweeps cut reads only, since whether a cut
 write took effect is free. At the 10.013 ns ring clock the core reset is
 swept in the run on the top node only and in thirds of a ring cycle, and
 each ``clk`` cycle at that clock is left to the unit benches.

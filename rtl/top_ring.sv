@@ -49,7 +49,7 @@ module top_ring (
   logic         din_valid_q;
   logic [15:0]  node_q;
   logic         node_valid_q;
-  logic         data_phase_q;
+  logic         node_header_q;
   logic         header;
   logic         request_header;
   logic         own_header;
@@ -113,20 +113,26 @@ module top_ring (
   // Pin and node input registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge ring_clk) begin
-    din_q  <= ring_din;
-    node_q <= din_q;
+    din_q       <= ring_din;
+    din_valid_q <= ring_din_valid;
+    node_q      <= din_q;
+  end
+
+  // The frame phase of the pin words is followed through the ring reset, so
+  // that the first word after the release is known to be a header or the
+  // data word of a frame that began in the reset. Such a data word is
+  // dropped with its frame. The phase returns to header after any cycle
+  // without a word, so it needs no reset.
+  always_ff @(posedge ring_clk) begin
+    node_header_q <= din_valid_q & !node_header_q;
   end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      din_valid_q  <= 1'b0;
       node_valid_q <= 1'b0;
-      data_phase_q <= 1'b0;
       own_frame_q  <= 1'b0;
     end else begin
-      din_valid_q  <= ring_din_valid;
-      node_valid_q <= din_valid_q;
-      data_phase_q <= node_valid_q & !data_phase_q;
+      node_valid_q <= din_valid_q & (!node_header_q | node_valid_q);
       own_frame_q  <= own_header;
     end
   end
@@ -134,10 +140,10 @@ module top_ring (
   // ---------------------------------------------------------------------------
   // Frame decode
   // ---------------------------------------------------------------------------
-  assign header         = node_valid_q & !data_phase_q;
+  assign header         = node_valid_q & node_header_q;
   assign request_header = header & ((node_q[15:14] == OP_WRITE) | (node_q[15:14] == OP_READ));
   assign own_header     = request_header & (node_q[13:10] == TOP_NODE);
-  assign own_data       = node_valid_q & data_phase_q & own_frame_q;
+  assign own_data       = node_valid_q & !node_header_q & own_frame_q;
 
   always_ff @(posedge ring_clk) begin
     if (own_header) begin

@@ -125,7 +125,9 @@ measured result, with the run and commit that produced it.
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
 - With its clock running, an idle partition draws 37.08% of its workload
-  standard-cell power, so `make measure-lane` fails. The block meets its
+  standard-cell power, so `make idle-power-lane` fails (a listed miss of
+  `make signoff`, where the partition's scan shift and SLVT share are
+  steps of their own with no pending row). The block meets its
   idle budget only through the top's partition clock gates.
 - The detailed router stopped at a time limit until commit `ec7b248`, so
   two builds of the same inputs differed (722 and 652 markers). It now
