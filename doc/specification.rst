@@ -818,9 +818,10 @@ worst over the eight partitions. ``make partition-budget-slack`` times
 the routed partition against the budget constraints at SS and fails on a
 negative slack in either mode.
 
-The figures below come from the finished top of commit ``910cb09`` with
-its extraction (top WNS +23.0 ps in ``func``). Each group is given in
-``func`` as the equivalent partition input or output delay, beside the
+The figures below come from the finished top of commit ``268aee9`` with
+its extraction (top WNS +7.8 ps in ``func`` in the budget session). Each
+group is given in ``func`` as the equivalent partition input or output
+delay in whole ps, as the budget constraints hold it, beside the
 partition's own figure, the slack of the routed partition against the
 budget constraints, and the worst flat extracted slack through the group
 (``runs/flat_timing.txt``). A group is a miss where the layout needs a
@@ -830,54 +831,59 @@ groups of both clocks share one figure against the budget.
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
 Port group           Clock     Side    Layout (ps)  Partition (ps)  Result  Against budget  Flat (ps)
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
-``hdma_addr``        clk       input   681.2        650             miss    21.2            115.1
-``xrsp_data``        clk       input   678.4        650             miss    52.2            63.3
-``slab_reads``       clk       input   669.7        650             miss    76.2            108.4
-``hfill_data``       clk       input   664.4        650             miss    24.0            106.2
-``breq_data``        clk       input   651.5        650             miss    89.2            107.8
-``bin_data``         clk       input   647.6        650             safe    73.4            107.2
-``bin_info``         clk       input   641.7        650             safe    87.5            104.5
-``slab_hist``        clk       input   631.9        650             safe    112.4           125.0
-``xslot``            clk       input   627.8        650             safe    112.1           117.2
-``res_req``          clk       input   623.7        650             safe    114.4           121.9
-``breq_valid``       clk       input   592.6        650             safe    130.1           142.7
-``xrsp_valid``       clk       input   590.2        650             safe    159.8           162.1
-``scan_in[3:0]``     clk       input   585.8        650             safe    154.3           158.1
-``rst_n``            clk       input   577.5        650             safe    159.7           194.9
-``hdma_write``       clk       input   563.1        650             safe    180.1           184.9
-``hdma_valid``       clk       input   560.1        650             safe    210.3           218.7
-``bin_valid``        clk       input   547.7        650             safe    210.4           216.7
-``res_data``         clk       output  787.5        700             miss    43.3            23.1
-``res_valid``        clk       output  776.3        700             miss    64.6            34.2
-``hspill_valid``     clk       output  760.6        700             miss    89.6            55.3
-``hspill_data``      clk       output  751.7        700             miss    79.0            68.7
-``brsp_data``        clk       output  745.5        700             miss    60.2            47.1
-``slab_rd_done``     clk       output  722.7        700             miss    111.9           80.6
-``xreq_data``        clk       output  711.3        700             miss    113.1           89.1
-``slab_wr_done``     clk       output  682.6        700             safe    146.5           117.7
-``brsp_valid``       clk       output  682.4        700             safe    146.1           124.4
-``take_done``        clk       output  671.1        700             safe    177.2           146.8
-``lane_busy``        clk       output  654.6        700             safe    193.2           158.5
-``bin_free``         clk       output  603.2        700             safe    241.3           210.2
-``res_avail``        clk       output  603.2        700             safe    233.5           196.6
-``scan_out[3:0]``    clk       output  490.4        700             safe    325.9           314.8
-``xreq_valid``       clk       output  466.5        700             safe    379.9           340.7
-``ring_rst_n``       ring_clk  input   1322.6       4500            safe    8367.4          8318.7
-``scan_in[4]``       ring_clk  input   809.6        4500            safe    154.3           8769.6
-``ring_din``         ring_clk  input   640.9        4500            safe    9152.0          9168.5
-``ring_din_valid``   ring_clk  input   491.6        4500            safe    9313.2          9268.0
-``scan_out[4]``      ring_clk  output  4639.2       4500            miss    325.9           4753.1
-``ring_dout_valid``  ring_clk  output  1053.6       4500            safe    8674.4          8672.8
-``ring_dout``        ring_clk  output  938.9        4500            safe    8765.0          8817.5
+``hfill_data``       clk       input   734          650             miss    -45.0           28.2
+``breq_data``        clk       input   710          650             miss    31.2            49.0
+``bin_data``         clk       input   705          650             miss    16.4            42.8
+``xrsp_data``        clk       input   700          650             miss    32.5            38.0
+``bin_valid``        clk       input   674          650             miss    86.1            90.8
+``hdma_addr``        clk       input   642          650             safe    49.5            144.6
+``slab_reads``       clk       input   638          650             safe    113.8           128.6
+``bin_info``         clk       input   637          650             safe    92.5            107.1
+``rst_n``            clk       input   633          650             safe    115.0           130.1
+``hdma_valid``       clk       input   615          650             safe    156.3           167.3
+``breq_valid``       clk       input   604          650             safe    119.1           115.5
+``scan_in[3:0]``     clk       input   599          650             safe    141.3           177.5
+``slab_hist``        clk       input   587          650             safe    139.5           160.7
+``res_req``          clk       input   568          650             safe    170.4           179.2
+``hdma_write``       clk       input   567          650             safe    177.1           178.9
+``xslot``            clk       input   565          650             safe    175.1           193.8
+``xrsp_valid``       clk       input   538          650             safe    214.3           219.6
+``bin_free``         clk       output  802          700             miss    49.2            24.7
+``res_valid``        clk       output  792          700             miss    54.2            21.2
+``hspill_valid``     clk       output  789          700             miss    56.7            29.8
+``res_data``         clk       output  785          700             miss    48.4            26.9
+``hspill_data``      clk       output  778          700             miss    52.8            26.3
+``brsp_data``        clk       output  775          700             miss    30.9            20.9
+``slab_rd_done``     clk       output  743          700             miss    90.7            65.3
+``slab_wr_done``     clk       output  737          700             miss    91.9            62.1
+``lane_busy``        clk       output  724          700             miss    126.8           91.2
+``xreq_data``        clk       output  685          700             safe    144.8           120.0
+``take_done``        clk       output  683          700             safe    163.1           138.7
+``res_avail``        clk       output  629          700             safe    214.7           179.8
+``scan_out[3:0]``    clk       output  577          700             safe    241.5           226.7
+``xreq_valid``       clk       output  573          700             safe    274.3           235.2
+``brsp_valid``       clk       output  524          700             safe    308.3           265.7
+``ring_rst_n``       ring_clk  input   1308         4500            safe    8382.4          8341.6
+``scan_in[4]``       ring_clk  input   821          4500            safe    141.3           8779.9
+``ring_din``         ring_clk  input   617          4500            safe    9176.0          9156.4
+``ring_din_valid``   ring_clk  input   513          4500            safe    9292.2          9251.9
+``scan_out[4]``      ring_clk  output  4678         4500            miss    241.5           4762.4
+``ring_dout_valid``  ring_clk  output  1018         4500            safe    8719.6          8705.2
+``ring_dout``        ring_clk  output  873          4500            safe    8830.1          8887.1
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
 
-Thirteen groups miss in ``func``. Inputs arrive up to 31.2 ps later than
-the 650 ps that the partition assumes (``hdma_addr``), and outputs must be
-ready up to 87.5 ps earlier than its 700 ps allow (``res_data``). The
-routed partition meets every budget, with a worst slack of +21.2 ps in
-``func`` (``hdma_addr``) and +112.0 ps in ``shift``, so its own margin
-covers the misses, and flat timing passes through every group. In
-``shift`` only ``scan_out[4]`` misses, by 139.2 ps, since the ring runs at
+Fifteen groups miss in ``func``. Inputs arrive up to 84 ps later than the
+650 ps that the partition assumes (``hfill_data``), and outputs must be
+ready up to 102 ps earlier than its 700 ps allow (``bin_free``). The
+routed partition misses the budget of ``hfill_data`` by 45.0 ps and meets
+every other, so ``make partition-budget-slack`` fails in ``func``; it
+passes in ``shift`` at +112.0 ps. Flat timing, in which each pin meets
+its own path, has +28.2 ps through ``hfill_data`` and passes through
+every group. The budget of a group takes the latest arrival of any of its
+pins on any of the eight partitions, with the weakest driver of any of
+them, and the partition's slowest path from any pin of the group is timed
+against it, so the check is more pessimistic than the composed paths. In
+``shift`` only ``scan_out[4]`` misses, by 177.4 ps, since the ring runs at
 10 ns in both modes. The weakest driver of most input groups is an INVx1
 repeater of the top. The ``lane_id`` pins and ``scan_en`` are constant at
 the top and carry no budget. Hold is not budgeted, so the budget files
@@ -1303,4 +1309,13 @@ round-trip assertions             e46209a   ``make bench`` and ``make xbar`` pas
                                             and 92 at a 10.007 ns ring clock, 31 and
                                             103 at 2.513 ns, 32 and 112 at 1.3 ns,
                                             within 64 and 128
+reset_ring and reset_both         01b13c9   reset_ring fails at the third edge after a
+                                            ring reset for a lane, the top node and node
+                                            12 (a lone data word leaves ``ring_dout``),
+                                            reset_both passes
+``make bench``, twelve runs       268aee9   all pass, headers at the first two edges
+                                            lost whole and at the third and fourth
+                                            served
+``tests/unit/top_ring``,          268aee9   pass, worst response 29 and 92 ``ring_clk``
+``ring_chain``, ``top_reset``               cycles in ``ring_chain``
 ================================  ========  ===============================================
