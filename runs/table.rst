@@ -68,11 +68,14 @@ Top aa5acef, sign-off           sign-off      met       0.0        met        --
 Top 910cb09, no via on pins     route         -4.4      n/r        +4.9       4         0       --              top_hops.rst
 Top 910cb09, no via on pins     final         +22.7     0.0        +13.0      --        0       296,659.7       top_hops.rst
 Top 910cb09, sign-off           sign-off      +23.0     0.0        +13.0      --        0       --              top_signoff_5.rst
+Top 268aee9, ring node mend     final         +20.8     0.0        +12.4      5         0       296,477.3       top_signoff_6.rst
+Top 268aee9, sign-off           sign-off      +15.6     0.0        +12.3      --        0       --              top_signoff_6.rst
+Lane 268aee9, sign-off          sign-off      +56.9     0.0        +9.3       --        0       --              top_signoff_6.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
-detailed router's markers, except in the sign-off rows of aa5acef and
-910cb09, which give the markers that the sign-off DRC check judged. The lane's nine DRC markers are one M4 spacing marker at
+detailed router's markers, except in the sign-off rows of aa5acef,
+910cb09 and 268aee9, which give the markers that the sign-off DRC check judged. The lane's nine DRC markers are one M4 spacing marker at
 the top edge of each SRAM that has another SRAM directly above it. The SRAM
 rows now stand four M4 pitches apart, which the next routed run must
 confirm. The top's area includes the eight partitions. The stand-in

@@ -10,7 +10,7 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Routed top level of commit 910cb09: eight partitions above the logic band, the upper row's hops on M7 over the lower row](runs/vpf_top_routed.png)
+![Routed top level of commit 268aee9: eight partitions above the logic band, the upper row's hops on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. Release 1.0 is commit `d47add6`: one
 `make signoff` from a clean clone beside the locked limits rebuilt both
@@ -27,28 +27,24 @@ alone with its clock running (37.08%) do not. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 After the release, the top's ECO stage repairs on the extraction that
-sign-off makes (commit `b2bc873`, `runs/top_eco_extraction.rst`), and the
-top's router ends without a marker (commit `45c0511`,
-`runs/top_abstract_mouths.rst`). Three later changes follow
-(`runs/top_hops.rst`): the partition's abstract carries each pin's own
-wire as part of the pin and closes the metal layers beside it (commits
-`a03b2bd` and `910cb09`), the top's grid has a ground strap along its east
-edge, and every wire between the band and the upper row is cut into one
-straight M7 hop between two repeaters (commit `e803c67`). The top's
-sign-off run on the layout of `910cb09` (`runs/top_signoff_5.rst`) passes
-every check but one: slack (+23.0 ps setup at SS, +13.0 ps hold at FF),
-lvs, drc, routing (no judged marker, no open and no short), clocks,
-power, grid, ir (1.54% on VDD, 1.50% on VSS) and the bench and gate
-simulations. The drc and routing checks failed there only on their stale
-pending rows, which are removed. The electrical check stays open on 2,663
-pins over the slew limit, all on the hops over the lower row, so the top
-is not signed off. That run is not a whole `make
-signoff`: its partition is that of the `make signoff` run of commit
-`47320ca`, whose partition sign-off passed (`SIGNOFF PASS vpf_lane`, 28
-checks). Commit `e46209a` adds crossbar round-trip assertions to the RTL.
-They run in the sign-off testbench on RTL, and in the gate simulations
-those of each level run around the other level's netlist (Volume
-Persistence Filter Specification, section 12.2); all pass.
+sign-off makes (`runs/top_eco_extraction.rst`), the top's router ends
+without a marker (`runs/top_abstract_mouths.rst`), and the partition's
+abstract, the top's grid and the hops between the band and the upper row
+were reworked (`runs/top_hops.rst`). Commit `268aee9` mends the top ring
+node, which passed on a lone word when a frame was cut by the release of
+the ring reset, and both levels were laid out again and signed off in one
+build (`runs/top_signoff_6.rst`). The top's sign-off passes 27 checks,
+among them slack (+15.6 ps setup at SS, +12.3 ps hold at FF), lvs, drc,
+routing (0 violations, opens and shorts), clocks and the bench and gate
+simulations. The electrical check is open on 2,581 pins over the slew
+limit, all on the hops over the lower row, and the levels check failed
+because the partition's sign-off ran after the top's in that build. The
+partition's sign-off of the same build passed (`SIGNOFF PASS vpf_lane`,
+28 checks), and a rerun of the top's levels, power and ir checks then
+passed them (ir 1.54% on VDD, 1.50% on VSS). Flat
+timing misses by 7.2 ps on one port path, and the routed partition misses
+one of its budgets from this top by 45.0 ps, so the top is not signed
+off. No whole `make signoff` has judged this commit.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
@@ -56,7 +52,10 @@ register arrays of the partition after the sign-off register comparison
 paired them wrongly, with the same function and the same synthesized
 size. Commit `f80349a` changed the top's ring node after the new reset
 tests failed: a top write refused across a core reset could still take
-effect (Volume Persistence Filter Specification, section 12.4).
+effect (Volume Persistence Filter Specification, section 12.4). Commit
+`268aee9` changed it again after a new reset_ring case failed: the data
+word of a frame whose header fell in the ring reset left `ring_dout` alone
+(VPF Interface Specification, section 5.2).
 
 ## Targets and results
 
@@ -65,28 +64,28 @@ measured result, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the release's sign-off, which passed | `runs/release_1_0.rst`, `d47add6` |
-| Core clock, top | 1.0 GHz at SS | +23.0 ps setup at SS and +13.0 ps hold at FF in the sign-off run of `910cb09`; -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_5.rst`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
-| Top routing | no marker | sign-off of `910cb09`: lvs, drc and routing pass, with no judged marker, no open and no short (334 and 86 markers at tile edges in the two tilings, none in both); the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_5.rst`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
-| Top global route | no overflow | 26 gcells over at the route stage, 4 after its repair | `runs/top_hops.rst`, `910cb09` |
-| Slew, top | at most 320 ps | 2,663 pins over at SS in sign-off, worst 0.779 ns, all on the hops over the lower row; 2,664 on `aa5acef`, 1,947 on `45c0511`, 1,910 in the release | `runs/top_signoff_5.rst`, `910cb09`; `runs/top_hops.rst` |
-| Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/release_1_0.rst`, `d47add6` |
-| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `910cb09`, with the ground strap along the east edge; 1.70% and 2.02% on `45c0511` | `runs/top_signoff_5.rst`, `910cb09`; `runs/top_signoff_3.rst`, `45c0511` |
+| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the partition's sign-off, which passed, as in the release | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
+| Core clock, top | 1.0 GHz at SS | +15.6 ps setup at SS and +12.3 ps hold at FF in the sign-off run of `268aee9` (+23.0 ps and +13.0 ps on `910cb09`); -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
+| Top routing | no marker | sign-off of `268aee9`: lvs, drc and routing pass, with no judged DRC marker, 0 routing violations, no open and no short; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
+| Top global route | no overflow | 5 gcells over after the route stage's repair (4 on `910cb09`) | `runs/top_signoff_6.rst`, `268aee9` |
+| Slew, top | at most 320 ps | 2,581 pins over at SS in sign-off, worst 0.739 ns, all on the hops over the lower row; 2,663 on `910cb09`, 1,910 in the release | `runs/top_signoff_6.rst`, `268aee9`; `runs/top_hops.rst` |
+| Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/top_signoff_6.rst`, `268aee9` |
+| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `268aee9` in the rerun after the partition's sign-off, each partition at the 71.77 mW of its own run (the same on `910cb09`) | `runs/top_signoff_6.rst`, `268aee9` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; the RTL assertions of `e46209a` check it in every testbench run, and the sign-off bench and gate simulations of both levels passed with them | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
-| Top size | 17,000 cells (estimate) | 39,820 cells, 13,777 flops after synthesis | synthesis of `f80349a` |
-| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells (0 of 82,223), 1.87% of the block on `aa5acef` | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_5.rst`, `910cb09`; `runs/top_signoff_4.rst`, `aa5acef` |
+| Top size | 17,000 cells (estimate) | 39,801 cells, 13,777 flops after synthesis | synthesis of `268aee9` |
+| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells (0 of 84,886), 1.88% of the block | `runs/top_signoff_6.rst`, `268aee9` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
-| Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/release_1_0.rst`, `d47add6` |
-| Idle power ratio, block | at most 15% | 11.43%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -12.7 to +55.9 ps of the top's registers at SS (-29.8 to +29.8 ps in the release, estimates on the typical SRAM view) | `runs/top_signoff_5.rst`, `910cb09` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_5.rst`, `910cb09` |
-| Flat timing across levels | met | met in both modes at SS and FF: +23.1 ps setup at SS, +0.3 ps hold at FF (func), with the worst slack through each partition port group; -11.4 ps in the release | `runs/flat_timing.txt`, `910cb09`; `runs/release_1_0.rst`, `d47add6` |
-| Partition budgets | from the top's layout | 13 of 39 port groups need more than the partition's own port delays (`res_data` 787.5 ps against 700); the routed partition meets every budget, +21.2 ps in func and +112.0 ps in shift | Volume Persistence Filter Specification, section 11; finished top of `910cb09`, `make partition-budget-slack` |
-| CI time | about 20 minutes | 1,124 s (18.7 minutes) in the CI run of the last landing; 23.3 minutes in a dry run with the top's route beside it | CI of `ed00f9e`; clean clone of `5ce76f2` |
+| Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/top_signoff_6.rst`, `268aee9` |
+| Idle power ratio, block | at most 15% | 11.71%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from +0.5 to +69.4 ps of the top's registers at SS (-29.8 to +29.8 ps in the release, estimates on the typical SRAM view) | `runs/top_signoff_6.rst`, `268aee9` |
+| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/top_signoff_6.rst`, `268aee9` |
+| Flat timing across levels | met | missed by 7.2 ps at func SS on one end (`filt_tready` to `u_out.out_valid_q`), +3.0 ps hold at FF, shift met; +23.1 ps on `910cb09`, -11.4 ps in the release | `runs/flat_timing.txt`, `268aee9`; `runs/top_signoff_5.rst`, `910cb09` |
+| Partition budgets | from the top's layout | 15 of 39 port groups need more than the partition's own port delays (`hfill_data` 734 ps against 650); the routed partition misses the func budget of `hfill_data` by 45.0 ps and meets the rest, +112.0 ps in shift | Volume Persistence Filter Specification, section 11; finished top of `268aee9`, `make partition-budget-slack` |
+| CI time | about 20 minutes | 1,022 s (17.0 minutes) in the CI run of the last landing | CI of `cb81436` |
 
 ## Known weaknesses
 
@@ -94,26 +93,38 @@ measured result, with the run and commit that produced it.
   least 241 um between two repeaters, where no cell can stand. On the
   sign-off extraction a hop meets the slew limit only with free tracks on
   both sides, and the 1,263 hops of a column do not fit over a partition
-  that way, so 2,663 pins stay over the limit (worst 0.779 ns). Closing
+  that way, so 2,581 pins stay over the limit on the layout of `268aee9`
+  (worst 0.739 ns). Closing
   them needs a repeater site over the lower row, fewer wires across it or
   a band of the upper row's own, each an RTL change in both levels
-  (design review V2 and Q1 to Q3). This is the one check that keeps the
-  top from sign-off.
+  (design review V2 and Q1 to Q3). This is the one check of the sign-off
+  command that keeps the top from sign-off.
 - Release 1.0 misses setup at SS by 23.0 ps and leaves shorts and DRC
   markers in sign-off. No whole `make signoff` has judged a later layout.
-- The layout of `910cb09` was signed off with `make signoff-top` alone,
-  on the partition of the `make signoff` run of `47320ca`; no whole
-  `make signoff` from a clean clone has judged it.
+- The layout of `268aee9` was signed off with `make signoff-top` and
+  `make signoff-lane`, in that order, in one build; no whole `make
+  signoff` from a clean clone has judged it.
+- Flat timing misses by 7.2 ps on `filt_tready` to `u_out.out_valid_q`,
+  which the top's own sign-off times at +15.6 ps. The flat run takes the
+  top's port delays at the mean clock arrival of all the block's
+  registers (702.3 ps at SS), the top alone at that of its own (632.9 ps),
+  and the port register is clocked at 583.8 ps.
 - The partition's own port delays are looser than the finished top of
-  `910cb09` needs on 13 of 39 port groups (Volume Persistence Filter
+  `268aee9` needs on 15 of 39 port groups (Volume Persistence Filter
   Specification, section 11). The partition was signed off against its
-  own constraints, and its routed layout meets the budget constraints
-  too (+21.2 ps in func).
-- The partitions' SRAM clocks lie from -12.7 to +55.9 ps of the mean of
-  the top's registers at SS on the layout of `910cb09` (-29.8 to +29.8 ps
-  in the release), estimates on the typical SRAM view. The sign-off clocks check, which judges the
-  port registers against their partitions' latency, passes on both
-  layouts.
+  own constraints, and its routed layout misses the budget of
+  `hfill_data` by 45.0 ps, while the composed paths through those pins
+  meet by 28.2 ps in the flat run. A budget holds the worst arrival and
+  weakest driver of any pin of its group, so it is more pessimistic than
+  the composed paths.
+- The partitions' SRAM clocks lie from +0.5 to +69.4 ps of the mean of
+  the top's registers at SS on the layout of `268aee9` (-29.8 to +29.8 ps
+  in the release), estimates on the typical SRAM view. The sign-off
+  clocks check, which judges the port registers against their
+  partitions' latency, passes.
+- The reset_ring frames at the release of a ring reset carry data words
+  that decode as requests to unused nodes, so a stray word taken by a
+  lane node is not shown by that run, and no write is sent there.
 - The crossbar bench on the layout's netlists (`make xbar-gates`) has no
   result: its first build ran out of memory while other runs shared the
   machine, and a second was still elaborating the two netlists after
@@ -121,7 +132,7 @@ measured result, with the run and commit that produced it.
   every run of the sign-off testbench, and the sign-off bench and gate
   simulations of both levels passed with them. Assertions of `top_out` and `top_dma` fire at the first edge
   of four of 46 runs from random start states, before the first reset.
-- The top synthesizes to 39,820 cells and the partition to 49,582, against
+- The top synthesizes to 39,801 cells and the partition to 49,582, against
   planned sizes of 40,000 and 50,000 as corrected from the first synthesis
   (`runs/size_columns.rst`). Neither was padded or cut.
 - With its clock running, an idle partition draws 37.08% of its workload
@@ -139,14 +150,12 @@ measured result, with the run and commit that produced it.
   RTL, by the argument of the specification's section 12.4.
 - The bench's twelve runs take about 150 s on one core (80 s in the
   sign-off build), against the 40 s that it aims at.
-- CI took 18.7 minutes on the last landing, and 23.3 minutes in a dry run
-  while the top's route shared the cores. The top's mutation and coverage
-  run sets that time.
-- `make signoff` took 4 h 56 min for release 1.0. The top's sign-off
-  alone now takes 4 h 44 min (`runs/top_signoff_5.rst`), most of it in the
-  routing check's strips, so a whole run is expected to take over six
-  hours. Its measure-top step once ran out of time while other runs
-  shared its cores, and was run again alone.
+- CI took 17.0 minutes on the last landing. The top's mutation and
+  coverage run sets that time.
+- `make signoff` took 4 h 56 min for release 1.0. In the build of
+  `268aee9` the top's back end took 22 min, its sign-off 2 h 54 min, most
+  of it in the routing check's strips, which run one at a time, and
+  `make measure-top` 98 min beside it.
 
 ## Repository
 
