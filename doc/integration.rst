@@ -200,9 +200,10 @@ and ``spill_tvalid`` fall as soon as ``rst_n`` falls, so no beat transfers
 on the edge at which the reset arrives. ``fill_tready`` is high from the
 fourth ``clk`` edge after ``rst_n`` rises. A ring access to a core register
 can be refused until a few ``clk`` cycles and then up to 3 ``ring_clk``
-cycles after ``rst_n`` rises, and a frame in the first 3 ``ring_clk`` cycles
-after ``ring_rst_n`` rises may be lost. Either access must be repeated (VPF
-Interface Specification, sections 5.1 and 5.2).
+cycles after ``rst_n`` rises, and a frame whose header is sampled at one of
+the first 3 ``ring_clk`` edges after ``ring_rst_n`` rises may be lost.
+Either access must be repeated (VPF Interface Specification, sections 5.1
+and 5.2).
 
 A core reset restarts the volume count of both input streams. Its pairing
 rule is binding on the beamformer and the DMA. After a core reset the block

@@ -340,16 +340,17 @@ cycles more. An access refused before its handshake started has no effect.
 ``ring_rst_n`` must be low for at least 8 ``ring_clk`` cycles with
 ``ring_clk`` running. Frames in flight are lost and get no response,
 ``ring_dout_valid`` is low from the third ``ring_clk`` edge after
-``ring_rst_n`` falls, and ``ring_din`` is ignored. Every STATUS register
-returns to 0 apart from bit 1, which shows the core reset. A core access in
-progress is abandoned, and whether its write took effect is free, so the host
-repeats it. Core traffic and core registers are not affected. A frame
-whose header is sampled at one of the first 3 rising ``ring_clk`` edges
-after ``ring_rst_n`` rises may be lost, and every frame whose header is
-sampled from the fourth edge on is served. A lost frame is lost whole, so
-no word of it acts in a node or leaves ``ring_dout``. The top node follows
-the frame phase of ``ring_din`` through the reset and drops the data word
-of a frame whose header came before the release.
+``ring_rst_n`` falls. The words on ``ring_din`` are ignored, but
+``ring_din_valid`` must mark whole frames (section 4.1) during the reset as
+at other times, because the top node follows their phase through the reset
+and drops the data word of a frame whose header came before the release.
+Every STATUS register returns to 0 apart from bit 1, which shows the core
+reset. A core access in progress is abandoned, and whether its write took
+effect is free, so the host repeats it. Core traffic and core registers are
+not affected. A frame whose header is sampled at one of the first 3 rising
+``ring_clk`` edges after ``ring_rst_n`` rises may be lost, and every frame
+whose header is sampled from the fourth edge on is served. A lost frame is
+lost whole, so no word of it acts in a node or leaves ``ring_dout``.
 
 5.3 Both resets
 ---------------

@@ -1156,9 +1156,9 @@ given below.
 
 Some conditions are covered only in part. A ``vol_`` beat offered in the
 first cycle after a core reset has been taken on the fifth edge in every
-run, but section 5.1 of the VPF Interface Specification gives no edge for
-it, so that edge is not asserted. A reset shorter than its minimum need
-not fail, and a ring reset of 7 edges passed every check of reset_ring but
+run, the earliest that section 5.1 of the VPF Interface Specification
+allows, and the testbench does not assert that edge. A reset shorter than
+its minimum need not fail, and a ring reset of 7 edges passed every check of reset_ring but
 the length check. The frames sent at the release of a ring reset are reads
 whose data words decode as requests to unused nodes, so a stray word that a
 lane node takes as its own request, which would leave the lane-access flag
