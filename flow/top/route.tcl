@@ -37,9 +37,13 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_
 # Repair on global routes, then route again where cells changed. Slews on
 # extracted wires came out above the global route's estimate in the
 # partition, hence the wide slew margin.
+# Hold is left to the ECO rounds on the extraction. The global routes put
+# the top's register clocks about 60 ps later at FF than the extraction of
+# the routed top did, and a hold repair here added 8,092 buffers for 481
+# ends, through which the extracted layout had a median hold slack of
+# 102 ps, many of them on setup paths of the ports.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -skip_gate_cloning {*}$route_repair_options
-repair_timing -hold -hold_margin 10
 detailed_placement
 
 # The repaired design is routed again from the start: the incremental
