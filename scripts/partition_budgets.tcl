@@ -253,8 +253,9 @@ proc net_load {pin} {
 # ===========================================================================
 # Input arrivals
 # ===========================================================================
-# Budget at each input: the latest arrival at the pin less the clock edge
-# at the partition's clock pin.
+# Budget at each input port: the latest arrival at that pin of any of the
+# eight partitions, less the clock edge at its clock pin, with the weakest
+# driver of that pin.
 # Path ends are read out before any other query, which may free them.
 set groups {}
 set clock_edges {}
@@ -279,7 +280,8 @@ foreach path $input_paths {
   set pin [get_pins $name]
   set lane [get_full_name [get_cells -of_objects $pin]]
   set budget [expr {$arrival - [dict get $clock_edges $lane $clock]}]
-  set key [list [port_group $pin] input $clock]
+  set key [list [get_property $pin lib_pin_name] input $clock]
+  dict set groups $key group [port_group $pin]
   dict set timed $name 1
 
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -318,8 +320,9 @@ foreach pin $inputs {
 # ===========================================================================
 # Output required times
 # ===========================================================================
-# Required time at each output: the arrival at the pin plus the worst
-# slack through it, less the clock edge at the partition's clock pin. The
+# Required time at each output port: the arrival at the pin plus the worst
+# slack through it, less the clock edge at the partition's clock pin, the
+# earliest of the eight partitions, with the largest load of that pin. The
 # clock of each output is the one with an arc to it in the timing view.
 set output_clocks {}
 set first [get_full_name [lindex $lanes 0]]
@@ -364,7 +367,8 @@ foreach pin $outputs {
     lappend untimed $name
     continue
   }
-  set key [list [port_group $pin] output $clock]
+  set key [list $port output $clock]
+  dict set groups $key group [port_group $pin]
   lassign [net_load $pin] pin_load wire_load
   set load [expr {$pin_load + $wire_load}]
 
@@ -382,9 +386,58 @@ foreach pin $outputs {
   }
 }
 
+# Each port's budget, then a summary by port group for the report
+foreach key [dict keys $groups] {
+  lassign $key port side clock
+  set latency [dict get $lane_latency $clock]
+  set period [dict get $periods $clock]
+  if {$side eq "input"} {
+    set at_pin [dict get $groups $key budget]
+    set budget [expr {$at_pin - $latency}]
+  } else {
+    set at_pin [dict get $groups $key required]
+    set budget [expr {$period - $uncertainty - $at_pin + $latency}]
+  }
+  dict set groups $key at_pin $at_pin
+  dict set groups $key sdc_budget $budget
+}
+
+set summary {}
+foreach key [lsort -dictionary [dict keys $groups]] {
+  lassign $key port side clock
+  set values [dict get $groups $key]
+  set group_key [list [dict get $values group] $side $clock]
+  set pins [dict get $values count]
+  if {[dict exists $summary $group_key count]} {
+    set pins [expr {$pins + [dict get $summary $group_key count]}]
+  }
+  dict set summary $group_key count $pins
+  dict set summary $group_key ports $port 1
+  if {![dict exists $summary $group_key sdc_budget]
+      || [dict get $values sdc_budget] > [dict get $summary $group_key sdc_budget]} {
+    foreach field {sdc_budget at_pin worst worst_port slack start} {
+      if {[dict exists $values $field]} { dict set summary $group_key $field [dict get $values $field] }
+    }
+  }
+  if {[dict exists $values from_partition]} { dict set summary $group_key from_partition 1 }
+  if {[dict exists $values strength] && (![dict exists $summary $group_key strength]
+      || [dict get $values strength] < [dict get $summary $group_key strength])} {
+    dict set summary $group_key strength [dict get $values strength]
+    dict set summary $group_key driver [dict get $values driver]
+  }
+  foreach field {slew load} {
+    if {[dict exists $values $field] && (![dict exists $summary $group_key $field]
+        || [dict get $values $field] > [dict get $summary $group_key $field])} {
+      dict set summary $group_key $field [dict get $values $field]
+      if {$field eq "load"} { dict set summary $group_key load_parts [dict get $values load_parts] }
+    }
+  }
+}
+
+
 # Capture of the worst output of each group, which must be launched by
 # the group's clock
-dict for {key values} $groups {
+dict for {key values} $summary {
   lassign $key group side clock
   if {$side ne "output"} continue
   set worst [dict get $values worst]
@@ -396,7 +449,7 @@ dict for {key values} $groups {
   if {$launch ne $clock} {
     error "partition_budgets: the worst path through $worst starts on $launch, not $clock"
   }
-  dict set groups $key end $capture
+  dict set summary $key end $capture
 }
 
 if {[llength $untimed]} {
@@ -434,27 +487,18 @@ proc sdc_minimum {name clock} {
 
 set rows {}
 set misses 0
-foreach key [lsort [dict keys $groups]] {
+foreach key [lsort [dict keys $summary]] {
   lassign $key group side clock
-  set latency [dict get $lane_latency $clock]
-  set period [dict get $periods $clock]
-  if {$side eq "input"} {
-    set budget [expr {[dict get $groups $key budget] - $latency}]
-    set at_pin [dict get $groups $key budget]
-  } else {
-    set at_pin [dict get $groups $key required]
-    set budget [expr {$period - $uncertainty - $at_pin + $latency}]
-  }
-  set figure [sdc_figure [dict get $groups $key worst_port] $clock]
+  set budget [dict get $summary $key sdc_budget]
+  set figure [sdc_figure [dict get $summary $key worst_port] $clock]
   if {$figure eq ""} {
     error "partition_budgets: $lane_sdc gives no $side delay on $clock for $group"
   }
   set margin [expr {$figure - $budget}]
   set verdict [expr {$margin >= 0 ? "safe" : "MISS"}]
   if {$margin < 0} { incr misses }
-  dict set groups $key sdc_budget $budget
-  lappend rows [list $group $side $clock [dict get $groups $key count] $at_pin $budget $figure $margin \
-    $verdict [dict get $groups $key slack] [dict get $groups $key worst]]
+  lappend rows [list $group $side $clock [dict get $summary $key count] [dict get $summary $key at_pin] $budget \
+    $figure $margin $verdict [dict get $summary $key slack] [dict get $summary $key worst]]
 }
 
 # ===========================================================================
@@ -476,20 +520,20 @@ foreach row $rows {
 }
 puts $report ""
 puts $report "drivers of inputs (weakest) and loads of outputs (largest)"
-foreach key [lsort [dict keys $groups]] {
+foreach key [lsort [dict keys $summary]] {
   lassign $key group side clock
   if {$side eq "input"} {
-    if {[dict exists $groups $key driver]} {
-      lassign [dict get $groups $key driver] cell driver_pin instance
+    if {[dict exists $summary $key driver]} {
+      lassign [dict get $summary $key driver] cell driver_pin instance
     } else {
       lassign [list vpf_lane output "another partition"] cell driver_pin instance
     }
     puts $report [format "%-14s %-8s driver %s/%s (%s), slew up to %.1f ps, worst from %s" $group $clock \
-      $cell $driver_pin $instance [dict get $groups $key slew] [dict get $groups $key start]]
+      $cell $driver_pin $instance [dict get $summary $key slew] [dict get $summary $key start]]
   } else {
-    lassign [dict get $groups $key load_parts] pin_load wire_load
+    lassign [dict get $summary $key load_parts] pin_load wire_load
     puts $report [format "%-14s %-8s load %.2f fF (pins %.2f, wire %.2f), worst to %s" $group $clock \
-      [dict get $groups $key load] $pin_load $wire_load [dict get $groups $key end]]
+      [dict get $summary $key load] $pin_load $wire_load [dict get $summary $key end]]
   }
 }
 puts $report ""
@@ -517,6 +561,28 @@ proc sdc_words {words} {
   return [join $out " "]
 }
 
+# A whole bus is written as NAME[*], and long lists over several lines.
+proc port_list {names} {
+  set by_group {}
+  foreach name $names {
+    regsub {\[[0-9]+\]$} $name {} base
+    dict lappend by_group $base $name
+  }
+  set words {}
+  dict for {base members} $by_group {
+    if {[llength $members] == [dict size [dict get $::all_ports $base]] && [llength $members] > 1} {
+      lappend words "$base\[*\]"
+    } else {
+      lappend words {*}$members
+    }
+  }
+  set lines {}
+  for {set first 0} {$first < [llength $words]} {incr first 8} {
+    lappend lines [join [lrange $words $first [expr {$first + 7}]] " "]
+  }
+  return [join $lines "\n    "]
+}
+
 set file_name [file tail $budget_sdc]
 set rule "# [string repeat - 75]"
 set out [open $budget_sdc.new w]
@@ -542,29 +608,37 @@ foreach clock [dict keys $periods] {
   puts $out "# latency, [format %.1f [dict get $lane_latency $clock]] ps at SS, as the partition's own are."
   puts $out "# Only setup is budgeted, so the minimum delays are the partition's own."
   puts $out "set ${clock}_outside \[at_mean_arrival $clock\]"
-  foreach key [lsort [dict keys $groups]] {
-    lassign $key group side key_clock
+  # Ports with the same figures share one command.
+  set buckets {}
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    lassign $key port side key_clock
     if {$key_clock ne $clock} continue
-    set names [lsort -dictionary [dict keys [dict get $groups $key ports]]]
-    if {[llength $names] == [dict size [dict get $all_ports $group]] && [llength $names] > 1} {
-      set ports "$group\[*\]"
-    } else {
-      set ports [join $names " "]
-    }
     set value [expr {int(ceil([dict get $groups $key sdc_budget]))}]
-    set minimum [sdc_minimum [dict get $groups $key worst_port] $clock]
+    set minimum [sdc_minimum $port $clock]
     if {$side eq "input"} {
       if {[dict exists $groups $key driver]} {
-        lassign [dict get $groups $key driver] cell driver_pin
+        set drive [lrange [dict get $groups $key driver] 0 1]
       } else {
-        lassign $own_driver cell driver_pin
+        set drive [concat $own_driver own]
+      }
+    } else {
+      set drive [format %.2f [dict get $groups $key load]]
+    }
+    dict lappend buckets [list $side $value $minimum $drive] $port
+  }
+  foreach bucket [lsort -dictionary [dict keys $buckets]] {
+    lassign $bucket side value minimum drive
+    set ports [port_list [dict get $buckets $bucket]]
+    if {$side eq "input"} {
+      lassign $drive cell driver_pin own
+      if {$own ne ""} {
         puts $out "# Driven by another partition: the partition's own driver"
       }
       puts $out [format "set_driving_cell -lib_cell %-18s -pin %-2s \[get_ports {%s}\]" $cell $driver_pin $ports]
       puts $out [format "set_input_delay  {*}\$%s_outside -max %5d \[get_ports {%s}\]" $clock $value $ports]
       puts $out [format "set_input_delay  {*}\$%s_outside -min %5s \[get_ports {%s}\]" $clock $minimum $ports]
     } else {
-      puts $out [format "set_load %6.2f \[get_ports {%s}\]" [dict get $groups $key load] $ports]
+      puts $out [format "set_load %6s \[get_ports {%s}\]" $drive $ports]
       puts $out [format "set_output_delay {*}\$%s_outside -max %5d \[get_ports {%s}\]" $clock $value $ports]
       puts $out [format "set_output_delay {*}\$%s_outside -min %5s \[get_ports {%s}\]" $clock $minimum $ports]
     }
