@@ -598,12 +598,12 @@ ir           passed, 1.54% VDD and 1.84% VSS                     1.70% VDD, 2.02
 
 The other known limits are the following.
 
-- Flat timing across both levels with extracted parasitics misses setup
-  at SS in the functional mode by 11.4 ps on 15 ends in release 1.0, paths
-  from the ``spill_tready`` port into ``u_dma.out_data_q``, and is met in
-  both modes at SS and FF on the layout of ``45c0511`` (+19.2 ps setup at
-  SS, +7.8 ps hold at FF). Its SRAM paths rest on the typical SRAM view
-  and are estimates.
+- Flat timing across both levels with extracted parasitics passes in both
+  modes at SS and FF on the layout of commit ``738d073`` (+13.0 ps setup
+  at SS, +9.2 ps hold at FF, ``runs/flat_timing.txt``). In release 1.0 it
+  misses setup at SS in the functional mode by 11.4 ps on 15 ends, paths
+  from the ``spill_tready`` port into ``u_dma.out_data_q``. Its SRAM paths
+  rest on the typical SRAM view and are estimates.
 - The upper row's wires cross the lower row on M7, where no cell can
   stand. Each now runs as one straight hop of at least 241 um between two
   repeaters, and on the sign-off extraction such a hop gives edges of 320
@@ -611,22 +611,21 @@ The other known limits are the following.
   ``910cb09`` (2,664 on ``aa5acef``, 1,947 on ``45c0511``, run records
   Fifth Sign-off Run of the Top and Top Hops over the
   Lower Row).
-- The partitions' clock pins lie 42 ps apart at SS. With each partition's
-  own mean latency, its registers lie -16.1 to +25.9 ps from the mean of
-  the top's at SS and -1.8 to +25.3 ps at FF, within the specification's
-  30 ps by these means (flow figures of commit ``4659b70``), and the
-  sign-off clocks check passes (run record Second Sign-off Run of the
-  Top). The bank read clocks of the gated branches lie from -29.8 to
-  +29.8 ps of the top's registers at SS in release 1.0 (estimate on the
-  typical SRAM view, run record Release 1.0: Whole Sign-off Run of Commit
-  d47add6, section 5). On the layout of ``45c0511`` they lie from -0.1 to
-  +83.4 ps at SS, and the partitions' clock pins spread over 63 ps at FF
-  (run record Third Sign-off Run of the Top, section 3).
+- The partitions' clock pins lie 45.9 ps apart at SS on the layout of
+  commit ``738d073``. With each partition's own mean latency (309.9 ps),
+  its registers lie -6.9 to +39.0 ps from the mean of the top's at SS, and
+  8.9 ps after it on average, against the specification's 30 ps for the
+  mean (flow figures of the finished top). The sign-off clocks check
+  passes (run record Seventh Sign-off Run of the Top). The bank read
+  clocks of the gated branches lie from -20.6 to +42.9 ps of the top's
+  registers at SS and from -19.0 to +53.2 ps at FF (estimates on the
+  typical SRAM view, same run record), and from -29.8 to +29.8 ps at SS
+  in release 1.0.
 - The partition's own port delays are looser than the finished top of
-  commit ``910cb09`` needs on 13 of 39 port groups (Volume Persistence
+  commit ``738d073`` needs on 20 of 39 port groups (Volume Persistence
   Filter Specification, section 11). The routed partition meets the
-  budget constraints written from that top, by +21.2 ps in ``func`` and
-  +112.0 ps in ``shift``.
+  budget constraints written from that top, one port at a time, by
+  +7.7 ps in ``func`` and +112.0 ps in ``shift``.
 - The block meets its idle power limit only through the top's partition
   clock gates. An idle partition with its clock running draws 37.08% of
   its workload standard-cell power, and 0.21% with its clock stopped. The

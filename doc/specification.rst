@@ -483,6 +483,19 @@ chains shift at 100 MHz. They are four ``clk`` chains in each partition, with
 the top's own ``clk`` flops at their heads, and one ``ring_clk`` chain through
 the top and every partition.
 
+The top's ``clk`` tree clocks its registers at the mean latency of the
+partitions' registers, the clock pin of a partition plus its own mean
+register latency (309.9 ps at SS). The port delays of the block count from
+the mean arrival of all its registers, which the partitions' registers
+decide, so the top's port registers must stand at that mean too. The tree
+is balanced on estimated wires, on which the top's registers come out
+about 30 ps later, against the partitions' registers, than on the
+extraction of the routed top. The first ECO round therefore measures the
+gap on the extraction and delays the one branch that clocks every top
+register by buffers. On the finished top of commit ``738d073`` one buffer
+brought the top's registers from 33.1 ps to 8.9 ps ahead of the
+partitions' registers at SS.
+
 9.2 Resets
 ----------
 
@@ -799,7 +812,7 @@ SRAM hold              55 ps at FF with derate (estimate, abstract SRAM model), 
 Static IR drop         1.0% in a partition and 2.0% at the top, 2.5 mW per accessed macro
 Idle power             standard-cell power at TT with the clock running and no input, at most 15%
                        of the workload's
-Clock                  top registers on partition paths within 30 ps of the partitions' latency
+Clock                  top registers within 30 ps of the mean of the partitions' registers at SS
 =====================  =============================================================================
 
 At 16 columns the brick interval leaves 4 cycles (8%) of margin and the
@@ -814,81 +827,79 @@ uncertainty (output), against the edge at the partition's clock pin
 midway between early and late. It then moves both to the reference of the
 partition's own port delays, the register nearest its mean clock latency
 (309.9 ps for ``clk`` and 192.7 ps for ``ring_clk`` at SS), and keeps the
-worst over the eight partitions. ``make partition-budget-slack`` times
+worst over the eight partitions. Each port gets a budget of its own, with
+the weakest driver of its eight pins (input) or their largest load
+(output), and ports with the same figures share one constraint.
+``make partition-budget-slack`` times
 the routed partition against the budget constraints at SS and fails on a
 negative slack in either mode.
 
-The figures below come from the finished top of commit ``268aee9`` with
-its extraction (top WNS +7.8 ps in ``func`` in the budget session). Each
+The figures below come from the finished top of commit ``738d073`` with
+its extraction (top WNS +7.9 ps in ``func`` in the budget session). Each
 group is given in ``func`` as the equivalent partition input or output
-delay in whole ps, as the budget constraints hold it, beside the
-partition's own figure, the slack of the routed partition against the
-budget constraints, and the worst flat extracted slack through the group
-(``runs/flat_timing.txt``). A group is a miss where the layout needs a
-larger delay than the partition's own constraints assume. The scan
+delay in whole ps of its worst port, as the budget constraints hold it,
+beside the partition's own figure, the slack of the routed partition
+against the budget constraints, and the worst flat extracted slack through
+the group (``runs/flat_timing.txt``). A group is a miss where the layout
+needs a larger delay than the partition's own constraints assume. The scan
 groups of both clocks share one figure against the budget.
 
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
 Port group           Clock     Side    Layout (ps)  Partition (ps)  Result  Against budget  Flat (ps)
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
-``hfill_data``       clk       input   734          650             miss    -45.0           28.2
-``breq_data``        clk       input   710          650             miss    31.2            49.0
-``bin_data``         clk       input   705          650             miss    16.4            42.8
-``xrsp_data``        clk       input   700          650             miss    32.5            38.0
-``bin_valid``        clk       input   674          650             miss    86.1            90.8
-``hdma_addr``        clk       input   642          650             safe    49.5            144.6
-``slab_reads``       clk       input   638          650             safe    113.8           128.6
-``bin_info``         clk       input   637          650             safe    92.5            107.1
-``rst_n``            clk       input   633          650             safe    115.0           130.1
-``hdma_valid``       clk       input   615          650             safe    156.3           167.3
-``breq_valid``       clk       input   604          650             safe    119.1           115.5
-``scan_in[3:0]``     clk       input   599          650             safe    141.3           177.5
-``slab_hist``        clk       input   587          650             safe    139.5           160.7
-``res_req``          clk       input   568          650             safe    170.4           179.2
-``hdma_write``       clk       input   567          650             safe    177.1           178.9
-``xslot``            clk       input   565          650             safe    175.1           193.8
-``xrsp_valid``       clk       input   538          650             safe    214.3           219.6
-``bin_free``         clk       output  802          700             miss    49.2            24.7
-``res_valid``        clk       output  792          700             miss    54.2            21.2
-``hspill_valid``     clk       output  789          700             miss    56.7            29.8
-``res_data``         clk       output  785          700             miss    48.4            26.9
-``hspill_data``      clk       output  778          700             miss    52.8            26.3
-``brsp_data``        clk       output  775          700             miss    30.9            20.9
-``slab_rd_done``     clk       output  743          700             miss    90.7            65.3
-``slab_wr_done``     clk       output  737          700             miss    91.9            62.1
-``lane_busy``        clk       output  724          700             miss    126.8           91.2
-``xreq_data``        clk       output  685          700             safe    144.8           120.0
-``take_done``        clk       output  683          700             safe    163.1           138.7
-``res_avail``        clk       output  629          700             safe    214.7           179.8
-``scan_out[3:0]``    clk       output  577          700             safe    241.5           226.7
-``xreq_valid``       clk       output  573          700             safe    274.3           235.2
-``brsp_valid``       clk       output  524          700             safe    308.3           265.7
-``ring_rst_n``       ring_clk  input   1308         4500            safe    8382.4          8341.6
-``scan_in[4]``       ring_clk  input   821          4500            safe    141.3           8779.9
-``ring_din``         ring_clk  input   617          4500            safe    9176.0          9156.4
-``ring_din_valid``   ring_clk  input   513          4500            safe    9292.2          9251.9
-``scan_out[4]``      ring_clk  output  4678         4500            miss    241.5           4762.4
-``ring_dout_valid``  ring_clk  output  1018         4500            safe    8719.6          8705.2
-``ring_dout``        ring_clk  output  873          4500            safe    8830.1          8887.1
+``bin_data``         clk       input   738          650             miss    7.7             20.6
+``hfill_data``       clk       input   731          650             miss    9.7             23.4
+``xrsp_data``        clk       input   713          650             miss    41.0            40.4
+``breq_data``        clk       input   712          650             miss    54.3            54.6
+``hdma_valid``       clk       input   709          650             miss    62.3            79.6
+``bin_info``         clk       input   703          650             miss    36.2            45.6
+``rst_n``            clk       input   687          650             miss    61.0            74.6
+``hdma_addr``        clk       input   674          650             miss    66.4            114.8
+``res_req``          clk       input   664          650             miss    74.4            83.3
+``slab_hist``        clk       input   655          650             miss    82.5            83.0
+``slab_reads``       clk       input   625          650             safe    127.9           125.6
+``xslot``            clk       input   617          650             safe    130.6           127.9
+``bin_valid``        clk       input   612          650             safe    148.1           150.9
+``scan_in[3:0]``     clk       input   609          650             safe    159.1           167.2
+``breq_valid``       clk       input   598          650             safe    125.1           131.2
+``xrsp_valid``       clk       input   583          650             safe    169.3           167.2
+``hdma_write``       clk       input   521          650             safe    223.1           224.9
+``hspill_valid``     clk       output  776          700             miss    70.0            43.1
+``res_data``         clk       output  774          700             miss    79.0            37.7
+``res_valid``        clk       output  766          700             miss    81.5            45.1
+``brsp_data``        clk       output  764          700             miss    71.3            48.3
+``hspill_data``      clk       output  737          700             miss    120.3           78.2
+``bin_free``         clk       output  732          700             miss    121.0           94.5
+``slab_wr_done``     clk       output  717          700             miss    110.6           80.4
+``slab_rd_done``     clk       output  709          700             miss    125.7           99.9
+``lane_busy``        clk       output  708          700             miss    141.3           107.0
+``xreq_data``        clk       output  662          700             safe    177.3           140.0
+``take_done``        clk       output  647          700             safe    198.1           161.7
+``res_avail``        clk       output  612          700             safe    231.8           195.3
+``brsp_valid``       clk       output  548          700             safe    283.8           252.2
+``scan_out[3:0]``    clk       output  495          700             safe    341.9           310.9
+``xreq_valid``       clk       output  455          700             safe    392.4           311.4
+``ring_rst_n``       ring_clk  input   1279         4500            safe    8411.4          8367.6
+``scan_in[4]``       ring_clk  input   835          4500            safe    159.1           8766.5
+``ring_din``         ring_clk  input   594          4500            safe    9206.2          9192.6
+``ring_din_valid``   ring_clk  input   465          4500            safe    9340.2          9317.2
+``scan_out[4]``      ring_clk  output  4675         4500            miss    341.9           4730.1
+``ring_dout_valid``  ring_clk  output  967          4500            safe    8770.6          8754.8
+``ring_dout``        ring_clk  output  917          4500            safe    8833.0          8837.1
 ===================  ========  ======  ===========  ==============  ======  ==============  =========
 
-Fifteen groups miss in ``func``. Inputs arrive up to 84 ps later than the
-650 ps that the partition assumes (``hfill_data``), and outputs must be
-ready up to 102 ps earlier than its 700 ps allow (``bin_free``). The
-routed partition misses the budget of ``hfill_data`` by 45.0 ps and meets
-every other, so ``make partition-budget-slack`` fails in ``func``; it
-passes in ``shift`` at +112.0 ps. Flat timing, in which each pin meets
-its own path, has +28.2 ps through ``hfill_data`` and passes through
-every group. The budget of a group takes the latest arrival of any of its
-pins on any of the eight partitions, with the weakest driver of any of
-them, and the partition's slowest path from any pin of the group is timed
-against it, so the check is more pessimistic than the composed paths. In
-``shift`` only ``scan_out[4]`` misses, by 177.4 ps, since the ring runs at
-10 ns in both modes. The weakest driver of most input groups is an INVx1
-repeater of the top. The ``lane_id`` pins and ``scan_en`` are constant at
-the top and carry no budget. Hold is not budgeted, so the budget files
-keep the partition's own minimum delays of 0, and flat timing lists the
-hold slack through each group at FF.
+Twenty groups miss in ``func``. Inputs arrive up to 87 ps later than the
+650 ps that the partition assumes (``bin_data``), and outputs must be ready
+up to 76 ps earlier than its 700 ps allow (``hspill_valid``). The routed
+partition meets every budget, by 7.7 ps at the least (``bin_data``), so
+``make partition-budget-slack`` passes in ``func``, and in ``shift`` at
++112.0 ps. Flat timing passes through every group, by 20.6 ps at the least
+(``bin_data``). In ``shift`` only ``scan_out[4]`` misses, by 174.6 ps, since
+the ring runs at 10 ns in both modes. The weakest driver of most input
+groups is an INVx1 repeater of the top. The ``lane_id`` pins and
+``scan_en`` are constant at the top and carry no budget. Hold is not
+budgeted, so the budget files keep the partition's own minimum delays of
+0, and flat timing lists the hold slack through each group at FF.
 
 The sizes come from the runs of the synthesis at the slow corner with RVT
 and LVT cells given below. The partitions are abstracts in the top's runs.

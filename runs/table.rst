@@ -71,11 +71,16 @@ Top 910cb09, sign-off           sign-off      +23.0     0.0        +13.0      --
 Top 268aee9, ring node mend     final         +20.8     0.0        +12.4      5         0       296,477.3       top_signoff_6.rst
 Top 268aee9, sign-off           sign-off      +15.6     0.0        +12.3      --        0       --              top_signoff_6.rst
 Lane 268aee9, sign-off          sign-off      +56.9     0.0        +9.3       --        0       --              top_signoff_6.rst
+Top, hold on the extraction     route         -31.0     n/r        -5.2       20        0       --              top_signoff_7.rst
+Top, hold on the extraction     final         +21.4     0.0        +19.3      --        0       296,168.2       top_signoff_7.rst
+Top 738d073, clock balanced     final         +20.5     0.0        +19.5      --        0       296,537.5       top_signoff_7.rst
+Top 738d073, sign-off           sign-off      +15.8     0.0        +19.5      --        0       --              top_signoff_7.rst
+Lane, sign-off again            sign-off      +56.9     0.0        +9.3       --        0       --              top_signoff_7.rst
 ==============================  ============  ========  =========  =========  ========  ======  ==============  ======================
 
 n/r: not recorded; --: not measured at that stage. DRC counts from the
 detailed router's markers, except in the sign-off rows of aa5acef,
-910cb09 and 268aee9, which give the markers that the sign-off DRC check judged. The lane's nine DRC markers are one M4 spacing marker at
+910cb09, 268aee9 and 738d073, which give the markers that the sign-off DRC check judged. The lane's nine DRC markers are one M4 spacing marker at
 the top edge of each SRAM that has another SRAM directly above it. The SRAM
 rows now stand four M4 pitches apart, which the next routed run must
 confirm. The top's area includes the eight partitions. The stand-in

@@ -10,7 +10,7 @@ bricks in arrival order. The top level `vpf_top` distributes bricks, runs the
 ring; it holds eight copies of the hardened partition `vpf_lane`, each with
 one filter lane and twelve `fakeram_256x64` SRAMs.
 
-![Routed top level of commit 268aee9: eight partitions above the logic band, the upper row's hops on M7 over the lower row](runs/vpf_top_routed.png)
+![Routed top level of commit 738d073: eight partitions above the logic band, the upper row's hops on M7 over the lower row](runs/vpf_top_routed.png)
 
 The design is **not signed off**. Release 1.0 is commit `d47add6`: one
 `make signoff` from a clean clone beside the locked limits rebuilt both
@@ -32,19 +32,19 @@ without a marker (`runs/top_abstract_mouths.rst`), and the partition's
 abstract, the top's grid and the hops between the band and the upper row
 were reworked (`runs/top_hops.rst`). Commit `268aee9` mends the top ring
 node, which passed on a lone word when a frame was cut by the release of
-the ring reset, and both levels were laid out again and signed off in one
-build (`runs/top_signoff_6.rst`). The top's sign-off passes 27 checks,
-among them slack (+15.6 ps setup at SS, +12.3 ps hold at FF), lvs, drc,
-routing (0 violations, opens and shorts), clocks and the bench and gate
-simulations. The electrical check is open on 2,581 pins over the slew
-limit, all on the hops over the lower row, and the levels check failed
-because the partition's sign-off ran after the top's in that build. The
-partition's sign-off of the same build passed (`SIGNOFF PASS vpf_lane`,
-28 checks), and a rerun of the top's levels, power and ir checks then
-passed them (ir 1.54% on VDD, 1.50% on VSS). Flat
-timing misses by 7.2 ps on one port path, and the routed partition misses
-one of its budgets from this top by 45.0 ps, so the top is not signed
-off. No whole `make signoff` has judged this commit.
+the ring reset. Commit `738d073` repairs the top's hold on the extraction
+only and brings the top's registers to the partitions' mean clock arrival,
+from which flat timing counts the port delays, and commit `f509f5e` writes
+the partition budgets one port at a time (`runs/top_signoff_7.rst`). On
+that layout the partition's sign-off passed again (`SIGNOFF PASS
+vpf_lane`, 28 checks), and then the top's sign-off passed 28 checks,
+among them slack (+15.8 ps setup at SS, +19.5 ps hold at FF), levels, ir
+(1.54% VDD, 1.50% VSS), lvs, drc, routing (0 violations, opens and
+shorts) and clocks, and ended `SIGNOFF OPEN` on the electrical check
+alone: 2,620 pins over the slew limit, all on the hops over the lower row.
+Flat timing (+13.0 ps) and the partition's budgets (+7.7 ps) pass. The
+top is therefore not signed off, and no whole `make signoff` has judged
+this commit.
 
 The RTL is frozen at commit `59d9f00`: later RTL changes need a reason
 from a report, a review or a failing test. Commit `c2a519d` renamed two
@@ -64,27 +64,27 @@ measured result, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the partition's sign-off, which passed, as in the release | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
-| Core clock, top | 1.0 GHz at SS | +15.6 ps setup at SS and +12.3 ps hold at FF in the sign-off run of `268aee9` (+23.0 ps and +13.0 ps on `910cb09`); -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
-| Top routing | no marker | sign-off of `268aee9`: lvs, drc and routing pass, with no judged DRC marker, 0 routing violations, no open and no short; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_6.rst`, `268aee9`; `runs/release_1_0.rst`, `d47add6` |
-| Top global route | no overflow | 5 gcells over after the route stage's repair (4 on `910cb09`) | `runs/top_signoff_6.rst`, `268aee9` |
-| Slew, top | at most 320 ps | 2,581 pins over at SS in sign-off, worst 0.739 ns, all on the hops over the lower row; 2,663 on `910cb09`, 1,910 in the release | `runs/top_signoff_6.rst`, `268aee9`; `runs/top_hops.rst` |
-| Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/top_signoff_6.rst`, `268aee9` |
-| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `268aee9` in the rerun after the partition's sign-off, each partition at the 71.77 mW of its own run (the same on `910cb09`) | `runs/top_signoff_6.rst`, `268aee9` |
+| Core clock, partition | 1.0 GHz at SS | +56.9 ps setup at SS, +9.3 ps hold at FF, in the partition's sign-off, which passed, as in the release | `runs/top_signoff_7.rst`, `738d073`; `runs/release_1_0.rst`, `d47add6` |
+| Core clock, top | 1.0 GHz at SS | +15.8 ps setup at SS and +19.5 ps hold at FF in the sign-off run of `738d073` (+15.6 ps and +12.3 ps on `268aee9`); -23.0 ps setup at SS on 28 of 32,916 ends in the release's sign-off | `runs/top_signoff_7.rst`, `738d073`; `runs/release_1_0.rst`, `d47add6` |
+| Top routing | no marker | sign-off of `738d073`: lvs, drc and routing pass, with no judged DRC marker, 0 routing violations, no open and no short; the release had 480 markers, 7 shorts and 14 DRC markers | `runs/top_signoff_7.rst`, `738d073`; `runs/release_1_0.rst`, `d47add6` |
+| Top global route | no overflow | 20 gcells over after the route stage's repair, at one mouth of the row channel (5 on `268aee9`); the detailed router ends without a marker | `runs/top_signoff_7.rst`, `738d073` |
+| Slew, top | at most 320 ps | 2,620 pins over at SS in sign-off, worst 0.691 ns, all on the hops over the lower row; 2,581 on `268aee9`, 1,910 in the release | `runs/top_signoff_7.rst`, `738d073`; `runs/top_hops.rst` |
+| Static IR drop, partition | at most 1.0% | 0.34% VDD, 0.44% VSS | `runs/top_signoff_7.rst`, `738d073` |
+| Static IR drop, top | at most 2.0% | 1.54% VDD, 1.50% VSS on the layout of `738d073`, each partition at the 71.77 mW of its own run (the same on `268aee9`) | `runs/top_signoff_7.rst`, `738d073` |
 | Throughput | 48 cycles a brick a lane (16 columns) | 43.25 (workload), 43.90 (NX = 8), 43.99 (NX = 16) | bench, `59d9f00`; the twelve runs pass at `f80349a` |
 | Crossbar round trip | equal for every bank, at most 8 cycles | 8 cycles flop to flop (7 at the lane ports) for all 64 lane-bank pairs, own banks included, on RTL; the RTL assertions of `e46209a` check it in every testbench run, and the sign-off bench and gate simulations of both levels passed with them | `runs/release_1_0.rst`, `d47add6`; `runs/top_signoff_3.rst`, `45c0511` |
 | Partition size | 25,000 cells (estimate) | 49,582 cells, 19,801 flops after synthesis | synthesis of `3dea623` |
 | Top size | 17,000 cells (estimate) | 39,801 cells, 13,777 flops after synthesis | synthesis of `268aee9` |
-| SLVT share | at most 25% | 2.14% of the routed partition; 0% of the top's own cells (0 of 84,886), 1.88% of the block | `runs/top_signoff_6.rst`, `268aee9` |
+| SLVT share | at most 25% | 2.14% of the routed partition (`268aee9`); 0% of the top's own cells (0 of 85,640), 1.87% of the block | `runs/top_signoff_7.rst`, `738d073`; `runs/top_signoff_6.rst`, `268aee9` |
 | Partition aspect | 1.5 to 2.0 | 1.50 (153.6 x 230.6 um) | `runs/top_second_pass.rst` |
 | Top aspect | 1.0 to 1.3 | 1.14 (661.6 x 579.4 um) | `runs/top_second_pass.rst` |
 | Channels | at most 12 um | 11.68 um and 11.92 um | `runs/top_second_pass.rst` |
 | Partition utilization | 53% at start | 55% at placement, 60% routed | `runs/top_second_pass.rst` |
 | Idle power ratio, partition | at most 15% (of the block) | 37.08% with the partition clock running, 0.21% with it stopped at the top's gate | `runs/top_signoff_6.rst`, `268aee9` |
-| Idle power ratio, block | at most 15% | 11.71%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from +0.5 to +69.4 ps of the top's registers at SS (-29.8 to +29.8 ps in the release, estimates on the typical SRAM view) | `runs/top_signoff_6.rst`, `268aee9` |
-| Scan shift | every chain | 5 of 5 partition chains and all 33 top chains pass | `runs/top_signoff_6.rst`, `268aee9` |
-| Flat timing across levels | met | missed by 7.2 ps at func SS on one end (`filt_tready` to `u_out.out_valid_q`), +3.0 ps hold at FF, shift met; +23.1 ps on `910cb09`, -11.4 ps in the release | `runs/flat_timing.txt`, `268aee9`; `runs/top_signoff_5.rst`, `910cb09` |
-| Partition budgets | from the top's layout | 15 of 39 port groups need more than the partition's own port delays (`hfill_data` 734 ps against 650); the routed partition misses the func budget of `hfill_data` by 45.0 ps and meets the rest, +112.0 ps in shift | Volume Persistence Filter Specification, section 11; finished top of `268aee9`, `make partition-budget-slack` |
+| Idle power ratio, block | at most 15% | 11.70%, the top and all eight partitions each from its own netlist, parasitics and activity; bank-read clocks from -20.6 to +42.9 ps of the top's registers at SS (+0.5 to +69.4 ps on `268aee9`, -29.8 to +29.8 ps in the release, estimates on the typical SRAM view) | `runs/top_signoff_7.rst`, `738d073` |
+| Scan shift | every chain | 5 of 5 partition chains (`268aee9`) and all 33 top chains (`738d073`) pass | `runs/top_signoff_7.rst`, `738d073`; `runs/top_signoff_6.rst`, `268aee9` |
+| Flat timing across levels | met | met in both modes: +13.0 ps setup at func SS, +9.2 ps hold at FF (-7.2 ps on `268aee9`, -11.4 ps in the release) | `runs/flat_timing.txt`, `runs/top_signoff_7.rst`, `738d073` |
+| Partition budgets | from the top's layout | written one port at a time; the routed partition meets them by +7.7 ps in func (`bin_data`) and +112.0 ps in shift; 20 of 39 port groups need more than the partition's own port delays (`bin_data` 738 ps against 650) | Volume Persistence Filter Specification, section 11; finished top of `738d073`, `make partition-budget-slack` |
 | CI time | about 20 minutes | 1,022 s (17.0 minutes) in the CI run of the last landing | CI of `cb81436` |
 
 ## Known weaknesses
@@ -93,32 +93,31 @@ measured result, with the run and commit that produced it.
   least 241 um between two repeaters, where no cell can stand. On the
   sign-off extraction a hop meets the slew limit only with free tracks on
   both sides, and the 1,263 hops of a column do not fit over a partition
-  that way, so 2,581 pins stay over the limit on the layout of `268aee9`
-  (worst 0.739 ns). Closing
+  that way, so 2,620 pins stay over the limit on the layout of `738d073`
+  (worst 0.691 ns). Closing
   them needs a repeater site over the lower row, fewer wires across it or
   a band of the upper row's own, each an RTL change in both levels
   (design review V2 and Q1 to Q3). This is the one check of the sign-off
   command that keeps the top from sign-off.
 - Release 1.0 misses setup at SS by 23.0 ps and leaves shorts and DRC
   markers in sign-off. No whole `make signoff` has judged a later layout.
-- The layout of `268aee9` was signed off with `make signoff-top` and
-  `make signoff-lane`, in that order, in one build; no whole `make
+- The layout of `738d073` was signed off with `make signoff-lane` and
+  `make signoff-top`, in that order, in one build; no whole `make
   signoff` from a clean clone has judged it.
-- Flat timing misses by 7.2 ps on `filt_tready` to `u_out.out_valid_q`,
-  which the top's own sign-off times at +15.6 ps. The flat run takes the
-  top's port delays at the mean clock arrival of all the block's
-  registers (702.3 ps at SS), the top alone at that of its own (632.9 ps),
-  and the port register is clocked at 583.8 ps.
 - The partition's own port delays are looser than the finished top of
-  `268aee9` needs on 15 of 39 port groups (Volume Persistence Filter
+  `738d073` needs on 20 of 39 port groups (Volume Persistence Filter
   Specification, section 11). The partition was signed off against its
-  own constraints, and its routed layout misses the budget of
-  `hfill_data` by 45.0 ps, while the composed paths through those pins
-  meet by 28.2 ps in the flat run. A budget holds the worst arrival and
-  weakest driver of any pin of its group, so it is more pessimistic than
-  the composed paths.
-- The partitions' SRAM clocks lie from +0.5 to +69.4 ps of the mean of
-  the top's registers at SS on the layout of `268aee9` (-29.8 to +29.8 ps
+  own constraints; its routed layout meets the budgets that the top's
+  layout gives, one port at a time, by 7.7 ps at the least.
+- The top's clock tree is balanced on estimated wires, on which its
+  registers came out about 30 ps later against the partitions' registers
+  than on the extraction. The first ECO round measures the gap on the
+  extraction and delays the branch of the top's registers by a buffer
+  (8.9 ps left at SS on `738d073`). The global route after the route
+  stage's repair overflows 20 gcells at one mouth of the row channel,
+  which the detailed router clears.
+- The partitions' SRAM clocks lie from -20.6 to +42.9 ps of the mean of
+  the top's registers at SS on the layout of `738d073` (-29.8 to +29.8 ps
   in the release), estimates on the typical SRAM view. The sign-off
   clocks check, which judges the port registers against their
   partitions' latency, passes.
@@ -153,9 +152,9 @@ measured result, with the run and commit that produced it.
 - CI took 17.0 minutes on the last landing. The top's mutation and
   coverage run sets that time.
 - `make signoff` took 4 h 56 min for release 1.0. In the build of
-  `268aee9` the top's back end took 22 min, its sign-off 2 h 54 min, most
-  of it in the routing check's strips, which run one at a time, and
-  `make measure-top` 98 min beside it.
+  `738d073` the top's back end from its route stage took 23 min, its
+  sign-off 3 h 6 min, most of it in the routing check's strips, which run
+  one at a time, and `make measure-top` 108 min beside it.
 
 ## Repository
 
